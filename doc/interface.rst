@@ -1,0 +1,284 @@
+..
+   ==========================================================================
+   interface.rst           Ports, words, registers and ordering outcomes
+   ==========================================================================
+
+=====================================
+Memory-Ordering Unit: Interface
+=====================================
+
+1 Overview
+==========
+
+The memory-ordering unit (MOU) takes operations from the command processor
+on a 128-bit valid/ready link, issues them to the transmit scheduler on a
+second 128-bit link, and returns one completion event for every
+acknowledgment that it processes. It issues relaxed writes at once, holds a
+release until the writes issued before it to the same target have been
+acknowledged, and holds every operation behind an acquire to the same target
+until the acquire's response has returned. This document gives everything
+that is visible at the ports and in the registers, and is the reference for
+the testbench.
+
+All link ports are sampled and driven on the rising edge of ``clk``. The APB
+port is on ``apb_pclk``, which is asynchronous to ``clk``.
+
+2 Ports
+=======
+
+The ports are listed in the table below. Widths are in bits.
+
+=================  =====  =========  ====================================================
+Port               Width  Direction  Function
+=================  =====  =========  ====================================================
+``clk``            1      in         core clock, 800 MHz
+``rst_n``          1      in         core reset, active low, asynchronous input
+``cmd_valid``      1      in         command link valid
+``cmd_data``       128    in         command word (section 3.1)
+``cmd_ready``      1      out        command link ready
+``iss_valid``      1      out        issue link valid
+``iss_data``       128    out        issued word, equal to the accepted command word
+``iss_ready``      1      in         issue link ready
+``cpl_valid``      1      out        completion event valid
+``cpl_data``       64     out        completion event (section 3.3)
+``cpl_ready``      1      in         completion link ready
+``ack_valid``      4      in         acknowledgment valid, one bit per lane
+``ack_tag``        40     in         lane n tag in bits 10n+9 to 10n
+``apb_pclk``       1      in         APB clock, 100 MHz
+``apb_presetn``    1      in         APB reset, active low, asynchronous input
+``apb_psel``       1      in         APB select
+``apb_penable``    1      in         APB enable
+``apb_pwrite``     1      in         APB write
+``apb_paddr``      12     in         APB byte address
+``apb_pwdata``     32     in         APB write data
+``apb_prdata``     32     out        APB read data
+``apb_pready``     1      out        APB ready
+``apb_pslverr``    1      out        APB error
+``scan_en``        1      in         scan shift enable, 0 in functional operation
+``scan_mode``      1      in         scan mode, 0 in functional operation
+``scan_in``        8      in         scan chain inputs
+``scan_out``       8      out        scan chain outputs
+=================  =====  =========  ====================================================
+
+A transfer takes place on a link in every cycle in which valid and ready are
+both high. A source never drops valid, and never changes its data, while
+valid is high and ready is low. Every output is driven from a register, and
+no combinational path runs from an input port to an output port.
+
+3 Word layouts
+==============
+
+3.1 Command word
+----------------
+
+The command word is laid out as follows.
+
+========  ==========  ==========================================================
+Bits      Field       Meaning
+========  ==========  ==========================================================
+1:0       class       0 relaxed write, 1 release, 2 acquire, 3 illegal
+13:2      target      target number, 0 to 4095
+23:14     tag         operation tag, 0 to 1023
+127:24    payload     carried unchanged to the issued word
+========  ==========  ==========================================================
+
+A relaxed write or a release is a write. An acquire is a read whose
+response returns as its acknowledgment. The tag is assigned upstream and
+must be unique among the operations in flight. A tag is in flight from the
+cycle in which its command is accepted until its completion event has been
+queued (section 5.4).
+
+3.2 Issued word
+---------------
+
+``iss_data`` equals the accepted ``cmd_data`` bit for bit. Every accepted
+command with a legal class is issued exactly once.
+
+3.3 Completion event
+--------------------
+
+Every acknowledgment that is taken (section 5.3) produces exactly one
+completion event, laid out as follows.
+
+========  ==========  ==========================================================
+Bits      Field       Meaning
+========  ==========  ==========================================================
+9:0       tag         operation tag
+11:10     class       class of the operation (0, 1 or 2)
+23:12     target      target of the operation
+24        epoch       epoch in which a write was counted (0 for an acquire)
+41:25     latency     cycles of ``clk`` from issue to processing, modulo 2^17
+63:42     reserved    0
+========  ==========  ==========================================================
+
+The issue cycle is the cycle of the transfer on the issue link. The
+processing cycle is the cycle in which the completion event enters the
+completion queue. The latency is their difference modulo 2^17.
+
+3.4 Acknowledgment
+------------------
+
+Lane n (0 to 3) carries ``ack_valid[n]`` and the tag in
+``ack_tag[10n+9:10n]``. The lanes have no backpressure: the unit samples
+every lane in every cycle. An acknowledgment of an acquire is its response.
+
+4 Ordering rules
+================
+
+Each target has an open epoch and two counters of outstanding writes, one
+for each epoch. A write that is issued is counted in the epoch that is open
+when the unit decides to issue it, and its acknowledgment is counted off the
+same epoch. A release closes the open epoch and opens the other one. The
+rules below apply to each target separately, in the order in which the
+commands were accepted.
+
+=============================================  ====================  ==================================  ==========================
+State of the target                            Relaxed write         Release                             Acquire
+=============================================  ====================  ==================================  ==========================
+nothing held, no acquire outstanding           issues                closes the epoch; issues when the   issues; target blocked
+                                                                     closed epoch has no outstanding
+                                                                     write, else held as the head
+head is a closing release with no followers,   issues in the new     held as a follower                  held as a follower
+no acquire outstanding                         epoch
+head has followers, or an acquire is           held as a follower    held as a follower                  held as a follower
+outstanding
+=============================================  ====================  ==================================  ==========================
+
+An acquire is outstanding from its issue until its acknowledgment has been
+processed. When the held head issues, the first follower becomes the head
+and is judged by the same table. A release that becomes the head while an
+acquire is outstanding closes the epoch at once, and issues when the
+acquire's response has been processed and the closed epoch has no
+outstanding write. A release is itself a write, counted in the epoch that
+it opened, so a later release waits for its acknowledgment. An acquire does
+not wait for earlier writes.
+
+The following outcomes are guaranteed:
+
+* Operations to one target that are held issue in their arrival order.
+* A release issues only after the acknowledgments of every write to the
+  same target that was accepted before it have been processed.
+* An operation accepted after an acquire to the same target issues only
+  after the acquire's acknowledgment has been processed.
+* A relaxed write accepted after a release to the same target may issue
+  before that release, as the second row of the table allows.
+* Operations to different targets are in no fixed order with respect to
+  each other.
+
+Without contention, an acknowledgment that allows a held head to issue
+leads to ``iss_valid`` for that head at most 12 cycles after the cycle in
+which the acknowledgment was valid at the port. A command that issues at once
+reaches ``iss_valid`` about six cycles after its transfer on the command
+link.
+
+5 Link behaviour
+================
+
+5.1 Command link
+----------------
+
+``cmd_ready`` is low while the core is in reset, during the counter clear of
+256 cycles that follows, and while the STOP bit of CTRL is set. A command
+that is transferred enters a skid register. It leaves the skid register
+when its tag is not in flight, a wakeup entry and enough descriptor slots
+are free, the issue queue has room and its counter bank has room. While it
+waits, ``cmd_ready`` is low from the next cycle, and each cycle of waiting
+on a tag in flight is counted in TAG_WAIT. With targets spread over the
+banks, ``iss_ready`` and ``cpl_ready`` high and tags free, the link takes one
+command in every cycle.
+
+A command of class 3 is accepted, counted in ILLEGAL, and dropped. It is not
+issued, produces no completion event, and does not claim its tag.
+
+5.2 Issue link
+--------------
+
+The issue link carries each accepted legal command once. A held head that
+is woken takes the link ahead of commands that issue at once.
+``iss_ready`` low stalls the link and, once the internal queues are full,
+the command link.
+
+5.3 Acknowledgments
+-------------------
+
+An acknowledgment on lane n is taken only if the lane number equals tag bits
+1 to 0 and the tag's operation has been issued and has had no acknowledgment
+taken since. Every other acknowledgment is dropped and counted in ACK_DROP:
+a tag not in flight, a tag on the wrong lane, a second acknowledgment of an
+issued operation, and an acknowledgment of an operation that is still held.
+Acknowledgments that arrive while the core is in reset are dropped and not
+counted. Those that arrive during the counter clear are dropped and counted.
+
+5.4 Completion link
+-------------------
+
+Each taken acknowledgment produces one completion event. Events are
+delivered in the order in which they are processed, which for different
+tags may differ from the order of the acknowledgments. ``cpl_ready`` low
+stalls only the processing of acknowledgments, which wait inside the unit;
+no acknowledgment is lost and the command link is not stalled by it. The
+tag is freed when its event enters the completion queue, and a command with
+that tag is accepted from the cycle after.
+
+6 Registers
+===========
+
+The registers are 32 bits wide, at word addresses on the APB port. They
+live in the core clock domain. Every access crosses to the core and back, so
+``apb_pready`` rises some cycles after the access phase begins. An access to
+an address that is not listed, or a write to a read-only register, completes
+with ``apb_pslverr`` high and has no effect, and a read of it returns 0. An
+access while the core is in reset or in its counter clear completes with
+``apb_pslverr`` high and returns 0.
+
+==========  ================  ======  ===========================================================
+Address     Name              Access  Contents
+==========  ================  ======  ===========================================================
+0x000       ID                RO      0x4D4F5501
+0x004       CTRL              RW      bit 0 STOP: ``cmd_ready`` held low while set; reset 0
+0x008       STATUS            RO      bit 0 QUIESCENT, bit 1 INIT_DONE, bit 2 STOP as set
+0x00C       PARAM             RO      bits 7:0 wakeup entries, bits 19:8 descriptor slots (512)
+0x010       CMD_COUNT         RO      commands accepted, legal and illegal
+0x014       ISS_COUNT         RO      operations issued
+0x018       CPL_COUNT         RO      completion events delivered
+0x01C       ACK_DROP          RO      acknowledgments dropped and counted
+0x020       TAG_WAIT          RO      cycles a command waited in the skid register on a tag in flight
+0x024       HELD_COUNT        RO      commands held (head or follower)
+0x028       ILLEGAL           RO      commands of class 3
+0x02C       OCCUPANCY         RO      bits 7:0 wakeup entries in use, bits 25:16 descriptor slots in use
+==========  ================  ======  ===========================================================
+
+The counters are 32 bits, wrap, and are cleared by the core reset alone.
+STATUS.QUIESCENT is sampled at one instant of ``clk`` and reads 1 only if at
+that instant no tag is in flight, no operation is held, no acknowledgment is
+pending, no counter bank holds an update, every pipeline is empty, and the
+completion queue and its output register are empty.
+
+7 Resets
+========
+
+The core reset ``rst_n`` and the APB reset ``apb_presetn`` are asynchronous
+inputs, each synchronized by two registers in its own clock domain, so each
+takes effect on the second rising edge of its clock after it is asserted and
+ends on the second rising edge after it is released. ``clk`` runs during the
+core reset.
+
+* Core reset alone. All core state, configuration and counters return to
+  their reset values. ``cmd_ready``, ``iss_valid`` and ``cpl_valid`` are low.
+  Acknowledgments are dropped uncounted. After the reset ends, the 256-cycle
+  counter clear runs with ``cmd_ready`` low and acknowledgments dropped and
+  counted, and then the link opens. The unit knows nothing of the operations
+  issued before the reset, so upstream must not reuse a tag until its old
+  acknowledgment has arrived. An APB access that is in progress, or that
+  starts, while the core is in reset or clearing ends with ``apb_pslverr``
+  high. The core holds its side of the crossing idle until it has seen the
+  APB request low, so no access is replayed.
+* APB reset alone. The APB side returns to idle with ``apb_pready`` low.
+  The access in flight is abandoned; the core completes or ignores it
+  without effect on any later access. Configuration, counters and traffic
+  on the links are untouched. The APB side ignores the core's acknowledge
+  until it has seen it low, so no access is invented.
+
+An access in the first APB cycle after the APB reset ends completes
+normally. A command offered in the first cycle after the counter clear ends
+is accepted.

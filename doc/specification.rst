@@ -1,0 +1,295 @@
+..
+   ==========================================================================
+   specification.rst       Memory-ordering unit specification
+   ==========================================================================
+
+=========================================
+Memory-Ordering Unit: Specification
+=========================================
+
+1 Design
+========
+
+The memory-ordering unit (MOU) sits between the command processor and the
+transmit scheduler of a 400G NIC initiator. It accepts one operation per
+cycle, issues relaxed writes at once, holds a release until the relaxed
+writes issued before it to the same target have been acknowledged, and
+holds every operation behind an acquire to the same target until the
+acquire's response returns. It is one flat block, level ``mou``, on ASAP7 at
+800 MHz (1.25 ns), with 16 counter-bank SRAMs, 4 table register files and 2
+descriptor SRAMs.
+
+The ports, word layouts, registers and the ordering outcomes seen at the
+ports are given in *Memory-Ordering Unit: Interface*. This document gives
+the design behind them: who owns each piece of state, the messages between
+the units, the pipeline, and the sizes, clocks and floorplan.
+
+The main names are listed below.
+
+======================  =================================================
+Item                    Name
+======================  =================================================
+Level and top module    ``mou``
+Clocks                  ``clk`` (1.25 ns), ``apb_pclk`` (10 ns)
+Resets                  ``rst_n``, ``apb_presetn`` (active low)
+Modes                   ``func``, ``shift``
+Sizing parameter        ``WAKEUP_ENTRIES`` (48 to 96, default 64)
+======================  =================================================
+
+2 Units
+=======
+
+The units and their storage are listed below. Instance names are those of
+the top module.
+
+==================  =======================  ==========================================================
+Instance            Unit                     Storage
+==================  =======================  ==========================================================
+``u_cls``           classifier, tag          skid register, 1024-bit tag-busy vector, bank credits
+                    allocator
+``g_bank[0..15]``   counter banks            one ``fakeram7_256x32`` each, input queues, update queue
+                                             of 8 records, three-stage pipeline
+``u_table``         outstanding-operation    four ``fakeregfile_128x64``
+                    table
+``g_lane[0..3]``    acknowledgment lanes     awaiting and pending vectors, 256 bits each per lane
+``u_xbar``          crossbar                 one acknowledgment register per bank
+``u_sb``            wakeup scoreboard        ``WAKEUP_ENTRIES`` entries in flops, free-entry pool
+``u_desc``          held-descriptor store    two ``fakeram_256x128``, 512 next pointers, free bitmap
+``u_issue``         issue queue and link     16-slot issue queue, two-word output buffer
+``u_cpl``           completion queue         16-event queue with reservations, output register
+``u_apb``,          APB side and registers   four-phase crossing, configuration and counters
+``u_regs``
+==================  =======================  ==========================================================
+
+3 Ordering protocol
+===================
+
+3.1 State and owners
+--------------------
+
+Each target has one counter record in its bank, laid out as follows.
+
+=======  ==========  ==============================================================
+Bits     Field       Meaning
+=======  ==========  ==============================================================
+10:0     count0      writes outstanding in epoch 0
+21:11    count1      writes outstanding in epoch 1
+22       epoch       open epoch
+23       closing     a release has closed epoch ``~epoch`` and waits for it
+24       acquire     an acquire to the target is outstanding
+31:25    entry       index of the target's wakeup entry, 127 for none
+=======  ==========  ==============================================================
+
+The bank of target t is ``t[3:0] ^ t[7:4] ^ t[11:8]`` and its row is
+``t[11:4]``. This mapping is one to one. Eleven bits hold a count of 1024,
+all tags in one epoch.
+
+Each target's state has exactly one owner at a time. The bank owns the
+record. While the record names an entry, that entry owns the head and the
+followers, and the bank forwards every new command to it. The entry knows
+the open epoch and whether an acquire is outstanding, because while it
+exists only its own messages change them.
+
+The target is *clear* when ``acquire`` is 0 and, if ``closing`` is 1, the
+count of the closed epoch is 0. A held head always waits for the target to
+become clear, and the bank sends the entry a wake event on every change
+from not clear to clear.
+
+3.2 Bank decisions
+------------------
+
+A command reaches the bank with its class, its issue-queue slot and a
+wakeup entry that the classifier reserved for it. With no entry in the
+record, the bank decides as follows.
+
+=================  ==========================================  ==============================================
+Class              ``acquire`` = 0                             ``acquire`` = 1
+=================  ==========================================  ==============================================
+relaxed            issue; count it in the open epoch           new entry, head waits
+release            flip the epoch; if the closed count is 0,   flip the epoch, set ``closing``; new entry,
+                   issue and count it in the new epoch; else   head waits
+                   set ``closing``, new entry, head waits
+acquire            issue; set ``acquire``                      new entry, head waits
+=================  ==========================================  ==============================================
+
+An issue decision writes the slot's decision (issue, epoch) into the issue
+queue. A new entry writes the reserved index into the record and sends a
+NEW event with the slot, class, open epoch and ``acquire``. Otherwise the
+reserved index is returned to the pool in the same cycle. With an entry in
+the record the command is forwarded: a FORWARD event names the entry and
+the slot, and the reserved index is returned.
+
+The bank applies the updates of section 3.4, and it applies acknowledgments:
+a write's acknowledgment decrements the count of its recorded epoch, and an
+acquire's clears ``acquire``. Either can make the target clear, and then a
+WAKE event goes to the record's entry.
+
+3.3 Entry decisions
+-------------------
+
+An entry is created by a NEW event with its head, which waits for a wake.
+It takes forwarded commands as followers in a linked list in the descriptor
+store, except in one case: a relaxed write forwarded while the head is a
+release with ``closing`` set, no followers and no acquire outstanding issues
+at once in the new epoch (second row of the interface's table). When a
+head issues, the entry sends the bank the update for it, and the first
+follower becomes the head. A new head is judged as below.
+
+==============  ==================================  ====================================================
+Head            no acquire outstanding              acquire outstanding
+==============  ==================================  ====================================================
+relaxed         issue, send COUNT                   wait for wake
+acquire         issue, send ACQUIRE                 wait for wake
+release         send CLOSE, wait for wake           send CLOSE, wait for wake
+==============  ==================================  ====================================================
+
+A head that waits and then receives a wake issues as follows: a relaxed
+write sends COUNT, an acquire sends ACQUIRE, and a release sends RELEASE. An
+entry with no head and no follower is *empty*.
+
+3.4 Updates from an entry
+-------------------------
+
+The entry sends one update for every operation that it issues and one for
+every release that becomes its head. Updates travel to the bank in order.
+
+==========  ================================================================================
+Update      Effect in the bank
+==========  ================================================================================
+COUNT       increment the count of the open epoch
+CLOSE       flip the epoch and set ``closing``; if the target is then clear, send WAKE
+RELEASE     clear ``closing`` and increment the count of the open epoch
+ACQUIRE     set ``acquire``
+==========  ================================================================================
+
+The scoreboard sends at most one update per cycle, over one port. An entry
+issues a word only in the cycle in which it sends the word's update, so the
+update is in the bank's input queue before the word can even reach the
+issue link. A bank takes no acknowledgment while an update waits in its
+input queue, so an acknowledgment is never applied before the update that
+counted its operation.
+
+3.5 Freeing an entry
+--------------------
+
+Every update carries its entry index. When the bank applies an update whose
+entry is empty (the scoreboard's ``entry_empty`` vector, one bit per entry,
+read by the update's index) and the bank holds no undelivered event for that
+entry, the bank writes "none" into the record and sends a FREE event. From
+then on the bank decides the target's commands itself. An entry becomes
+empty only by issuing its last head, which always sends an update, so every
+empty entry is freed. Forwards reach an entry only from its own bank,
+through a single event register, so no forward can be in flight when the
+bank frees the entry.
+
+3.6 Choices made in the protocol
+--------------------------------
+
+The list below records what the plan left open and how it is settled.
+
+* A release that becomes the head behind an outstanding acquire closes the
+  epoch at once, so the acquire's response alone wakes it when the closed
+  epoch has already drained, and the 12-cycle bound holds.
+* Wakes are edge events. A wake is sent only on a change to clear, or on a
+  CLOSE that finds the target clear, so a waiting head receives exactly one.
+* Events from a bank leave through one register in order, so a WAKE never
+  overtakes the NEW that created its entry.
+* The entry for a command is reserved at acceptance, so the bank never
+  waits for an index.
+
+4 Pipelines
+===========
+
+4.1 Command path
+----------------
+
+A command enters the skid register in the cycle after its transfer. It
+leaves when its tag is not busy, the entry pool offers an index, the free
+descriptor slots outnumber the issue-queue occupancy, the issue queue has a
+free slot and its bank has an input-queue credit. It then claims the tag,
+takes the entry index, writes its word into the issue-queue slot, and is
+registered toward its bank. A bank takes one operation per cycle into its
+pipeline: an update first, then a command, then an acknowledgment.
+
+=======  ======================================================
+Stage    Work
+=======  ======================================================
+L        update-queue lookup; SRAM read when the row misses
+D        SRAM data out, registered
+X        forward-compare, decrement or increment, zero test,
+         decision, events
+=======  ======================================================
+
+At X the record is taken from the previous X result if the row matches,
+else from the update queue, else from the SRAM data. The result is written
+into the update queue, which writes records back to the SRAM whenever L
+does not read it. L stalls when the update queue could overflow.
+
+4.2 Acknowledgment path
+-----------------------
+
+The acknowledgment-to-issue path takes 12 cycles without contention.
+
+=======  ===============================================================
+Cycle    Work
+=======  ===============================================================
+1        acknowledgment register at the south edge
+2        acceptance test, awaiting bit cleared, table read issued
+3        table record out, bank computed, crossbar request
+4        crossbar register at the bank, taken or refused
+5        L: update-queue lookup, or SRAM read on a miss
+6        D: SRAM data out
+7        X: forward-compare, decrement, zero test
+8        WAKE in the bank's event register
+9        index match, entry decides its head
+10       ready entry selected
+11       head word into the issue output buffer
+12       ``iss_valid``
+=======  ===============================================================
+
+An acknowledgment that cannot enter its lane sets its tag's pending bit.
+The lane picks a pending tag whenever its cycle-2 stage is free. A read
+that meets a table write to the same word in the same cycle is repeated in
+the next cycle, because the register file gives no read data for that case.
+A lane requests the crossbar only while it holds a completion reservation.
+A request that loses the crossbar arbitration, or that its bank does not
+take at cycle 4, sets the pending bit again and returns the reservation.
+The bank's acceptance at cycle 4 is the commit point: from there the
+acknowledgment is applied once and its completion event is produced once.
+
+4.3 Issue path
+--------------
+
+The issue queue holds 16 slots in acceptance order. A slot is decided by
+its bank: issue, with the epoch, or held. The queue's head slot issues if
+decided for issue, and is skipped once the scoreboard has copied a held
+slot's word. A woken head takes the output buffer ahead of the queue. The
+output buffer holds two words. When a word is transferred on the issue
+link, its record (target, epoch, class, issue time) is written into the
+table and its tag's awaiting bit is set.
+
+5 Flow control and throughput
+=============================
+
+Backpressure enters only at the command link. Entries, descriptor slots,
+issue-queue slots and bank input credits are reserved at acceptance, so no
+unit downstream of the classifier waits for space that only later commands
+could free. Acknowledgments are never refused at the port. Completion
+backpressure stops the lanes, whose pending bits hold the work.
+
+With random targets, ``iss_ready`` and ``cpl_ready`` high and tags free, one
+command is accepted in every cycle. The testbench's workload prints the
+figure ``ops_per_kcycle``. The bound is 1,000.
+
+6 Clocks, resets and crossings
+==============================
+
+Every flop is reset synchronously. Each reset input passes a two-flop
+synchronizer in its own domain. After the core reset the banks clear their
+SRAMs in 256 cycles. The APB crossing is a four-phase handshake of one
+request level and one acknowledge level, each synchronized by two flops,
+with the address, data and write bit held stable under the request and the
+read data and error held stable under the acknowledge. The core's
+ready level, low during reset and the clear, is synchronized into the APB
+domain. The SDC bounds every crossing with a maximum delay of 1.25 ns and
+cuts its hold check.
