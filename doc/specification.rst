@@ -122,7 +122,10 @@ the slot, and the reserved index is returned.
 The bank applies the updates of section 3.4, and it applies acknowledgments:
 a write's acknowledgment decrements the count of its recorded epoch, and an
 acquire's clears ``acquire``. Either can make the target clear, and then a
-WAKE event goes to the record's entry.
+WAKE event goes to the record's entry. An acquire's acknowledgment that
+leaves the target not clear, because the closed epoch still drains, sends a
+WAKE with ``blocked`` set, so that the entry learns that no acquire is
+outstanding. Every WAKE carries the open epoch.
 
 3.3 Entry decisions
 -------------------
@@ -144,8 +147,12 @@ release         send CLOSE, wait for wake           send CLOSE, wait for wake
 ==============  ==================================  ====================================================
 
 A head that waits and then receives a wake issues as follows: a relaxed
-write sends COUNT, an acquire sends ACQUIRE, and a release sends RELEASE. An
-entry with no head and no follower is *empty*.
+write sends COUNT, an acquire sends ACQUIRE, and a release sends RELEASE.
+Every WAKE clears the entry's acquire bit. A WAKE with ``blocked`` set wakes
+no head. A release head takes only a WAKE whose epoch is the one that its
+own CLOSE opened, because a WAKE sent before the bank applied that CLOSE
+belongs to the previous wait. An entry with no head and no follower is
+*empty*.
 
 3.4 Updates from an entry
 -------------------------
@@ -174,8 +181,11 @@ counted its operation.
 
 Every update carries its entry index. When the bank applies an update whose
 entry is empty (the scoreboard's ``entry_empty`` vector, one bit per entry,
-read by the update's index) and the bank holds no undelivered event for that
-entry, the bank writes "none" into the record and sends a FREE event. From
+read by the update's index), the bank holds no undelivered event for that
+entry, and no other update of that entry waits at the bank's input, in its
+input queue or in stages L and D, the bank writes "none" into the record
+and sends a FREE event. An entry that issues two words in quick succession
+has two updates on the way, and only the last may free it. From
 then on the bank decides the target's commands itself. An entry becomes
 empty only by issuing its last head, which always sends an update, so every
 empty entry is freed. Forwards reach an entry only from its own bank,
@@ -196,6 +206,13 @@ The list below records what the plan left open and how it is settled.
   overtakes the NEW that created its entry.
 * The entry for a command is reserved at acceptance, so the bank never
   waits for an index.
+* A FORWARD to an entry that is empty but not yet freed becomes its head.
+* The second-row exception applies only once the release head has sent its
+  CLOSE.
+* The update queue never writes back a record whose row is in stage L or D.
+
+The faults behind the rules on WAKE and on freeing, with their
+counterexamples, are described in *Memory-Ordering Unit: Model Checking*.
 
 4 Pipelines
 ===========
@@ -223,7 +240,9 @@ X        forward-compare, decrement or increment, zero test,
 At X the record is taken from the previous X result if the row matches,
 else from the update queue, else from the SRAM data. The result is written
 into the update queue, which writes records back to the SRAM whenever L
-does not read it. L stalls when the update queue could overflow.
+does not read it, oldest first, but never a record whose row is in L or D,
+because the operation there would then miss it. L stalls when the update
+queue could overflow.
 
 4.2 Acknowledgment path
 -----------------------

@@ -1,0 +1,101 @@
+..
+   ==========================================================================
+   design_review.rst       Faults found in the plan and their fixes
+   ==========================================================================
+
+=========================================
+Memory-Ordering Unit: Design Review
+=========================================
+
+1 Scope
+=======
+
+The plan was reviewed before any design work, by reading only the
+requirements and the plan, and working concrete cases through it. A second
+set of cases was found later by the same method. Each fault below was shown
+by a failing case, and the plan was changed at its cause. The last column
+names the test or run that covers the case and whether it has run. Bench
+runs are named as in *Memory-Ordering Unit: Verification*.
+
+2 First review
+==============
+
+The findings of the first review are listed below.
+
+=====  ========  =============================================  ===============================================  ==========================================
+ID     Severity  Failing case                                   Fix                                              Covered by
+=====  ========  =============================================  ===============================================  ==========================================
+DR-1   serious   The classifier read the scoreboard three       One owner per target: the bank decides from      Murphi protocol and pipeline models;
+                 cycles before the bank decided, so a release   its record, which holds the entry index, and     bench run ``ordering`` (release behind a
+                 was appended to a freed entry and never        forwards the rest to that entry; an entry is     draining release, write behind a queued
+                 issued, and a write passed a queued acquire.   freed only by an exchange with its bank.         acquire)
+DR-2   serious   With 63 of 64 entries in use, two held         Entries, descriptor slots, issue-queue slots     Murphi pipeline model; bench run
+                 commands were accepted; the second found no    and bank credits are reserved at acceptance;     ``full``
+                 entry, stalled the pipeline and blocked the    woken heads never pass through the command
+                 heads that could free one.                     pipeline.
+DR-3   serious   Acknowledgments bypassed the pending vector    Pending bit cleared on entry to the lane and     Murphi pipeline model; bench run
+                 into a full bank and were lost, or were        set again on refusal; crossbar request only      ``burst``
+                 applied twice after a completion stall.        with a completion reservation; the bank's
+                                                                acceptance is the single commit point.
+DR-4   serious   A late acknowledgment of a tag issued before   An acknowledgment is taken only for a tag        bench runs ``errors`` and ``resets``
+                 a core reset underflowed a counter, and one    issued and awaiting it, on its own lane; the
+                 on the wrong lane read another tag's record.   rest are dropped and counted; tag reuse after
+                                                                a reset is an integration rule.
+DR-5   serious   Toggle handshakes replayed an APB write after  Four-phase level handshake, both levels 0 at     bench run ``resets``
+                 a core reset and invented one after an APB     reset; each side ignores the other until it
+                 reset.                                         has seen it at 0.
+DR-6   serious   Woken heads re-entered the command pipeline,   Woken heads are decided in the scoreboard and    bench run ``workload``, figure
+                 costing about 2 link cycles in 1,000.          issued ahead of the issue queue; each held       ``ops_per_kcycle``
+                                                                command leaves a slot for them.
+DR-7   serious   A release held behind an acquire re-entered    The entry decides from its own state and the     bench run ``ordering`` (12-cycle
+                 the command pipeline and issued 15 cycles      wake, and issues from its head register at       assertion)
+                 after the response.                            cycle 11 to 12.
+DR-8   serious   A target compare of 16 events against 64      Events carry the entry index, so the wakeup      first synthesis, cells per unit
+                 entries cost about 11,300 cells and the        match is an index decode; hold buffers are a     (``runs/``)
+                 block reached 60,000 cells.                    line of the estimate.
+DR-9   serious   The north-west quarter held the scoreboard,    Macros at the outer edges; the scoreboard        first placement, per-quarter
+                 classifier and both large SRAMs: 102% from     spans the inner corner; the floorplan script     utilization (``runs/``)
+                 flops and macros alone.                        reports each quarter.
+DR-10  moderate  Sixteen acknowledgments filled a bank's queue  Commands have priority at the bank and reserve   bench runs ``burst`` and ``workload``
+                 and stopped the link for about 32 cycles.      their input credit; acknowledgments wait in
+                                                                the pending vectors.
+DR-11  moderate  A registered ``cmd_ready`` took a command      Skid register at the link; the command waits     bench run ``errors`` (busy tag)
+                 whose tag was still in flight.                 there while its tag is busy.
+DR-12  moderate  An entry gated off during reset kept an        No clock gates are used in this design; every    four-state reset simulation (planned with
+                 unknown valid bit.                             control flop is reset synchronously.             the first full pass)
+DR-13  moderate  The kit's register-file model has the wrong    Own models of the three SRAMs with the           sign-off ``macros`` and ``gatesim``
+                 ports and ORs writes into the old word.        Liberty's pins and plain overwrite.              (planned with the first full pass)
+DR-14  minor     Drops during reset cannot be counted by a      Drops are counted only outside the core reset.   bench run ``resets``
+                 counter that the reset clears.
+DR-15  minor     The latency field was wrong after a            Latency runs from issue to processing,           bench run ``latency``
+                 completion stall.                              modulo 2^17.
+DR-16  minor     Two sections of the plan gave different        One estimate.                                    none needed
+                 estimates.
+=====  ========  =============================================  ===============================================  ==========================================
+
+3 Second review
+===============
+
+The cases of the second review are listed below, with the outcome for each.
+
+=====  ========  =============================================  ===============================================  ==========================================
+ID     Severity  Failing case                                   Fix                                              Covered by
+=====  ========  =============================================  ===============================================  ==========================================
+R2-1   serious   A release held behind an acquire, with a       A release that becomes the head behind an        bench run ``ordering`` (write, acquire and
+                 write still outstanding, got no drain event    outstanding acquire closes the epoch at once;    release on one target)
+                 when the write's acknowledgment came after     the bank wakes the entry when the target is
+                 the acquire's, or issued late.                 clear (no acquire, closed epoch drained).
+R2-2   serious   A second acknowledgment of a tag still in      An awaiting bit per tag, set at issue and        bench run ``errors``
+                 the lane pipeline decremented the counter      cleared by the first acknowledgment taken; an
+                 twice.                                         acknowledgment is taken only while it is set.
+R2-3   serious   M7 supply metal over a reserved track cuts a   Supply shapes on M7 only on unreserved tracks;   placement check script; the routed count
+                 track of the host-interface buses.             reserved tracks carry no shape of any net.       (planned with the first full pass)
+R2-4   serious   A core reset shorter than one APB cycle hung   The core's ready level stays low through the     bench run ``resets`` (short reset)
+                 a waiting APB access.                          256-cycle counter clear, so the APB side always
+                                                                sees it and ends the access with an error.
+R2-5   serious   A table read met a write to the other half of  The lane compares read and write words and       bench run ``errors`` (tags 0 and 4);
+                 the same word and got corrupted data.          repeats the read; the model returns unknown      register-file model
+                                                                data on a collision.
+R2-6   moderate  The quiescent bit read 1 while a completion    The completion queue and output register must    bench run ``latency``
+                 event waited with ``cpl_ready`` low.           be empty for quiescence.
+=====  ========  =============================================  ===============================================  ==========================================
