@@ -85,8 +85,8 @@ Bits      Field       Meaning
 A relaxed write or a release is a write. An acquire is a read whose
 response returns as its acknowledgment. The tag is assigned upstream and
 must be unique among the operations in flight. A tag is in flight from the
-cycle in which its command is accepted until its completion event has been
-queued (section 5.4).
+cycle in which its command leaves the skid register until its completion
+event has been queued (section 5.4).
 
 3.2 Issued word
 ---------------
@@ -112,8 +112,9 @@ Bits      Field       Meaning
 ========  ==========  ==========================================================
 
 The issue cycle is the cycle of the transfer on the issue link. The
-processing cycle is the cycle in which the completion event enters the
-completion queue. The latency is their difference modulo 2^17.
+processing cycle is the cycle in which the counter bank takes the
+acknowledgment, which is the single point at which it is applied. The
+latency is their difference modulo 2^17.
 
 3.4 Acknowledgment
 ------------------
@@ -181,9 +182,13 @@ link.
 256 cycles that follows, and while the STOP bit of CTRL is set. A command
 that is transferred enters a skid register. It leaves the skid register
 when its tag is not in flight, a wakeup entry and enough descriptor slots
-are free, the issue queue has room and its counter bank has room. While it
-waits, ``cmd_ready`` is low from the next cycle, and each cycle of waiting
-on a tag in flight is counted in TAG_WAIT. With targets spread over the
+are free, the issue queue has room and its counter bank has room. A command
+that will wait makes ``cmd_ready`` low from the cycle after its transfer
+until it leaves, so no command is taken behind it. The test for the wakeup
+entries, descriptor slots, issue queue and bank credits is made on the
+state before anything is returned in that cycle, so the link can close one
+cycle more than needed when a resource is nearly used up. Each cycle of
+waiting on a tag in flight is counted in TAG_WAIT. With targets spread over the
 banks, ``iss_ready`` and ``cpl_ready`` high and tags free, the link takes one
 command in every cycle.
 
@@ -212,9 +217,10 @@ counted. Those that arrive during the counter clear are dropped and counted.
 5.4 Completion link
 -------------------
 
-Each taken acknowledgment produces one completion event. Events are
-delivered in the order in which they are processed, which for different
-tags may differ from the order of the acknowledgments. ``cpl_ready`` low
+Each taken acknowledgment produces one completion event. The order in
+which the events of different tags are delivered is free: it follows
+neither the acknowledgments nor the processing, because the sixteen banks
+hand their events to the completion queue one at a time. ``cpl_ready`` low
 stalls only the processing of acknowledgments, which wait inside the unit;
 no acknowledgment is lost and the command link is not stalled by it. The
 tag is freed when its event enters the completion queue, and a command with

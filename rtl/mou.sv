@@ -103,6 +103,7 @@ module mou
 
   // entry pool
   logic                      pool_valid;
+  logic                      pool_spare;
   logic [ENTRY_W-1:0]        pool_entry;
   logic                      pool_take;
   logic [BANKS-1:0]          return_valid;
@@ -135,6 +136,11 @@ module mou
   logic [CMD_W-1:0]          held_word;
   logic                      held_done_valid;
   logic [SLOT_W-1:0]         held_done_slot;
+
+  // forwarded writes that their entry issues at once, in queue order
+  logic                      direct_valid;
+  logic [SLOT_W-1:0]         direct_slot;
+  logic                      direct_epoch;
 
   // woken heads to the issue stage
   logic                      wake_valid;
@@ -173,7 +179,7 @@ module mou
 
   // bank completions
   logic [BANKS-1:0]          bank_cpl_valid;
-  ack_info_t                 bank_cpl [BANKS];
+  cpl_info_t                 bank_cpl [BANKS];
   logic [BANKS-1:0]          bank_cpl_taken;
 
   // descriptor store
@@ -245,6 +251,7 @@ module mou
     .tag_free_valid  (tag_free_valid),
     .tag_free_tag    (tag_free_tag),
     .pool_valid      (pool_valid),
+    .pool_spare      (pool_spare),
     .pool_entry      (pool_entry),
     .pool_take       (pool_take),
     .desc_free_count (desc_free_count),
@@ -273,6 +280,7 @@ module mou
     ) u_bank (
       .clk            (clk),
       .rst            (rst),
+      .now            (now),
       .init_done      (bank_init_done[b]),
       .cmd_valid      (bank_cmd_valid[b]),
       .cmd            (bank_cmd),
@@ -376,6 +384,7 @@ module mou
     .return_valid     (return_valid),
     .return_entry     (return_entry),
     .pool_valid       (pool_valid),
+    .pool_spare       (pool_spare),
     .pool_entry       (pool_entry),
     .pool_take        (pool_take),
     .entry_empty      (entry_empty),
@@ -383,6 +392,9 @@ module mou
     .held_word        (held_word),
     .held_done_valid  (held_done_valid),
     .held_done_slot   (held_done_slot),
+    .direct_valid     (direct_valid),
+    .direct_slot      (direct_slot),
+    .direct_epoch     (direct_epoch),
     .update_valid     (update_valid),
     .update_word      (update_word),
     .update_pop       (update_pop),
@@ -455,6 +467,9 @@ module mou
     .held_word       (held_word),
     .held_done_valid (held_done_valid),
     .held_done_slot  (held_done_slot),
+    .direct_valid    (direct_valid),
+    .direct_slot     (direct_slot),
+    .direct_epoch    (direct_epoch),
     .wake_valid      (wake_valid),
     .wake_word       (wake_word),
     .wake_epoch      (wake_epoch),
@@ -475,7 +490,6 @@ module mou
   mou_completion u_cpl (
     .clk             (clk),
     .rst             (rst),
-    .now             (now),
     .bank_valid      (bank_cpl_valid),
     .bank_cpl        (bank_cpl),
     .bank_taken      (bank_cpl_taken),
@@ -494,12 +508,24 @@ module mou
   // ==========================================================================
   // Quiescence
   // ==========================================================================
+  // The idle signals are registered together first, so that the bit still
+  // describes one instant while the AND crosses the whole block.
+  logic [BANKS-1:0] bank_idle_q;
+  logic [LANES-1:0] lane_idle_q;
+  logic [5:0]       unit_idle_q;
+
   always_ff @(posedge clk) begin
-    if (rst)
-      quiescent <= 1'b0;
-    else
-      quiescent <= tags_idle & classifier_idle & (&bank_idle) & (&lane_idle) &
-                   crossbar_idle & issue_idle & completion_idle & scoreboard_idle;
+    if (rst) begin
+      bank_idle_q <= '0;
+      lane_idle_q <= '0;
+      unit_idle_q <= '0;
+      quiescent   <= 1'b0;
+    end else begin
+      bank_idle_q <= bank_idle;
+      lane_idle_q <= lane_idle;
+      unit_idle_q <= {tags_idle, classifier_idle, crossbar_idle, issue_idle, completion_idle, scoreboard_idle};
+      quiescent   <= (&bank_idle_q) & (&lane_idle_q) & (&unit_idle_q);
+    end
   end
 
   // ==========================================================================

@@ -23,7 +23,6 @@ package mou_pkg;
   localparam int SLOT_W    = 4;
   localparam int DESC_SLOTS = 512;
   localparam int DESC_W    = 9;
-  localparam int INIT_ROWS = 256;
 
   localparam logic [ENTRY_W-1:0] ENTRY_NONE = '1;
 
@@ -107,6 +106,17 @@ package mou_pkg;
   } ack_info_t;
 
   // ------------------------------------------------------------------------
+  // Completion from a counter bank, stamped when the bank takes it
+  // ------------------------------------------------------------------------
+  typedef struct packed {
+    logic [TAG_W-1:0]  tag;
+    op_class_t         op_class;
+    logic [TGT_W-1:0]  target;
+    logic              epoch;
+    logic [TIME_W-1:0] latency;
+  } cpl_info_t;
+
+  // ------------------------------------------------------------------------
   // Scoreboard entry to counter bank, in order per bank
   // ------------------------------------------------------------------------
   typedef enum logic [1:0] {
@@ -154,15 +164,14 @@ package mou_pkg;
   // ------------------------------------------------------------------------
   // Completion event word
   // ------------------------------------------------------------------------
-  function automatic logic [CPL_W-1:0] completion_word(input ack_info_t info,
-                                                       input logic [TIME_W-1:0] latency);
+  function automatic logic [CPL_W-1:0] completion_word(input cpl_info_t info);
     logic [CPL_W-1:0] word;
     word        = '0;
     word[9:0]   = info.tag;
     word[11:10] = info.op_class;
     word[23:12] = info.target;
     word[24]    = info.epoch;
-    word[41:25] = latency;
+    word[41:25] = info.latency;
     return word;
   endfunction
 

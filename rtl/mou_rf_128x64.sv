@@ -1,5 +1,5 @@
 // ============================================================================
-// mou_rf_128x64.sv         (interface stub)
+// mou_rf_128x64.sv         Wrapper of the 128x64 register file
 // ============================================================================
 
 module mou_rf_128x64 (
@@ -12,4 +12,17 @@ module mou_rf_128x64 (
   input  logic [63:0]  write_data,
   input  logic [63:0]  write_mask
 );
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read_en),
+    .raddr_in  (read_addr),
+    .rdata_out (read_data),
+    .wclk      (clk),
+    .wen_in    (write_en),
+    .waddr_in  (write_addr),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask)
+  );
+
 endmodule

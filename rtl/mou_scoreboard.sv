@@ -1,5 +1,5 @@
 // ============================================================================
-// mou_scoreboard.sv        (interface stub)
+// mou_scoreboard.sv        Wakeup scoreboard of held heads
 // ============================================================================
 
 module mou_scoreboard
@@ -18,6 +18,7 @@ module mou_scoreboard
   input  logic [ENTRY_W-1:0]   return_entry [BANKS],
 
   output logic                 pool_valid,
+  output logic                 pool_spare,
   output logic [ENTRY_W-1:0]   pool_entry,
   input  logic                 pool_take,
 
@@ -27,6 +28,10 @@ module mou_scoreboard
   input  logic [CMD_W-1:0]     held_word,
   output logic                 held_done_valid,
   output logic [SLOT_W-1:0]    held_done_slot,
+
+  output logic                 direct_valid,
+  output logic [SLOT_W-1:0]    direct_slot,
+  output logic                 direct_epoch,
 
   output logic [BANKS-1:0]     update_valid,
   output bank_update_t         update_word,
@@ -59,4 +64,613 @@ module mou_scoreboard
   output logic [ENTRY_W:0]     entries_used,
   output logic                 idle
 );
+
+  localparam int EVENT_BITS   = $bits(bank_event_t);
+  localparam int UPDATE_DEPTH = 4;
+  localparam int CREDIT_W     = 3;
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+  logic [CMD_W-1:0]   head_word [ENTRIES];
+  logic [BANK_W-1:0]  entry_bank [ENTRIES];
+  logic [DESC_W-1:0]  list_head [ENTRIES];
+  logic [DESC_W-1:0]  list_tail [ENTRIES];
+  logic [ENTRIES-1:0] entry_epoch;
+  logic [ENTRIES-1:0] candidate;
+  logic [ENTRIES-1:0] close_wanted;
+  logic [ENTRIES-1:0] blocked;
+  logic [ENTRIES-1:0] busy;
+  logic [ENTRIES-1:0] oneoff_ok;
+  logic [ENTRIES-1:0] list_valid;
+
+  logic [ENTRIES-1:0] forward_hold;
+  logic [ENTRIES-1:0] wake_hit;
+  logic [ENTRIES-1:0] wake_hit_epoch;
+  logic [ENTRIES-1:0] wake_hit_blocked;
+  logic [ENTRIES-1:0] free_hit;
+  logic [ENTRIES-1:0] back_hit;
+  logic [ENTRIES-1:0] stage_select;
+  logic [ENTRIES-1:0] select;
+  logic [ENTRIES-1:0] pop_select;
+  logic [ENTRIES-1:0] load_select;
+
+  logic               do_create;
+  logic               do_head;
+  logic               do_oneoff;
+  logic               do_append;
+  logic               issue_fire;
+  logic               close_fire;
+  logic               promote_pop;
+  logic               pop_last;
+  logic [DESC_W-1:0]  pop_next;
+  logic               load_valid;
+  logic [CMD_W-1:0]   head_load_word;
+
+  logic               stage_valid;
+  logic               stage_forward;
+  logic [ENTRY_W-1:0] stage_entry;
+  logic [SLOT_W-1:0]  stage_slot;
+  op_class_t          stage_class;
+  logic               stage_epoch;
+  logic               stage_blocked;
+  logic [BANK_W-1:0]  stage_bank;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    mou_scoreboard_entry u_entry (
+      .clk            (clk),
+      .rst            (rst),
+      .create         (do_create && stage_select[e]),
+      .create_bank    (stage_bank),
+      .create_epoch   (stage_epoch),
+      .create_blocked (stage_blocked),
+      .forward_hold   (forward_hold[e]),
+      .forward_head   (do_head && stage_select[e]),
+      .forward_class  (stage_class),
+      .forward_append (do_append && stage_select[e]),
+      .append_slot    (desc_alloc_slot),
+      .wake           (wake_hit[e]),
+      .wake_epoch     (wake_hit_epoch[e]),
+      .wake_blocked   (wake_hit_blocked[e]),
+      .issue          (issue_fire && select[e]),
+      .close_sent     (close_fire && select[e]),
+      .pop            (promote_pop && pop_select[e]),
+      .pop_last       (pop_last),
+      .pop_next       (pop_next),
+      .load           (load_select[e]),
+      .load_word      (head_load_word),
+      .head_word      (head_word[e]),
+      .bank           (entry_bank[e]),
+      .epoch          (entry_epoch[e]),
+      .candidate      (candidate[e]),
+      .close_wanted   (close_wanted[e]),
+      .blocked        (blocked[e]),
+      .busy           (busy[e]),
+      .oneoff_ok      (oneoff_ok[e]),
+      .list_valid     (list_valid[e]),
+      .list_head      (list_head[e]),
+      .list_tail      (list_tail[e]),
+      .empty          (entry_empty[e])
+    );
+  end
+
+  // ==========================================================================
+  // Event intake
+  // ==========================================================================
+  // WAKE and FREE are taken from every bank in every cycle. NEW and FORWARD
+  // take turns, one per cycle, into the stage that reads the held word. A
+  // WAKE carries the open epoch of the record that sent it.
+  logic [BANKS-1:0]      order_request;
+  logic [BANKS-1:0]      notice;
+  logic [BANKS-1:0]      order_grant;
+  logic [BANKS-1:0]      order_last;
+  logic                  order_take;
+  logic [EVENT_BITS-1:0] order_bits;
+  bank_event_t           order_event;
+  logic [BANK_W-1:0]     order_bank;
+  logic                  stage_stall;
+  logic                  stage_done;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_intake
+    assign order_request[b] = event_valid[b] && (event_word[b].kind == EVENT_NEW || event_word[b].kind == EVENT_FORWARD);
+    assign notice[b]        = event_valid[b] && !order_request[b];
+  end
+
+  mou_scoreboard_pick #(
+    .WIDTH (BANKS)
+  ) u_order_pick (
+    .request (order_request),
+    .last    (order_last),
+    .grant   (order_grant)
+  );
+
+  always_comb begin
+    order_bits = '0;
+    order_bank = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      order_bits = order_bits | ({EVENT_BITS{order_grant[b]}} & event_word[b]);
+      order_bank = order_bank | (order_grant[b] ? BANK_W'(b) : '0);
+    end
+  end
+
+  assign order_event = bank_event_t'(order_bits);
+  assign order_take  = |order_request && !stage_stall;
+  assign event_taken = notice | (order_take ? order_grant : '0);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      order_last <= {1'b1, {(BANKS-1){1'b0}}};
+    else if (order_take)
+      order_last <= order_grant;
+  end
+
+  // A FORWARD keeps its entry from reading empty from the edge that takes it
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_hold
+    assign forward_hold[e] = (order_take && order_event.kind == EVENT_FORWARD && order_event.entry == ENTRY_W'(e)) ||
+                             (stage_stall && stage_select[e]);
+  end
+
+  // ==========================================================================
+  // NEW and FORWARD stage
+  // ==========================================================================
+  logic               stage_busy;
+  logic               stage_oneoff_ok;
+  logic               stage_list;
+  logic               stage_waits;
+  logic [DESC_W-1:0]  stage_tail;
+  logic [BANK_W-1:0]  stage_entry_bank;
+  logic               stage_entry_epoch;
+  logic               stage_oneoff_fits;
+  logic               oneoff_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid   <= 1'b0;
+      stage_forward <= 1'b0;
+      stage_entry   <= '0;
+      stage_slot    <= '0;
+      stage_class   <= CLASS_RELAXED;
+      stage_epoch   <= 1'b0;
+      stage_blocked <= 1'b0;
+      stage_bank    <= '0;
+    end else if (order_take) begin
+      stage_valid   <= 1'b1;
+      stage_forward <= order_event.kind == EVENT_FORWARD;
+      stage_entry   <= order_event.entry;
+      stage_slot    <= order_event.slot;
+      stage_class   <= order_event.op_class;
+      stage_epoch   <= order_event.epoch;
+      stage_blocked <= order_event.blocked;
+      stage_bank    <= order_bank;
+    end else if (stage_done) begin
+      stage_valid   <= 1'b0;
+    end
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_stage_select
+    assign stage_select[e] = stage_valid && stage_entry == ENTRY_W'(e);
+  end
+
+  always_comb begin
+    stage_tail        = '0;
+    stage_entry_bank  = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      stage_tail       = stage_tail | ({DESC_W{stage_select[e]}} & list_tail[e]);
+      stage_entry_bank = stage_entry_bank | ({BANK_W{stage_select[e]}} & entry_bank[e]);
+    end
+  end
+
+  assign stage_busy        = |(stage_select & busy);
+  assign stage_oneoff_ok   = |(stage_select & oneoff_ok);
+  assign stage_list        = |(stage_select & list_valid);
+  assign stage_waits       = |(stage_select & blocked);
+  assign stage_entry_epoch = |(stage_select & entry_epoch);
+
+  // A FORWARD waits for an offered descriptor slot whether or not it needs one.
+  // Slots are reserved at acceptance, so the wait ends within two cycles.
+  // Heads are loaded over one bus, so a new head also waits for a cycle in
+  // which no follower is promoted.
+  assign stage_stall = stage_valid && ((stage_forward && !desc_alloc_valid) || (load_valid && (!stage_forward || !stage_busy)));
+  assign stage_done  = stage_valid && !stage_stall;
+
+  // Relaxed write behind a closing release with no followers issues at once
+  assign stage_oneoff_fits = stage_class == CLASS_RELAXED && stage_oneoff_ok && !oneoff_valid;
+
+  assign head_load_word = load_valid ? desc_read_word : held_word;
+
+  assign do_create = stage_done && !stage_forward;
+  assign do_head   = stage_done && stage_forward && !stage_busy;
+  assign do_oneoff = stage_done && stage_forward && stage_busy && stage_oneoff_fits;
+  assign do_append = stage_done && stage_forward && stage_busy && !stage_oneoff_fits;
+
+  assign held_slot       = stage_slot;
+  // A one-off write stays in its issue-queue slot and issues from there in
+  // acceptance order, so it cannot pass an earlier write to its target that
+  // the bank let issue at once.
+  assign held_done_valid = stage_done && !do_oneoff;
+  assign held_done_slot  = stage_slot;
+  assign desc_alloc_take = do_append;
+
+  // Follower write and link, registered toward the descriptor store
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_write_valid <= 1'b0;
+      link_write_valid <= 1'b0;
+      desc_write_slot  <= '0;
+      link_write_slot  <= '0;
+      link_write_next  <= '0;
+    end else begin
+      desc_write_valid <= do_append;
+      link_write_valid <= do_append && stage_list;
+      desc_write_slot  <= desc_alloc_slot;
+      link_write_slot  <= stage_tail;
+      link_write_next  <= desc_alloc_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (do_append)
+      desc_write_word <= held_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      held_pulse <= 1'b0;
+    else
+      held_pulse <= do_create || do_append || (do_head && (stage_class == CLASS_RELEASE || stage_waits));
+  end
+
+  // ==========================================================================
+  // Wakes, frees and returned indices
+  // ==========================================================================
+  logic [BANKS-1:0]   notice_valid;
+  logic [BANKS-1:0]   notice_wake;
+  logic [BANKS-1:0]   notice_epoch;
+  logic [BANKS-1:0]   notice_blocked;
+  logic [ENTRY_W-1:0] notice_entry [BANKS];
+  logic [BANKS-1:0]   back_valid;
+  logic [ENTRY_W-1:0] back_entry [BANKS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      notice_valid <= '0;
+      back_valid   <= '0;
+    end else begin
+      notice_valid <= notice;
+      back_valid   <= return_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      notice_wake[b]  <= event_word[b].kind == EVENT_WAKE;
+      notice_epoch[b] <= event_word[b].epoch;
+      notice_blocked[b] <= event_word[b].blocked;
+      notice_entry[b] <= event_word[b].entry;
+      back_entry[b]   <= return_entry[b];
+    end
+  end
+
+  always_comb begin
+    wake_hit       = '0;
+    wake_hit_epoch = '0;
+    wake_hit_blocked = '0;
+    free_hit       = '0;
+    back_hit       = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        wake_hit[e]       = wake_hit[e] | (notice_valid[b] && notice_wake[b] && notice_entry[b] == ENTRY_W'(e));
+        wake_hit_epoch[e] = wake_hit_epoch[e] | (notice_valid[b] && notice_wake[b] && notice_epoch[b] && notice_entry[b] == ENTRY_W'(e));
+        wake_hit_blocked[e] = wake_hit_blocked[e] | (notice_valid[b] && notice_wake[b] && notice_blocked[b] && notice_entry[b] == ENTRY_W'(e));
+        free_hit[e] = free_hit[e] | (notice_valid[b] && !notice_wake[b] && notice_entry[b] == ENTRY_W'(e));
+        back_hit[e] = back_hit[e] | (back_valid[b] && back_entry[b] == ENTRY_W'(e));
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Entry pool
+  // ==========================================================================
+  logic [ENTRIES-1:0] pool_free_map;
+  logic               pool_all_free;
+
+  // Another entry is free besides the one offered
+  assign pool_spare = |pool_free_map;
+
+  mou_scoreboard_pool #(
+    .ENTRIES (ENTRIES)
+  ) u_pool (
+    .clk             (clk),
+    .rst             (rst),
+    .release_entries (free_hit | back_hit),
+    .offer_valid     (pool_valid),
+    .offer_entry     (pool_entry),
+    .offer_take      (pool_take),
+    .free_map        (pool_free_map),
+    .used            (entries_used),
+    .all_free        (pool_all_free)
+  );
+
+  // ==========================================================================
+  // Issue selection
+  // ==========================================================================
+  // One ready or closing entry is picked per cycle and registered one-hot,
+  // and its head word is read out in the next cycle. The one-off relaxed
+  // write goes first, and its entry is held back until it has issued.
+  logic               select_valid;
+  logic               select_done;
+  logic [ENTRIES-1:0] oneoff_mask;
+  logic [ENTRIES-1:0] pick_request;
+  logic [ENTRIES-1:0] pick;
+  logic [SLOT_W-1:0]  oneoff_slot;
+  logic [ROW_W-1:0]   oneoff_row;
+  logic [ENTRY_W-1:0] oneoff_entry;
+  logic [BANK_W-1:0]  oneoff_bank;
+  logic               oneoff_epoch;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_oneoff_mask
+    assign oneoff_mask[e] = oneoff_valid && oneoff_entry == ENTRY_W'(e);
+  end
+
+  assign pick_request = candidate & ~oneoff_mask & ~(select_valid ? select : '0);
+
+  mou_scoreboard_pick #(
+    .WIDTH (ENTRIES)
+  ) u_issue_pick (
+    .request (pick_request),
+    .last    (select),
+    .grant   (pick)
+  );
+
+  // select keeps the last pick while no entry is selected, for the rotation
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid <= 1'b0;
+      select       <= {1'b1, {(ENTRIES-1){1'b0}}};
+    end else if (!select_valid || select_done) begin
+      select_valid <= |pick_request;
+      if (|pick_request)
+        select <= pick;
+    end
+  end
+
+  // ==========================================================================
+  // Head read-out and update port
+  // ==========================================================================
+  logic [CMD_W-1:0]    select_word;
+  logic [BANK_W-1:0]   select_bank;
+  logic [DESC_W-1:0]   select_list_head;
+  logic [ENTRY_W-1:0]  select_index;
+  logic                select_epoch;
+  logic                select_close;
+  logic                select_list;
+  logic                select_blocked;
+  logic                present;
+  logic [BANK_W-1:0]   out_bank;
+  logic                credit_ok;
+  logic                promote_full;
+  logic                wake_fire;
+  logic                oneoff_fire;
+  logic                update_fire;
+  op_class_t           wake_class;
+  update_kind_t        update_kind;
+  logic [CREDIT_W-1:0] credit [BANKS];
+
+  always_comb begin
+    select_word      = '0;
+    select_bank      = '0;
+    select_list_head = '0;
+    select_index     = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      select_word      = select_word | ({CMD_W{select[e]}} & head_word[e]);
+      select_bank      = select_bank | ({BANK_W{select[e]}} & entry_bank[e]);
+      select_list_head = select_list_head | ({DESC_W{select[e]}} & list_head[e]);
+      select_index     = select_index | (select[e] ? ENTRY_W'(e) : '0);
+    end
+  end
+
+  assign select_epoch   = |(select & entry_epoch);
+  assign select_close   = |(select & close_wanted);
+  assign select_list    = |(select & list_valid);
+
+  // An entry that the NEW and FORWARD stage changes in this cycle waits a cycle
+  assign select_blocked = |(select & stage_select);
+  assign present        = select_valid && !select_blocked;
+
+  assign out_bank  = oneoff_valid ? oneoff_bank : select_bank;
+  assign credit_ok = credit[out_bank] != '0;
+
+  // The one-off write has the update port first; its word issues later from
+  // the issue queue, after its COUNT is on the way to the bank.
+  assign oneoff_fire = oneoff_valid && credit_ok;
+  assign wake_valid  = credit_ok && !promote_full && !oneoff_valid && present && !select_close;
+  assign close_fire  = credit_ok && !oneoff_valid && present && select_close;
+  assign wake_fire   = wake_valid && wake_take;
+  assign issue_fire  = wake_fire;
+  assign update_fire = wake_fire || close_fire || oneoff_fire;
+  assign select_done = issue_fire || close_fire;
+
+  assign direct_valid = oneoff_fire;
+  assign direct_slot  = oneoff_slot;
+  assign direct_epoch = oneoff_epoch;
+
+  // The completion of an acquire carries epoch 0
+  assign wake_word  = select_word;
+  assign wake_class = cmd_class(wake_word);
+  assign wake_epoch = wake_class != CLASS_ACQUIRE && select_epoch;
+
+  always_comb begin
+    update_kind = UPDATE_COUNT;
+    if (close_fire)
+      update_kind = UPDATE_CLOSE;
+    else if (oneoff_fire)
+      update_kind = UPDATE_COUNT;
+    else if (wake_class == CLASS_RELEASE)
+      update_kind = UPDATE_RELEASE;
+    else if (wake_class == CLASS_ACQUIRE)
+      update_kind = UPDATE_ACQUIRE;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_valid <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++)
+        update_valid[b] <= update_fire && out_bank == BANK_W'(b);
+    end
+  end
+
+  // CLOSE carries the epoch that it opens
+  always_ff @(posedge clk) begin
+    if (update_fire) begin
+      update_word.kind  <= update_kind;
+      update_word.row   <= oneoff_valid ? oneoff_row : target_row(cmd_target(wake_word));
+      update_word.entry <= oneoff_valid ? oneoff_entry : select_index;
+      update_word.epoch <= oneoff_valid ? oneoff_epoch : select_epoch ^ close_fire;
+    end
+  end
+
+  // Update-queue credits
+  for (genvar b = 0; b < BANKS; b++) begin : g_credit
+    always_ff @(posedge clk) begin
+      if (rst)
+        credit[b] <= CREDIT_W'(UPDATE_DEPTH);
+      else
+        credit[b] <= credit[b] + CREDIT_W'(update_pop[b]) - CREDIT_W'(update_fire && out_bank == BANK_W'(b));
+    end
+  end
+
+  // ==========================================================================
+  // One-off relaxed write
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oneoff_valid <= 1'b0;
+      oneoff_entry <= '0;
+      oneoff_bank  <= '0;
+      oneoff_epoch <= 1'b0;
+    end else if (do_oneoff) begin
+      oneoff_valid <= 1'b1;
+      oneoff_entry <= stage_entry;
+      oneoff_bank  <= stage_entry_bank;
+      oneoff_epoch <= stage_entry_epoch;
+    end else if (oneoff_fire) begin
+      oneoff_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (do_oneoff) begin
+      oneoff_slot <= stage_slot;
+      oneoff_row  <= target_row(cmd_target(held_word));
+    end
+  end
+
+  // ==========================================================================
+  // Promotion of the first follower
+  // ==========================================================================
+  logic [1:0]         promote_valid;
+  logic [ENTRY_W-1:0] promote_entry [2];
+  logic [DESC_W-1:0]  promote_slot [2];
+  logic               promote_push;
+  logic [DESC_W-1:0]  pop_tail;
+  logic [ENTRY_W-1:0] load_entry;
+
+  assign promote_push = issue_fire && select_list;
+  assign promote_pop  = promote_valid[0] && desc_read_accept;
+  assign promote_full = promote_valid[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      promote_valid    <= '0;
+      promote_entry[0] <= '0;
+      promote_entry[1] <= '0;
+      promote_slot[0]  <= '0;
+      promote_slot[1]  <= '0;
+    end else begin
+      if (promote_pop) begin
+        promote_valid[0] <= promote_valid[1];
+        promote_entry[0] <= promote_entry[1];
+        promote_slot[0]  <= promote_slot[1];
+        promote_valid[1] <= 1'b0;
+      end
+      if (promote_push && (promote_pop ? !promote_valid[1] : !promote_valid[0])) begin
+        promote_valid[0] <= 1'b1;
+        promote_entry[0] <= select_index;
+        promote_slot[0]  <= select_list_head;
+      end else if (promote_push) begin
+        promote_valid[1] <= 1'b1;
+        promote_entry[1] <= select_index;
+        promote_slot[1]  <= select_list_head;
+      end
+    end
+  end
+
+  assign desc_read_valid = promote_valid[0];
+  assign desc_read_slot  = promote_slot[0];
+  assign link_read_slot  = promote_slot[0];
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_pop_select
+    assign pop_select[e]  = promote_valid[0] && promote_entry[0] == ENTRY_W'(e);
+    assign load_select[e] = load_valid && load_entry == ENTRY_W'(e);
+  end
+
+  always_comb begin
+    pop_tail = '0;
+    for (int e = 0; e < ENTRIES; e++)
+      pop_tail = pop_tail | ({DESC_W{pop_select[e]}} & list_tail[e]);
+  end
+
+  // The link written in the previous cycle is not yet in the store
+  assign pop_last = promote_slot[0] == pop_tail;
+  assign pop_next = (link_write_valid && link_write_slot == promote_slot[0]) ? link_write_next : link_read_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_free_valid <= 1'b0;
+      desc_free_slot  <= '0;
+      load_valid      <= 1'b0;
+      load_entry      <= '0;
+    end else begin
+      desc_free_valid <= promote_pop;
+      desc_free_slot  <= promote_slot[0];
+      load_valid      <= promote_pop;
+      load_entry      <= promote_entry[0];
+    end
+  end
+
+  // ==========================================================================
+  // Idle
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst)
+      idle <= 1'b0;
+    else
+      idle <= pool_all_free && !stage_valid && !(|notice_valid) && !(|back_valid) && !oneoff_valid &&
+              !select_valid && !(|promote_valid) && !load_valid && !(|update_valid) &&
+              !desc_write_valid && !desc_free_valid;
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int b = 0; b < BANKS; b++) begin
+        assert (!event_valid[b] || int'(event_word[b].entry) < ENTRIES);
+        assert (!return_valid[b] || int'(return_entry[b]) < ENTRIES);
+        assert (credit[b] <= CREDIT_W'(UPDATE_DEPTH));
+        assert (!(update_pop[b] && credit[b] == CREDIT_W'(UPDATE_DEPTH)));
+      end
+      for (int e = 0; e < ENTRIES; e++)
+        assert (!(order_take && order_event.entry == ENTRY_W'(e) && pool_free_map[e]));
+      assert (!(order_take && pool_valid && pool_entry == order_event.entry));
+      assert ((free_hit & busy) == '0);
+      assert ((wake_hit & free_hit) == '0);
+      assert (!update_fire || credit_ok);
+      assert (!pool_take || pool_valid);
+      assert (!desc_alloc_take || desc_alloc_valid);
+    end
+  end
+
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// mou_sram_256x128.sv      (interface stub)
+// mou_sram_256x128.sv      Wrapper of the 256x128 descriptor SRAM
 // ============================================================================
 
 module mou_sram_256x128 (
@@ -10,4 +10,14 @@ module mou_sram_256x128 (
   input  logic [127:0] wdata,
   output logic [127:0] rdata
 );
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
 endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// mou_sram_256x32.sv       (interface stub)
+// mou_sram_256x32.sv       Counter record SRAM wrapper
 // ============================================================================
 
 module mou_sram_256x32 (
@@ -10,4 +10,14 @@ module mou_sram_256x32 (
   input  logic [31:0] wdata,
   output logic [31:0] rdata
 );
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
 endmodule
