@@ -62,13 +62,16 @@ module mou_issue
   logic [SLOT_W:0]   count;
   logic              queue_load;
   logic              skip;
-  logic              pop;
+  logic              load_second;
+  logic [SLOT_W-1:0] second;
+  logic [1:0]        pops;
 
   assign alloc_ready = count != (SLOT_W+1)'(IQ_DEPTH);
   assign alloc_slot  = tail;
   assign queue_count = count;
 
-  assign pop = queue_load || skip;
+  assign second = head + 1'b1;
+  assign pops   = 2'(queue_load) + 2'(skip);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -76,9 +79,9 @@ module mou_issue
       tail  <= '0;
       count <= '0;
     end else begin
-      head  <= head + SLOT_W'(pop);
+      head  <= head + SLOT_W'(pops);
       tail  <= tail + SLOT_W'(alloc_valid);
-      count <= count + (SLOT_W+1)'(alloc_valid) - (SLOT_W+1)'(pop);
+      count <= count + (SLOT_W+1)'(alloc_valid) - (SLOT_W+1)'(pops);
     end
   end
 
@@ -152,15 +155,29 @@ module mou_issue
   logic             load_epoch;
   logic             transfer;
 
-  // Woken heads go first, so a queue head waits while one is offered
-  assign room       = !buffer_valid[1];
-  assign head_issue = count != '0 && slot_state[head] == SLOT_ISSUE;
-  assign wake_take  = wake_valid && room;
-  assign queue_load = room && !wake_valid && head_issue;
-  assign skip       = count != '0 && slot_state[head] == SLOT_COPIED;
-  assign load       = wake_take || queue_load;
-  assign load_word  = wake_valid ? wake_word : slot_word[head];
-  assign load_epoch = wake_valid ? wake_epoch : slot_epoch[head];
+  // Woken heads go first, so a queue head waits while one is offered. A held
+  // slot is skipped in the same cycle as the slot behind it issues, so that
+  // it leaves its issue cycle to the woken head that it later becomes.
+  assign room        = !buffer_valid[1];
+  assign head_issue  = count != '0 && slot_state[head] == SLOT_ISSUE;
+  assign skip        = count != '0 && slot_state[head] == SLOT_COPIED;
+  assign load_second = skip && count > (SLOT_W+1)'(1) && slot_state[second] == SLOT_ISSUE;
+  assign wake_take   = wake_valid && room;
+  assign queue_load  = room && !wake_valid && (head_issue || load_second);
+  assign load        = wake_take || queue_load;
+
+  always_comb begin
+    if (wake_valid) begin
+      load_word  = wake_word;
+      load_epoch = wake_epoch;
+    end else if (skip) begin
+      load_word  = slot_word[second];
+      load_epoch = slot_epoch[second];
+    end else begin
+      load_word  = slot_word[head];
+      load_epoch = slot_epoch[head];
+    end
+  end
 
   assign iss_valid = buffer_valid[0];
   assign iss_data  = buffer_word[0];
