@@ -1,0 +1,75 @@
+# ==============================================================================
+# tools.mk                 Command lines of synthesis, layout and checks
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Synthesis (gatesyn)
+# ------------------------------------------------------------------------------
+
+# $(call synthesize,OUT_DIR,SDC,SOURCES): netlist, reports and stages in OUT_DIR
+define synthesize
+gatesyn tools/synth.tcl $(1) $(THREADS) $(TOP) $(2) $(3)
+endef
+
+# $(call reference,OUT_FILE,SOURCES,LIBERTY): word-level reference of the RTL without the scan outputs
+define reference
+gatesyn ref --top $(TOP) --threads $(THREADS) $(foreach lib,$(3),--lib $(lib)) --remove-port scan_out \
+    --findings $(1).findings -o $(1) $(2)
+endef
+
+# ------------------------------------------------------------------------------
+# Layout (laypnr)
+# ------------------------------------------------------------------------------
+
+# $(call layout,SCRIPT): one layout stage, with its variables in the environment
+define layout
+laypnr -exit $(1)
+endef
+
+# Hooks that the routing stage sources, with the trunk nets in trunk_nets
+export ROUTE_HOOKS = $(CURDIR)/tools/route_hook.tcl
+
+# Messages of the layout tool that mean an SDC name matched nothing, an
+# endpoint is unconstrained or an input has no delay
+LAYOUT_SDC_FAULTS = STA-0349|STA-0350|STA-0363|STA-0366|STA-0367|STA-0471|unconstrained endpoints|missing set_input_delay|missing set_output_delay
+
+# ------------------------------------------------------------------------------
+# Equivalence (eqcheck)
+# ------------------------------------------------------------------------------
+
+EQUIVALENCE_WALL = 900
+
+# $(call equivalence,JOB): run in the job's own folder, with the inputs one level below
+define equivalence
+cd $(dir $(1)) && eqcheck --config $(notdir $(1))
+endef
+
+# $(call equivalence_job,REFERENCE,NETLIST,LIBERTY,HINTS): the job file, on standard output
+define equivalence_job
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['$(1)', '$(1).boxes']" \
+  "  - ['$(2)', '$(1).boxes']" \
+  "verilog_design1_top: '$(TOP)'" \
+  "verilog_design2_top: '$(TOP)'" \
+  "liberty_files: [$(3)]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['clk', 'apb_pclk']" \
+  "control_rule: off" \
+  "constants: {scan_en: 0, scan_mode: 0}" \
+  "hints: ['$(4)']" \
+  "report_json: report.json" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: $(EQUIVALENCE_WALL)"
+endef
+
+# ------------------------------------------------------------------------------
+# Simulation (poppy)
+# ------------------------------------------------------------------------------
+
+# $(call simulate,FILE_LIST,TOP,SEED)
+define simulate
+poppy sim -f $(1) --top $(2) --seed $(3)
+endef
