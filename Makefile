@@ -1,0 +1,284 @@
+# ==============================================================================
+# Makefile                 Build and checks of the mou block
+# ==============================================================================
+
+include flow/settings.mk
+include tools/tools.mk
+
+DESIGN   := mou
+BUILD    := build/$(DESIGN)
+STAMPS   := $(BUILD)/stamps
+LOGS     := $(CURDIR)/$(BUILD)/logs
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP      ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC := constraints/mou_flow.sdc
+
+export FLOW_DIR      := $(CURDIR)/flow
+export RESULTS       := $(CURDIR)/$(BUILD)
+export SDC           := $(CURDIR)/$(FLOW_SDC)
+export SYNTH_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
+
+.PHONY: all synth floorplan power scan place cts route fill gds signoff picture ci-flow ci-equiv ci-floorplan-check \
+        check-placed-design check-cases manufacturing-counts signoff-early clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# ------------------------------------------------------------------------------
+# Stamps and stages
+# ------------------------------------------------------------------------------
+
+# A stamp is rewritten only when the content of its inputs or settings changes,
+# so a stage runs again only then, whatever the files' dates say
+define stamp
+@mkdir -p $(STAMPS)
+@{ $(foreach v,$(2),printf '%s=%s\n' '$(v)' '$($(v))';) cat $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call stage,NAME,COMMAND): one step, its output in logs/NAME.log
+define stage
+@mkdir -p $(LOGS)
+@echo "stage $(1)"
+@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }
+endef
+
+LAYOUT_INPUTS := flow/libraries.tcl $(BUILD)/rules.tcl $(FLOW_SDC)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(BUILD)/synth/units.txt
+
+SYNTH_COMMAND = $(call synthesize,$(patsubst %/,%,$(dir $(SYNTH_NETLIST))),$(FLOW_SDC),$(RTL))
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL) $(FLOW_SDC) tools/synth.tcl,SYNTH_COMMAND)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(@D)
+	$(call stage,1_synth,$(SYNTH_COMMAND))
+
+$(BUILD)/synth/units.txt: $(SYNTH_NETLIST) checks/cell_counts.py
+	python3 checks/cell_counts.py --netlist $< --platform $(PLATFORM) --max-slvt $(MAX_SLVT_SHARE) --out $@
+
+# ------------------------------------------------------------------------------
+# Manufacturability rules
+# ------------------------------------------------------------------------------
+
+$(STAMPS)/rules.sha: FORCE
+	$(call stamp,checks/manufacturing_rules.py flow/layout_data.py,PADDING_SITES PADDING_PINS RESERVED_LAYER RESERVED_EVERY RESERVED_FIRST CLOCK_TRUNK_LAYERS)
+
+$(BUILD)/rules.tcl: $(STAMPS)/rules.sha
+	python3 checks/manufacturing_rules.py --platform $(PLATFORM) --settings flow/settings.mk --out $@
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+floorplan: $(BUILD)/2_floorplan.def
+
+FLOORPLAN_SETTINGS := SITE TAP_CELL TAP_DISTANCE UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO \
+                      PIN_CHANNEL BACK_GAP PIN_LENGTH PIN_EDGE_MARGIN PIN_STEP NOTCH_PIN_GAP NOTCH_INSET
+
+$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) $(BUILD)/rules.tcl FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(LAYOUT_INPUTS) flow/floorplan.py flow/layout_data.py flow/floorplan.tcl,$(FLOORPLAN_SETTINGS))
+
+$(BUILD)/2_floorplan.def: $(STAMPS)/floorplan.sha
+	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --settings flow/settings.mk --platform $(PLATFORM) \
+	    --plan $(BUILD)/floorplan_plan.tcl --report $(BUILD)/floorplan.txt
+	$(call stage,2_floorplan,$(call layout,flow/floorplan.tcl))
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+power: $(BUILD)/3_power.def
+
+POWER_SETTINGS := RAIL_WIDTH M5_WIDTH M5_PITCH M6_WIDTH M6_PITCH M7_WIDTH M7_PITCH \
+                  M8_WIDTH M8_PITCH M9_WIDTH M9_PITCH SRAM_M5_PITCH
+
+$(STAMPS)/power.sha: $(BUILD)/2_floorplan.def FORCE
+	$(call stamp,$(BUILD)/2_floorplan.def $(LAYOUT_INPUTS) flow/power_grid.tcl,$(POWER_SETTINGS))
+
+$(BUILD)/3_power.def: $(STAMPS)/power.sha
+	$(call stage,3_power,$(call layout,flow/power_grid.tcl))
+
+# ------------------------------------------------------------------------------
+# Scan flop swap
+# ------------------------------------------------------------------------------
+
+scan: $(BUILD)/4_scan.def
+
+$(STAMPS)/scan.sha: $(BUILD)/3_power.def FORCE
+	$(call stamp,$(BUILD)/3_power.def $(LAYOUT_INPUTS) flow/scan_swap.tcl,)
+
+$(BUILD)/4_scan.def: $(STAMPS)/scan.sha
+	$(call stage,4_scan,$(call layout,flow/scan_swap.tcl))
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+place: $(BUILD)/placed.def
+
+PLACE_SETTINGS := DONT_USE PLACE_DENSITY PLACE_SEED PADDING_SITES
+
+$(STAMPS)/global.sha: $(BUILD)/4_scan.def FORCE
+	$(call stamp,$(BUILD)/4_scan.def $(LAYOUT_INPUTS) flow/place_global.tcl,$(PLACE_SETTINGS))
+
+$(BUILD)/5_global.def: $(STAMPS)/global.sha
+	$(call stage,5_global,$(call layout,flow/place_global.tcl))
+
+$(STAMPS)/stitch.sha: $(BUILD)/5_global.def FORCE
+	$(call stamp,$(BUILD)/5_global.def $(LAYOUT_INPUTS) flow/scan_stitch.tcl,SCAN_CHAINS SCAN_APB_CHAIN SCAN_APB_CLOCK SCAN_SYNC_STAGE0)
+
+$(BUILD)/6_stitched.def: $(STAMPS)/stitch.sha
+	$(call stage,6_stitched,$(call layout,flow/scan_stitch.tcl))
+
+$(STAMPS)/timing.sha: $(BUILD)/6_stitched.def FORCE
+	$(call stamp,$(BUILD)/6_stitched.def $(LAYOUT_INPUTS) flow/place_timing.tcl,$(PLACE_SETTINGS) SETUP_MARGIN)
+
+$(BUILD)/7_timing.def: $(STAMPS)/timing.sha
+	$(call stage,7_timing,$(call layout,flow/place_timing.tcl))
+
+$(STAMPS)/detail.sha: $(BUILD)/7_timing.def FORCE
+	$(call stamp,$(BUILD)/7_timing.def $(LAYOUT_INPUTS) flow/place_detail.tcl,PADDING_SITES DONT_USE)
+
+$(BUILD)/8_placed.def: $(STAMPS)/detail.sha
+	$(call stage,8_placed,$(call layout,flow/place_detail.tcl))
+
+$(BUILD)/placed.def: $(BUILD)/8_placed.def
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+cts: $(BUILD)/9_cts.def
+
+CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_MAX_SKEW HOLD_MARGIN SETUP_MARGIN \
+                SIGNAL_LAYERS DONT_USE PADDING_SITES
+
+$(STAMPS)/cts.sha: $(BUILD)/8_placed.def FORCE
+	$(call stamp,$(BUILD)/8_placed.def $(LAYOUT_INPUTS) flow/clock_tree.tcl,$(CTS_SETTINGS))
+
+$(BUILD)/9_cts.def: $(STAMPS)/cts.sha
+	$(call stage,9_cts,$(call layout,flow/clock_tree.tcl))
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+route: $(BUILD)/10_route.def
+
+$(STAMPS)/route.sha: $(BUILD)/9_cts.def FORCE
+	$(call stamp,$(BUILD)/9_cts.def $(LAYOUT_INPUTS) flow/route.tcl $(ROUTE_HOOKS),ROUTE_ADJUSTMENT ROUTE_ITERATIONS SIGNAL_LAYERS SETUP_MARGIN HOLD_MARGIN)
+
+$(BUILD)/10_route.def: $(STAMPS)/route.sha
+	$(call stage,10_route,$(call layout,flow/route.tcl))
+
+# Clock trunk wire below M5, cells without their padding and signal wire on
+# reserved tracks, each of which must be zero
+manufacturing-counts: $(BUILD)/10_route.def $(BUILD)/rules.tcl
+	python3 checks/manufacturing_counts.py --def $(BUILD)/10_route.def --settings flow/settings.mk \
+	    --rules $(BUILD)/rules.tcl --platform $(PLATFORM)
+
+# ------------------------------------------------------------------------------
+# Fill and GDS
+# ------------------------------------------------------------------------------
+
+fill: $(BUILD)/final/$(DESIGN).def
+
+$(STAMPS)/fill.sha: $(BUILD)/10_route.def FORCE
+	$(call stamp,$(BUILD)/10_route.def flow/libraries.tcl flow/fill.tcl,FILL_CELLS)
+
+$(BUILD)/11_fill.def: $(STAMPS)/fill.sha
+	$(call stage,11_fill,$(call layout,flow/fill.tcl))
+
+$(BUILD)/final/$(DESIGN).def: $(BUILD)/11_fill.def
+	@test -f $@ && touch $@
+
+gds: $(BUILD)/final/$(DESIGN).gds
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds_merge.py
+	$(call stage,12_gds,klayout -zz -r flow/gds_merge.py -rd def_file=$(CURDIR)/$< -rd gds_file=$(CURDIR)/$@)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+signoff: $(BUILD)/synth/units.txt $(BUILD)/final/$(DESIGN).gds
+	signoff run signoff/$(DESIGN).toml
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+picture: $(BUILD)/placed.png
+
+$(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ \
+	    openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Unconstrained ends, SDC names that match nothing, macros placed illegally and
+# supply pins left open
+check-placed-design: $(BUILD)/8_placed.def
+	$(call stage,placed_design,$(call layout,checks/placed_design.tcl))
+	@if grep -E '$(LAYOUT_SDC_FAULTS)' $(LOGS)/placed_design.log; then \
+	    echo "placed design: an SDC name matched nothing, or a path end is unconstrained"; exit 1; fi
+	@grep -E '^check' $(LOGS)/placed_design.log
+
+$(BUILD)/checks/placed_design.txt: $(BUILD)/8_placed.def checks/placed_design.tcl $(FLOW_SDC)
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory check-placed-design > $@.new && mv $@.new $@
+
+ci-flow: $(BUILD)/synth/units.txt $(BUILD)/placed.def $(BUILD)/checks/placed_design.txt
+	@cat $(BUILD)/synth/units.txt $(BUILD)/floorplan.txt $(BUILD)/checks/placed_design.txt
+
+ci-floorplan-check: $(BUILD)/placed.def $(BUILD)/rules.tcl
+	python3 checks/floorplan_check.py --def $(BUILD)/placed.def --plan $(BUILD)/floorplan_plan.json \
+	    --settings flow/settings.mk --rules $(BUILD)/rules.tcl --platform $(PLATFORM)
+	python3 checks/quarter_utilization.py --def $(BUILD)/placed.def --plan $(BUILD)/floorplan_plan.json --settings flow/settings.mk \
+	    --platform $(PLATFORM)
+
+signoff-early: $(BUILD)/placed.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# The checker refuses paths through links, so the job lives in the real folder
+EQUIV = $(shell realpath -m $(BUILD))/equiv
+LIBERTY := $(foreach flavour,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+             $(firstword $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))))) \
+           $(foreach macro,fakeram7_256x32 fakeregfile_128x64 fakeram_256x128,$(PLATFORM)/lib/NLDM/$(macro).lib)
+comma := ,
+space := $(subst ,, )
+LIBERTY_LIST := $(subst $(space),$(comma) ,$(strip $(foreach lib,$(LIBERTY),'$(lib)')))
+
+ci-equiv: $(BUILD)/placed.def
+	rm -rf $(EQUIV) && mkdir -p $(EQUIV)/in
+	$(call stage,equiv_reference,$(call reference,$(EQUIV)/in/reference.v,$(RTL),$(LIBERTY)))
+	python3 flow/netlist_without_scan.py $(BUILD)/placed.v $(EQUIV)/in/placed.v
+	cp -r $(BUILD)/synth/stages $(EQUIV)/in/stages
+	$(call equivalence_job,in/reference.v,in/placed.v,$(LIBERTY_LIST),in/stages) > $(EQUIV)/job.yaml
+	$(call stage,equiv,$(call equivalence,$(EQUIV)/job.yaml))
+	@tail -3 $(LOGS)/equiv.log
+
+# ------------------------------------------------------------------------------
+# Own checks on bad inputs
+# ------------------------------------------------------------------------------
+
+check-cases: $(BUILD)/placed.def $(BUILD)/10_route.def $(BUILD)/rules.tcl
+	BUILD=$(BUILD) bash tests/cases/run_cases.sh
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,367 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# floorplan_check.py       Placed design against floorplan and scan targets
+# ==============================================================================
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "flow"))
+from def_reader import Layout, lef_masters  # noqa: E402
+from layout_data import read_settings  # noqa: E402
+
+# Planned edge of each port, by name
+PIN_SIDES = [
+    (r"^cmd_", "north"),
+    (r"^(iss_|clk$|rst_n$)", "notch_west"),
+    (r"^cpl_", "notch_south"),
+    (r"^ack_", "south"),
+    (r"^(apb_|scan_)", "west"),
+]
+
+# Side of the pin edge for each orientation of a macro whose pins are on its west edge
+PIN_EDGE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
+
+ROUTING_LAYERS = [f"M{i}" for i in range(1, 10)]
+INVERTERS = ("INV", "CKINV")
+BUFFERS = ("BUF", "HB")
+TIE = 1e-3
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def item(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'}  {name:22s} {detail}")
+        self.failed += not ok
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - TIE and b[0] < a[2] - TIE and a[1] < b[3] - TIE and b[1] < a[3] - TIE
+
+
+def covers(outer, inner):
+    return outer[0] <= inner[0] + TIE and outer[1] <= inner[1] + TIE and outer[2] >= inner[2] - TIE and outer[3] >= inner[3] - TIE
+
+
+def box_of(component, masters):
+    width, height = masters[component["master"]]["size"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def read_rules(path):
+    text = Path(path).read_text()
+    values = dict(re.findall(r"^set (\w+)\s+(\S+)\s*$", text, re.M))
+    padded = re.search(r"set padded_masters \{(.*?)\}", text, re.S).group(1).split()
+    return values, set(padded)
+
+
+# ------------------------------------------------------------------------------
+# Netlist tracing
+# ------------------------------------------------------------------------------
+
+class Netlist:
+    def __init__(self, layout, masters):
+        self.layout, self.masters = layout, masters
+        self.net_of = {}
+        for net, terms in layout.nets.items():
+            for term in terms:
+                self.net_of[term] = net
+
+    def driver(self, net):
+        for comp, pin in self.layout.nets.get(net, []):
+            if comp == "PIN":
+                if self.layout.pins.get(pin) is not None:
+                    return ("PIN", pin)
+                continue
+            master = self.masters[self.layout.components[comp]["master"]]
+            if master["pins"].get(pin) == "OUTPUT":
+                return (comp, pin)
+        return None
+
+    def reach(self, net):
+        """Scan inputs and output ports behind a net, through buffers and inverters."""
+        loads, ports, todo, done = [], [], [net], set()
+        while todo:
+            net = todo.pop()
+            if net in done:
+                continue
+            done.add(net)
+            for comp, pin in self.layout.nets.get(net, []):
+                if comp == "PIN":
+                    ports.append(pin)
+                    continue
+                master = self.layout.components[comp]["master"]
+                if pin == "SI":
+                    loads.append(comp)
+                elif pin == "A" and master.startswith(INVERTERS + BUFFERS):
+                    output = self.net_of.get((comp, "Y"))
+                    if output:
+                        todo.append(output)
+        return loads, ports
+
+    def source(self, comp, pin):
+        """The port behind an input pin, through buffers, inverters and clock gates, and the inversions."""
+        inversions = 0
+        for _ in range(64):
+            net = self.net_of.get((comp, pin))
+            if net is None:
+                return None, inversions
+            driver = self.driver(net)
+            if driver is None:
+                return None, inversions
+            if driver[0] == "PIN":
+                return driver[1], inversions
+            comp = driver[0]
+            master = self.layout.components[comp]["master"]
+            if master.startswith(INVERTERS):
+                inversions += 1
+                pin = "A"
+            elif master.startswith(BUFFERS):
+                pin = "A"
+            elif master.startswith("ICG"):
+                pin = "CLK"
+            else:
+                return None, inversions
+        return None, inversions
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+def check_utilization(report, layout, masters, plan, s):
+    cells = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
+                for c in layout.components.values()
+                if masters[c["master"]]["class"].startswith("CORE") and "WELLTAP" not in masters[c["master"]]["class"])
+    placed = cells / plan["free_area"]
+    report.item("utilization plan", plan["utilization"] <= s["utilization"] + 0.005,
+                f"{plan['utilization']:.3f} of the free area at the floorplan, target {s['utilization']:.2f}")
+    report.item("utilization placed", placed <= s["max_utilization"],
+                f"{placed:.3f} of {plan['free_area']:.0f} um2 after placement, limit {s['max_utilization']:.2f}")
+
+
+def check_keepouts(report, layout, masters, plan, s):
+    notch = tuple(plan["notch"][:2]) + (layout.die[2], layout.die[3])
+    halo = s["macro_halo"]
+    macros = [box_of(c, masters) for c in layout.components.values() if masters[c["master"]]["class"].startswith("BLOCK")]
+    halos = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo) for b in macros]
+    in_notch = in_halo = 0
+    for name, c in layout.components.items():
+        if not masters[c["master"]]["class"].startswith("CORE"):
+            continue
+        box = box_of(c, masters)
+        in_notch += overlaps(box, notch)
+        in_halo += any(overlaps(box, h) for h in halos)
+    report.item("keep-out notch cells", in_notch == 0, f"{in_notch} cells in the notch")
+    report.item("keep-out macro halos", in_halo == 0, f"{in_halo} cells within {halo} um of a macro")
+    placement = any(layer == "PLACEMENT" and covers(box, notch) for layer, box in layout.blockages)
+    inner = (notch[0] + s["notch_inset"], notch[1] + s["notch_inset"], notch[2], notch[3])
+    open_layers = [layer for layer in ROUTING_LAYERS
+                   if not any(b_layer == layer and covers(box, inner) for b_layer, box in layout.blockages)]
+    report.item("keep-out notch blockage", placement and not open_layers,
+                "placement and all routing layers blocked" if placement and not open_layers
+                else f"placement blocked: {placement}, open layers: {' '.join(open_layers) or 'none'}")
+
+
+def check_pins(report, layout, plan):
+    die, notch = layout.die, plan["notch"]
+    reach = 1.0
+    wrong, missing = [], []
+    for name, pin in layout.pins.items():
+        if pin["special"]:
+            continue
+        side = next((side for pattern, side in PIN_SIDES if re.search(pattern, name)), None)
+        if side is None or pin["x"] is None:
+            missing.append(name)
+            continue
+        x, y = pin["x"], pin["y"]
+        ok = {
+            "north": abs(y - die[3]) < reach and x < notch[0],
+            "south": abs(y - die[1]) < reach,
+            "west": abs(x - die[0]) < reach,
+            "notch_west": abs(x - notch[0]) < reach and y > notch[1],
+            "notch_south": abs(y - notch[1]) < reach and x > notch[0],
+        }[side]
+        if not ok:
+            wrong.append(f"{name} not on {side}")
+    report.item("pin sides", not wrong and not missing,
+                f"{len(layout.pins)} pins on their edges" if not wrong and not missing
+                else "; ".join((wrong + [f"{m} unplaced or unplanned" for m in missing])[:6]))
+
+
+def check_macros(report, layout, masters, s):
+    die = layout.die
+    macros = {n: box_of(c, masters) for n, c in layout.components.items() if masters[c["master"]]["class"].startswith("BLOCK")}
+    bad = []
+    for name, c in layout.components.items():
+        if name not in macros:
+            continue
+        box = macros[name]
+        side = PIN_EDGE.get(c["orient"])
+        if side is None:
+            bad.append(f"{name} turned {c['orient']}")
+            continue
+        channel = s["pin_channel"]
+        if side == "west":
+            front = (box[0] - channel + TIE, box[1], box[0], box[3])
+            outline = box[0] - die[0]
+        else:
+            front = (box[2], box[1], box[2] + channel - TIE, box[3])
+            outline = die[2] - box[2]
+        if outline < channel:
+            bad.append(f"{name} faces the outline")
+        elif any(overlaps(front, other) for other_name, other in macros.items() if other_name != name):
+            bad.append(f"{name} faces another macro within {channel} um")
+    report.item("macro orientation", not bad, f"{len(macros)} macros face their channels" if not bad else "; ".join(bad[:6]))
+
+
+def check_scan(report, layout, netlist, s):
+    chains = int(s["scan_chains"])
+    stage0 = re.compile(s["scan_sync_stage0"])
+    flops = {n for n, c in layout.components.items() if c["master"].startswith("SDFH")}
+    plain = [n for n, c in layout.components.items() if c["master"].startswith("DFF")]
+    seen, problems, lengths = set(), [], []
+    for k in range(chains):
+        chain, net = [], layout.pins.get(f"scan_in[{k}]", {}).get("net")
+        while net is not None:
+            loads, ports = netlist.reach(net)
+            if f"scan_out[{k}]" in ports:
+                break
+            loads = [f for f in loads if f in flops]
+            if len(loads) != 1 or loads[0] in seen:
+                problems.append(f"chain {k} breaks after {len(chain)} flops")
+                net = None
+                break
+            seen.add(loads[0])
+            chain.append(loads[0])
+            net = netlist.net_of.get((loads[0], "QN"))
+        if net is None:
+            continue
+        lengths.append(len(chain))
+        clock = s["scan_apb_clock"] if k == int(s["scan_apb_chain"]) else "clk"
+        foreign = [f for f in chain if netlist.source(f, "CLK")[0] != clock]
+        if foreign:
+            problems.append(f"chain {k} holds {len(foreign)} flops not on {clock}, such as {foreign[0]}")
+        for end in (chain[0], chain[-1]) if chain else ():
+            if stage0.search(end.replace("\\", "")):
+                problems.append(f"chain {k} starts or ends on synchronizer stage {end}")
+    if seen != flops:
+        problems.append(f"{len(flops - seen)} scan flops on no chain")
+    if plain:
+        problems.append(f"{len(plain)} flops without scan, such as {plain[0]}")
+    core = lengths[:int(s["scan_apb_chain"])]
+    if core and max(core) > 1.1 * min(core) + 1:
+        problems.append(f"clk chains from {min(core)} to {max(core)} flops")
+    report.item("scan chains", not problems,
+                f"{chains} chains, {len(seen)} flops, lengths {lengths}" if not problems else "; ".join(problems[:6]))
+
+    gates = [n for n, c in layout.components.items() if c["master"].startswith("ICG")]
+    sources = [netlist.source(cell, "SE") for cell in sorted(flops) + gates]
+    off_tree = sum(port != "scan_en" for port, inversions in sources)
+    inverted = sum(port == "scan_en" and inversions % 2 == 1 for port, inversions in sources)
+    direct = len(layout.nets.get(layout.pins.get("scan_en", {}).get("net"), [])) - 1
+    ok = not off_tree and not inverted and direct < 64
+    report.item("scan enable", ok,
+                f"{len(flops)} flops and {len(gates)} clock gates on the scan_en tree, {direct} loads on the port" if ok
+                else f"{off_tree} off the tree, {inverted} inverted, {direct} loads on the port")
+
+
+def check_layers(report, layout, rules, s):
+    problems = []
+    if s["signal_layers"] != "M2-M7":
+        problems.append(f"signal layers {s['signal_layers']}")
+    if s["clock_trunk_layers"] != "M5-M6":
+        problems.append(f"clock trunk layers {s['clock_trunk_layers']}")
+    supply = [p for name, p in layout.pins.items() if name in ("VDD", "VSS")]
+    if len(supply) != 2 or any(p["layer"] not in (None, "M9") for p in supply):
+        problems.append("supply pins not on M9")
+    pitch, offset = float(rules["reserved_pitch"]), float(rules["reserved_offset"])
+    width = float(rules["reserved_width"])
+    layer = rules["reserved_layer"]
+    blocked = {round((box[0] + box[2]) / 2, 3) for b_layer, box in layout.blockages
+               if b_layer == layer and abs(box[2] - box[0] - width) < TIE and box[3] - box[1] >= layout.die[3] - layout.die[1] - TIE}
+    expected = {round(offset + k * pitch, 3) for k in range(int((layout.die[2] - offset) / pitch) + 1)
+                if offset + k * pitch < layout.die[2]}
+    if expected - blocked:
+        problems.append(f"{len(expected - blocked)} reserved {layer} tracks not blocked")
+    on_track = 0
+    for w_layer, w_width, points in layout.supply_wires:
+        if w_layer != layer or len(points) < 2:
+            continue
+        x = int(points[0][0]) / layout.dbu
+        reach = w_width / 2 + 0.032 + width / 2
+        nearest = offset + round((x - offset) / pitch) * pitch
+        on_track += abs(x - nearest) < reach - TIE
+    if on_track:
+        problems.append(f"{on_track} supply wires on reserved {layer} tracks")
+    upper = [w for w in layout.supply_wires if w[0] in ("M8", "M9")]
+    if not upper:
+        problems.append("no supply straps on M8 and M9")
+    report.item("routing layers", not problems,
+                f"signals M2-M7, trunks M5-M6, {len(expected)} reserved {layer} tracks blocked, supply pins on M9"
+                if not problems else "; ".join(problems))
+
+
+def check_padding(report, layout, masters, padded, s):
+    site = 0.054
+    rows = {}
+    for name, c in layout.components.items():
+        if masters[c["master"]]["class"].startswith("CORE"):
+            box = box_of(c, masters)
+            rows.setdefault(round(box[1], 3), []).append((box[0], box[2], c["master"] in padded, name))
+    crowded = []
+    need = s["padding_sites"] * site - TIE
+    for cells in rows.values():
+        cells.sort()
+        for left, right in zip(cells, cells[1:]):
+            gap = right[0] - left[1]
+            if (left[2] or right[2]) and gap < need:
+                crowded.append(left[3] if left[2] else right[3])
+    report.item("padding", not crowded,
+                f"every listed cell has {int(s['padding_sites'])} free site each side" if not crowded
+                else f"{len(crowded)} listed cells without their padding, such as {crowded[0]}")
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--rules", required=True)
+    parser.add_argument("--platform", required=True)
+    args = parser.parse_args()
+
+    s = read_settings(args.settings)
+    plan = json.loads(Path(args.plan).read_text())
+    rules, padded = read_rules(args.rules)
+    masters = lef_masters(Path(args.platform) / "lef")
+    layout = Layout(args.def_file)
+    netlist = Netlist(layout, masters)
+
+    report = Report()
+    check_utilization(report, layout, masters, plan, s)
+    check_keepouts(report, layout, masters, plan, s)
+    check_pins(report, layout, plan)
+    check_macros(report, layout, masters, s)
+    check_scan(report, layout, netlist, s)
+    check_layers(report, layout, rules, s)
+    check_padding(report, layout, masters, padded, s)
+    if report.failed:
+        sys.exit(f"floorplan check: {report.failed} items failed")
+    print("floorplan check: all items passed")
+
+
+if __name__ == "__main__":
+    main()

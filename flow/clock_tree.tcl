@@ -1,0 +1,129 @@
+# ==============================================================================
+# clock_tree.tcl           Clock trees, then setup and hold repair
+# ==============================================================================
+
+set corners {SS FF}
+source $::env(FLOW_DIR)/libraries.tcl
+set results $::env(RESULTS)
+source $results/rules.tcl
+set_thread_count $::env(THREADS)
+
+read_db $results/8_placed.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE)
+set_placement_padding -masters $padded_masters -left $padding_sites -right $padding_sites
+
+# ------------------------------------------------------------------------------
+# Trunk layers
+# ------------------------------------------------------------------------------
+
+# The trunks route on M5 and M6 only, so clock wires are estimated there
+# rather than at the platform's mean, which is near three times M5's resistance
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $clock_trunk
+set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------------------
+
+# The tree builder gives macros a tree of their own, clocked well before the
+# flops. The SRAM clock pins are taken off before the tree is built and hung
+# on the leaf of the register tree nearest to the pin, not to the macro's
+# origin, which lies up to 84 um from the pin.
+set block [ord::get_db_block]
+set dbu_per_um [[ord::get_db_tech] getDbUnitsPerMicron]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *clk [[$iterm getMTerm] getName]]} continue
+        if {[$iterm getNet] eq "NULL"} continue
+        lappend sram_clocks [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Tree
+# ------------------------------------------------------------------------------
+
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+
+# Leaves are the tree buffers that drive register clock pins
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach load [$net getITerms] {
+        if {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+            lassign [$inst getLocation] x y
+            lappend leaves [list $inst $x $y]
+            break
+        }
+    }
+}
+
+# Each SRAM gets a leaf buffer of its own beside its clock pin, driven by the
+# net that drives the nearest register leaf, so that it sits at the same depth
+# of the tree as the flops and its pin adds no load to theirs
+set hung 0
+foreach inst [$block getInsts] {
+    set pins {}
+    foreach pair $sram_clocks {
+        if {[[lindex $pair 0] getInst] eq $inst} { lappend pins [lindex $pair 0] }
+    }
+    if {![llength $pins]} continue
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf leaf_inst leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $leaf_inst $distance] }
+    }
+    set leaf [lindex $best 0]
+    set parent [[$leaf findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_sram_$hung"]
+    set net [odb::dbNet_create $block "clknet_sram_$hung"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins { $pin connect $net }
+    set box [$inst getBBox]
+    set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+    $buffer setLocation [expr {$x + $side * round(2 * $dbu_per_um)}] [expr {$y - round(0.5 * $dbu_per_um)}]
+    $buffer setPlacementStatus PLACED
+    incr hung
+}
+puts "clock tree: [llength $sram_clocks] SRAM clock pins on $hung buffers beside [llength $leaves] register leaves"
+
+# ------------------------------------------------------------------------------
+# Repair behind the tree
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the tree's mean arrival, so the constraints are read
+# again now that the tree stands
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {fanout capacitance slew} > $results/cts_paths.txt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack > $results/cts_hold_paths.txt
+report_design_area
+
+write_db  $results/9_cts.odb
+write_def $results/9_cts.def

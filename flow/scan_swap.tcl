@@ -1,0 +1,61 @@
+# ==============================================================================
+# scan_swap.tcl            Swap every flop for its scan twin
+# ==============================================================================
+
+source $::env(FLOW_DIR)/libraries.tcl
+set results $::env(RESULTS)
+set_thread_count $::env(THREADS)
+
+read_db $results/3_power.odb
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ------------------------------------------------------------------------------
+# Swap
+# ------------------------------------------------------------------------------
+
+# The kit's scan_replace crashes on this library, so each DFFHQN is rebuilt as
+# the SDFH of the same drive and flavour under the same name. SDFH has only QN,
+# so the function is kept and the chains invert from stage to stage.
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+    error "scan swap: no scan_en net"
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQN(x\d)_ASAP7_75t_(L|SL)$} $master -> drive flavour]} continue
+    set twin [$db findMaster SDFH${drive}_ASAP7_75t_${flavour}]
+    if {$twin eq "NULL"} {
+        error "scan swap: $master has no scan twin"
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+        if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
+    }
+    [$scan findITerm SE] connect $scan_enable
+    incr swapped
+}
+
+set left 0
+foreach inst [$block getInsts] {
+    if {[regexp {^DFF} [[$inst getMaster] getName]]} { incr left }
+}
+puts "scan swap: $swapped flops swapped, $left left without a scan twin"
+if {$left} {
+    error "scan swap: $left flops have no scan twin"
+}
+
+global_connect
+
+write_db  $results/4_scan.odb
+write_def $results/4_scan.def

@@ -1,0 +1,109 @@
+# ==============================================================================
+# settings.mk              Layout settings by stage of the flow
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Run
+# ------------------------------------------------------------------------------
+
+export THREADS            = 8
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export MAX_SLVT_SHARE     = 0.35
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export SITE               = asap7sc7p5t
+export TAP_CELL           = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE       = 25
+export UTILIZATION        = 0.52
+export ASPECT_RATIO       = 1.5
+export CORE_MARGIN        = 1.08
+export MACRO_HALO         = 2.0
+export PIN_CHANNEL        = 6.0
+export BACK_GAP           = 2.0
+export PIN_LENGTH         = 0.24
+export PIN_EDGE_MARGIN    = 2.0
+export PIN_STEP           = 0.25
+export NOTCH_PIN_GAP      = 0.048
+export NOTCH_INSET        = 0.1
+
+# ------------------------------------------------------------------------------
+# Manufacturability
+# ------------------------------------------------------------------------------
+
+export PADDING_SITES      = 1
+export PADDING_PINS       = 4
+export RESERVED_LAYER     = M7
+export RESERVED_EVERY     = 4
+export RESERVED_FIRST     = 0
+export CLOCK_TRUNK_LAYERS = M5-M6
+export SIGNAL_LAYERS      = M2-M7
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+export RAIL_WIDTH         = 0.018
+export M5_WIDTH           = 0.12
+export M5_PITCH           = 4.32
+export M6_WIDTH           = 0.288
+export M6_PITCH           = 4.32
+# M7 straps are one track wide and repeat every 32 reserved pitches of
+# 0.256 um, so they always sit between two reserved tracks
+export M7_WIDTH           = 0.032
+export M7_PITCH           = 8.192
+export M8_WIDTH           = 0.8
+export M8_PITCH           = 17.28
+export M9_WIDTH           = 0.8
+export M9_PITCH           = 17.28
+export SRAM_M5_PITCH      = 2.16
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+export SCAN_CHAINS        = 8
+export SCAN_APB_CHAIN     = 7
+export SCAN_APB_CLOCK     = apb_pclk
+export SCAN_SYNC_STAGE0   = (^|\.)u_\w*sync\.stage0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export DONT_USE           = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+export PLACE_DENSITY      = 0.62
+export PLACE_SEED         = 1
+export SETUP_MARGIN       = 0
+export MAX_UTILIZATION    = 0.62
+export PLACED_WNS_TARGET  = -62
+export QUARTER_TOLERANCE  = 0.05
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export CTS_BUFFERS        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE   = 24
+export CTS_MAX_SKEW       = 40
+export HOLD_MARGIN        = 10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export ROUTE_ADJUSTMENT   = 0.2
+export ROUTE_ITERATIONS   = 64
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+export FILL_CELLS         = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -1,0 +1,17 @@
+run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+01,01_first_synthesis.rst,synthesis,2,,,,,33435
+02,02_first_placement.rst,detailed placement,101.5,0,-7.7,0.0999,,37645
+03,03_route.rst,detailed placement,118.8,0,-7.6,0.0999,,
+03,03_route.rst,clock tree,109.8,0,10.0,,,38203
+03,03_route.rst,routing,55.0,0,10.0,0,0,38270
+04,04_route_repair.rst,detailed placement,96.5,0,-6.7,0.0995,,36877
+04,04_route_repair.rst,clock tree,68.3,0,10.0,,,37468
+04,04_route_repair.rst,routing,51.2,0,10.0,0,0,37584
+05,05_latest_rtl.rst,synthesis,-7,,,,,32932
+05,05_latest_rtl.rst,detailed placement,116.9,0,-7.6,0.0986,,36920
+05,05_latest_rtl.rst,clock tree,122.2,0,10.0,,,37551
+05,05_latest_rtl.rst,routing,127.6,0,10.0,0,0,37680
+06,06_port_buffers.rst,sign-off of run 03 layout,92.8,,4.1,,,
+06,06_port_buffers.rst,detailed placement,81.3,0,20.9,0.0995,,37272
+06,06_port_buffers.rst,clock tree,53.2,0,10.0,,,37824
+06,06_port_buffers.rst,routing,33.0,0,10.0,0,0,37942

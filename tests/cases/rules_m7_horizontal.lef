@@ -1,0 +1,34 @@
+# ==============================================================================
+# rules_m7_horizontal.lef  Technology with M7 running horizontally
+# ==============================================================================
+
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+UNITS
+  DATABASE MICRONS 1000 ;
+END UNITS
+
+LAYER M5
+  TYPE ROUTING ;
+  DIRECTION VERTICAL ;
+  PITCH 0.048 ;
+  WIDTH 0.024 ;
+END M5
+
+LAYER M6
+  TYPE ROUTING ;
+  DIRECTION HORIZONTAL ;
+  PITCH 0.064 ;
+  WIDTH 0.032 ;
+END M6
+
+LAYER M7
+  TYPE ROUTING ;
+  DIRECTION HORIZONTAL ;
+  PITCH 0.064 ;
+  WIDTH 0.032 ;
+END M7
+
+END LIBRARY

@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# run_cases.sh             Own checks on bad inputs, each expected to fail
+# ==============================================================================
+
+set -u
+cd "$(dirname "$0")/../.."
+build=${BUILD:-build/mou}
+platform=$FLOW_HOME/platforms/asap7
+scratch=$build/cases
+mkdir -p "$scratch"
+failures=0
+
+# expect NAME PATTERN COMMAND...: the command must fail and print PATTERN
+expect() {
+    local name=$1 pattern=$2
+    shift 2
+    if "$@" > "$scratch/$name.log" 2>&1; then
+        echo "case $name: passed a bad input"
+        failures=$((failures + 1))
+    elif ! grep -qE "$pattern" "$scratch/$name.log"; then
+        echo "case $name: failed without '$pattern'"
+        failures=$((failures + 1))
+    else
+        echo "case $name: failed as expected ($(grep -E -m1 "$pattern" "$scratch/$name.log" | cut -c1-90))"
+    fi
+}
+
+# Floorplan and scan targets, on edited copies of the placed design
+floorplan_case() {
+    local name=$1
+    sed -f "tests/cases/$name.sed" "$build/placed.def" > "$scratch/$name.def"
+    if cmp -s "$scratch/$name.def" "$build/placed.def"; then
+        echo "case $name: the edit changed nothing"
+        failures=$((failures + 1))
+        return
+    fi
+    expect "$name" "$2" python3 checks/floorplan_check.py --def "$scratch/$name.def" \
+        --plan "$build/floorplan_plan.json" --settings flow/settings.mk --rules "$build/rules.tcl" --platform "$platform"
+}
+floorplan_case macro_faces_outline "FAIL  macro orientation"
+floorplan_case pin_on_wrong_edge   "FAIL  pin sides"
+floorplan_case chain_cut           "FAIL  scan chains"
+
+# Quarter utilization
+expect quarter_crowded "NW over the block" python3 checks/quarter_utilization.py \
+    --def tests/cases/quarter_crowded.def --plan tests/cases/quarter_crowded.json \
+    --settings flow/settings.mk --platform "$platform"
+
+# Manufacturability rules
+expect rules_m7_horizontal "M7 runs horizontal" python3 checks/manufacturing_rules.py \
+    --platform "$platform" --settings flow/settings.mk --tech-lef tests/cases/rules_m7_horizontal.lef \
+    --out "$scratch/rules.tcl"
+
+# Manufacturability counts, on an edited copy of the routed design
+if [ -f "$build/10_route.def" ]; then
+    sed -f tests/cases/trunk_below_m5.sed "$build/10_route.def" > "$scratch/trunk_below_m5.def"
+    expect trunk_below_m5 "clock trunk nets with wire below M5 beyond pin access +[1-9]" \
+        python3 checks/manufacturing_counts.py --def "$scratch/trunk_below_m5.def" --settings flow/settings.mk \
+        --rules "$build/rules.tcl" --platform "$platform"
+else
+    echo "case trunk_below_m5: no routed design, so it cannot run"
+    failures=$((failures + 1))
+fi
+
+# Placed design: a constraint that names nothing
+expect unmatched_name "name matched nothing" make --no-print-directory check-placed-design \
+    BUILD="$build" SDC="$PWD/tests/cases/unmatched_name.sdc" LOGS="$PWD/$scratch"
+
+if [ "$failures" -ne 0 ]; then
+    echo "check cases: $failures cases did not fail as they should"
+    exit 1
+fi
+echo "check cases: every case failed as expected"
