@@ -5,7 +5,7 @@
 module mou
   import mou_pkg::*;
 #(
-  parameter int WAKEUP_ENTRIES = 64
+  parameter int WAKEUP_ENTRIES = 48
 ) (
   input  logic               clk,
   input  logic               rst_n,

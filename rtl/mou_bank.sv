@@ -44,9 +44,9 @@ module mou_bank
   output logic                 idle
 );
 
-  localparam int SLOTS         = 8;
-  localparam int COMMAND_DEPTH = 8;
-  localparam int UPDATE_DEPTH  = 4;
+  localparam int SLOTS         = BANK_RECORDS;
+  localparam int COMMAND_DEPTH = BANK_COMMANDS;
+  localparam int UPDATE_DEPTH  = BANK_UPDATES;
   localparam int ENTRY_INDEX_W = $clog2(ENTRIES);
   localparam int SLOT_COUNT_W  = $clog2(SLOTS + 1);
 

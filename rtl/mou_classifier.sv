@@ -42,7 +42,7 @@ module mou_classifier
 );
 
   localparam int CREDIT_W    = 4;
-  localparam int BANK_CREDIT = 8;
+  localparam int BANK_CREDIT = BANK_COMMANDS;
 
   // ==========================================================================
   // Skid buffer
@@ -203,8 +203,8 @@ module mou_classifier
       illegal_pulse  <= 1'b0;
       tag_wait_pulse <= 1'b0;
     end else begin
-      accepted_pulse <= leave;
-      illegal_pulse  <= head_valid && head_illegal;
+      accepted_pulse <= push;
+      illegal_pulse  <= push && cmd_class(cmd_data) == CLASS_ILLEGAL;
       tag_wait_pulse <= head_valid && !head_illegal && head_tag_busy;
     end
   end

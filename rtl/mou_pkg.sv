@@ -24,6 +24,11 @@ package mou_pkg;
   localparam int DESC_SLOTS = 512;
   localparam int DESC_W    = 9;
 
+  // Counter-bank queues: commands, updates and merged records
+  localparam int BANK_COMMANDS = 4;
+  localparam int BANK_UPDATES  = 4;
+  localparam int BANK_RECORDS  = 4;
+
   localparam logic [ENTRY_W-1:0] ENTRY_NONE = '1;
 
   localparam logic [31:0] ID_VALUE = 32'h4D4F_5501;

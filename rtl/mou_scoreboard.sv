@@ -66,7 +66,7 @@ module mou_scoreboard
 );
 
   localparam int EVENT_BITS   = $bits(bank_event_t);
-  localparam int UPDATE_DEPTH = 4;
+  localparam int UPDATE_DEPTH = BANK_UPDATES;
   localparam int CREDIT_W     = 3;
 
   // ==========================================================================
