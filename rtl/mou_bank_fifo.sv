@@ -60,9 +60,13 @@ module mou_bank_fifo #(
   // ==========================================================================
   // Contents, for searches by the owner
   // ==========================================================================
+  // The distance from the read pointer is taken unsigned, modulo the depth
+  logic [POINTER_W-1:0] distance [DEPTH];
+
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      held[slot]      = ((POINTER_W+1)'(POINTER_W'(slot - int'(read_pointer))) < count);
+      distance[slot]  = POINTER_W'(unsigned'(slot)) - read_pointer;
+      held[slot]      = {1'b0, distance[slot]} < count;
       held_data[slot] = words[slot];
     end
   end

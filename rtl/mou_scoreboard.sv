@@ -170,6 +170,7 @@ module mou_scoreboard
   logic [BANK_W-1:0]     order_bank;
   logic                  stage_stall;
   logic                  stage_done;
+  logic                  notice_hold;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_intake
     assign order_request[b] = event_valid[b] && (event_word[b].kind == EVENT_NEW || event_word[b].kind == EVENT_FORWARD);
@@ -193,9 +194,12 @@ module mou_scoreboard
     end
   end
 
+  // A WAKE may not pass a NEW that waits in the stage for the head-load bus,
+  // so notices stay in the bank registers for that cycle.
+  assign notice_hold = stage_stall && !stage_forward;
   assign order_event = bank_event_t'(order_bits);
   assign order_take  = |order_request && !stage_stall;
-  assign event_taken = notice | (order_take ? order_grant : '0);
+  assign event_taken = (notice_hold ? '0 : notice) | (order_take ? order_grant : '0);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -336,7 +340,7 @@ module mou_scoreboard
       notice_valid <= '0;
       back_valid   <= '0;
     end else begin
-      notice_valid <= notice;
+      notice_valid <= notice_hold ? '0 : notice;
       back_valid   <= return_valid;
     end
   end
