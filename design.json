@@ -61,7 +61,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=burst +seed=1",
+      "+test=burst +seed=2",
+      "+test=full",
+      "+test=ordering",
+      "+test=errors",
+      "+test=resets",
+      "+test=latency",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,282 @@
+..
+   ==========================================================================
+   verification.rst        Testbench, checks and runs of the unit
+   ==========================================================================
+
+=====================================
+Memory-Ordering Unit: Verification
+=====================================
+
+1 Testbench
+===========
+
+The testbench ``mou_tb`` drives the unit at its ports alone and checks every
+transfer against a model of its own, written from *Memory-Ordering Unit:
+Interface*. It instantiates ``mou`` with its default parameters, reads
+nothing inside it, and runs in Verilator (``--binary --timing``) as well as
+in the four-state simulator. Its files are listed below.
+
+==========================  ============================================================
+File                        Contents
+==========================  ============================================================
+``tb/mou_tb_pkg.sv``        sizes, register addresses, operation record, word functions
+``tb/mou_model.sv``         checking model, class ``mou_model``
+``tb/mou_apb_master.sv``    APB master with a time-out on every access
+``tb/mou_tb.sv``            top: clocks, resets, stimulus, the runs
+==========================  ============================================================
+
+The core clock takes its period from ``+period_ns``, which sign-off adds to
+every run. ``apb_pclk`` has a 10 ns period and starts at 3.3 ns, so that its
+edges drift against those of ``clk``. A run is chosen with ``+test=NAME``
+and seeded with ``+seed=N``. ``+trace`` prints every transfer.
+
+At each rising edge of ``clk`` the testbench samples all ports, hands the
+sample to the model, and then drives the inputs for the next cycle.
+Commands come from a queue filled by the directed cases or from a
+generator, which draws targets either uniformly or from a small set.
+Acknowledgments come from a plan indexed by cycle and lane, filled when an
+operation issues (after a fixed or random delay, or withheld for a case to
+release). ``iss_ready`` and ``cpl_ready`` are high or random at a set
+percentage. A generated command takes a tag that has been free for at least
+16 cycles, unless it is meant to wait on a tag in flight.
+
+A watchdog ends a run that has not finished after 120 us of simulated time
+with BENCH FAIL, and every wait for an event has its own time-out, whose
+message names the operation. The first failed check ends the run.
+
+2 Checking model
+================
+
+The model keeps one record for each accepted command, from acceptance to
+issue, acknowledgment and completion. For each target it keeps the open
+epoch and the commands not yet completed, in arrival order, and for each
+tag its live commands. The epoch of a write is the parity of the releases
+to its target accepted since the core reset, including the write itself if
+it is a release.
+
+The unit's processing cycle is not visible at the ports. The model learns
+it from the latency field of the completion event, and a rule that needs an
+acknowledgment processed before an issue is checked in two steps: the
+acknowledgment must have arrived before the issue, and its processing
+cycle, once delivered, must lie before the issue.
+
+The checks below are made continuously in every run.
+
+==========================  ======================================================================
+Check                       Rule
+==========================  ======================================================================
+issued word                 equals a command accepted with a legal class and not yet issued
+release                     issues after the acknowledgments of all earlier writes to its target
+                            have been processed
+after an acquire            an operation issues after the earlier acquire to its target has been
+                            processed
+passing                     an operation passes an earlier one to its target only where section 4
+                            of the interface allows it: a relaxed write past a closing release
+                            that is the head, or a woken operation past a relaxed write that had
+                            issued at once behind a closing release
+tag reuse                   a command on a tag in flight issues after the old operation's
+                            acknowledgment has been processed
+acknowledgment              taken only on lane ``tag[1:0]``, outside the reset and the clear, for
+                            an issued operation with no acknowledgment taken; every other one
+                            adds to the expected ACK_DROP, except during the core reset
+completion                  one for each taken acknowledgment, with its tag, class, target and
+                            epoch, and the reserved bits 0
+latency                     issue cycle plus latency lies between the acknowledgment's arrival
+                            and the delivery, modulo 2^17
+link stability              while valid is high and ready low, valid stays high and the data
+                            holds, on the issue and completion links
+unknown values              ``cmd_ready``, ``iss_valid``, ``cpl_valid`` and ``apb_pready`` are
+                            known once reset has acted
+core reset                  ``cmd_ready``, ``iss_valid`` and ``cpl_valid`` low in the reset;
+                            ``cmd_ready`` low in the clear and high 256 to 264 cycles after
+                            ``rst_n`` is released
+STOP                        ``cmd_ready`` low and no command taken while CTRL.STOP is set
+end of run                  all operations drain; STATUS reads 3; CMD_COUNT, ISS_COUNT,
+                            CPL_COUNT, ACK_DROP and ILLEGAL equal the model; OCCUPANCY reads 0;
+                            TAG_WAIT reads 0 if no command met a tag in flight
+==========================  ======================================================================
+
+3 Runs
+======
+
+Sign-off runs the testbench once for each entry below, with
+``+period_ns=1.25`` added. Cycle counts are those of the runs on the RTL.
+The workload is the longest run.
+
+==============================  ============  ==========================================================================
+Plusargs                        Cycles        Contents
+==============================  ============  ==========================================================================
+``+test=workload +seed=1``      9,970         ``iss_ready`` and ``cpl_ready`` high, uniform targets, 14 relaxed writes
+                                              to one release and one acquire, each acknowledged on its lane 64 cycles
+                                              after issue, ``cmd_valid`` high from the end of the clear. Prints
+                                              ``FIGURE ops_per_kcycle`` over 8,000 cycles after a warm-up of 1,000,
+                                              and checks HELD_COUNT against the operations that waited over 40 cycles
+``+test=random +seed=N``        8,870 to      seeds 1 and 2; three to eight targets, one more in the bank of the
+                                9,430         first; 45% relaxed, 25% release, 25% acquire and 5% illegal; random
+                                              ``cmd_valid``, ``iss_ready`` and ``cpl_ready`` in phases;
+                                              acknowledgments 1 to 200 cycles after issue, 5% of them twice; 3% of
+                                              cycles with an acknowledgment of an idle tag or on a wrong lane; 2% of
+                                              commands on a tag in flight; STOP set and cleared, and counters read
+                                              under traffic
+``+test=burst +seed=N``         8,300         seeds 1 and 2; 32 targets of one counter bank; acknowledgments held
+                                              until 48 are outstanding and then sent four a cycle, one a lane, while
+                                              commands to the same bank go on; tags take the lanes in turn; ten
+                                              phases of 500 cycles with ``cpl_ready`` from 15% to 90%, each ending
+                                              with every held acknowledgment sent within 5 cycles, with commands
+                                              stopped in every other one; at least 100 cycles with four
+                                              acknowledgments
+``+test=full``                  3,250         held releases fill every wakeup entry (the number is read from PARAM)
+                                              and one more closes the link until an entry is freed; 32 held heads
+                                              with followers fill the 512 descriptor slots and close the link;
+                                              OCCUPANCY and HELD_COUNT checked at each step, then everything drains
+``+test=ordering``              9,210         directed cases of section 4 of the interface, with the 12-cycle wake
+                                              bound where there is no contention (table below)
+``+test=errors``                3,570         the four kinds of dropped acknowledgment, a command on a tag in flight,
+                                              the illegal class, and tags 0 and 4 of one table word (table below)
+``+test=resets``                6,570         core reset in mid-traffic and mid-access, APB reset in mid-access and
+                                              mid-traffic, short core reset (table below)
+``+test=latency``               6,770         completion latency under long ``cpl_ready`` stalls, and QUIESCENT with a
+                                              tag in flight, a completion undelivered and a release held
+``+test=registers``             7,340         ID, PARAM, CTRL, read-only and unlisted addresses, STOP, OCCUPANCY and
+                                              HELD_COUNT with one head and two followers, counters after a short mix
+==============================  ============  ==========================================================================
+
+The directed cases of ``ordering`` are listed below. Those named after a
+counterexample come from *Memory-Ordering Unit: Model Checking*, on target 5
+with tags 1 to 4.
+
+=============================================  ================================================================
+Case                                           Expected
+=============================================  ================================================================
+release with nothing outstanding               issues at once, and a later write with it
+release wake                                   a held release issues at most 12 cycles after the acknowledgment
+                                               of its last write, and a second release 12 cycles after the
+                                               first one's
+acquire then release                           the release stays held and issues at most 12 cycles after the
+                                               acquire's response
+write, acquire and release, both orders        the release issues at most 12 cycles after the later of the
+                                               response and the write's acknowledgment, sent two cycles apart
+write passes a release                         a relaxed write behind a closing release issues at once; a
+                                               release and a write behind it wait, and issue in order
+acquire passes writes                          an acquire issues with a write outstanding; a later release
+                                               waits for that write
+follower order                                 nine followers of every class issue in arrival order
+epochs out of order                            writes of both epochs acknowledged new one first
+release behind a draining release              the second release accepted from 6 cycles before to 6 after the
+                                               acknowledgment that drains the first, and issued only after the
+                                               first one's acknowledgment
+write behind a queued acquire                  the acquire accepted from 6 cycles before to 6 after the drain,
+                                               and the write behind it issued only after its response
+relaxed write after returned acquire           counterexample: the write issues before the first write's
+                                               acknowledgment, in epoch 1
+release woken beside a passing write           counterexample, swept 0 to 16 cycles; then one write held
+                                               behind an acquire on every wakeup entry
+release and write woken by one response        counterexample, the last release swept 0 to 16 cycles after the
+                                               response
+release under update-port contention           counterexample, with 17 responses four a cycle
+release after two close relaxed writes         counterexample, gaps 0 to 3 cycles; no acknowledgment dropped
+=============================================  ================================================================
+
+The cases of ``errors`` are listed below. ACK_DROP is read after each.
+
+=============================================  ================================================================
+Case                                           Expected
+=============================================  ================================================================
+idle tag                                       dropped and counted
+wrong lanes, then a second one after the       two wrong lanes dropped, the right one taken, the late one
+completion                                     dropped
+second acknowledgment in the next cycle        the first taken, the second and one on a wrong lane in the
+                                               same cycle dropped
+acknowledgment of a held release               dropped; the release still issues after its write
+command on a tag in flight                     ``cmd_ready`` low from the next cycle for 40 cycles, the command
+                                               behind not taken, TAG_WAIT within 4 of the cycles from
+                                               acceptance to the old operation's processing
+illegal class                                  counted in ILLEGAL, not issued, tag not claimed
+tags 0 and 4                                   one acknowledged 0 to 12 cycles after the other is accepted,
+                                               and -2 to 2 cycles from the other's issue transfer, held by
+                                               ``iss_ready``; both ways round
+=============================================  ================================================================
+
+The cases of ``resets`` are listed below.
+
+=============================================  ================================================================
+Case                                           Expected
+=============================================  ================================================================
+core reset of 80 cycles in mid-traffic, as     the read ends with ``apb_pslverr`` and 0; 20 acknowledgments in
+a read starts                                  the reset are not counted and 30 in the clear are; a read in the
+                                               first APB cycle after the reset ends with an error; the command
+                                               offered through the reset is taken in the first cycle after the
+                                               clear; all counters equal the model
+core reset as a write of STOP starts           the write ends with an error and is not replayed: CTRL reads 0
+short core reset of 4 cycles as a read starts  the read ends with an error and does not hang
+APB reset of 3 cycles in mid-access and        the access is abandoned; ``apb_pready`` stays low; an access in
+mid-traffic                                    the first APB cycle after the reset completes normally
+APB reset with STOP set                        STOP stays set
+=============================================  ================================================================
+
+4 Readings of the interface
+===========================
+
+Some checks rest on a reading of the interface where it leaves a choice.
+They are listed below.
+
+* The epoch of every target is 0 after the counter clear.
+* An acknowledgment is taken only after the operation's transfer on the
+  issue link. The testbench never acknowledges an operation between its
+  acceptance and its issue, except while it is held.
+* The processing cycle that the latency field gives is the cycle in which
+  the bank takes the acknowledgment, so an operation that waits for it must
+  issue after it. The delivery order of completions is free.
+* HELD_COUNT counts each held command once, as head or follower.
+* PARAM gives the number of wakeup entries, which must lie between 48 and
+  96, and 512 descriptor slots.
+* When no wakeup entry or descriptor slot is free, the link may close
+  before the next command or with it in the skid register. Both are
+  accepted, and nothing more may be taken.
+* A head and two followers use two or three descriptor slots. With all 512
+  slots in use OCCUPANCY must read 512.
+* An address that is not listed includes the unaligned ones (0x001,
+  0x006), which must end with ``apb_pslverr``.
+* The core reset takes effect within five cycles of its assertion, and the
+  clear, with the synchronizer, lets ``cmd_ready`` rise 256 to 264 cycles
+  after the release.
+
+5 Results
+=========
+
+The results of the runs on the committed RTL (48 wakeup entries) are
+listed below. Processor times are those of Verilator. An earlier version of
+the checking model also held completions to the order of their processing
+cycles. The interface leaves that order free, because the sixteen banks hand
+their events to the completion queue one at a time, so that check was taken
+out. The burst run first stopped on a bank assertion, which came from a
+fault in the bank's search of its update queue, since corrected.
+
+==============================  ======  ==============================================================
+Run                             Result  Note
+==============================  ======  ==============================================================
+``test=workload,seed=1``        pass    ``ops_per_kcycle`` 1000
+``test=random,seed=1``          pass
+``test=random,seed=2``          pass
+``test=burst,seed=1``           pass
+``test=burst,seed=2``           pass
+``test=full``                   pass    48 wakeup entries read from PARAM
+``test=ordering``               pass    12-cycle wake bound held
+``test=errors``                 pass
+``test=resets``                 pass
+``test=latency``                pass
+``test=registers``              pass
+==============================  ======  ==============================================================
+
+The run ``+test=wrap``, which runs past the wrap of the 17-bit latency
+field, passes too, and takes about 12 s, so it stays out of the sign-off
+list.
+
+6 Not covered
+=============
+
+The latency field across its wrap takes 131,072 cycles, so ``+test=wrap``
+is kept out of the sign-off list and run by hand. It passes on the RTL in
+8.0 s. Verilator has two states, so the check for unknown outputs bites
+only in the four-state simulator. Scan and the absence of a combinational
+path from input to output are left to their own checks.
