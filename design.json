@@ -53,8 +53,8 @@
     "top": "mou_tb",
     "files": [
       "tb/mou_tb_pkg.sv",
-      "tb/mou_apb_master.sv",
       "tb/mou_model.sv",
+      "tb/mou_apb_master.sv",
       "tb/mou_tb.sv"
     ],
     "inc": [],

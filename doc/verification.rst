@@ -269,7 +269,7 @@ Run                             Result  Note
 ==============================  ======  ==============================================================
 
 The run ``+test=wrap``, which runs past the wrap of the 17-bit latency
-field, passes too, and takes about 12 s, so it stays out of the sign-off
+field, passes too, and takes about 8 s, so it stays out of the sign-off
 list.
 
 6 Not covered

@@ -481,6 +481,11 @@ module mou_bank
   assign later_zero      = later_decrement ? (later_count == COUNT_W'(1)) : (later_count == '0);
   assign clear_after     = !result.acquire && (!result.closing || later_zero);
 
+  // The vector is padded to a power of two, so that no index reads past it
+  logic [(2**ENTRY_INDEX_W)-1:0] empty_padded;
+
+  assign empty_padded = {{((2**ENTRY_INDEX_W)-ENTRIES){1'b0}}, entry_empty};
+
   // An entry that issued two words in quick succession has two updates on
   // the way, and only the last of them may free it.
   always_comb begin
@@ -501,7 +506,7 @@ module mou_bank
   // events
   assign acquire_answered = is_ack && (x_op.op_class == CLASS_ACQUIRE) && !entry_none && !clear_after;
   assign wake      = !entry_none && clear_after && (!clear_before || is_close);
-  assign free      = is_update && entry_empty[x_op.entry[ENTRY_INDEX_W-1:0]] && !later_update;
+  assign free      = is_update && empty_padded[x_op.entry[ENTRY_INDEX_W-1:0]] && !later_update;
   assign has_event = is_command ? !command_issue : (free || wake || acquire_answered);
 
   always_comb begin
