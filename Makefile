@@ -4,6 +4,9 @@
 
 include flow/settings.mk
 include tools/tools.mk
+include formal/model.mk
+
+.DEFAULT_GOAL := all
 
 DESIGN   := mou
 BUILD    := build/$(DESIGN)
@@ -20,7 +23,8 @@ export SDC           := $(CURDIR)/$(FLOW_SDC)
 export SYNTH_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 
 .PHONY: all synth floorplan power scan place cts route fill gds signoff picture ci-flow ci-equiv ci-floorplan-check \
-        check-placed-design check-cases manufacturing-counts signoff-early clean FORCE
+        check-placed-design check-cases check-cases-placed manufacturing-counts signoff-early clean FORCE \
+        ci ci-model ci-function ci-early
 .DELETE_ON_ERROR:
 
 all: place
@@ -219,8 +223,15 @@ signoff: $(BUILD)/synth/units.txt $(BUILD)/final/$(DESIGN).gds
 
 picture: $(BUILD)/placed.png
 
+# The README's picture is drawn at 0.3 um a pixel to stay small
+PICTURE_RESOLUTION ?= 0.25
+
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	    openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+runs/mou_layout.png: $(BUILD)/placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=0.3 \
 	    openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 # ------------------------------------------------------------------------------
@@ -279,6 +290,26 @@ ci-equiv: $(BUILD)/placed.def
 
 check-cases: $(BUILD)/placed.def $(BUILD)/10_route.def $(BUILD)/rules.tcl
 	BUILD=$(BUILD) bash tests/cases/run_cases.sh
+
+check-cases-placed: $(BUILD)/placed.def $(BUILD)/rules.tcl
+	BUILD=$(BUILD) CASES=placed bash tests/cases/run_cases.sh
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+SIGNOFF_OUT := build/signoff
+
+ci: ci-model ci-function ci-flow ci-floorplan-check ci-equiv ci-early check-cases-placed
+
+ci-model:
+	python3 -m pytest -q model
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
+
+ci-early: $(BUILD)/placed.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early
 
 clean:
 	rm -rf $(BUILD)

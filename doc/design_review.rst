@@ -14,8 +14,9 @@ The plan was reviewed before any design work, by reading only the
 requirements and the plan, and working concrete cases through it. A second
 set of cases was found later by the same method. Each fault below was shown
 by a failing case, and the plan was changed at its cause. The last column
-names the test or run that covers the case and whether it has run. Bench
-runs are named as in *Memory-Ordering Unit: Verification*.
+names the test or run that covers the case, and section 4 gives what has
+run so far. Bench runs are named as in *Memory-Ordering Unit: Verification*,
+and layout runs as in the records under ``runs/``.
 
 2 First review
 ==============
@@ -88,8 +89,8 @@ R2-1   serious   A release held behind an acquire, with a       A release that b
 R2-2   serious   A second acknowledgment of a tag still in      An awaiting bit per tag, set at issue and        bench run ``errors``
                  the lane pipeline decremented the counter      cleared by the first acknowledgment taken; an
                  twice.                                         acknowledgment is taken only while it is set.
-R2-3   serious   M7 supply metal over a reserved track cuts a   Supply shapes on M7 only on unreserved tracks;   placement check script; the routed count
-                 track of the host-interface buses.             reserved tracks carry no shape of any net.       (planned with the first full pass)
+R2-3   serious   M7 supply metal over a reserved track cuts a   Supply shapes on M7 only on unreserved tracks;   power-grid stage check; the routed
+                 track of the host-interface buses.             reserved tracks carry no shape of any net.       manufacturability count
 R2-4   serious   A core reset shorter than one APB cycle hung   The core's ready level stays low through the     bench run ``resets`` (short reset)
                  a waiting APB access.                          256-cycle counter clear, so the APB side always
                                                                 sees it and ends the access with an error.
@@ -99,3 +100,32 @@ R2-5   serious   A table read met a write to the other half of  The lane compare
 R2-6   moderate  The quiescent bit read 1 while a completion    The completion queue and output register must    bench run ``latency``
                  event waited with ``cpl_ready`` low.           be empty for quiescence.
 =====  ========  =============================================  ===============================================  ==========================================
+
+4 Coverage so far
+=================
+
+The table below gives the state of each covering test or run on the
+committed RTL. Bench results are from the bench runs on that RTL with the
+completion order check removed, as the interface now leaves that order free
+(section 5.4 of the interface). Murphi results are from *Memory-Ordering
+Unit: Model Checking*, section 4.
+
+===========================  ===============================================================
+Test or run                  State
+===========================  ===============================================================
+Murphi protocol model        passes with the four corrections in (481,458 states)
+Murphi pipeline model        passes with the four corrections in (1,290,157 states)
+bench ``workload``           passes, ``ops_per_kcycle`` 1,000 (seeds 1 to 5)
+bench ``ordering``           passes, 12-cycle assertion included
+bench ``full``               passes with 48 wakeup entries
+bench ``burst``              fails its own count of four-acknowledgment cycles, and one
+                             seed stopped on a bank assertion; listed in ``tb/pending``
+bench ``errors``             passes
+bench ``resets``             passes, short core reset included
+bench ``latency``            passes
+first synthesis (DR-8)       run 01 and run 07: cells per unit recorded
+first placement (DR-9)       run 02 and run 07: quarters at 0.543, 0.543 and 0.539
+power-grid check (R2-3)      runs 03 to 07: no supply shape on a reserved M7 track
+four-state reset simulation  not run yet
+sign-off macros and gatesim  not run yet
+===========================  ===============================================================

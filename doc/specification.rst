@@ -312,3 +312,70 @@ read data and error held stable under the acknowledge. The core's
 ready level, low during reset and the clear, is synchronized into the APB
 domain. The SDC bounds every crossing with a maximum delay of 1.25 ns and
 cuts its hold check.
+
+7 Floorplan
+===========
+
+The outline is an L. Its bounding rectangle is 1.5 times as wide as it is
+high, and its north-east quarter is cut out for the transmit scheduler and
+blocked on every layer. The outline is derived by the floorplan script from
+the synthesized netlist: the cell area, with every flop counted at the size
+of its scan twin, is divided by the utilization of 52% to give the free
+area, and the macros, their 2 um halos and the notch are added. For the
+netlist of run 07 this gives the figures below.
+
+=================================  ==========================
+Item                               Value
+=================================  ==========================
+Cell area with scan flops          21,933 um2
+Free area at 52%                   42,188 um2
+Die (bounding rectangle)           337.9 x 225.2 um
+Core                               335.8 x 223.0 um
+Notch                              167.9 x 111.5 um
+=================================  ==========================
+
+The macros stand at the outer edges, upright, with their pins on M4 on
+their west or, mirrored, east edge, each facing a channel that leads to its
+logic. Eight counter-bank SRAMs stand along the north edge of the NW
+quarter and eight along the south edge of the SE quarter, the four table
+register files on the south edge between SW and SE beside the
+acknowledgment pins, and the two descriptor SRAMs on the west edge of the
+SW quarter. The scoreboard, crossbar and issue logic fill the middle
+around the inner corner. Pins are placed by the edges that the
+*Memory-Ordering Unit: Integration Notes* give.
+
+The power grid has M1 and M2 rails, M5 and M6 straps, M5 straps over the
+SRAMs to join their M4 supply pins, M7 straps, and M8 and M9 straps with the
+supply pins on M9. The three manufacturability rules are generated from
+the kit: clock trunks on M5 and M6, one site of padding on each side of
+every flop, clock gate and cell with four or more signal pins, and every
+fourth M7 track blocked for signals. The M7 supply straps stand midway
+between two reserved tracks, and the power-grid stage stops if any supply
+shape reaches a reserved track.
+
+8 Timing
+========
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
+cells and nets and 10% on the SRAMs, whose views are typical only. The
+port budgets and uncertainties are those of the locked limits, counted from
+the mean clock arrival. The critical paths of the design are the X stage
+of the counter banks, the table read into the lanes' crossbar request, and
+the scoreboard's selection into the issue output buffer. At placement of
+run 07 the worst setup slack at SS was +98 ps against a limit of -62 ps
+(5% of the period) for the trial netlist.
+
+9 Size and verification
+=======================
+
+The cells of each unit at the first synthesis and after the sizing of run
+07 are recorded in the run records. ``WAKEUP_ENTRIES`` is 48, the lowest
+value that the requirements accept and the nearest to the planned 50,000
+cells. The synthesized netlist holds 140,008 cells, of which 30,971 are
+flops. Every register bit of the kit costs a flop, an inverter and a
+multiplexer, because the flops have only an inverted output and no enable,
+which puts the design at 2.8 times the plan's estimate.
+
+The protocol is model-checked as *Memory-Ordering Unit: Model Checking*
+describes. The testbench, its runs and their results are described in
+*Memory-Ordering Unit: Verification*.

@@ -12,6 +12,6 @@ foreach macro {fakeram7_256x32 fakeregfile_128x64 fakeram_256x128} {
 read_def $::env(PICTURE_DEF)
 
 # Supply wires hide the cells, so only signals, cells and blockages are drawn
-save_image -resolution 0.25 \
+save_image -resolution $::env(PICTURE_RESOLUTION) \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(PICTURE_PNG)

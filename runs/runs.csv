@@ -15,3 +15,6 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 06,06_port_buffers.rst,detailed placement,81.3,0,20.9,0.0995,,37272
 06,06_port_buffers.rst,clock tree,53.2,0,10.0,,,37824
 06,06_port_buffers.rst,routing,33.0,0,10.0,0,0,37942
+07,07_size.rst,synthesis,,,,,,29226
+07,07_size.rst,detailed placement,98.0,0,,,,
+08,07_size.rst,detailed placement,52.8,0,,,,

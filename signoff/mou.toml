@@ -1,0 +1,64 @@
+# ==============================================================================
+# mou.toml                   Sign-off configuration of the block
+# ==============================================================================
+
+include = "signoff/mou.limits.toml"
+design  = "design.json"
+
+# ------------------------------------------------------------------------------
+# Built views
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/mou/synth/mou.v"
+def   = "build/mou/final/mou.def"
+gds   = "build/mou/final/mou.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mou_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mou_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros, with own models that overwrite rather than OR
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan, added after synthesis
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the design has no asynchronous reset or clock mux for scan mode to bypass; the port is kept for the chip's test controller"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[1*]", "apb_pwdata[2*]", "apb_pwdata[3*]", "apb_pwdata[4]", "apb_pwdata[5]",
+          "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]"]
+reason = "the only writable register is CTRL, whose single bit STOP is write data bit 0"
