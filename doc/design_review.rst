@@ -105,10 +105,9 @@ R2-6   moderate  The quiescent bit read 1 while a completion    The completion q
 =================
 
 The table below gives the state of each covering test or run on the
-committed RTL. Bench results are from the bench runs on that RTL with the
-completion order check removed, as the interface now leaves that order free
-(section 5.4 of the interface). Murphi results are from *Memory-Ordering
-Unit: Model Checking*, section 4.
+committed RTL. Bench results are from sign-off's bench check, in which all
+eleven runs pass. Murphi results are from *Memory-Ordering Unit: Model
+Checking*, section 4.
 
 ===========================  ===============================================================
 Test or run                  State
@@ -118,8 +117,8 @@ Murphi pipeline model        passes with the four corrections in (1,290,157 stat
 bench ``workload``           passes, ``ops_per_kcycle`` 1,000 (seeds 1 to 5)
 bench ``ordering``           passes, 12-cycle assertion included
 bench ``full``               passes with 48 wakeup entries
-bench ``burst``              fails its own count of four-acknowledgment cycles, and one
-                             seed stopped on a bank assertion; listed in ``tb/pending``
+bench ``burst``              passes (seeds 1 and 2), after a fault in the bank's search of
+                             its update queue was corrected
 bench ``errors``             passes
 bench ``resets``             passes, short core reset included
 bench ``latency``            passes
