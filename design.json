@@ -71,7 +71,8 @@
       "+test=errors",
       "+test=resets",
       "+test=latency",
-      "+test=registers"
+      "+test=registers",
+      "+test=banks +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

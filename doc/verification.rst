@@ -42,7 +42,9 @@ percentage. A generated command takes a tag that has been free for at least
 
 A watchdog ends a run that has not finished after 120 us of simulated time
 with BENCH FAIL, and every wait for an event has its own time-out, whose
-message names the operation. The first failed check ends the run.
+message names the operation. The first failed check ends the run. The model
+is handed no sample before the power-on reset has acted, five cycles after
+the start, because a gate-level simulation may drive any output until then.
 
 2 Checking model
 ================
@@ -101,7 +103,7 @@ end of run                  all operations drain; STATUS reads 3; CMD_COUNT, ISS
 
 Sign-off runs the testbench once for each entry below, with
 ``+period_ns=1.25`` added. Cycle counts are those of the runs on the RTL.
-The workload is the longest run.
+The full run is the longest.
 
 ==============================  ============  ==========================================================================
 Plusargs                        Cycles        Contents
@@ -110,7 +112,9 @@ Plusargs                        Cycles        Contents
                                               to one release and one acquire, each acknowledged on its lane 64 cycles
                                               after issue, ``cmd_valid`` high from the end of the clear. Prints
                                               ``FIGURE ops_per_kcycle`` over 8,000 cycles after a warm-up of 1,000,
-                                              and checks HELD_COUNT against the operations that waited over 40 cycles
+                                              and fails below 1000, the rate that section 5.1 of the interface
+                                              gives for these conditions. Checks HELD_COUNT against the operations
+                                              that waited over 40 cycles
 ``+test=random +seed=N``        8,870 to      seeds 1 and 2; three to eight targets, one more in the bank of the
                                 9,430         first; 45% relaxed, 25% release, 25% acquire and 5% illegal; random
                                               ``cmd_valid``, ``iss_ready`` and ``cpl_ready`` in phases;
@@ -125,20 +129,28 @@ Plusargs                        Cycles        Contents
                                               with every held acknowledgment sent within 5 cycles, with commands
                                               stopped in every other one; at least 100 cycles with four
                                               acknowledgments
-``+test=full``                  3,250         held releases fill every wakeup entry (the number is read from PARAM)
+``+test=full``                  12,460        held releases fill every wakeup entry (the number is read from PARAM)
                                               and one more closes the link until an entry is freed; 32 held heads
                                               with followers fill the 512 descriptor slots and close the link;
-                                              OCCUPANCY and HELD_COUNT checked at each step, then everything drains
+                                              OCCUPANCY and HELD_COUNT checked at each step; then the two entry
+                                              sweeps (table below)
 ``+test=ordering``              9,210         directed cases of section 4 of the interface, with the 12-cycle wake
                                               bound where there is no contention (table below)
 ``+test=errors``                3,570         the four kinds of dropped acknowledgment, a command on a tag in flight,
                                               the illegal class, and tags 0 and 4 of one table word (table below)
-``+test=resets``                6,570         core reset in mid-traffic and mid-access, APB reset in mid-access and
-                                              mid-traffic, short core reset (table below)
+``+test=resets``                7,300         core reset in mid-traffic and mid-access, APB reset in mid-access and
+                                              mid-traffic, short core reset, core reset with row 0 of every bank in
+                                              use (table below)
 ``+test=latency``               6,770         completion latency under long ``cpl_ready`` stalls, and QUIESCENT with a
                                               tag in flight, a completion undelivered and a release held
 ``+test=registers``             7,340         ID, PARAM, CTRL, read-only and unlisted addresses, STOP, OCCUPANCY and
                                               HELD_COUNT with one head and two followers, counters after a short mix
+``+test=banks +seed=1``         6,580         row 0 of every bank after power-on (table below); then each of the 16
+                                              counter banks in turn for 300 cycles, on four targets of the bank whose
+                                              rows differ in two bits drawn at random (t and t with row bit k
+                                              inverted and bit k mod 4 inverted with it); 70% relaxed, 15% release,
+                                              15% acquire; acknowledgments 1 to 8 cycles after issue for 150 cycles,
+                                              then held until 12 are outstanding and sent four a cycle
 ==============================  ============  ==========================================================================
 
 The directed cases of ``ordering`` are listed below. Those named after a
@@ -197,6 +209,40 @@ tags 0 and 4                                   one acknowledged 0 to 12 cycles a
                                                ``iss_ready``; both ways round
 =============================================  ================================================================
 
+The entry sweeps of ``full`` are listed below. Their targets are placed
+three to a row, each of the three in its own bank. One wakeup entry is kept
+free throughout, because a command leaves the skid register only while an
+entry is free.
+
+=============================================  ================================================================
+Sweep                                          Expected
+=============================================  ================================================================
+one-off write on every entry: all entries but  each write issues within 40 cycles of its acceptance; the
+one hold a release behind an outstanding       release then issues at most 12 cycles after its write's
+write; in turn a relaxed write is sent past    acknowledgment. A new release takes the freed entry at each step,
+each release, and the release's write is       so that 48 steps reach every entry
+acknowledged alone
+wakes and followers: 16 rounds in which all    the releases stay held until their writes are acknowledged, four
+entries but one hold a release, with the       a cycle; everything then drains in order and OCCUPANCY reads 0.
+k-th target in bank k plus the round number;   Entries are taken lowest first, so each entry is woken from most
+in the first four rounds, none to three        banks over the rounds, mostly in epoch 1. The followers give lists
+followers (acquire, relaxed write, release)    of one and of several, and an acquire that becomes a head
+=============================================  ================================================================
+
+Targets 0 to 15 hold row 0 of banks 0 to 15, the first row that the
+counter clear writes. The row 0 check of ``banks`` and ``resets`` is listed
+below, with ``iss_ready`` and ``cpl_ready`` high.
+
+=============================================  ================================================================
+Step                                           Expected
+=============================================  ================================================================
+a release, then a relaxed write, then an       each issues within 40 cycles of its acceptance, in the epoch
+acquire on each target                         that a reset record gives (release and write 1)
+a second release on each target                held; still held 40 cycles after the first release and the write
+                                               are acknowledged
+the acquire's response                         the second release issues at most 12 cycles after it, in epoch 0
+=============================================  ================================================================
+
 The cases of ``resets`` are listed below.
 
 =============================================  ================================================================
@@ -212,6 +258,9 @@ short core reset of 4 cycles as a read starts  the read ends with an error and d
 APB reset of 3 cycles in mid-access and        the access is abandoned; ``apb_pready`` stays low; an access in
 mid-traffic                                    the first APB cycle after the reset completes normally
 APB reset with STOP set                        STOP stays set
+core reset with a write and an acquire         every target then behaves as after the clear: the row 0 check
+outstanding and a release held on each of      passes
+targets 0 to 15
 =============================================  ================================================================
 
 4 Readings of the interface
@@ -245,32 +294,63 @@ They are listed below.
 =========
 
 The results of the runs on the committed RTL (48 wakeup entries) are
-listed below. Processor times are those of Verilator. An earlier version of
-the checking model also held completions to the order of their processing
-cycles. The interface leaves that order free, because the sixteen banks hand
-their events to the completion queue one at a time, so that check was taken
-out. The burst run first stopped on a bank assertion, which came from a
-fault in the bank's search of its update queue, since corrected.
+listed below. Processor times are those of Verilator, with the model built
+at ``-O1`` as sign-off builds it, one run at a time. The twelve runs take
+7.4 s together. An earlier version of the checking model also held
+completions to the order of their processing cycles. The interface leaves
+that order free, because the sixteen banks hand their events to the
+completion queue one at a time, so that check was taken out. The burst run
+first stopped on a bank assertion, which came from a fault in the bank's
+search of its update queue, since corrected.
 
-==============================  ======  ==============================================================
-Run                             Result  Note
-==============================  ======  ==============================================================
-``test=workload,seed=1``        pass    ``ops_per_kcycle`` 1000
-``test=random,seed=1``          pass
-``test=random,seed=2``          pass
-``test=burst,seed=1``           pass
-``test=burst,seed=2``           pass
-``test=full``                   pass    48 wakeup entries read from PARAM
-``test=ordering``               pass    12-cycle wake bound held
-``test=errors``                 pass
-``test=resets``                 pass
-``test=latency``                pass
-``test=registers``              pass
-==============================  ======  ==============================================================
+==============================  ======  ========  ==============================================================
+Run                             Result  Time (s)  Note
+==============================  ======  ========  ==============================================================
+``test=workload,seed=1``        pass    0.85      ``ops_per_kcycle`` 1000
+``test=random,seed=1``          pass    0.50
+``test=random,seed=2``          pass    0.55
+``test=burst,seed=1``           pass    0.68
+``test=burst,seed=2``           pass    0.61
+``test=full``                   pass    0.91      48 wakeup entries read from PARAM
+``test=ordering``               pass    0.75      12-cycle wake bound held
+``test=errors``                 pass    0.22
+``test=resets``                 pass    0.44
+``test=latency``                pass    0.42
+``test=registers``              pass    0.49
+``test=banks,seed=1``           pass    0.43
+==============================  ======  ========  ==============================================================
+
+All twelve runs also pass with every variable and memory started at all
+ones and at random values (Verilator's ``+verilator+rand+reset+1`` and
+``+2``, two seeds each). Before the model waited for the power-on reset,
+such starts could fail a run in its second cycle, on an issued or
+completed word left over from the random state.
 
 The run ``+test=wrap``, which runs past the wrap of the 17-bit latency
 field, passes too, and takes about 8 s, so it stays out of the sign-off
 list.
+
+5.1 Mutants
+-----------
+
+The runs were repeated on the mutated netlist of the sign-off mutant check,
+with each mutant that the earlier runs had let through switched on. The
+mutants caught now are listed below.
+
+==================================================  ============  ============================================================
+Mutant                                              Run           First failure
+==================================================  ============  ============================================================
+``mou_issue.sv:164``, ``count > 1`` stuck at 0      workload      ``ops_per_kcycle`` 997, below one command a cycle
+``mou_bank.sv:85``, clear of bank 4 starts at       resets        release on target 4 not issued in 200 cycles after the
+row 1                                                             core reset (banks also fails with all-ones or random starts)
+``mou_scoreboard.sv:416``, ``oneoff_valid``         full          one-off sweep, release after a passing write not issued
+inverted in the one-off mask                                      in 200 cycles
+``mou_scoreboard.sv:369``, free decode stuck at 1   full          follower sweep not drained in 6000 cycles
+``mou_scoreboard.sv:367``, WAKE epoch decode stuck  full          follower sweep not drained, a release held (both mutants)
+at 0
+``mou_scoreboard_entry.sv:77``, entry 46            full          one-off sweep, write past a held release not issued in
+``acquire`` stuck at 1 in ``blocked``                             200 cycles
+==================================================  ============  ============================================================
 
 6 Not covered
 =============
@@ -280,3 +360,18 @@ is kept out of the sign-off list and run by hand. It passes on the RTL in
 8.0 s. Verilator has two states, so the check for unknown outputs bites
 only in the four-state simulator. Scan and the absence of a combinational
 path from input to output are left to their own checks.
+
+The update queue of a counter bank has four slots, but a fourth record is
+never written. An operation enters the pipeline only while the queued
+records and the operations in D and X number fewer than four, and every
+cycle without an SRAM read writes an unpinned record back. A fault that
+touches only slot 3 therefore cannot reach the ports. The three mutants of
+this kind remain: the row compare in bank 14 (``mou_bank_queue.sv:49``),
+the record write address in bank 8 and the record write enable in bank 0
+(``mou_bank_queue.sv:119``). A copy of the RTL with a message on every
+write of slot 2 or 3 showed no slot 3 write in the burst, banks, full and
+random runs, against 533 slot 2 writes in ``burst`` and 170 in ``banks``,
+spread over all sixteen banks. The mutant that sets the list head of entry 31 on its last pop
+(``mou_scoreboard_entry.sv:128``) also remains. The head is not read
+while the list is empty and is loaded again by the next append, so no
+test at the ports is expected to see it.

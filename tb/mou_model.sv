@@ -68,6 +68,7 @@ package mou_model_pkg;
       reset_window = 0;
       clear_counters();
       open_count   = 0;
+      issued_now   = -1;
     endfunction
 
     function void clear_counters();

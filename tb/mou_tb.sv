@@ -101,6 +101,8 @@ module mou_tb;
   localparam int ACK_BURST  = 3;
 
   localparam int TAG_COOL_CYCLES = 16;
+  localparam int PROMPT_CYCLES   = 40;
+  localparam int BANK_PHASE      = 150;
   localparam int HISTORY         = 512;
 
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -113,6 +115,7 @@ module mou_tb;
 
   mou_model  model;
   longint    cycle = 0;
+  bit        powered = 0;
   event      tick;
 
   // Command source
@@ -218,20 +221,23 @@ module mou_tb;
   // ==========================================================================
 
   // The engine and the run each seed their own generator, as a
-  // simulator may keep one for every process.
+  // simulator may keep one for every process. The ports are not judged
+  // until the power-on reset has acted, because a gate-level start may
+  // drive any output in the first cycles.
   always @(posedge clk) begin
     cycle++;
     if (cycle == 1)
       void'($urandom(seed + 1));
-    model.step(cycle, cmd_valid, cmd_data, cmd_ready, iss_valid, iss_data, iss_ready,
-               cpl_valid, cpl_data, cpl_ready, ack_valid, ack_tag);
+    if (powered)
+      model.step(cycle, cmd_valid, cmd_data, cmd_ready, iss_valid, iss_data, iss_ready,
+                 cpl_valid, cpl_data, cpl_ready, ack_valid, ack_tag);
     observe();
     drive();
     -> tick;
   end
 
   function automatic void observe();
-    bit accepted = cmd_valid && cmd_ready === 1'b1;
+    bit accepted = powered && cmd_valid && cmd_ready === 1'b1;
 
     ready_sampled = cmd_ready;
     if (accepted) begin
@@ -756,6 +762,7 @@ module mou_tb;
       end
     join_none
     wait_cycles(5);
+    powered = 1;
     model.reset_window = 0;
     quiet_from = 5;
     quiet_to   = NEVER;
@@ -890,6 +897,91 @@ module mou_tb;
   endtask
 
   // ==========================================================================
+  // Row 0 of every bank
+  // ==========================================================================
+
+  // A command that issues at once still queues behind those accepted in
+  // the cycles before it, so the bound leaves room for a batch of 48.
+  task automatic expect_prompt(int tag, string what);
+    longint when;
+    int     serial;
+    wait_issued(tag, 200, what, when);
+    serial = op_of(tag);
+    if (when - model.ops[serial].accept_cycle > PROMPT_CYCLES)
+      bench_fail($sformatf("cycle %0d: %s: %s issued %0d cycles after acceptance, expected at once",
+                           cycle, what, model.describe(serial), when - model.ops[serial].accept_cycle));
+  endtask
+
+  // A write and an acquire outstanding and a release held on each target
+  task automatic load_row_zero();
+    int policy = ack_policy;
+    ack_policy = ACK_MANUAL;
+    for (int target = 0; target < BANKS; target++) begin
+      send(RELAXED, target);
+      send(ACQUIRE, target);
+      send(RELEASE, target);
+    end
+    wait_source_idle(400, "row 0 loaded");
+    wait_cycles(40);
+    ack_policy = policy;
+  endtask
+
+  // Targets 0 to 15 hold row 0 of banks 0 to 15, the first row of the clear
+  task automatic check_row_zero(string what);
+    int     first[BANKS];
+    int     write[BANKS];
+    int     acquire[BANKS];
+    int     second[BANKS];
+    int     policy = ack_policy;
+    longint ack_cycle;
+
+    ack_policy  = ACK_MANUAL;
+    iss_percent = 100;
+    cpl_percent = 100;
+
+    // Release, write and acquire on an idle target issue at once
+    for (int target = 0; target < BANKS; target++) begin
+      first[target] = fresh_tag();
+      send(RELEASE, target, first[target]);
+    end
+    for (int target = 0; target < BANKS; target++) begin
+      write[target] = fresh_tag();
+      send(RELAXED, target, write[target]);
+    end
+    for (int target = 0; target < BANKS; target++) begin
+      acquire[target] = fresh_tag();
+      send(ACQUIRE, target, acquire[target]);
+    end
+    for (int target = 0; target < BANKS; target++) begin
+      expect_prompt(first[target], {what, ", release"});
+      expect_prompt(write[target], {what, ", write after a release"});
+      expect_prompt(acquire[target], {what, ", acquire"});
+    end
+
+    // A second release waits for the writes and then the acquire
+    for (int target = 0; target < BANKS; target++) begin
+      second[target] = fresh_tag();
+      send(RELEASE, target, second[target]);
+    end
+    wait_source_idle(200, what);
+    wait_cycles(40);
+    for (int target = 0; target < BANKS; target++) begin
+      expect_held(second[target], {what, ", release behind an acquire"});
+      ack_soon(first[target]);
+      ack_soon(write[target]);
+    end
+    wait_cycles(40);
+    for (int target = 0; target < BANKS; target++) begin
+      expect_held(second[target], {what, ", release behind an acquire"});
+      ack_cycle = cycle + 4;
+      ack_at(ack_cycle, acquire[target]);
+      expect_wake(second[target], ack_cycle, {what, ", release after the acquire's response"});
+    end
+    settle(what);
+    ack_policy = policy;
+  endtask
+
+  // ==========================================================================
   // Run: workload
   // ==========================================================================
 
@@ -911,6 +1003,8 @@ module mou_tb;
     figure = accepted_in_window * 1000 / window;
     $display("workload: %0d commands accepted in %0d cycles from cycle %0d", accepted_in_window, window, window_start);
     $display("FIGURE ops_per_kcycle %0d", figure);
+    if (figure < 1000)
+      bench_fail($sformatf("workload: ops_per_kcycle %0d, below one command a cycle", figure));
 
     // An operation that waited far longer than the pipeline was held
     wait_source_idle(1000, "workload");
@@ -1055,6 +1149,59 @@ module mou_tb;
   endtask
 
   // ==========================================================================
+  // Run: every counter bank in turn, on neighbouring rows
+  // ==========================================================================
+
+  // Same bank, one row bit inverted
+  function automatic int flip_row(int target, int row_bit);
+    return target ^ (1 << (row_bit + 4)) ^ (1 << (row_bit % 4));
+  endfunction
+
+  function automatic int target_in_bank(int bank);
+    int target = $urandom_range(TARGETS - 1);
+    return target ^ (bank_of(target) ^ bank);
+  endfunction
+
+  task automatic run_banks();
+    power_on();
+    check_row_zero("row 0 after power-on");
+
+    mix_weight    = '{70, 15, 15, 0};
+    lane_rotation = 1;
+    generator     = GEN_MIX;
+
+    // Four targets on two row bits of one bank, so that the bank finds
+    // their records in its update queue
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int base = target_in_bank(bank);
+      int low  = $urandom_range(7);
+      int high = (low + $urandom_range(1, 7)) % 8;
+
+      target_set.delete();
+      target_set.push_back(base);
+      target_set.push_back(flip_row(base, low));
+      target_set.push_back(flip_row(base, high));
+      target_set.push_back(flip_row(flip_row(base, low), high));
+
+      ack_policy    = ACK_RANDOM;
+      ack_delay     = 1;
+      ack_delay_max = 8;
+      wait_cycles(BANK_PHASE);
+
+      // Acknowledgments held and sent four a cycle
+      ack_policy      = ACK_BURST;
+      burst_threshold = 12;
+      wait_cycles(BANK_PHASE);
+      ack_policy = ACK_RANDOM;
+      release_withheld(0, 2);
+      burst_active = 0;
+    end
+
+    generator = GEN_NONE;
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run: every wakeup entry and descriptor slot in use
   // ==========================================================================
 
@@ -1177,7 +1324,88 @@ module mou_tb;
     if (data < entries + 1 + 32 + followers || data > entries + 1 + 32 + followers + model.accepted_total - held_before)
       bench_fail($sformatf("cycle %0d: HELD_COUNT reads %0d, expected %0d and at most %0d more", cycle, data,
                            entries + 1 + 32 + followers, model.accepted_total - held_before));
+
+    // Every entry in turn
+    oneoff_sweep();
+    follower_sweep();
     finish_run();
+  endtask
+
+  // Three targets to a row, each in its own bank
+  function automatic int sweep_target(int index, int shift);
+    int row    = (index / 3) % 256;
+    int target = row << 4;
+    return target | (bank_of(target) ^ ((index + shift) % BANKS));
+  endfunction
+
+  // A write outstanding and a release held behind it
+  task automatic hold_release(int target, ref int writes[$], ref int releases[$]);
+    writes.push_back(fresh_tag());
+    send(RELAXED, target, writes[$]);
+    releases.push_back(fresh_tag());
+    send(RELEASE, target, releases[$]);
+  endtask
+
+  // A command leaves the skid register only while a wakeup entry is free,
+  // so one entry is kept free. The window of held releases moves on by one
+  // for each write sent past a release, so that every entry takes a turn.
+  task automatic oneoff_sweep();
+    int     writes[$];
+    int     releases[$];
+    int     targets[$];
+    longint ack_cycle;
+
+    for (int k = 0; k < 2 * entries; k++)
+      targets.push_back(sweep_target(k, 0));
+    for (int k = 0; k < entries - 1; k++)
+      hold_release(targets[k], writes, releases);
+    wait_source_idle(1000, "one-off sweep");
+    wait_cycles(40);
+
+    for (int k = 0; k < entries; k++) begin
+      int passing = fresh_tag();
+      expect_held(releases[k], "one-off sweep");
+      send(RELAXED, targets[k], passing);
+      expect_prompt(passing, "one-off sweep, write past a held release");
+      wait_cycles(4);
+      ack_cycle = cycle + 4;
+      ack_at(ack_cycle, writes[k]);
+      expect_wake(releases[k], ack_cycle, "one-off sweep, release after a passing write");
+      hold_release(targets[k + entries - 1], writes, releases);
+      wait_source_idle(100, "one-off sweep");
+    end
+    settle("one-off sweep", 6000);
+  endtask
+
+  // All entries but one hold a release, whose target moves to the next
+  // bank in each round. In the first four rounds the releases have none to
+  // three followers.
+  task automatic follower_sweep();
+    int classes[3] = '{ACQUIRE, RELAXED, RELEASE};
+
+    for (int round = 0; round < BANKS; round++) begin
+      int targets[$];
+      int writes[$];
+      int releases[$];
+
+      for (int k = 0; k < entries - 1; k++) begin
+        targets.push_back(sweep_target((round + 2) * entries + k, round));
+        hold_release(targets[k], writes, releases);
+      end
+      wait_source_idle(1000, "follower sweep");
+      if (round < 4)
+        foreach (targets[k])
+          for (int i = 0; i < (k + round) % 4; i++)
+            send(classes[i], targets[k]);
+      wait_source_idle(1000, "follower sweep, followers");
+      wait_cycles(20);
+      foreach (releases[k])
+        expect_held(releases[k], "follower sweep");
+      foreach (writes[k])
+        ack_soon(writes[k]);
+      settle("follower sweep", 6000);
+      reg_expect(REG_OCCUPANCY, 0, "follower sweep drained");
+    end
   endtask
 
   // ==========================================================================
@@ -1945,6 +2173,13 @@ module mou_tb;
       bench_fail($sformatf("cycle %0d: STATUS %h: STOP lost by an APB reset", cycle, data));
     set_stop(0);
     wait_cycles(400);
+
+    // Row 0 of every bank in use at a core reset
+    generator = GEN_NONE;
+    settle("before a core reset with row 0 in use");
+    load_row_zero();
+    core_reset(40);
+    check_row_zero("row 0 after a core reset");
     finish_run();
   endtask
 
@@ -2145,6 +2380,7 @@ module mou_tb;
       "latency":   run_latency();
       "wrap":      run_wrap();
       "registers": run_registers();
+      "banks":     run_banks();
       default:     bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end
