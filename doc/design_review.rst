@@ -122,6 +122,7 @@ bench ``burst``              passes (seeds 1 and 2), after a fault in the bank's
 bench ``errors``             passes
 bench ``resets``             passes, short core reset included
 bench ``latency``            passes
+bench mutants                28 of 30 and 18 of 20 in control logic caught
 first synthesis (DR-8)       run 01 and run 07: cells per unit recorded
 first placement (DR-9)       run 02 and run 07: quarters at 0.543, 0.543 and 0.539
 power-grid check (R2-3)      runs 03 to 07: no supply shape on a reserved M7 track

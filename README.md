@@ -24,7 +24,8 @@ the run that gave it (records in `runs/`).
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, placed setup slack at SS | 1.25 ns, slack at least -62 ps | +52.8 ps (estimate: placement wires, ideal clocks, typical-only SRAM views) | run 08, 426450d |
-| Sustained rate | 1,000 commands per 1,000 cycles | 1,000 (bench run `workload`) | sign-off bench, 9420bcc |
+| Sustained rate | 1,000 commands per 1,000 cycles | 1,000 (bench run `workload`) | sign-off bench, 2a8cbd2 |
+| Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off mutants, 2a8cbd2 |
 | Standard cells | about 50,000 (at most 150,000 synthesized) | 140,008 with `WAKEUP_ENTRIES` = 48 | run 07, b959ee9 |
 | Wakeup entries | 48 to 96 | 48 | run 07, b959ee9 |
 | Utilization | 52% of the area left by macros, halos and notch | 52.0% at floorplan, 54.2% placed | run 07, b959ee9 |
