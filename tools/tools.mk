@@ -73,3 +73,13 @@ endef
 define simulate
 poppy sim -f $(1) --top $(2) --seed $(3)
 endef
+
+# $(call simulate_rtl,FILE_LIST,TOP,SEED,PLUSARGS)
+define simulate_rtl
+poppy sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) --build-threads $(THREADS) $(4)
+endef
+
+# $(call simulate_netlist,FILE_LIST,TOP,SEED,PLUSARGS): cell timing off
+define simulate_netlist
+poppy sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) --build-threads $(THREADS) -nospecify $(4)
+endef
