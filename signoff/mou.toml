@@ -43,6 +43,41 @@ name  = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
 # ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_sync.stage0"]
+modes  = ["func"]
+reason = "core reset, asserted at once and released through two stages on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["apb_presetn"]
+to     = ["u_apb_rst_sync.stage0"]
+modes  = ["func"]
+reason = "APB reset, asserted at once and released through two stages on apb_pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_regs.acknowledge", "u_regs.core_ready"]
+reason = "levels of the four-phase APB handshake and the core-ready flag, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.addr_held", "u_apb.wdata_held", "u_apb.write_held"]
+to     = ["u_regs.error", "u_regs.rdata", "u_regs.stop"]
+reason = "held on apb_pclk from before the request rises until it falls; the core takes them only while its synchronized request is high and its acknowledge low"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.error", "u_regs.rdata"]
+to     = ["u_apb.apb_pslverr", "u_apb.apb_prdata"]
+reason = "held on clk from before the acknowledge rises until the next request; the APB side takes them only while its synchronized acknowledge is high"
+
+# ------------------------------------------------------------------------------
 # Scan, added after synthesis
 # ------------------------------------------------------------------------------
 
