@@ -5,6 +5,7 @@
 include flow/settings.mk
 include tools/tools.mk
 include formal/model.mk
+include checks/checks.mk
 
 .DEFAULT_GOAL := all
 
