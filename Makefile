@@ -6,6 +6,7 @@ include flow/settings.mk
 include tools/tools.mk
 include formal/model.mk
 include checks/checks.mk
+include flow/views.mk
 
 .DEFAULT_GOAL := all
 
@@ -25,7 +26,7 @@ export SYNTH_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 
 .PHONY: all synth floorplan power scan place cts route fill gds signoff picture ci-flow ci-equiv ci-floorplan-check \
         check-placed-design check-cases check-cases-placed manufacturing-counts signoff-early clean FORCE \
-        ci ci-model ci-function ci-early
+        ci ci-layout ci-model ci-function ci-early own-checks
 .DELETE_ON_ERROR:
 
 all: place
@@ -215,8 +216,16 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds_merge.py
 # Sign-off
 # ------------------------------------------------------------------------------
 
+SIGNOFF_THREADS ?= 4
+
+# The command's verdict and the own checks are both reported, and either
+# failing fails the target
 signoff: $(BUILD)/synth/units.txt $(BUILD)/final/$(DESIGN).gds
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --record; status=$$?; \
+	    $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
+
+# Targets of the specification that the command does not measure
+own-checks: manufacturing-counts ci-floorplan-check reset-sim scan-flush views clock-tree
 
 # ------------------------------------------------------------------------------
 # Picture
@@ -301,13 +310,18 @@ check-cases-placed: $(BUILD)/placed.def $(BUILD)/rules.tcl
 
 SIGNOFF_OUT := build/signoff
 
-ci: ci-model ci-function ci-flow ci-floorplan-check ci-equiv ci-early check-cases-placed
+# The bench checks and the layout chain share no files, so they run side by side
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+
+ci-layout:
+	$(MAKE) --no-print-directory ci-model ci-flow ci-floorplan-check ci-equiv ci-early check-cases-placed
 
 ci-model:
 	python3 -m pytest -q model
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
 
 ci-early: $(BUILD)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early

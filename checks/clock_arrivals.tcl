@@ -1,0 +1,160 @@
+# ==============================================================================
+# clock_arrivals.tcl       Clock insertion and skew over every sink
+# ==============================================================================
+
+set corner  $::env(CLOCK_CORNER)
+set corners [list $corner]
+source $::env(FLOW_DIR)/libraries.tcl
+set_thread_count $::env(THREADS)
+
+read_db $::env(CLOCK_DB)
+read_spef $::env(CLOCK_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+set limited       clk
+set insertion_max $::env(CLOCK_INSERTION_MAX_PS)
+set skew_max      $::env(CLOCK_SKEW_MAX_PS)
+
+# ------------------------------------------------------------------------------
+# Sinks
+# ------------------------------------------------------------------------------
+
+# Register clock pins come from the timer. SRAM clock pins are taken from the
+# Liberty of every macro instead, because a write clock without timing checks
+# (fakeregfile wclk) is no register clock pin, and an open pin is on no clock.
+set kind {}
+set pins {}
+foreach pin [all_registers -clock_pins] {
+    dict set kind [get_full_name $pin] register
+    dict set pins [get_full_name $pin] $pin
+}
+set macros 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    incr macros
+    set found 0
+    foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst]] {
+        set port [$pin liberty_port]
+        if {$port eq "NULL" || ![get_property $port is_clock]} continue
+        dict set kind [get_full_name $pin] sram
+        dict set pins [get_full_name $pin] $pin
+        incr found
+    }
+    if {!$found} {
+        error "clock arrivals: macro [$inst getName] ([[$inst getMaster] getName]) has no clock pin in its Liberty"
+    }
+}
+if {!$macros} {
+    error "clock arrivals: the design holds no macro, so no SRAM clock pin is counted"
+}
+
+# ------------------------------------------------------------------------------
+# Arrivals
+# ------------------------------------------------------------------------------
+
+# {clock {min early max late}} in ps of the rising clock edge at the pin, as a
+# rise; a sink reached only by the falling edge or inverted is not clocked
+proc arrivals {pin} {
+    set found {}
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (\w+)\)} [$path tag] -> clock how]} continue
+            if {$how ne "prop"} {
+                error "clock arrivals: $clock reaches [get_full_name $pin] as an ideal clock"
+            }
+            set rise [lindex [[lindex [get_clocks $clock] 0] waveform] 0]
+            set time [expr {([$path arrival] - $rise) * 1e12}]
+            if {[dict exists $found $clock $side]} {
+                set time [tcl::mathfunc::$side $time [dict get $found $clock $side]]
+            }
+            dict set found $clock $side $time
+        }
+        $paths finish
+    }
+    return $found
+}
+
+set unclocked {}
+set groups {}
+dict for {name what} $kind {
+    set times [arrivals [dict get $pins $name]]
+    if {![dict size $times]} {
+        lappend unclocked "$name ($what)"
+        continue
+    }
+    dict for {clock sides} $times {
+        if {![dict exists $sides max] || ![dict exists $sides min]} {
+            lappend unclocked "$name ($what, $clock early or late missing)"
+            continue
+        }
+        foreach group [list $what all] {
+            dict lappend groups $clock,$group [list [dict get $sides min] [dict get $sides max] $name]
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+set lines {}
+lappend lines "Clock arrivals at $corner with extracted parasitics and propagated clocks"
+lappend lines "Constraints [file tail $::env(CLOCK_SDC)], parasitics [file tail $::env(CLOCK_SPEF)], database [file tail $::env(CLOCK_DB)]"
+lappend lines "Times are late arrivals of the rising edge in ps, and skew is the late maximum less the late minimum"
+lappend lines ""
+lappend lines [format "%-9s %-10s %6s %9s %9s %9s %9s  %s" clock sinks count early_min late_min late_max skew latest]
+set faults {}
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    foreach group {register sram all} {
+        if {![dict exists $groups $clock,$group]} {
+            if {$group ne "sram"} { lappend faults "$clock reaches no [expr {$group eq "all" ? "sink" : $group}]" }
+            continue
+        }
+        set rows [dict get $groups $clock,$group]
+        set early [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 0}]]
+        set late_sorted [lsort -real -index 1 $rows]
+        set late_min [lindex $late_sorted 0 1]
+        set latest [lindex $late_sorted end]
+        set late_max [lindex $latest 1]
+        set skew [expr {$late_max - $late_min}]
+        lappend lines [format "%-9s %-10s %6d %9.1f %9.1f %9.1f %9.1f  %s" $clock \
+            [dict get {register registers sram {SRAM pins} all all} $group] [llength $rows] \
+            $early $late_min $late_max $skew [lindex $latest 2]]
+        if {$clock eq $limited && $group eq "all"} {
+            if {$late_max > $insertion_max} {
+                lappend faults [format "%s insertion %.1f ps is over %s ps at %s" $clock $late_max $insertion_max [lindex $latest 2]]
+            }
+            if {$skew > $skew_max} {
+                lappend faults [format "%s skew %.1f ps is over %s ps" $clock $skew $skew_max]
+            }
+        }
+    }
+}
+lappend lines ""
+lappend lines "Limits on $limited: insertion $insertion_max ps, skew $skew_max ps"
+set sram_count [llength [lsearch -all [dict values $kind] sram]]
+lappend lines "Sinks: [dict size $kind], of them $sram_count SRAM clock pins on $macros macros"
+
+if {[llength $unclocked]} {
+    lappend faults "[llength $unclocked] sinks have no arrival of a rising clock edge"
+    foreach name [lrange [lsort $unclocked] 0 9] {
+        lappend lines "  no arrival: $name"
+    }
+}
+foreach fault $faults {
+    lappend lines "FAIL  $fault"
+}
+lappend lines [expr {[llength $faults] ? "clock arrivals: FAIL" : "clock arrivals: pass"}]
+
+set report [open $::env(CLOCK_REPORT) w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
+if {[llength $faults]} {
+    exit 1
+}

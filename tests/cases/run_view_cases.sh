@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# run_view_cases.sh        View and clock checks on bad inputs
+# ==============================================================================
+
+set -u
+cd "$(dirname "$0")/../.."
+build=${BUILD:-build/mou}
+platform=$FLOW_HOME/platforms/asap7
+scratch=$build/cases/views
+mkdir -p "$scratch"
+failures=0
+
+# The view rules are read once even where the Makefile already includes them
+views_make="make --no-print-directory -f Makefile -f flow/views.mk BUILD=$build"
+
+# expect NAME PATTERN COMMAND...: the command must fail and print PATTERN
+expect() {
+    local name=$1 pattern=$2
+    shift 2
+    if "$@" > "$scratch/$name.log" 2>&1; then
+        echo "case $name: passed a bad input"
+        failures=$((failures + 1))
+    elif ! grep -qE "$pattern" "$scratch/$name.log"; then
+        echo "case $name: failed without '$pattern'"
+        failures=$((failures + 1))
+    else
+        echo "case $name: failed as expected ($(grep -E -m1 "$pattern" "$scratch/$name.log" | sed 's/^ *//' | cut -c1-90))"
+    fi
+}
+
+# Abstract with M7 obstructions on two reserved tracks
+expect abstract_track_blocked "2 M7 rectangles cover a reserved track" python3 checks/abstract_tracks.py \
+    --lef tests/cases/abstract_track_blocked.lef --rules "$build/rules.tcl" --platform "$platform"
+
+# SRAM clock pin behind a delay chain, and a write clock left open
+expect sram_clock_delay "FAIL  clk skew [0-9.]+ ps is over" $views_make check-clock-case CASE=sram_clock_delay
+expect sram_clock_open "no arrival: u_table.g_ram\[0\].u_ram.u_macro/wclk" \
+    $views_make check-clock-case CASE=sram_clock_open
+
+# The edited databases are as large as the real one
+rm -f "$scratch"/*.odb
+
+if [ "$failures" -ne 0 ]; then
+    echo "view cases: $failures cases did not fail as they should"
+    exit 1
+fi
+echo "view cases: every case failed as expected"
