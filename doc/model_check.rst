@@ -160,7 +160,7 @@ Item                     Model         Design
 targets (rows)           2             4096
 tags                     3             1024
 wakeup entries           2             64
-update-queue records     2             8
+update-queue records     2             4
 update input queue       2             8
 command input queue      1             credit
 issue-queue slots        2             16
@@ -176,6 +176,16 @@ reservation, the two-word output buffer and ``iss_ready`` are left out, and
 the link and completion output never stall. With four tags the model ran
 past five minutes, so it is run with three. Four tags are covered by the
 message model.
+
+The model keeps the stricter room rule of L, which also counts the
+operation leaving L and writes back the oldest record. The design lets L
+pass when the queue and D and X fill the four records exactly, and writes
+back the lowest record whose row is not in L, D or X (specification,
+section 4.1). That rule counts on a write-back in every stalled cycle and
+needs four records, so at two records it would overflow. With the design's
+rule the model took 537 s and 9,748,614 states, past the five-minute limit.
+The design's rule is therefore covered by the testbench, in which the
+fourth record is written in the burst, workload and reset runs.
 
 4 Results
 =========
@@ -321,7 +331,9 @@ follows, and the RTL is expected to follow.
   to another bank.
 * Pending acknowledgments are picked in the order in which they became
   pending.
-* The update queue writes back its oldest record first.
+* The update queue writes back its oldest record first. The design writes
+  back its lowest free-to-leave record instead, which the model's size
+  can't tell apart.
 * An acknowledgment's tag is freed when the acknowledgment leaves X.
 
 7 Testbench cases

@@ -48,7 +48,7 @@ Instance            Unit                     Storage
 ``u_cls``           classifier, tag          skid register, 1024-bit tag-busy vector, bank credits
                     allocator
 ``g_bank[0..15]``   counter banks            one ``fakeram7_256x32`` each, input queues, update queue
-                                             of 8 records, three-stage pipeline
+                                             of 4 records, three-stage pipeline
 ``u_table``         outstanding-operation    four ``fakeregfile_128x64``
                     table
 ``g_lane[0..3]``    acknowledgment lanes     awaiting and pending vectors, 256 bits each per lane
@@ -239,10 +239,18 @@ X        forward-compare, decrement or increment, zero test,
 
 At X the record is taken from the previous X result if the row matches,
 else from the update queue, else from the SRAM data. The result is written
-into the update queue, which writes records back to the SRAM whenever L
-does not read it, oldest first, but never a record whose row is in L or D,
-because the operation there would then miss it. L stalls when the update
-queue could overflow.
+into the update queue, which holds 4 records, one per row. In every cycle
+in which L does not read the SRAM, the queue writes one record back, from
+the lowest slot whose row is not in L, D or X. A record whose row is in L
+or D must stay, because the operation there would then miss it.
+
+L passes an operation to D only while the queued records and the
+operations in D and X number 4 or fewer. The test reads registers only,
+because it is on the L-stage stall path. Each operation in D or X can still
+take a new record at X, so no record is kept for the operation leaving L.
+The queue never runs short, because while L stalls the SRAM port is free
+and a record is written back unless L, D and X hold all of them, and an
+operation that holds a record takes no new one.
 
 4.2 Acknowledgment path
 -----------------------

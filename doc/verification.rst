@@ -361,17 +361,15 @@ is kept out of the sign-off list and run by hand. It passes on the RTL in
 only in the four-state simulator. Scan and the absence of a combinational
 path from input to output are left to their own checks.
 
-The update queue of a counter bank has four slots, but a fourth record is
-never written. An operation enters the pipeline only while the queued
-records and the operations in D and X number fewer than four, and every
-cycle without an SRAM read writes an unpinned record back. A fault that
-touches only slot 3 therefore cannot reach the ports. The three mutants of
-this kind remain: the row compare in bank 14 (``mou_bank_queue.sv:49``),
-the record write address in bank 8 and the record write enable in bank 0
-(``mou_bank_queue.sv:119``). A copy of the RTL with a message on every
-write of slot 2 or 3 showed no slot 3 write in the burst, banks, full and
-random runs, against 533 slot 2 writes in ``burst`` and 170 in ``banks``,
-spread over all sixteen banks. The mutant that sets the list head of entry 31 on its last pop
+The update queue of a counter bank fills its fourth record only when a
+bank's queue is full, which the testbench reaches in a few banks. A copy of
+the RTL with a message on every write of slot 3 counted 403 such writes
+over the twelve runs (208 in ``burst`` seed 1, 181 in seed 2, 13 in
+``workload`` and 1 in ``resets``), most of them in bank 1. Two mutants of
+slot 3 in banks whose queue never fills therefore remain: the row compare
+in bank 14 (``mou_bank_queue.sv:49``) and the record write enable in bank 0
+(``mou_bank_queue.sv:119``). A run that fills the queue of every bank would
+catch them. The mutant that sets the list head of entry 31 on its last pop
 (``mou_scoreboard_entry.sv:128``) also remains. The head is not read
 while the list is empty and is loaded again by the next append, so no
 test at the ports is expected to see it.

@@ -168,8 +168,13 @@ module mou_bank
   assign d_move = d_valid && x_open;
   assign d_open = !d_valid || d_move;
 
-  // Each operation in D, X or L may take one more update-queue slot.
-  assign queue_room = (queue_count + SLOT_COUNT_W'(d_valid) + SLOT_COUNT_W'(x_valid)) < SLOT_COUNT_W'(SLOTS);
+  // L may enter D while the queued records and the operations in D and X
+  // fill the queue, with no record kept for the operation itself. A stalled
+  // L leaves the SRAM port to the queue, which then writes back a record
+  // unless L, D and X hold them all, and an operation holding a record takes
+  // no new one, so X never allocates into a full queue. The sum reaches
+  // SLOTS + 1, which must fit in SLOT_COUNT_W bits.
+  assign queue_room = (queue_count + SLOT_COUNT_W'(d_valid) + SLOT_COUNT_W'(x_valid)) <= SLOT_COUNT_W'(SLOTS);
   assign l_move     = l_valid && d_open && queue_room;
   assign l_open     = !l_valid || l_move;
 
