@@ -93,7 +93,9 @@ export CTS_BUFFERS        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t
 export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE   = 24
 export CTS_MAX_SKEW       = 40
-export HOLD_MARGIN        = 10
+# Extraction reads hold about 9 ps worse than the router's estimate at FF
+# (SRAM address pins), so the repair aims 20 ps above zero
+export HOLD_MARGIN        = 20
 
 # ------------------------------------------------------------------------------
 # Routing
