@@ -5,6 +5,10 @@
 include = "signoff/mou.limits.toml"
 design  = "design.json"
 
+# 156,000 placed cells: the gate-level runs and the deck need more than the
+# default time-outs
+patience = 3
+
 # ------------------------------------------------------------------------------
 # Built views
 # ------------------------------------------------------------------------------
