@@ -145,12 +145,13 @@ Plusargs                        Cycles        Contents
                                               tag in flight, a completion undelivered and a release held
 ``+test=registers``             7,340         ID, PARAM, CTRL, read-only and unlisted addresses, STOP, OCCUPANCY and
                                               HELD_COUNT with one head and two followers, counters after a short mix
-``+test=banks +seed=1``         6,580         row 0 of every bank after power-on (table below); then each of the 16
-                                              counter banks in turn for 300 cycles, on four targets of the bank whose
-                                              rows differ in two bits drawn at random (t and t with row bit k
-                                              inverted and bit k mod 4 inverted with it); 70% relaxed, 15% release,
-                                              15% acquire; acknowledgments 1 to 8 cycles after issue for 150 cycles,
-                                              then held until 12 are outstanding and sent four a cycle
+``+test=banks +seed=1``         11,690        row 0 of every bank after power-on, then the update-queue fill of
+                                              every bank (tables below); then each of the 16 counter banks in turn
+                                              for 300 cycles, on four targets of the bank whose rows differ in two
+                                              bits drawn at random (t and t with row bit k inverted and bit k mod 4
+                                              inverted with it); 70% relaxed, 15% release, 15% acquire;
+                                              acknowledgments 1 to 8 cycles after issue for 150 cycles, then held
+                                              until 12 are outstanding and sent four a cycle
 ==============================  ============  ==========================================================================
 
 The directed cases of ``ordering`` are listed below. Those named after a
@@ -243,6 +244,31 @@ a second release on each target                held; still held 40 cycles after 
 the acquire's response                         the second release issues at most 12 cycles after it, in epoch 0
 =============================================  ================================================================
 
+The update queue of a counter bank holds four records and writes one back
+in every cycle in which stage L does not read the SRAM (section 4.1 of
+*Memory-Ordering Unit: Specification*). Commands to more rows than the
+queue holds, sent back to back to one bank, each miss the queue, so L reads
+in every cycle in which it moves and the queue fills. The fill of ``banks`` takes each bank in turn,
+with eight targets in distinct random rows of the bank, ``iss_ready`` and
+``cpl_ready`` high, one command a cycle, and acknowledgments sent four a
+cycle, one a lane, only at the steps below. The counters are checked
+against the model after the last bank.
+
+=============================================  ================================================================
+Step                                           Expected
+=============================================  ================================================================
+a relaxed write, a release and a second        each first write issues within 40 cycles of its acceptance;
+relaxed write on each target, in three         every release is still held 12 cycles after the last command
+batches of eight                               is accepted
+the first writes acknowledged                  the releases issue, and so do the second writes, which may pass
+                                               their releases
+an acquire, a relaxed write and a release on   the acquires issue within 40 cycles of their acceptance; the
+each target, in three batches                  writes and releases are held
+the releases and second writes acknowledged    the writes and releases are still held 12 cycles later
+the acquires' responses                        the writes issue; the releases are still held 12 cycles later
+the writes acknowledged                        the releases issue, and everything drains
+=============================================  ================================================================
+
 The cases of ``resets`` are listed below.
 
 =============================================  ================================================================
@@ -296,7 +322,7 @@ They are listed below.
 The results of the runs on the committed RTL (48 wakeup entries) are
 listed below. Processor times are those of Verilator, with the model built
 at ``-O1`` as sign-off builds it, one run at a time. The twelve runs take
-7.4 s together. An earlier version of the checking model also held
+7.5 s together. An earlier version of the checking model also held
 completions to the order of their processing cycles. The interface leaves
 that order free, because the sixteen banks hand their events to the
 completion queue one at a time, so that check was taken out. The burst run
@@ -317,14 +343,20 @@ Run                             Result  Time (s)  Note
 ``test=resets``                 pass    0.44
 ``test=latency``                pass    0.42
 ``test=registers``              pass    0.49
-``test=banks,seed=1``           pass    0.43
+``test=banks,seed=1``           pass    0.53      update queue full in all 16 banks
 ==============================  ======  ========  ==============================================================
 
 All twelve runs also pass with every variable and memory started at all
 ones and at random values (Verilator's ``+verilator+rand+reset+1`` and
-``+2``, two seeds each). Before the model waited for the power-on reset,
-such starts could fail a run in its second cycle, on an issued or
-completed word left over from the random state.
+``+2``, two seeds each), with the RTL's assertions off
+(``+verilator+noassert``). The assertions are skipped only while the
+synchronized reset is high, and that flop itself starts at a random value,
+so an assertion of the update queue (``mou_bank_queue.sv:133``) can fire
+in the first cycle, before the reset has reached it. Before the model
+waited for the power-on reset, such starts could also fail a run in its
+second cycle, on an issued or completed word left over from the random
+state. Sign-off's gate-level runs from random starts and all ones carry no
+RTL assertions and pass (section 5.2).
 
 The run ``+test=wrap``, which runs past the wrap of the 17-bit latency
 field, passes too, and takes about 8 s, so it stays out of the sign-off
@@ -350,7 +382,14 @@ inverted in the one-off mask                                      in 200 cycles
 at 0
 ``mou_scoreboard_entry.sv:77``, entry 46            full          one-off sweep, write past a held release not issued in
 ``acquire`` stuck at 1 in ``blocked``                             200 cycles
+``mou_bank_queue.sv:49``, bit 2 of the slot 3 row    banks         queue fill of bank 14, release on target 1663 issued
+inverted in the lookup of bank 14                                 before its write's acknowledgment (cycle 4654)
+``mou_bank_queue.sv:119``, slot 3 write enable       banks         queue fill of bank 0, release on target 3144 issued
+inverted in bank 0                                                before its write's acknowledgment (cycle 765)
 ==================================================  ============  ============================================================
+
+With the queue fill in ``banks``, the sign-off mutant check caught 30 of 30
+mutants and 19 of 20 control mutants.
 
 6 Not covered
 =============
@@ -361,15 +400,24 @@ is kept out of the sign-off list and run by hand. It passes on the RTL in
 only in the four-state simulator. Scan and the absence of a combinational
 path from input to output are left to their own checks.
 
-The update queue of a counter bank fills its fourth record only when a
-bank's queue is full, which the testbench reaches in a few banks. A copy of
-the RTL with a message on every write of slot 3 counted 403 such writes
-over the twelve runs (208 in ``burst`` seed 1, 181 in seed 2, 13 in
-``workload`` and 1 in ``resets``), most of them in bank 1. Two mutants of
-slot 3 in banks whose queue never fills therefore remain: the row compare
-in bank 14 (``mou_bank_queue.sv:49``) and the record write enable in bank 0
-(``mou_bank_queue.sv:119``). A run that fills the queue of every bank would
-catch them. The mutant that sets the list head of entry 31 on its last pop
-(``mou_scoreboard_entry.sv:128``) also remains. The head is not read
-while the list is empty and is loaded again by the next append, so no
-test at the ports is expected to see it.
+The update queue of a counter bank holds its fourth record only while L
+reads the SRAM in most cycles, which the queue fill of ``banks`` brings
+about in every bank. A probe bound into each bank's queue, in a copy of the
+testbench kept out of the repository, counted the writes of slot 3 and the
+cycles with four records held on ``+test=banks +seed=1``, as listed below.
+Before the fill was added, the same run wrote slot 3 in no bank. Over the
+twelve runs the probe counted 511 writes of slot 3 (108 in ``banks``, 208
+in ``burst`` seed 1, 181 in seed 2, 13 in ``workload`` and 1 in
+``resets``).
+
+========================  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+Bank                      0    1    2    3    4    5    6    7    8    9    10   11   12   13   14   15
+========================  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+Writes of slot 3          6    7    9    5    7    8    8    6    7    6    6    5    7    6    7    8
+Cycles with four records  12   11   11   11   11   11   12   11   11   11   12   12   11   12   14   11
+========================  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+The mutant that sets the list head of entry 31 on its last pop
+(``mou_scoreboard_entry.sv:128``) remains. The head is not read while the
+list is empty and is loaded again by the next append, so no test at the
+ports is expected to see it.

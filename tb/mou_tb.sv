@@ -103,6 +103,7 @@ module mou_tb;
   localparam int TAG_COOL_CYCLES = 16;
   localparam int PROMPT_CYCLES   = 40;
   localparam int BANK_PHASE      = 150;
+  localparam int FILL_ROWS       = 8;
   localparam int HISTORY         = 512;
 
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
@@ -1162,9 +1163,108 @@ module mou_tb;
     return target ^ (bank_of(target) ^ bank);
   endfunction
 
+  function automatic int target_in_row(int bank, int row);
+    return (row << 4) | ((bank ^ row ^ (row >> 4)) & 15);
+  endfunction
+
+  function automatic void send_batch(int cls, int targets[FILL_ROWS], ref int tags[FILL_ROWS]);
+    for (int i = 0; i < FILL_ROWS; i++) begin
+      tags[i] = fresh_tag(i % LANES);
+      send(cls, targets[i], tags[i]);
+    end
+  endfunction
+
+  // Four a cycle, one a lane, in row order
+  function automatic void ack_batch(int tags[FILL_ROWS]);
+    for (int i = 0; i < FILL_ROWS; i++)
+      void'(place_ack(cycle + 2, tags[i]));
+  endfunction
+
+  task automatic expect_batch_held(int tags[FILL_ROWS], string what);
+    for (int i = 0; i < FILL_ROWS; i++)
+      expect_held(tags[i], what);
+  endtask
+
+  task automatic wait_batch_issued(int tags[FILL_ROWS], string what);
+    longint when;
+    for (int i = 0; i < FILL_ROWS; i++)
+      wait_issued(tags[i], 400, what, when);
+  endtask
+
+  // Commands to eight rows of one bank, back to back. Each misses the
+  // update queue, so L reads the SRAM whenever it moves and the queue
+  // writes back only while L waits for room, which lets it hold all four
+  // records. The releases and the writes behind the acquires then take
+  // their counts from those records and must wait for them.
+  task automatic fill_queue(int bank);
+    string what = $sformatf("bank %0d queue fill", bank);
+    int    rows[$];
+    int    targets[FILL_ROWS];
+    int    first[FILL_ROWS];
+    int    release_tags[FILL_ROWS];
+    int    passing[FILL_ROWS];
+    int    acquire[FILL_ROWS];
+    int    behind[FILL_ROWS];
+    int    second[FILL_ROWS];
+
+    while (rows.size() < FILL_ROWS) begin
+      int row = $urandom_range(255);
+      if (!(row inside {rows}))
+        rows.push_back(row);
+    end
+    foreach (targets[i])
+      targets[i] = target_in_row(bank, rows[i]);
+
+    // Writes, releases behind them, and writes that may pass the releases
+    send_batch(RELAXED, targets, first);
+    send_batch(RELEASE, targets, release_tags);
+    send_batch(RELAXED, targets, passing);
+    wait_source_idle(400, what);
+    wait_cycles(WAKE_BOUND);
+    for (int i = 0; i < FILL_ROWS; i++)
+      expect_prompt(first[i], {what, ", write"});
+    expect_batch_held(release_tags, {what, ", release behind a write"});
+
+    ack_batch(first);
+    wait_batch_issued(release_tags, {what, ", release after its write"});
+    wait_batch_issued(passing, {what, ", write behind a release"});
+
+    // Acquires, then a write and a release held behind each
+    send_batch(ACQUIRE, targets, acquire);
+    send_batch(RELAXED, targets, behind);
+    send_batch(RELEASE, targets, second);
+    wait_source_idle(400, what);
+    wait_cycles(WAKE_BOUND);
+    for (int i = 0; i < FILL_ROWS; i++)
+      expect_prompt(acquire[i], {what, ", acquire"});
+    expect_batch_held(behind, {what, ", write behind an acquire"});
+
+    ack_batch(release_tags);
+    ack_batch(passing);
+    wait_cycles(WAKE_BOUND);
+    expect_batch_held(behind, {what, ", write behind an acquire"});
+    expect_batch_held(second, {what, ", release behind an acquire"});
+
+    ack_batch(acquire);
+    wait_batch_issued(behind, {what, ", write after the acquire's response"});
+    wait_cycles(WAKE_BOUND);
+    expect_batch_held(second, {what, ", release behind a write"});
+
+    ack_batch(behind);
+    wait_batch_issued(second, {what, ", release after its write"});
+    settle(what);
+  endtask
+
   task automatic run_banks();
     power_on();
     check_row_zero("row 0 after power-on");
+
+    iss_percent = 100;
+    cpl_percent = 100;
+    ack_policy  = ACK_MANUAL;
+    for (int bank = 0; bank < BANKS; bank++)
+      fill_queue(bank);
+    check_counters("after the queue fills");
 
     mix_weight    = '{70, 15, 15, 0};
     lane_rotation = 1;
