@@ -54,14 +54,14 @@ export M5_WIDTH           = 0.12
 export M5_PITCH           = 4.32
 export M6_WIDTH           = 0.288
 export M6_PITCH           = 4.32
-# M7 straps are one track wide and repeat every 32 reserved pitches of
+# M7 straps are one track wide and repeat every 16 reserved pitches of
 # 0.256 um, so they always sit between two reserved tracks
 export M7_WIDTH           = 0.032
-export M7_PITCH           = 8.192
+export M7_PITCH           = 4.096
 export M8_WIDTH           = 0.8
-export M8_PITCH           = 17.28
+export M8_PITCH           = 8.64
 export M9_WIDTH           = 0.8
-export M9_PITCH           = 17.28
+export M9_PITCH           = 8.64
 export SRAM_M5_PITCH      = 2.16
 
 # ------------------------------------------------------------------------------
