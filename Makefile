@@ -233,15 +233,15 @@ own-checks: manufacturing-counts ci-floorplan-check reset-sim scan-flush views c
 
 picture: $(BUILD)/placed.png
 
-# The README's picture is drawn at 0.3 um a pixel to stay small
 PICTURE_RESOLUTION ?= 0.25
 
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	    openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
-runs/mou_layout.png: $(BUILD)/placed.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=0.3 \
+# The README's picture of the routed block is drawn at 0.5 um a pixel to stay small
+runs/mou_layout.png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=0.5 \
 	    openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
 # ------------------------------------------------------------------------------

@@ -51,7 +51,7 @@ DR-6   serious   Woken heads re-entered the command pipeline,   Woken heads are 
 DR-7   serious   A release held behind an acquire re-entered    The entry decides from its own state and the     bench run ``ordering`` (12-cycle
                  the command pipeline and issued 15 cycles      wake, and issues from its head register at       assertion)
                  after the response.                            cycle 11 to 12.
-DR-8   serious   A target compare of 16 events against 64      Events carry the entry index, so the wakeup      first synthesis, cells per unit
+DR-8   serious   A target compare of 16 events against 64       Events carry the entry index, so the wakeup      first synthesis, cells per unit
                  entries cost about 11,300 cells and the        match is an index decode; hold buffers are a     (``runs/``)
                  block reached 60,000 cells.                    line of the estimate.
 DR-9   serious   The north-west quarter held the scoreboard,    Macros at the outer edges; the scoreboard        first placement, per-quarter
@@ -62,10 +62,10 @@ DR-10  moderate  Sixteen acknowledgments filled a bank's queue  Commands have pr
                                                                 the pending vectors.
 DR-11  moderate  A registered ``cmd_ready`` took a command      Skid register at the link; the command waits     bench run ``errors`` (busy tag)
                  whose tag was still in flight.                 there while its tag is busy.
-DR-12  moderate  An entry gated off during reset kept an        No clock gates are used in this design; every    four-state reset simulation (planned with
-                 unknown valid bit.                             control flop is reset synchronously.             the first full pass)
+DR-12  moderate  An entry gated off during reset kept an        No clock gates are used in this design; every    four-state reset simulation
+                 unknown valid bit.                             control flop is reset synchronously.             (``make reset-sim``), run 10
 DR-13  moderate  The kit's register-file model has the wrong    Own models of the three SRAMs with the           sign-off ``macros`` and ``gatesim``
-                 ports and ORs writes into the old word.        Liberty's pins and plain overwrite.              (planned with the first full pass)
+                 ports and ORs writes into the old word.        Liberty's pins and plain overwrite.              in run 10
 DR-14  minor     Drops during reset cannot be counted by a      Drops are counted only outside the core reset.   bench run ``resets``
                  counter that the reset clears.
 DR-15  minor     The latency field was wrong after a            Latency runs from issue to processing,           bench run ``latency``
@@ -104,28 +104,33 @@ R2-6   moderate  The quiescent bit read 1 while a completion    The completion q
 4 Coverage so far
 =================
 
-The table below gives the state of each covering test or run on the
-committed RTL. Bench results are from sign-off's bench check, in which all
-eleven runs pass. Murphi results are from *Memory-Ordering Unit: Model
-Checking*, section 4.
+The table below gives the state of each covering test or run on the frozen
+RTL. Bench results are from sign-off's bench check in the whole run of
+run 10, in which all twelve runs pass. Murphi results are from
+*Memory-Ordering Unit: Model Checking*, section 4.
 
 ===========================  ===============================================================
 Test or run                  State
 ===========================  ===============================================================
 Murphi protocol model        passes with the four corrections in (481,458 states)
-Murphi pipeline model        passes with the four corrections in (1,290,157 states)
-bench ``workload``           passes, ``ops_per_kcycle`` 1,000 (seeds 1 to 5)
-bench ``ordering``           passes, 12-cycle assertion included
-bench ``full``               passes with 48 wakeup entries
-bench ``burst``              passes (seeds 1 and 2), after a fault in the bank's search of
-                             its update queue was corrected
-bench ``errors``             passes
-bench ``resets``             passes, short core reset included
-bench ``latency``            passes
-bench mutants                28 of 30 and 18 of 20 in control logic caught
+Murphi pipeline model        passes with the four corrections in (1,290,157 states); keeps
+                             the two-record room rule of the update queue
+bench ``workload``           passes, ``ops_per_kcycle`` 1,000 (DR-6, DR-10)
+bench ``ordering``           passes, 12-cycle assertion included (DR-1, DR-7, R2-1)
+bench ``full``               passes with 48 wakeup entries (DR-2)
+bench ``burst``              passes, seeds 1 and 2 (DR-3, DR-10)
+bench ``errors``             passes (DR-4, DR-11, R2-2, R2-5)
+bench ``resets``             passes, short core reset included (DR-4, DR-5, DR-14, R2-4)
+bench ``latency``            passes (DR-15, R2-6)
+bench ``banks``              passes, with every bank's update queue filled
+bench mutants                30 of 30 and 19 of 20 in control logic caught (run 10)
+bench coverage               lines 100%, branches 99.78% (run 10)
 first synthesis (DR-8)       run 01 and run 07: cells per unit recorded
 first placement (DR-9)       run 02 and run 07: quarters at 0.543, 0.543 and 0.539
-power-grid check (R2-3)      runs 03 to 07: no supply shape on a reserved M7 track
-four-state reset simulation  not run yet
-sign-off macros and gatesim  not run yet
+power-grid check (R2-3)      runs 03 to 10: no supply shape on a reserved M7 track; routed
+                             count of signal wire on reserved tracks 0 (run 10)
+four-state reset (DR-12)     passes on the RTL and the synthesized netlist, no control
+                             output unknown after any reset (run 10)
+sign-off macros (DR-13)      passes, 15 of 15 items (run 10)
+sign-off gatesim (DR-13)     passes on the synthesized and routed netlists, 24 of 24 (run 10)
 ===========================  ===============================================================

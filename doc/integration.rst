@@ -68,3 +68,27 @@ drained for the bit to rise.
 The static IR-drop limit of 2.5% per rail applies to the block alone. At
 the chip level the drop of the block adds to that of the chip's grid, so the
 chip's budget for the block's supply pins must leave room for it.
+
+6 Hand-off views
+================
+
+``make views`` writes the views below from the filled layout into
+``build/mou/views/``. None of them is kept in the repository.
+
+==========================  ==================================================================
+View                        Contents
+==========================  ==================================================================
+``mou.lef``                 abstract, with every reserved M7 track cut out of the M7
+                            obstructions and checked to be clear
+``mou_SS.lib`` and others   timing model at SS, TT and FF, each written in a session of its
+                            own, from the functional constraints without a driving cell
+``mou_SS.spef`` and others  extracted parasitics of each corner
+``mou.v``, ``mou.def``      netlist and layout, without fillers and tap cells
+``mou_func.sdc``,           constraints of each mode, as read with propagated clocks
+``mou_shift.sdc``
+==========================  ==================================================================
+
+The timing models leave out exceptions with ``-through`` or ``-to``, so the
+crossings between ``clk`` and ``apb_pclk`` must be timed at the top from
+the block's own constraints. The abstract's outline is the full rectangle;
+the notch shows only as a region without obstructions.

@@ -330,16 +330,18 @@ blocked on every layer. The outline is derived by the floorplan script from
 the synthesized netlist: the cell area, with every flop counted at the size
 of its scan twin, is divided by the utilization of 52% to give the free
 area, and the macros, their 2 um halos and the notch are added. For the
-netlist of run 07 this gives the figures below.
+netlist of the frozen RTL (section 10) this gives the figures below.
 
 =================================  ==========================
 Item                               Value
 =================================  ==========================
-Cell area with scan flops          21,933 um2
-Free area at 52%                   42,188 um2
-Die (bounding rectangle)           337.9 x 225.2 um
-Core                               335.8 x 223.0 um
-Notch                              167.9 x 111.5 um
+Cell area with scan flops          21,889 um2
+Free area at 52%                   42,097 um2
+Die (bounding rectangle)           337.392 x 225.180 um
+Bounding rectangle area            75,974 um2
+Notch                              167.616 x 111.510 um
+Die area of the L                  57,283 um2
+Core (bounding rectangle)          335.232 x 223.020 um
 =================================  ==========================
 
 The macros stand at the outer edges, upright, with their pins on M4 on
@@ -352,9 +354,12 @@ SW quarter. The scoreboard, crossbar and issue logic fill the middle
 around the inner corner. Pins are placed by the edges that the
 *Memory-Ordering Unit: Integration Notes* give.
 
-The power grid has M1 and M2 rails, M5 and M6 straps, M5 straps over the
-SRAMs to join their M4 supply pins, M7 straps, and M8 and M9 straps with the
-supply pins on M9. The three manufacturability rules are generated from
+The power grid has M1 and M2 rails, M5 and M6 straps every 4.32 um, M5
+straps over the SRAMs to join their M4 supply pins, one-track M7 straps
+every 4.096 um, and 0.8 um M8 and M9 straps every 8.64 um, with the supply
+pins on M9. M7 straps can't be wider, because a wider strap needs more
+spacing than the room between two reserved tracks, so the M8 and M9 pitch
+sets the static drop (run 09: 4.2% at 17.28 um, 1.5% at 8.64 um). The three manufacturability rules are generated from
 the kit: clock trunks on M5 and M6, one site of padding on each side of
 every flop, clock gate and cell with four or more signal pins, and every
 fourth M7 track blocked for signals. The M7 supply straps stand midway
@@ -379,11 +384,20 @@ run 07 the worst setup slack at SS was +98 ps against a limit of -62 ps
 The cells of each unit at the first synthesis and after the sizing of run
 07 are recorded in the run records. ``WAKEUP_ENTRIES`` is 48, the lowest
 value that the requirements accept and the nearest to the planned 50,000
-cells. The synthesized netlist holds 140,008 cells, of which 30,971 are
-flops. Every register bit of the kit costs a flop, an inverter and a
-multiplexer, because the flops have only an inverted output and no enable,
-which puts the design at 2.8 times the plan's estimate.
+cells. The synthesized netlist of the frozen RTL holds 139,368 cells, of
+which 30,971 are flops (run 10). Every register bit of the kit costs a
+flop, an inverter and a multiplexer, because the flops have only an
+inverted output and no enable, which puts the design at 2.8 times the
+plan's estimate.
 
 The protocol is model-checked as *Memory-Ordering Unit: Model Checking*
 describes. The testbench, its runs and their results are described in
 *Memory-Ordering Unit: Verification*.
+
+10 RTL freeze
+=============
+
+The RTL is frozen as it stands at commit 950ed08, where it last changed in
+675f170. Its first whole sign-off run is recorded as run 10. A later change
+to ``rtl/`` needs a reason from a report, a review or a failing test, and
+is recorded in a run record. Coverage is part of CI from this commit on.

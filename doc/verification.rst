@@ -391,6 +391,33 @@ inverted in bank 0                                                before its wri
 With the queue fill in ``banks``, the sign-off mutant check caught 30 of 30
 mutants and 19 of 20 control mutants.
 
+5.2 Gate level and own simulations
+----------------------------------
+
+Sign-off's gate-level check ran every run of the testbench on the
+synthesized and the routed netlist, from three random starts and from all
+ones, and all 24 items passed (run 10). The block's own simulations, which
+sign-off does not make, are listed below, with their results in run 10.
+Each is seen to fail on a bad input kept in ``tests/cases/``
+(``make check-cases-sim``).
+
+=========================  ==========================================  ================================================
+Simulation                 What is checked                             Result
+=========================  ==========================================  ================================================
+reset, RTL                 power-on, core reset alone and APB reset    pass, ``cmd_ready`` rises 260 cycles after the
+(``make reset-sim``)       alone in the four-state simulator, with     core reset
+                           no control output unknown at the end of
+                           each reset and for 656 cycles after it
+reset, synthesized         the same on the synthesized netlist with    pass
+netlist                    the kit's cell models
+scan flush                 a 0011 pattern and a walking one through    pass, 4,417 stages in chains 0 to 5, 4,415 in
+(``make scan-flush``)      all eight chains of the routed netlist,     chain 6 and 55 in chain 7, every chain inverting
+                           with ``scan_en`` high
+=========================  ==========================================  ================================================
+
+The flush finds a lost, added or cut stage, but not two stages that trade
+places inside one chain. Both simulations run without cell delays.
+
 6 Not covered
 =============
 

@@ -3,9 +3,9 @@
    09_first_routed_signoff.rst  Routed layout and sign-off by group
    ==========================================================================
 
-==================================================
+===================================================
 Run 09: routed layout of b2487f4, sign-off by group
-==================================================
+===================================================
 
 1 Layout
 ========
@@ -78,8 +78,9 @@ every 17.28 um for each net, down to M8 straps at the same pitch and M7
 straps that may be only one track wide, because wider M7 would need more
 spacing than the room between two reserved tracks. Most of the current
 therefore runs sideways on M8 and down the thin M7 straps and the M5
-straps between two M8 straps of a net, 17.28 um apart, and the drop grows with the
-square of that distance. The next run halves the M8, M9 and M7 pitches.
+straps between two M8 straps of a net, 17.28 um apart, and the drop grows
+with the square of that distance. The next run halves the M8, M9 and M7
+pitches.
 
 4 Denser grid
 =============

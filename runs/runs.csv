@@ -18,3 +18,8 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 07,07_size.rst,synthesis,,,,,,29226
 07,07_size.rst,detailed placement,98.0,0,,,,
 08,07_size.rst,detailed placement,52.8,0,,,,
+09,09_first_routed_signoff.rst,routing,54.2,0,10.0,0,0,
+09,09_first_routed_signoff.rst,sign-off by group,97.9,,1.4,,0,23462
+09,09_first_routed_signoff.rst,routing with denser grid,-4.0,-4.0,19.9,0,0,
+10,10_whole_signoff.rst,routing,-4.0,-4.0,19.9,0,0,
+10,10_whole_signoff.rst,whole sign-off,66.0,0,16.5,,0,25192

@@ -9,31 +9,38 @@ acquire's response returns. It is one flat block on ASAP7 at 800 MHz, with
 16 counter-bank SRAMs, 4 table register files and 2 descriptor SRAMs, on an
 L-shaped outline whose north-east quarter is left to the transmit scheduler.
 
-![Placed layout](runs/mou_layout.png)
+![Routed layout](runs/mou_layout.png)
 
-The block is **not signed off**. The trial netlist is placed on its
-designed floorplan at the real clock; the whole sign-off run, the clock
-tree and routing of this RTL, and the remaining items listed in
-`signoff/pending` and `tb/pending` are the next work.
+The block **signs off**: the whole sign-off run on the routed block, in the
+functional and scan-shift modes at SS, TT and FF, gave `SIGNOFF PASS` with
+all three manufacturability counts at zero (run 10, 950ed08), and every own
+check passed. The RTL is frozen at 950ed08 (last changed in 675f170). One
+target of the specification is not met and stands in `signoff/pending`:
+the design has about 139,000 cells against the planned 50,000.
 
 ## Targets and results
 
 The targets of the specification against the latest measured figure, with
-the run that gave it (records in `runs/`).
+the run that gave it (records in `runs/`). Figures that rest on the SRAMs'
+typical-only timing views or their stated power are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, placed setup slack at SS | 1.25 ns, slack at least -62 ps | +52.8 ps (estimate: placement wires, ideal clocks, typical-only SRAM views) | run 08, 426450d |
-| Sustained rate | 1,000 commands per 1,000 cycles | 1,000 (bench run `workload`) | sign-off bench, 2a8cbd2 |
-| Bench mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | sign-off mutants, 2a8cbd2 |
-| Standard cells | about 50,000 (at most 150,000 synthesized) | 140,008 with `WAKEUP_ENTRIES` = 48 | run 07, b959ee9 |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed, 6 not applicable | run 10, 950ed08 |
+| Core clock, setup slack at SS | 1.25 ns, slack at least 0 | +66.0 ps (estimate on SRAM paths) | run 10, 950ed08 |
+| Hold slack at SS and FF | at least 0, 8 ps uncertainty | +40.5 ps, +16.5 ps | run 10, 950ed08 |
+| Scan shift at 100 MHz | slack at least 0 | setup +477.5 ps, hold +40.5 ps at SS | run 10, 950ed08 |
+| Clock insertion and skew, SRAM pins counted | at most 350 ps and 80 ps | 306.7 ps, 38.7 ps at SS (`make clock-tree`) | run 10, 950ed08 |
+| Manufacturability counts | all three zero | 0, 0, 0 | run 10, 950ed08 |
+| Static IR drop | at most 2.5% per rail | 1.52% (estimate: SRAM power as stated) | run 10, 950ed08 |
+| Sustained rate | 1,000 commands per 1,000 cycles | 1,000 (bench run `workload`) | run 10, 950ed08 |
+| Coverage | 90% of lines and branches | 100% and 99.78% | run 10, 950ed08 |
+| Bench mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run 10, 950ed08 |
+| Standard cells | about 50,000 (at most 150,000 synthesized) | 139,347 synthesized, 178,482 placed | run 10, 950ed08 |
 | Wakeup entries | 48 to 96 | 48 | run 07, b959ee9 |
-| Utilization | 52% of the area left by macros, halos and notch | 52.0% at floorplan, 54.2% placed | run 07, b959ee9 |
-| Equivalence of the placed netlist with the RTL | proved | proved | run 08, 426450d |
-| Clock insertion and skew | at most 350 ps and 80 ps | 285 to 292 ps, 6.7 ps (RTL before the first commit) | run 06 |
-| Manufacturability counts | all three zero | 0, 0, 0 (RTL before the first commit) | run 06 |
-| SLVT share | at most 35% of cells | 1.5% | run 07, b959ee9 |
-| Static IR drop | at most 2.5% per rail | not run | |
+| Utilization | 52% of the area left by macros, halos and notch | 52.0% at floorplan, 54.2% placed | run 10, 950ed08 |
+| SLVT share | at most 35% of cells | 0.8% of the routed netlist | run 10, 950ed08 |
+| Die | L-shaped, about 1.5:1 | 337.392 x 225.180 um, notch 167.616 x 111.510 um | run 10, 950ed08 |
 
 ## Layout of the repository
 
@@ -41,31 +48,36 @@ the run that gave it (records in `runs/`).
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; top `mou` |
 | `sim/` | simulation models of the three SRAM macros |
-| `tb/` | self-checking testbench, written from the interface document |
+| `tb/` | self-checking testbench written from the interface document, and the reset and scan benches |
 | `model/` | Python reference model and its tests |
 | `formal/` | Murphi models of the ordering protocol (`make model`, outside CI) |
 | `constraints/` | SDC for the flow and the `func` and `shift` modes |
-| `flow/` | layout stages (OpenROAD Tcl) and floorplan scripts (Python) |
-| `checks/` | own checks: manufacturability, floorplan and scan targets, utilization |
+| `flow/` | layout stages (OpenROAD Tcl), floorplan scripts (Python) and the hand-off views |
+| `checks/` | own checks: manufacturability, floorplan and scan targets, utilization, clock arrivals, simulations |
+| `tests/cases/` | bad inputs on which each own check is seen to fail |
 | `tools/` | every tool command line, the synthesis script and the tool versions |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, verification, model checking |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs, sign-off figures and a record of each run that decided something |
 
 ## Building
 
 Required tools: the installed synthesis, layout, simulation and
-equivalence tools named in `tools/README.rst`, OpenROAD and KLayout, and the
-`signoff` command, which is the project's sign-off. Make `build/` a link to
-a folder with room (for example under `/var/cache`).
+equivalence tools named in `tools/README.rst`, OpenROAD, KLayout, GNU
+`time` (Debian package `time`, for the view stages), and the `signoff`
+command, which is the project's sign-off. Make `build/` a link to a folder
+with room (for example under `/var/cache`).
 
 | Command | Result |
 |---|---|
 | `make synth` | synthesized netlist and cell counts per unit |
 | `make place` | floorplan, power grid, scan, placement (`build/mou/placed.def`) |
 | `make route`, `make gds` | clock tree, routing, fill and the merged GDS |
+| `make views` | abstract, timing models and SPEF per corner, netlist, DEF and SDC per mode |
+| `make manufacturing-counts` | the three manufacturability counts on the routed layout |
+| `make own-checks` | every own check of a target that sign-off does not measure |
 | `make model` | the Murphi models (needs the `rumur` package) |
-| `make signoff` | the whole flow and `signoff run signoff/mou.toml` |
+| `make signoff` | the whole flow, `signoff run signoff/mou.toml --record`, then `make own-checks` |
 
 ## Test
 
@@ -74,6 +86,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the reference model's tests, `signoff run signoff/mou.toml --only
-lock,design,bench,mutants`, the flow through placement with its checks,
-the equivalence of the placed netlist with the RTL, `signoff run --early`
-on the placed layout, and every own check on its bad input.
+lock,design,bench,coverage,mutants`, and beside it the flow through
+placement with its checks, the equivalence of the placed netlist with the
+RTL, `signoff run --early` on the placed layout, and every own check of the
+placed layout on its bad input.
