@@ -93,9 +93,10 @@ export CTS_BUFFERS        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t
 export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE   = 24
 export CTS_MAX_SKEW       = 40
-# Extraction reads hold about 9 ps worse than the router's estimate at FF
-# (SRAM address pins), so the repair aims 20 ps above zero
-export HOLD_MARGIN        = 20
+# Extraction read hold about 9 ps worse than the router's estimate at FF on
+# SRAM address pins, so the repair aims 14 ps above zero. At 20 ps the tree
+# stage took 26,021 hold buffers, mostly on scan paths.
+export HOLD_MARGIN        = 14
 
 # ------------------------------------------------------------------------------
 # Routing
