@@ -29,6 +29,10 @@ endef
 # Hooks that the routing stage sources, with the trunk nets in trunk_nets
 export ROUTE_HOOKS = $(CURDIR)/tools/route_hook.tcl
 
+# Hooks that the routed repair stage sources, with the extraction rules in
+# rcx_rules
+export ECO_HOOKS = $(CURDIR)/tools/eco_hook.tcl
+
 # Messages of the layout tool that mean an SDC name matched nothing, an
 # endpoint is unconstrained or an input has no delay
 LAYOUT_SDC_FAULTS = STA-0349|STA-0350|STA-0363|STA-0366|STA-0367|STA-0471|unconstrained endpoints|missing set_input_delay|missing set_output_delay
