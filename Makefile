@@ -24,7 +24,7 @@ export RESULTS       := $(CURDIR)/$(BUILD)
 export SDC           := $(CURDIR)/$(FLOW_SDC)
 export SYNTH_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 
-.PHONY: all synth floorplan power scan place cts route fill gds signoff picture ci-flow ci-equiv ci-floorplan-check \
+.PHONY: all synth floorplan power scan place cts route eco fill gds signoff picture ci-flow ci-equiv ci-floorplan-check \
         check-placed-design check-cases check-cases-placed manufacturing-counts signoff-early clean FORCE \
         ci ci-layout ci-model ci-function ci-early own-checks
 .DELETE_ON_ERROR:
@@ -186,10 +186,22 @@ $(STAMPS)/route.sha: $(BUILD)/9_cts.def FORCE
 $(BUILD)/10_route.def: $(STAMPS)/route.sha
 	$(call stage,10_route,$(call layout,flow/route.tcl))
 
+# ------------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ------------------------------------------------------------------------------
+
+eco: $(BUILD)/11_eco.def
+
+$(STAMPS)/eco.sha: $(BUILD)/10_route.def FORCE
+	$(call stamp,$(BUILD)/10_route.def $(LAYOUT_INPUTS) flow/eco.tcl $(ECO_HOOKS),ECO_HOLD_MARGIN SETUP_MARGIN SIGNAL_LAYERS DONT_USE PADDING_SITES)
+
+$(BUILD)/11_eco.def: $(STAMPS)/eco.sha
+	$(call stage,11_eco,$(call layout,flow/eco.tcl))
+
 # Clock trunk wire below M5, cells without their padding and signal wire on
 # reserved tracks, each of which must be zero
-manufacturing-counts: $(BUILD)/10_route.def $(BUILD)/rules.tcl
-	python3 checks/manufacturing_counts.py --def $(BUILD)/10_route.def --settings flow/settings.mk \
+manufacturing-counts: $(BUILD)/11_eco.def $(BUILD)/rules.tcl
+	python3 checks/manufacturing_counts.py --def $(BUILD)/11_eco.def --settings flow/settings.mk \
 	    --rules $(BUILD)/rules.tcl --platform $(PLATFORM)
 
 # ------------------------------------------------------------------------------
@@ -198,19 +210,19 @@ manufacturing-counts: $(BUILD)/10_route.def $(BUILD)/rules.tcl
 
 fill: $(BUILD)/final/$(DESIGN).def
 
-$(STAMPS)/fill.sha: $(BUILD)/10_route.def FORCE
-	$(call stamp,$(BUILD)/10_route.def flow/libraries.tcl flow/fill.tcl,FILL_CELLS)
+$(STAMPS)/fill.sha: $(BUILD)/11_eco.def FORCE
+	$(call stamp,$(BUILD)/11_eco.def flow/libraries.tcl flow/fill.tcl,FILL_CELLS)
 
-$(BUILD)/11_fill.def: $(STAMPS)/fill.sha
-	$(call stage,11_fill,$(call layout,flow/fill.tcl))
+$(BUILD)/12_fill.def: $(STAMPS)/fill.sha
+	$(call stage,12_fill,$(call layout,flow/fill.tcl))
 
-$(BUILD)/final/$(DESIGN).def: $(BUILD)/11_fill.def
+$(BUILD)/final/$(DESIGN).def: $(BUILD)/12_fill.def
 	@test -f $@ && touch $@
 
 gds: $(BUILD)/final/$(DESIGN).gds
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds_merge.py
-	$(call stage,12_gds,klayout -zz -r flow/gds_merge.py -rd def_file=$(CURDIR)/$< -rd gds_file=$(CURDIR)/$@)
+	$(call stage,13_gds,klayout -zz -r flow/gds_merge.py -rd def_file=$(CURDIR)/$< -rd gds_file=$(CURDIR)/$@)
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -298,7 +310,7 @@ ci-equiv: $(BUILD)/placed.def
 # Own checks on bad inputs
 # ------------------------------------------------------------------------------
 
-check-cases: $(BUILD)/placed.def $(BUILD)/10_route.def $(BUILD)/rules.tcl
+check-cases: $(BUILD)/placed.def $(BUILD)/11_eco.def $(BUILD)/rules.tcl
 	BUILD=$(BUILD) bash tests/cases/run_cases.sh
 
 check-cases-placed: $(BUILD)/placed.def $(BUILD)/rules.tcl

@@ -7,7 +7,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 set results $::env(RESULTS)
 set_thread_count $::env(THREADS)
 
-read_db $results/10_route.odb
+read_db $results/11_eco.odb
 
 # Decap cells are left out, because placed after routing they can break the
 # spacing to wires that already stand
@@ -15,8 +15,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-write_db  $results/11_fill.odb
-write_def $results/11_fill.def
+write_db  $results/12_fill.odb
+write_def $results/12_fill.def
 file mkdir $results/final
 write_def     $results/final/mou.def
 write_verilog $results/final/mou.v

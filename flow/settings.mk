@@ -106,6 +106,14 @@ export ROUTE_ADJUSTMENT   = 0.2
 export ROUTE_ITERATIONS   = 64
 
 # ------------------------------------------------------------------------------
+# Repair on extracted parasitics
+# ------------------------------------------------------------------------------
+
+# Flat timing at the top reads hold inside a block a few ps worse than the
+# block alone, so the routed repair keeps 5 ps of hold in hand
+export ECO_HOLD_MARGIN    = 5
+
+# ------------------------------------------------------------------------------
 # Fill
 # ------------------------------------------------------------------------------
 

@@ -30,7 +30,7 @@ CLOCK_SKEW_MAX_PS      = 80
 # Files
 # ------------------------------------------------------------------------------
 
-VIEW_DB       := $(BUILD)/11_fill.odb
+VIEW_DB       := $(BUILD)/12_fill.odb
 VIEW_LEF      := $(VIEWS)/$(DESIGN).lef
 VIEW_LIBS     := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 VIEW_SPEFS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
@@ -51,7 +51,7 @@ views: $(VIEW_LEF) $(VIEWS)/$(DESIGN).def $(VIEWS)/$(DESIGN).v $(VIEW_LIBS) $(VI
 
 # Every view starts from the filled database, hashed once for all of them.
 # The fill stage writes the .odb beside the .def.
-$(STAMPS)/views_db.sha: $(BUILD)/11_fill.def FORCE
+$(STAMPS)/views_db.sha: $(BUILD)/12_fill.def FORCE
 	$(call stamp,$(VIEW_DB),)
 
 # ------------------------------------------------------------------------------

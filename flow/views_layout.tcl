@@ -7,7 +7,7 @@ set results $::env(RESULTS)
 set views   $::env(VIEWS)
 set_thread_count $::env(THREADS)
 
-read_db $results/11_fill.odb
+read_db $results/12_fill.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------

@@ -9,7 +9,7 @@ set views   $::env(VIEWS)
 set mode    $::env(VIEW_MODE)
 set_thread_count $::env(THREADS)
 
-read_db $results/11_fill.odb
+read_db $results/12_fill.odb
 
 # Port budgets refer to the register nearest the tree's mean arrival, which is
 # chosen on the extracted slow corner, as the flow chose it

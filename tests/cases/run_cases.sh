@@ -56,8 +56,8 @@ expect rules_m7_horizontal "M7 runs horizontal" python3 checks/manufacturing_rul
 # run in CI stops at placement and leaves this case to the routed flow.
 if [ "${CASES:-all}" = placed ]; then
     echo "case trunk_below_m5: belongs to the routed set, not run in the placed set"
-elif [ -f "$build/10_route.def" ]; then
-    sed -f tests/cases/trunk_below_m5.sed "$build/10_route.def" > "$scratch/trunk_below_m5.def"
+elif [ -f "$build/11_eco.def" ]; then
+    sed -f tests/cases/trunk_below_m5.sed "$build/11_eco.def" > "$scratch/trunk_below_m5.def"
     expect trunk_below_m5 "clock trunk nets with wire below M5 beyond pin access +[1-9]" \
         python3 checks/manufacturing_counts.py --def "$scratch/trunk_below_m5.def" --settings flow/settings.mk \
         --rules "$build/rules.tcl" --platform "$platform"

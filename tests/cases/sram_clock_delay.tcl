@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(RESULTS)/11_fill.odb
+read_db $::env(RESULTS)/12_fill.odb
 
 set block [ord::get_db_block]
 set sram  [$block findInst {g_bank[0].u_bank.u_ram.u_macro}]

@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(RESULTS)/11_fill.odb
+read_db $::env(RESULTS)/12_fill.odb
 
 # The write clock has no timing check, so only the Liberty finds it as a sink
 set block [ord::get_db_block]

@@ -72,7 +72,7 @@ with room (for example under `/var/cache`).
 |---|---|
 | `make synth` | synthesized netlist and cell counts per unit |
 | `make place` | floorplan, power grid, scan, placement (`build/mou/placed.def`) |
-| `make route`, `make gds` | clock tree, routing, fill and the merged GDS |
+| `make route`, `make eco`, `make gds` | clock tree, routing, repair on extracted parasitics, fill and the merged GDS |
 | `make views` | abstract, timing models and SPEF per corner, netlist, DEF and SDC per mode |
 | `make manufacturing-counts` | the three manufacturability counts on the routed layout |
 | `make own-checks` | every own check of a target that sign-off does not measure |
