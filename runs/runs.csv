@@ -23,3 +23,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 09,09_first_routed_signoff.rst,routing with denser grid,-4.0,-4.0,19.9,0,0,
 10,10_whole_signoff.rst,routing,-4.0,-4.0,19.9,0,0,
 10,10_whole_signoff.rst,whole sign-off,66.0,0,16.5,,0,25192
+11,11_hold_margin.rst,whole sign-off,53.0,0,7.6,,0,23757
