@@ -63,9 +63,9 @@ DR-10  moderate  Sixteen acknowledgments filled a bank's queue  Commands have pr
 DR-11  moderate  A registered ``cmd_ready`` took a command      Skid register at the link; the command waits     bench run ``errors`` (busy tag)
                  whose tag was still in flight.                 there while its tag is busy.
 DR-12  moderate  An entry gated off during reset kept an        No clock gates are used in this design; every    four-state reset simulation
-                 unknown valid bit.                             control flop is reset synchronously.             (``make reset-sim``), run 10
+                 unknown valid bit.                             control flop is reset synchronously.             (``make reset-sim``), runs 10, 12
 DR-13  moderate  The kit's register-file model has the wrong    Own models of the three SRAMs with the           sign-off ``macros`` and ``gatesim``
-                 ports and ORs writes into the old word.        Liberty's pins and plain overwrite.              in run 10
+                 ports and ORs writes into the old word.        Liberty's pins and plain overwrite.              in runs 10, 12
 DR-14  minor     Drops during reset cannot be counted by a      Drops are counted only outside the core reset.   bench run ``resets``
                  counter that the reset clears.
 DR-15  minor     The latency field was wrong after a            Latency runs from issue to processing,           bench run ``latency``
@@ -105,8 +105,8 @@ R2-6   moderate  The quiescent bit read 1 while a completion    The completion q
 =================
 
 The table below gives the state of each covering test or run on the frozen
-RTL. Bench results are from sign-off's bench check in the whole run of
-run 10, in which all twelve runs pass. Murphi results are from
+RTL. Bench results are from sign-off's bench check in the whole runs of
+runs 10 and 12, in which all twelve runs pass. Murphi results are from
 *Memory-Ordering Unit: Model Checking*, section 4.
 
 ===========================  ===============================================================
@@ -123,14 +123,14 @@ bench ``errors``             passes (DR-4, DR-11, R2-2, R2-5)
 bench ``resets``             passes, short core reset included (DR-4, DR-5, DR-14, R2-4)
 bench ``latency``            passes (DR-15, R2-6)
 bench ``banks``              passes, with every bank's update queue filled
-bench mutants                30 of 30 and 19 of 20 in control logic caught (run 10)
-bench coverage               lines 100%, branches 99.78% (run 10)
+bench mutants                30 of 30 and 19 of 20 in control logic caught (runs 10, 12)
+bench coverage               lines 100%, branches 99.78% (runs 10, 12)
 first synthesis (DR-8)       run 01 and run 07: cells per unit recorded
 first placement (DR-9)       run 02 and run 07: quarters at 0.543, 0.543 and 0.539
-power-grid check (R2-3)      runs 03 to 10: no supply shape on a reserved M7 track; routed
-                             count of signal wire on reserved tracks 0 (run 10)
+power-grid check (R2-3)      runs 03 to 12: no supply shape on a reserved M7 track; routed
+                             count of signal wire on reserved tracks 0 (runs 10, 12)
 four-state reset (DR-12)     passes on the RTL and the synthesized netlist, no control
-                             output unknown after any reset (run 10)
-sign-off macros (DR-13)      passes, 15 of 15 items (run 10)
-sign-off gatesim (DR-13)     passes on the synthesized and routed netlists, 24 of 24 (run 10)
+                             output unknown after any reset (runs 10, 12)
+sign-off macros (DR-13)      passes, 15 of 15 items (runs 10, 12)
+sign-off gatesim (DR-13)     passes on the synthesized and routed netlists, 24 of 24 (runs 10, 12)
 ===========================  ===============================================================

@@ -378,6 +378,17 @@ the scoreboard's selection into the issue output buffer. At placement of
 run 07 the worst setup slack at SS was +98 ps against a limit of -62 ps
 (5% of the period) for the trial netlist.
 
+Hold is repaired after the clock tree with a margin of 14 ps. The
+extraction after routing reads hold on the SRAM address pins at FF about
+9 ps worse than the router's estimate, so a margin of that size leaves a
+few ps in hand, while the 20 ps of run 10 cost 26,021 hold buffers, most of
+them on scan paths. The detailed routes in the crowded middle of the block
+come out longer than the global-route estimate, so a repair stage after
+routing extracts the block, mends slew, load, setup and hold on the
+extracted parasitics with 5 ps of hold kept in hand, and routes the changed
+nets again. In run 12 it closed five pins over the slew limit (run 11) and
+sign-off read +57.6 ps of setup at SS and +7.6 ps of hold at FF.
+
 9 Size and verification
 =======================
 
@@ -398,6 +409,7 @@ describes. The testbench, its runs and their results are described in
 =============
 
 The RTL is frozen as it stands at commit 950ed08, where it last changed in
-675f170. Its first whole sign-off run is recorded as run 10. A later change
-to ``rtl/`` needs a reason from a report, a review or a failing test, and
-is recorded in a run record. Coverage is part of CI from this commit on.
+675f170. Its first whole sign-off run is recorded as run 10, and the run
+that signs off the current flow as run 12. A later change to ``rtl/``
+needs a reason from a report, a review or a failing test, and is recorded
+in a run record. Coverage is part of CI from this commit on.

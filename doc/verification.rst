@@ -396,8 +396,9 @@ mutants and 19 of 20 control mutants.
 
 Sign-off's gate-level check ran every run of the testbench on the
 synthesized and the routed netlist, from three random starts and from all
-ones, and all 24 items passed (run 10). The block's own simulations, which
-sign-off does not make, are listed below, with their results in run 10.
+ones, and all 24 items passed (runs 10 and 12). The block's own
+simulations, which sign-off does not make, are listed below, with their
+results in runs 10 and 12.
 Each is seen to fail on a bad input kept in ``tests/cases/``
 (``make check-cases-sim``).
 

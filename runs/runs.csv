@@ -24,3 +24,5 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 10,10_whole_signoff.rst,routing,-4.0,-4.0,19.9,0,0,
 10,10_whole_signoff.rst,whole sign-off,66.0,0,16.5,,0,25192
 11,11_hold_margin.rst,whole sign-off,53.0,0,7.6,,0,23757
+12,12_eco_signoff.rst,routed repair,40.8,0,5.4,,0,
+12,12_eco_signoff.rst,whole sign-off,57.6,0,7.6,,0,23757

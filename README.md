@@ -13,7 +13,7 @@ L-shaped outline whose north-east quarter is left to the transmit scheduler.
 
 The block **signs off**: the whole sign-off run on the routed block, in the
 functional and scan-shift modes at SS, TT and FF, gave `SIGNOFF PASS` with
-all three manufacturability counts at zero (run 10, 950ed08), and every own
+all three manufacturability counts at zero (run 12, 1fea105), and every own
 check passed. The RTL is frozen at 950ed08 (last changed in 675f170). One
 target of the specification is not met and stands in `signoff/pending`:
 the design has about 139,000 cells against the planned 50,000.
@@ -26,21 +26,21 @@ typical-only timing views or their stated power are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed, 6 not applicable | run 10, 950ed08 |
-| Core clock, setup slack at SS | 1.25 ns, slack at least 0 | +66.0 ps (estimate on SRAM paths) | run 10, 950ed08 |
-| Hold slack at SS and FF | at least 0, 8 ps uncertainty | +40.5 ps, +16.5 ps | run 10, 950ed08 |
-| Scan shift at 100 MHz | slack at least 0 | setup +477.5 ps, hold +40.5 ps at SS | run 10, 950ed08 |
-| Clock insertion and skew, SRAM pins counted | at most 350 ps and 80 ps | 306.7 ps, 38.7 ps at SS (`make clock-tree`) | run 10, 950ed08 |
-| Manufacturability counts | all three zero | 0, 0, 0 | run 10, 950ed08 |
-| Static IR drop | at most 2.5% per rail | 1.52% (estimate: SRAM power as stated) | run 10, 950ed08 |
-| Sustained rate | 1,000 commands per 1,000 cycles | 1,000 (bench run `workload`) | run 10, 950ed08 |
-| Coverage | 90% of lines and branches | 100% and 99.78% | run 10, 950ed08 |
-| Bench mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run 10, 950ed08 |
-| Standard cells | about 50,000 (at most 150,000 synthesized) | 139,347 synthesized, 178,482 placed | run 10, 950ed08 |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed, 6 not applicable | run 12, 1fea105 |
+| Core clock, setup slack at SS | 1.25 ns, slack at least 0 | +57.6 ps (estimate on SRAM paths) | run 12, 1fea105 |
+| Hold slack at SS and FF | at least 0, 8 ps uncertainty | +25.2 ps, +7.6 ps (estimate: SRAM address pin) | run 12, 1fea105 |
+| Scan shift at 100 MHz | slack at least 0 | setup +484.2 ps, hold +25.2 ps at SS | run 12, 1fea105 |
+| Clock insertion and skew, SRAM pins counted | at most 350 ps and 80 ps | 305.9 ps, 38.8 ps at SS (`make clock-tree`) | run 12, 1fea105 |
+| Manufacturability counts | all three zero | 0, 0, 0 | run 12, 1fea105 |
+| Static IR drop | at most 2.5% per rail | 1.52% (estimate: SRAM power as stated) | run 12, 1fea105 |
+| Sustained rate | 1,000 commands per 1,000 cycles | 1,000 (bench run `workload`) | run 12, 1fea105 |
+| Coverage | 90% of lines and branches | 100% and 99.78% | run 12, 1fea105 |
+| Bench mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run 12, 1fea105 |
+| Standard cells | about 50,000 (at most 150,000 synthesized) | 139,347 synthesized, 159,261 placed | run 12, 1fea105 |
 | Wakeup entries | 48 to 96 | 48 | run 07, b959ee9 |
-| Utilization | 52% of the area left by macros, halos and notch | 52.0% at floorplan, 54.2% placed | run 10, 950ed08 |
-| SLVT share | at most 35% of cells | 0.8% of the routed netlist | run 10, 950ed08 |
-| Die | L-shaped, about 1.5:1 | 337.392 x 225.180 um, notch 167.616 x 111.510 um | run 10, 950ed08 |
+| Utilization | 52% of the area left by macros, halos and notch | 52.0% at floorplan, 54.2% placed | run 12, 1fea105 |
+| SLVT share | at most 35% of cells | 0.6% of the routed netlist | run 12, 1fea105 |
+| Die | L-shaped, about 1.5:1 | 337.392 x 225.180 um, notch 167.616 x 111.510 um | run 12, 1fea105 |
 
 ## Layout of the repository
 
