@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000        # twice the planned 50,000 standard cells
+cells = 100000        # twice the 50,000 cells estimated before synthesis
 
 # ------------------------------------------------------------------------------
 # Timing
@@ -111,3 +111,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_ops_per_kcycle"
 min    = 1000
+
+# Outline at the 52% starting utilization of the frozen netlist: an L in a
+# bounding rectangle of 337.392 x 225.180 um (75,974 um2)
+[[goal]]
+figure = "die_area_um2"
+max    = 76000
