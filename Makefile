@@ -24,7 +24,7 @@ export RESULTS       := $(CURDIR)/$(BUILD)
 export SDC           := $(CURDIR)/$(FLOW_SDC)
 export SYNTH_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 
-.PHONY: all synth floorplan power scan place cts route eco fill gds signoff picture ci-flow ci-equiv ci-floorplan-check \
+.PHONY: all synth outline floorplan power scan place cts route eco fill gds signoff picture ci-flow ci-equiv ci-floorplan-check \
         check-placed-design check-cases check-cases-placed manufacturing-counts signoff-early clean FORCE \
         ci ci-layout ci-model ci-function ci-early own-checks
 .DELETE_ON_ERROR:
@@ -86,7 +86,7 @@ $(BUILD)/rules.tcl: $(STAMPS)/rules.sha
 
 floorplan: $(BUILD)/2_floorplan.def
 
-FLOORPLAN_SETTINGS := SITE TAP_CELL TAP_DISTANCE UTILIZATION ASPECT_RATIO CORE_MARGIN MACRO_HALO \
+FLOORPLAN_SETTINGS := SITE TAP_CELL TAP_DISTANCE DIE_AREA CORE_AREA NOTCH_AREA MACRO_HALO \
                       PIN_CHANNEL BACK_GAP PIN_LENGTH PIN_EDGE_MARGIN PIN_STEP NOTCH_PIN_GAP NOTCH_INSET
 
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) $(BUILD)/rules.tcl FORCE
@@ -96,6 +96,13 @@ $(BUILD)/2_floorplan.def: $(STAMPS)/floorplan.sha
 	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --settings flow/settings.mk --platform $(PLATFORM) \
 	    --plan $(BUILD)/floorplan_plan.tcl --report $(BUILD)/floorplan.txt
 	$(call stage,2_floorplan,$(call layout,flow/floorplan.tcl))
+
+# The smallest outline at the target utilization for the current netlist, to
+# be pinned in the settings when the outline is derived again
+outline: $(SYNTH_NETLIST)
+	@mkdir -p $(BUILD)/outline
+	python3 flow/floorplan.py --derive --netlist $(SYNTH_NETLIST) --settings flow/settings.mk --platform $(PLATFORM) \
+	    --plan $(BUILD)/outline/floorplan_plan.tcl --report $(BUILD)/outline/floorplan.txt
 
 # ------------------------------------------------------------------------------
 # Power grid

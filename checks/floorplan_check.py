@@ -142,8 +142,9 @@ def check_utilization(report, layout, masters, plan, s):
                 for c in layout.components.values()
                 if masters[c["master"]]["class"].startswith("CORE") and "WELLTAP" not in masters[c["master"]]["class"])
     placed = cells / plan["free_area"]
-    report.item("utilization plan", plan["utilization"] <= s["utilization"] + 0.005,
-                f"{plan['utilization']:.3f} of the free area at the floorplan, target {s['utilization']:.2f}")
+    start, target, tolerance = plan["utilization"], s["utilization"], s["utilization_tolerance"]
+    report.item("utilization start", abs(start - target) <= tolerance,
+                f"{start:.3f} of the free area of the pinned outline, target {target:.2f} +/- {tolerance:.2f}")
     report.item("utilization placed", placed <= s["max_utilization"],
                 f"{placed:.3f} of {plan['free_area']:.0f} um2 after placement, limit {s['max_utilization']:.2f}")
 

@@ -21,7 +21,14 @@ export MAX_SLVT_SHARE     = 0.35
 export SITE               = asap7sc7p5t
 export TAP_CELL           = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE       = 25
+# The outline is pinned for chip integration. make outline derives it again at
+# the target utilization and aspect ratio, and the floorplan check holds the
+# starting utilization of the pinned outline to the tolerance.
+export DIE_AREA           = 0.000 0.000 321.192 214.380
+export CORE_AREA          = 1.080 1.080 320.112 213.300
+export NOTCH_AREA         = 160.596 107.190 320.112 213.300
 export UTILIZATION        = 0.52
+export UTILIZATION_TOLERANCE = 0.02
 export ASPECT_RATIO       = 1.5
 export CORE_MARGIN        = 1.08
 export MACRO_HALO         = 2.0
