@@ -61,14 +61,19 @@ synth: $(BUILD)/synth/units.txt
 SYNTH_COMMAND = $(call synthesize,$(patsubst %/,%,$(dir $(SYNTH_NETLIST))),$(FLOW_SDC),$(RTL))
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL) $(FLOW_SDC) tools/synth.tcl,SYNTH_COMMAND)
+	$(call stamp,$(RTL) $(FLOW_SDC) tools/synth.tcl,SYNTH_COMMAND CLOCK_GATE CLOCK_GATE_MIN_BITS UNGATED_REGISTERS)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(@D)
 	$(call stage,1_synth,$(SYNTH_COMMAND))
 
-$(BUILD)/synth/units.txt: $(SYNTH_NETLIST) checks/cell_counts.py
+$(BUILD)/synth/units.txt: $(SYNTH_NETLIST) checks/cell_counts.py $(BUILD)/synth/clock_gates.txt
 	python3 checks/cell_counts.py --netlist $< --platform $(PLATFORM) --max-slvt $(MAX_SLVT_SHARE) --out $@
+
+# Gated flops per unit, gates by fanout, and the registers that must stay on
+# the free clock
+$(BUILD)/synth/clock_gates.txt: $(SYNTH_NETLIST) checks/clock_gates.py flow/settings.mk
+	python3 checks/clock_gates.py --netlist $< --settings flow/settings.mk --out $@
 
 # ------------------------------------------------------------------------------
 # Manufacturability rules

@@ -24,14 +24,40 @@ set skew_max      $::env(CLOCK_SKEW_MAX_PS)
 # Register clock pins come from the timer. SRAM clock pins are taken from the
 # Liberty of every macro instead, because a write clock without timing checks
 # (fakeregfile wclk) is no register clock pin, and an open pin is on no clock.
+set block [ord::get_db_block]
+set gated {}
+set todo {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output ne "NULL"} { lappend todo $output }
+}
+while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {[dict exists $gated $net]} continue
+    dict set gated $net 1
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [[$load getMTerm] getName] ne "A"} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend todo $output }
+    }
+}
+
+proc behind_gate {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    return [expr {$net ne "NULL" && [dict exists $::gated $net]}]
+}
+
 set kind {}
 set pins {}
 foreach pin [all_registers -clock_pins] {
-    dict set kind [get_full_name $pin] register
+    dict set kind [get_full_name $pin] [expr {[behind_gate $pin] ? "gated" : "register"}]
     dict set pins [get_full_name $pin] $pin
 }
 set macros 0
-foreach inst [[ord::get_db_block] getInsts] {
+set sram_gated {}
+foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     incr macros
     set found 0
@@ -40,6 +66,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         if {$port eq "NULL" || ![get_property $port is_clock]} continue
         dict set kind [get_full_name $pin] sram
         dict set pins [get_full_name $pin] $pin
+        if {[behind_gate $pin]} { lappend sram_gated [get_full_name $pin] }
         incr found
     }
     if {!$found} {
@@ -107,12 +134,12 @@ lappend lines "Clock arrivals at $corner with extracted parasitics and propagate
 lappend lines "Constraints [file tail $::env(CLOCK_SDC)], parasitics [file tail $::env(CLOCK_SPEF)], database [file tail $::env(CLOCK_DB)]"
 lappend lines "Times are late arrivals of the rising edge in ps, and skew is the late maximum less the late minimum"
 lappend lines ""
-lappend lines [format "%-9s %-10s %6s %9s %9s %9s %9s  %s" clock sinks count early_min late_min late_max skew latest]
+lappend lines [format "%-9s %-11s %6s %9s %9s %9s %9s  %s" clock sinks count early_min late_min late_max skew latest]
 set faults {}
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    foreach group {register sram all} {
+    foreach group {register gated sram all} {
         if {![dict exists $groups $clock,$group]} {
-            if {$group ne "sram"} { lappend faults "$clock reaches no [expr {$group eq "all" ? "sink" : $group}]" }
+            if {$group in {register all}} { lappend faults "$clock reaches no [expr {$group eq "all" ? "sink" : $group}]" }
             continue
         }
         set rows [dict get $groups $clock,$group]
@@ -122,8 +149,8 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
         set latest [lindex $late_sorted end]
         set late_max [lindex $latest 1]
         set skew [expr {$late_max - $late_min}]
-        lappend lines [format "%-9s %-10s %6d %9.1f %9.1f %9.1f %9.1f  %s" $clock \
-            [dict get {register registers sram {SRAM pins} all all} $group] [llength $rows] \
+        lappend lines [format "%-9s %-11s %6d %9.1f %9.1f %9.1f %9.1f  %s" $clock \
+            [dict get {register {free flops} gated {gated flops} sram {SRAM pins} all all} $group] [llength $rows] \
             $early $late_min $late_max $skew [lindex $latest 2]]
         if {$clock eq $limited && $group eq "all"} {
             if {$late_max > $insertion_max} {
@@ -138,7 +165,11 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 lappend lines ""
 lappend lines "Limits on $limited: insertion $insertion_max ps, skew $skew_max ps"
 set sram_count [llength [lsearch -all [dict values $kind] sram]]
-lappend lines "Sinks: [dict size $kind], of them $sram_count SRAM clock pins on $macros macros"
+set gated_count [llength [lsearch -all [dict values $kind] gated]]
+lappend lines "Sinks: [dict size $kind], of them $gated_count flops behind clock gates and $sram_count SRAM clock pins on $macros macros"
+foreach name $sram_gated {
+    lappend faults "SRAM clock pin $name sits behind a clock gate"
+}
 
 if {[llength $unclocked]} {
     lappend faults "[llength $unclocked] sinks have no arrival of a rising clock edge"

@@ -51,14 +51,34 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
 
-# Leaves are the tree buffers that drive register clock pins
+# Nets behind a clock gate, through the buffers that the tree put there
+set gated {}
+set todo {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output ne "NULL"} { lappend todo $output }
+}
+while {[llength $todo]} {
+    set todo [lassign $todo net]
+    if {[dict exists $gated $net]} continue
+    dict set gated $net 1
+    foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [[$load getMTerm] getName] ne "A"} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend todo $output }
+    }
+}
+
+# Leaves are the tree buffers on the free clock that drive register clock pins
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set output [$inst findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     set net [$output getNet]
-    if {[$net getSigType] ne "CLOCK"} continue
+    if {[$net getSigType] ne "CLOCK" || [dict exists $gated $net]} continue
     foreach load [$net getITerms] {
         if {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
             lassign [$inst getLocation] x y
@@ -87,6 +107,9 @@ foreach inst [$block getInsts] {
     }
     set leaf [lindex $best 0]
     set parent [[$leaf findITerm A] getNet]
+    if {[dict exists $gated $parent]} {
+        error "clock tree: the leaf chosen for [$inst getName] sits behind a clock gate"
+    }
     set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_sram_$hung"]
     set net [odb::dbNet_create $block "clknet_sram_$hung"]
     $net setSigType CLOCK
@@ -99,7 +122,7 @@ foreach inst [$block getInsts] {
     $buffer setPlacementStatus PLACED
     incr hung
 }
-puts "clock tree: [llength $sram_clocks] SRAM clock pins on $hung buffers beside [llength $leaves] register leaves"
+puts "clock tree: [llength $sram_clocks] SRAM clock pins on $hung buffers beside [llength $leaves] free register leaves, [dict size $gated] gated clock nets"
 
 # ------------------------------------------------------------------------------
 # Repair behind the tree

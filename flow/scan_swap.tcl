@@ -46,6 +46,30 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 
+# Clock gates come out of synthesis with their test enable tied low. On
+# scan_en, every gate opens in shift, so every flop behind one shifts too.
+set gates 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm SE]
+    set tie [$enable getNet]
+    if {$tie ne "NULL" && $tie ne $scan_enable} {
+        $enable disconnect
+        if {[lsearch -exact $ties $tie] < 0} { lappend ties $tie }
+    }
+    $enable connect $scan_enable
+    incr gates
+}
+
+# Tie cells whose only loads were test enables go with them
+foreach tie $ties {
+    if {[llength [$tie getITerms]] > 1 || [llength [$tie getBTerms]]} continue
+    foreach iterm [$tie getITerms] { odb::dbInst_destroy [$iterm getInst] }
+    odb::dbNet_destroy $tie
+}
+puts "scan swap: $gates clock gates on scan_en"
+
 set left 0
 foreach inst [$block getInsts] {
     if {[regexp {^DFF} [[$inst getMaster] getName]]} { incr left }

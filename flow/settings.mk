@@ -14,6 +14,13 @@ export THREADS            = 8
 
 export MAX_SLVT_SHARE     = 0.35
 
+# Register groups of four bits or more that share a load enable get a clock
+# gate. The synchronizers and the registers at either end of the APB crossing
+# stay on the free clock (specification section 6).
+export CLOCK_GATE          = ICGx2_ASAP7_75t_L
+export CLOCK_GATE_MIN_BITS = 4
+export UNGATED_REGISTERS   = u_apb/* u_regs/rdata* u_regs/error* u_regs/stop* *_sync/*
+
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------

@@ -41,6 +41,17 @@ floorplan_case() {
 floorplan_case macro_faces_outline "FAIL  macro orientation"
 floorplan_case pin_on_wrong_edge   "FAIL  pin sides"
 floorplan_case chain_cut           "FAIL  scan chains"
+floorplan_case gate_enable_tied    "FAIL  scan enable"
+
+# Starting utilization of the pinned outline, on an edited copy of the plan
+sed -f tests/cases/outline_too_small.sed "$build/floorplan_plan.json" > "$scratch/outline_too_small.json"
+expect outline_too_small "FAIL  utilization start" python3 checks/floorplan_check.py --def "$build/placed.def" \
+    --plan "$scratch/outline_too_small.json" --settings flow/settings.mk --rules "$build/rules.tcl" --platform "$platform"
+
+# Clock gates, on an edited copy of the synthesized netlist
+sed -f tests/cases/ungated_register_gated.sed "$build/synth/mou.v" > "$scratch/ungated_register_gated.v"
+expect ungated_register_gated "FAIL  u_regs.rdata_extra.* behind" python3 checks/clock_gates.py \
+    --netlist "$scratch/ungated_register_gated.v" --settings flow/settings.mk --out "$scratch/clock_gates.txt"
 
 # Quarter utilization
 expect quarter_crowded "NW over the block" python3 checks/quarter_utilization.py \

@@ -38,6 +38,9 @@ expect sram_clock_delay "FAIL  clk skew [0-9.]+ ps is over" $views_make check-cl
 expect sram_clock_open "no arrival: u_table.g_ram\[0\].u_ram.u_macro/wclk" \
     $views_make check-clock-case CASE=sram_clock_open
 
+expect sram_clock_gated "FAIL  SRAM clock pin g_bank\[0\].u_bank.u_ram.u_macro/clk sits behind a clock gate" \
+    $views_make check-clock-case CASE=sram_clock_gated
+
 # The edited databases are as large as the real one
 rm -f "$scratch"/*.odb
 
