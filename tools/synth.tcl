@@ -37,10 +37,13 @@ foreach macro $macros {
 # Cells
 # ------------------------------------------------------------------------------
 
-# DFFHQx4 has no scan twin, and scan flops and clock gates come only from the RTL
-# wrappers and the scan swap. Latches, falling-edge and set/reset flops have no
-# scan twin either. The smallest drive strengths crowd the pins.
+# DFFHQx4 has no scan twin, and scan flops come only from the scan swap.
+# Latches, falling-edge and set/reset flops have no scan twin either. The
+# smallest drive strengths crowd the pins. Of the clock gates, only the one
+# that the settings name may be used.
+set clock_gate $::env(CLOCK_GATE)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+unset_dont_use $clock_gate
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -67,6 +70,12 @@ set_keep_hierarchy -all -across
 
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+
+set_clock_gating -cells $clock_gate -min_bits $::env(CLOCK_GATE_MIN_BITS) -except $::env(UNGATED_REGISTERS)
 
 synthesize -stages $out_dir/stages
 
