@@ -26,7 +26,7 @@ export SYNTH_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 
 .PHONY: all synth outline floorplan power scan place cts route eco fill gds signoff picture ci-flow ci-equiv ci-floorplan-check \
         check-placed-design check-cases check-cases-placed manufacturing-counts signoff-early clean FORCE \
-        ci ci-layout ci-model ci-function ci-early own-checks
+        ci ci-layout ci-model ci-function ci-early own-checks equiv-case
 .DELETE_ON_ERROR:
 
 all: place
@@ -317,6 +317,15 @@ ci-equiv: $(BUILD)/placed.def
 	$(call equivalence_job,in/reference.v,in/placed.v,$(LIBERTY_LIST),in/stages) > $(EQUIV)/job.yaml
 	$(call stage,equiv,$(call equivalence,$(EQUIV)/job.yaml))
 	@tail -3 $(LOGS)/equiv.log
+
+# The proof again on a copy of the job whose netlist tests/cases/CASE.sed
+# has broken, which must then fail
+equiv-case:
+	@test -f $(EQUIV)/job.yaml || { echo "equivalence case: no job in $(EQUIV), run ci-equiv first"; exit 1; }
+	rm -rf $(EQUIV)_$(CASE) && cp -r $(EQUIV) $(EQUIV)_$(CASE) && rm -f $(EQUIV)_$(CASE)/report.json
+	sed -i -f tests/cases/$(CASE).sed $(EQUIV)_$(CASE)/in/placed.v
+	@if cmp -s $(EQUIV)/in/placed.v $(EQUIV)_$(CASE)/in/placed.v; then echo "equivalence case: the edit changed nothing"; exit 1; fi
+	$(call stage,equiv_$(CASE),$(call equivalence,$(EQUIV)_$(CASE)/job.yaml))
 
 # ------------------------------------------------------------------------------
 # Own checks on bad inputs

@@ -123,8 +123,9 @@ export ROUTE_ITERATIONS   = 64
 # Repair on extracted parasitics
 # ------------------------------------------------------------------------------
 
-# Flat timing at the top reads hold inside a block a few ps worse than the
-# block alone, so the routed repair keeps 5 ps of hold in hand
+# The nets that the routed repair changes are routed again after it, so
+# their wires are only estimated while it repairs. It keeps 5 ps of hold in
+# hand for them (run 12: +5.4 ps on its own extraction, +7.6 ps at sign-off).
 export ECO_HOLD_MARGIN    = 5
 
 # ------------------------------------------------------------------------------
