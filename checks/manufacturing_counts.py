@@ -40,20 +40,13 @@ def segments(entry):
     return result
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--rules", required=True)
-    parser.add_argument("--platform", required=True)
-    parser.add_argument("--pin-access", type=float, default=1.0, help="um of low wire allowed at each pin")
-    args = parser.parse_args()
-
-    s = read_settings(args.settings)
-    rules, padded = read_rules(args.rules)
-    masters = lef_masters(Path(args.platform) / "lef")
-    text = Path(args.def_file).read_text()
-    dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+def count_rules(def_file, settings, rules, padded, masters, pin_access=1.0):
+    """The three counts of a routed DEF, with what each one looked at and its offenders."""
+    text = Path(def_file).read_text()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        sys.exit(f"manufacturing counts: {def_file} gives no distance units")
+    dbu = float(units.group(1))
 
     components = {}
     for entry in section(text, "COMPONENTS"):
@@ -63,18 +56,26 @@ def main():
             components[words[1]] = (words[2], int(placed.group(1)) / dbu, int(placed.group(2)) / dbu)
 
     # Clock trunks and reserved tracks
+    layer = rules["reserved_layer"]
     pitch = float(rules["reserved_pitch"]) * dbu
     offset = float(rules["reserved_offset"]) * dbu
     reach = (float(rules["reserved_width"]) + 0.032) * dbu
-    trunk_nets = trunk_excess = reserved_wires = trunks = 0
-    offenders = []
+    trunks, reserved_wires = [], []
+    layer_wires = across_wires = 0
     for entry in section(text, "NETS"):
+        net = entry.split()[1]
         terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
         wires = segments(entry)
-        for layer, x1, y1, x2, y2 in wires:
-            if layer == rules["reserved_layer"] and x1 == x2:
-                nearest = offset + round((x1 - offset) / pitch) * pitch
-                reserved_wires += abs(x1 - nearest) < reach
+        for wire_layer, x1, y1, x2, y2 in wires:
+            if wire_layer != layer:
+                continue
+            if x1 != x2:
+                across_wires += 1
+                continue
+            layer_wires += 1
+            nearest = offset + round((x1 - offset) / pitch) * pitch
+            if abs(x1 - nearest) < reach:
+                reserved_wires.append((net, x1 / dbu, min(y1, y2) / dbu, max(y1, y2) / dbu))
         if "+ USE CLOCK" not in entry:
             continue
         sinks = [masters.get(components.get(comp, ("",))[0], {}) for comp, pin in terms if comp != "PIN"]
@@ -83,13 +84,13 @@ def main():
                    for comp, pin in terms)
         if leaf or not sinks:
             continue
-        trunks += 1
-        low = sum(abs(x2 - x1) + abs(y2 - y1) for layer, x1, y1, x2, y2 in wires if layer in LOW_LAYERS) / dbu
-        allowed = args.pin_access * len(terms)
-        if low > allowed:
-            trunk_nets += 1
-            trunk_excess += low - allowed
-            offenders.append(f"{entry.split()[1]} ({low:.1f} um below M5 for {len(terms)} pins)")
+        lengths = {}
+        for wire_layer, x1, y1, x2, y2 in wires:
+            lengths[wire_layer] = lengths.get(wire_layer, 0.0) + (abs(x2 - x1) + abs(y2 - y1)) / dbu
+        low = sum(length for wire_layer, length in lengths.items() if wire_layer in LOW_LAYERS)
+        trunks.append({"net": net, "pins": len(terms), "segments": len(wires), "lengths": lengths,
+                       "low": low, "allowed": pin_access * len(terms)})
+    trunk_offenders = [trunk for trunk in trunks if trunk["low"] > trunk["allowed"]]
 
     # Padding
     site = 0.054
@@ -98,16 +99,48 @@ def main():
         info = masters.get(master)
         if info and info["class"].startswith("CORE") and "SPACER" not in info["class"]:
             rows.setdefault(round(y, 3), []).append((x, x + info["size"][0], master in padded, name))
-    unpadded = 0
+    unpadded = []
+    pairs = 0
     for cells in rows.values():
         cells.sort()
         for left, right in zip(cells, cells[1:]):
-            if (left[2] or right[2]) and right[0] - left[1] < s["padding_sites"] * site - 1e-3:
-                unpadded += 1
+            if left[2] or right[2]:
+                pairs += 1
+                if right[0] - left[1] < settings["padding_sites"] * site - 1e-3:
+                    unpadded.append((left[3], right[3], right[0] - left[1]))
 
-    print(f"clock trunk nets with wire below M5 beyond pin access  {trunk_nets:6d} of {trunks} ({trunk_excess:.1f} um)")
-    for offender in offenders[:5]:
-        print(f"    {offender}")
+    return {
+        "trunks": trunks,
+        "trunk_offenders": trunk_offenders,
+        "trunk_excess": sum(trunk["low"] - trunk["allowed"] for trunk in trunk_offenders),
+        "padded_instances": sum(cell[2] for cells in rows.values() for cell in cells),
+        "padded_pairs": pairs,
+        "unpadded": unpadded,
+        "layer_wires": layer_wires,
+        "across_wires": across_wires,
+        "reserved_wires": reserved_wires,
+        "placed": components,
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--rules", required=True)
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--pin-access", type=float, default=1.0, help="um of low wire allowed at each pin")
+    args = parser.parse_args()
+
+    rules, padded = read_rules(args.rules)
+    masters = lef_masters(Path(args.platform) / "lef")
+    counts = count_rules(args.def_file, read_settings(args.settings), rules, padded, masters, args.pin_access)
+    trunk_nets, trunks = len(counts["trunk_offenders"]), len(counts["trunks"])
+    unpadded, reserved_wires = len(counts["unpadded"]), len(counts["reserved_wires"])
+
+    print(f"clock trunk nets with wire below M5 beyond pin access  {trunk_nets:6d} of {trunks} ({counts['trunk_excess']:.1f} um)")
+    for trunk in counts["trunk_offenders"][:5]:
+        print(f"    {trunk['net']} ({trunk['low']:.1f} um below M5 for {trunk['pins']} pins)")
     print(f"listed cells missing padding                           {unpadded:6d}")
     print(f"signal wires on reserved {rules['reserved_layer']} tracks                      {reserved_wires:6d}")
     if trunk_nets or unpadded or reserved_wires:

@@ -76,6 +76,91 @@ def layer_tracks(tech_lef, tracks_tcl, layer):
     return direction.group(1), float(pitch.group(1)), float(width.group(1)), float(track.group(1))
 
 
+def kit_name(path, platform):
+    """A kit file by its path inside the platform, or as given when it lies outside."""
+    path = Path(path)
+    try:
+        return str(path.relative_to(platform))
+    except ValueError:
+        return str(path)
+
+
+# ------------------------------------------------------------------------------
+# Rules
+# ------------------------------------------------------------------------------
+
+def derive_rules(platform, settings, tech_lef=None):
+    """The three rules, each padded master with its kind and pins, and the kit files read."""
+    platform = Path(platform)
+    tech_lef = Path(tech_lef) if tech_lef else platform / "lef" / "asap7_tech_1x_201209.lef"
+    tracks_tcl = platform / "openRoad" / "make_tracks.tcl"
+    kit = {"tech_lef": kit_name(tech_lef, platform), "tracks": kit_name(tracks_tcl, platform),
+           "cell_lefs": [], "liberty": []}
+
+    # Cells to pad
+    padded = {}
+    for flavour, lef_tag in (("LVT", "L"), ("SLVT", "SL")):
+        cell_lef = platform / "lef" / f"asap7sc7p5t_28_{lef_tag}_1x_220121a.lef"
+        pins = lef_signal_pins(cell_lef)
+        kit["cell_lefs"].append(kit_name(cell_lef, platform))
+        kinds = {}
+        for lib in sorted((platform / "lib" / "NLDM").glob(f"asap7sc7p5t_*_{flavour}_SS_nldm_*.lib*")):
+            kinds.update(liberty_kinds(lib))
+            kit["liberty"].append(kit_name(lib, platform))
+        if not any(kind == "flop" for kind in kinds.values()) or "clock_gate" not in kinds.values():
+            fail(f"no flops or clock gates found in the {flavour} Liberty files")
+        for cell, count in sorted(pins.items()):
+            if kinds.get(cell) in ("flop", "clock_gate") or count >= settings["padding_pins"]:
+                padded[cell] = {"kind": kinds.get(cell, "logic"), "pins": count}
+
+    # Reserved tracks
+    layer = settings["reserved_layer"]
+    direction, pitch, width, first = layer_tracks(tech_lef, tracks_tcl, layer)
+    if direction != "VERTICAL":
+        fail(f"{layer} runs {direction.lower()}, the reserved tracks are laid out as columns")
+    every = int(settings["reserved_every"])
+    offset = first + int(settings["reserved_first"]) * pitch
+
+    # Clock trunks
+    trunk_low, trunk_high = settings["clock_trunk_layers"].split("-")
+    for name in (trunk_low, trunk_high):
+        if not re.search(rf"\nLAYER {name}\b", tech_lef.read_text()):
+            fail(f"clock trunk layer {name} is not in {tech_lef}")
+
+    return {
+        "padding_sites": int(settings["padding_sites"]),
+        "padding_pins": int(settings["padding_pins"]),
+        "padded": padded,
+        "reserved_layer": layer,
+        "reserved_direction": direction,
+        "track_pitch": pitch,
+        "reserved_every": every,
+        "reserved_pitch": every * pitch,
+        "reserved_offset": offset,
+        "reserved_width": width,
+        "clock_trunk": settings["clock_trunk_layers"],
+        "kit": kit,
+    }
+
+
+def rules_tcl(rules):
+    """Text of rules.tcl, as the layout stages source it."""
+    lines = [
+        "# Generated from the kit by checks/manufacturing_rules.py",
+        "",
+        f"set padding_sites    {rules['padding_sites']}",
+        f"set reserved_layer   {rules['reserved_layer']}",
+        f"set reserved_pitch   {rules['reserved_pitch']:.3f}",
+        f"set reserved_offset  {rules['reserved_offset']:.3f}",
+        f"set reserved_width   {rules['reserved_width']:.3f}",
+        f"set clock_trunk      {rules['clock_trunk']}",
+        "set padded_masters {",
+    ]
+    lines += [f"    {cell}" for cell in rules["padded"]]
+    lines.append("}")
+    return "\n".join(lines) + "\n"
+
+
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
@@ -88,52 +173,10 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    s = read_settings(args.settings)
-    platform = Path(args.platform)
-    tech_lef = Path(args.tech_lef) if args.tech_lef else platform / "lef" / "asap7_tech_1x_201209.lef"
-
-    # Cells to pad
-    padded = []
-    for flavour, lef_tag in (("LVT", "L"), ("SLVT", "SL")):
-        pins = lef_signal_pins(platform / "lef" / f"asap7sc7p5t_28_{lef_tag}_1x_220121a.lef")
-        kinds = {}
-        for lib in sorted((platform / "lib" / "NLDM").glob(f"asap7sc7p5t_*_{flavour}_SS_nldm_*.lib*")):
-            kinds.update(liberty_kinds(lib))
-        if not any(kind == "flop" for kind in kinds.values()) or "clock_gate" not in kinds.values():
-            fail(f"no flops or clock gates found in the {flavour} Liberty files")
-        for cell, count in sorted(pins.items()):
-            if kinds.get(cell) in ("flop", "clock_gate") or count >= s["padding_pins"]:
-                padded.append(cell)
-
-    # Reserved tracks
-    layer = s["reserved_layer"]
-    direction, pitch, width, first = layer_tracks(tech_lef, platform / "openRoad" / "make_tracks.tcl", layer)
-    if direction != "VERTICAL":
-        fail(f"{layer} runs {direction.lower()}, the reserved tracks are laid out as columns")
-    every = int(s["reserved_every"])
-    offset = first + int(s["reserved_first"]) * pitch
-
-    trunk_low, trunk_high = s["clock_trunk_layers"].split("-")
-    for name in (trunk_low, trunk_high):
-        if not re.search(rf"\nLAYER {name}\b", tech_lef.read_text()):
-            fail(f"clock trunk layer {name} is not in {tech_lef}")
-
-    lines = [
-        "# Generated from the kit by checks/manufacturing_rules.py",
-        "",
-        f"set padding_sites    {int(s['padding_sites'])}",
-        f"set reserved_layer   {layer}",
-        f"set reserved_pitch   {every * pitch:.3f}",
-        f"set reserved_offset  {offset:.3f}",
-        f"set reserved_width   {width:.3f}",
-        f"set clock_trunk      {s['clock_trunk_layers']}",
-        "set padded_masters {",
-    ]
-    lines += [f"    {cell}" for cell in padded]
-    lines.append("}")
-    Path(args.out).write_text("\n".join(lines) + "\n")
-    print(f"manufacturing rules: {len(padded)} padded masters, {layer} every {every} tracks from "
-          f"{offset:.3f} um, clock trunk on {s['clock_trunk_layers']}")
+    rules = derive_rules(args.platform, read_settings(args.settings), args.tech_lef)
+    Path(args.out).write_text(rules_tcl(rules))
+    print(f"manufacturing rules: {len(rules['padded'])} padded masters, {rules['reserved_layer']} every "
+          f"{rules['reserved_every']} tracks from {rules['reserved_offset']:.3f} um, clock trunk on {rules['clock_trunk']}")
 
 
 if __name__ == "__main__":
