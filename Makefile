@@ -25,8 +25,8 @@ export SDC           := $(CURDIR)/$(FLOW_SDC)
 export SYNTH_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 
 .PHONY: all synth floorplan power scan place cts route eco fill gds signoff picture ci-flow ci-equiv ci-floorplan-check \
-        check-placed-design check-cases check-cases-placed manufacturing-counts signoff-early clean FORCE \
-        ci ci-layout ci-model ci-function ci-early own-checks
+        check-placed-design check-cases check-cases-placed manufacturing-counts manufacturing-report signoff-early \
+        clean FORCE ci ci-layout ci-model ci-function ci-early own-checks
 .DELETE_ON_ERROR:
 
 all: place
@@ -204,6 +204,13 @@ manufacturing-counts: $(BUILD)/11_eco.def $(BUILD)/rules.tcl
 	python3 checks/manufacturing_counts.py --def $(BUILD)/11_eco.def --settings flow/settings.mk \
 	    --rules $(BUILD)/rules.tcl --platform $(PLATFORM)
 
+# The rules as applied and the three counts with their detail, for hand-off.
+# The report is written even when a count fails, so that it lists the offenders.
+manufacturing-report: $(BUILD)/11_eco.def $(BUILD)/rules.tcl
+	python3 checks/manufacturing_report.py --def $(BUILD)/11_eco.def --settings flow/settings.mk \
+	    --rules $(BUILD)/rules.tcl --platform $(PLATFORM) --design $(DESIGN) \
+	    --out $(BUILD)/reports/$(DESIGN)_manufacturability.rst
+
 # ------------------------------------------------------------------------------
 # Fill and GDS
 # ------------------------------------------------------------------------------
@@ -237,7 +244,7 @@ signoff: $(BUILD)/synth/units.txt $(BUILD)/final/$(DESIGN).gds
 	    $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
 # Targets of the specification that the command does not measure
-own-checks: manufacturing-counts ci-floorplan-check reset-sim scan-flush views clock-tree
+own-checks: manufacturing-counts manufacturing-report ci-floorplan-check reset-sim scan-flush views clock-tree
 
 # ------------------------------------------------------------------------------
 # Picture

@@ -15,6 +15,7 @@ from floorplan_check import read_rules  # noqa: E402
 from layout_data import read_settings  # noqa: E402
 
 LOW_LAYERS = ("M1", "M2", "M3", "M4")
+SITE = 0.054
 
 
 def segments(entry):
@@ -47,6 +48,8 @@ def count_rules(def_file, settings, rules, padded, masters, pin_access=1.0):
     if not units:
         sys.exit(f"manufacturing counts: {def_file} gives no distance units")
     dbu = float(units.group(1))
+    corners = re.search(r"DIEAREA ((?:\(\s*-?\d+\s+-?\d+\s*\)\s*)+);", text)
+    points = [(int(x) / dbu, int(y) / dbu) for x, y in re.findall(r"(-?\d+)\s+(-?\d+)", corners.group(1))] if corners else []
 
     components = {}
     for entry in section(text, "COMPONENTS"):
@@ -62,7 +65,8 @@ def count_rules(def_file, settings, rules, padded, masters, pin_access=1.0):
     reach = (float(rules["reserved_width"]) + 0.032) * dbu
     trunks, reserved_wires = [], []
     layer_wires = across_wires = 0
-    for entry in section(text, "NETS"):
+    nets = section(text, "NETS")
+    for entry in nets:
         net = entry.split()[1]
         terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
         wires = segments(entry)
@@ -93,7 +97,6 @@ def count_rules(def_file, settings, rules, padded, masters, pin_access=1.0):
     trunk_offenders = [trunk for trunk in trunks if trunk["low"] > trunk["allowed"]]
 
     # Padding
-    site = 0.054
     rows = {}
     for name, (master, x, y) in components.items():
         info = masters.get(master)
@@ -106,7 +109,7 @@ def count_rules(def_file, settings, rules, padded, masters, pin_access=1.0):
         for left, right in zip(cells, cells[1:]):
             if left[2] or right[2]:
                 pairs += 1
-                if right[0] - left[1] < settings["padding_sites"] * site - 1e-3:
+                if right[0] - left[1] < settings["padding_sites"] * SITE - 1e-3:
                     unpadded.append((left[3], right[3], right[0] - left[1]))
 
     return {
@@ -120,6 +123,8 @@ def count_rules(def_file, settings, rules, padded, masters, pin_access=1.0):
         "across_wires": across_wires,
         "reserved_wires": reserved_wires,
         "placed": components,
+        "nets": len(nets),
+        "die": points,
     }
 
 

@@ -52,18 +52,39 @@ expect rules_m7_horizontal "M7 runs horizontal" python3 checks/manufacturing_rul
     --platform "$platform" --settings flow/settings.mk --tech-lef tests/cases/rules_m7_horizontal.lef \
     --out "$scratch/rules.tcl"
 
-# Manufacturability counts, on an edited copy of the routed design. The set
-# run in CI stops at placement and leaves this case to the routed flow.
+# Manufacturability report: rules that the kit no longer gives, and a
+# design without routes, on which two of the rules have nothing to count
+sed -f tests/cases/rules_stale.sed "$build/rules.tcl" > "$scratch/rules_stale.tcl"
+if cmp -s "$scratch/rules_stale.tcl" "$build/rules.tcl"; then
+    echo "case rules_stale: the edit changed nothing"
+    failures=$((failures + 1))
+else
+    expect rules_stale "is not what the kit and settings give now" python3 checks/manufacturing_report.py \
+        --def "$build/placed.def" --settings flow/settings.mk --rules "$scratch/rules_stale.tcl" \
+        --platform "$platform" --out "$scratch/rules_stale.rst"
+fi
+expect report_unrouted "nothing was counted for clock trunk layers" python3 checks/manufacturing_report.py \
+    --def "$build/placed.def" --settings flow/settings.mk --rules "$build/rules.tcl" --platform "$platform" \
+    --out "$scratch/report_unrouted.rst"
+
+# Manufacturability counts and report, on an edited copy of the routed
+# design. The set run in CI stops at placement and leaves these cases to the
+# routed flow.
 if [ "${CASES:-all}" = placed ]; then
     echo "case trunk_below_m5: belongs to the routed set, not run in the placed set"
+    echo "case trunk_below_m5_report: belongs to the routed set, not run in the placed set"
 elif [ -f "$build/11_eco.def" ]; then
     sed -f tests/cases/trunk_below_m5.sed "$build/11_eco.def" > "$scratch/trunk_below_m5.def"
     expect trunk_below_m5 "clock trunk nets with wire below M5 beyond pin access +[1-9]" \
         python3 checks/manufacturing_counts.py --def "$scratch/trunk_below_m5.def" --settings flow/settings.mk \
         --rules "$build/rules.tcl" --platform "$platform"
+    expect trunk_below_m5_report "^    clknet_0_clk$" python3 checks/manufacturing_report.py \
+        --def "$scratch/trunk_below_m5.def" --settings flow/settings.mk --rules "$build/rules.tcl" \
+        --platform "$platform" --out "$scratch/trunk_below_m5.rst"
 else
     echo "case trunk_below_m5: no routed design, so it cannot run"
-    failures=$((failures + 1))
+    echo "case trunk_below_m5_report: no routed design, so it cannot run"
+    failures=$((failures + 2))
 fi
 
 # Placed design: a constraint that names nothing

@@ -75,6 +75,7 @@ with room (for example under `/var/cache`).
 | `make route`, `make eco`, `make gds` | clock tree, routing, repair on extracted parasitics, fill and the merged GDS |
 | `make views` | abstract, timing models and SPEF per corner, netlist, DEF and SDC per mode |
 | `make manufacturing-counts` | the three manufacturability counts on the routed layout |
+| `make manufacturing-report` | the rules as applied and the counts with their detail, for hand-off (`build/mou/reports/mou_manufacturability.rst`) |
 | `make own-checks` | every own check of a target that sign-off does not measure |
 | `make model` | the Murphi models (needs the `rumur` package) |
 | `make signoff` | the whole flow, `signoff run signoff/mou.toml --record`, then `make own-checks` |
