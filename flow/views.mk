@@ -132,10 +132,13 @@ check-cases-views: $(BUILD)/rules.tcl $(VIEWS)/$(DESIGN)_SS.spef
 	BUILD=$(BUILD) bash tests/cases/run_view_cases.sh
 
 # One clock case: tests/cases/CASE.tcl edits a copy of the database, which the
-# clock check must then reject
-check-clock-case: $(VIEWS)/$(DESIGN)_SS.spef
-	@mkdir -p $(CASES)
-	$(call stage,case_$(CASE),CASE_DB=$(abspath $(CASES)/$(CASE).odb) $(call layout,tests/cases/$(CASE).tcl))
+# clock check must then reject. The edit is a target of its own, so that
+# sign-off's faults check can plant it in the database itself.
+$(CASES)/%.odb: tests/cases/%.tcl $(VIEW_DB)
+	@mkdir -p $(@D)
+	$(call stage,case_$*,CASE_DB=$(abspath $@) $(call layout,$<))
+
+check-clock-case: $(VIEWS)/$(DESIGN)_SS.spef $(CASES)/$(CASE).odb
 	$(call stage,case_$(CASE)_check,$(call clock_check,SS,$(CASES)/$(CASE).odb,$(CASES)/$(CASE).txt))
 
 endif
