@@ -101,3 +101,131 @@ what   = "unread_input"
 names  = ["apb_pwdata[1*]", "apb_pwdata[2*]", "apb_pwdata[3*]", "apb_pwdata[4]", "apb_pwdata[5]",
           "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]"]
 reason = "the only writable register is CTRL, whose single bit STOP is write data bit 0"
+
+# ------------------------------------------------------------------------------
+# Own checks, each planted with its bad input from tests/cases
+# ------------------------------------------------------------------------------
+
+# Make is told not to remake the layout that a command judges (-o). In a copy
+# of the project the synthesis stamp, which holds the absolute path of the
+# build, would otherwise differ and start the whole flow again.
+
+[[fault]]
+name    = "macro_faces_outline"
+build   = "sed -i -f tests/cases/macro_faces_outline.sed build/mou/placed.def"
+command = "make --no-print-directory -o build/mou/placed.def ci-floorplan-check THREADS=1"
+says    = "FAIL  macro orientation"
+needs   = ["build/mou/placed.def"]
+
+[[fault]]
+name    = "pin_on_wrong_edge"
+build   = "sed -i -f tests/cases/pin_on_wrong_edge.sed build/mou/placed.def"
+command = "make --no-print-directory -o build/mou/placed.def ci-floorplan-check THREADS=1"
+says    = "FAIL  pin sides"
+needs   = ["build/mou/placed.def"]
+
+[[fault]]
+name    = "chain_cut"
+build   = "sed -i -f tests/cases/chain_cut.sed build/mou/placed.def"
+command = "make --no-print-directory -o build/mou/placed.def ci-floorplan-check THREADS=1"
+says    = "FAIL  scan chains"
+needs   = ["build/mou/placed.def"]
+
+# The crowded layout is far too small for the floorplan check, so the quarter
+# check is run alone
+[[fault]]
+name    = "quarter_crowded"
+build   = "cp tests/cases/quarter_crowded.def build/mou/placed.def && cp tests/cases/quarter_crowded.json build/mou/floorplan_plan.json"
+command = """python3 checks/quarter_utilization.py --def build/mou/placed.def --plan build/mou/floorplan_plan.json \
+             --settings flow/settings.mk --platform $FLOW_HOME/platforms/asap7"""
+says    = "NW over the block"
+needs   = ["build/mou/placed.def"]
+
+[[fault]]
+name    = "rules_m7_horizontal"
+build   = "sed -i 's|manufacturing_rules.py --platform $(PLATFORM)|& --tech-lef tests/cases/rules_m7_horizontal.lef|' Makefile"
+command = "make --no-print-directory -B build/mou/rules.tcl"
+says    = "M7 runs horizontal"
+
+[[fault]]
+name    = "rules_stale"
+build   = "sed -i -f tests/cases/rules_stale.sed build/mou/rules.tcl"
+command = "make --no-print-directory -o build/mou/11_eco.def manufacturing-report"
+says    = "is not what the kit and settings give now"
+needs   = ["build/mou/11_eco.def"]
+
+[[fault]]
+name    = "report_unrouted"
+build   = "cp build/mou/placed.def build/mou/11_eco.def"
+command = "make --no-print-directory -o build/mou/11_eco.def manufacturing-report"
+says    = "nothing was counted for clock trunk layers"
+needs   = ["build/mou/11_eco.def", "build/mou/placed.def"]
+
+[[fault]]
+name    = "trunk_below_m5"
+build   = "sed -i -f tests/cases/trunk_below_m5.sed build/mou/11_eco.def"
+command = "make --no-print-directory -o build/mou/11_eco.def manufacturing-counts"
+says    = "clknet_0_clk ("
+needs   = ["build/mou/11_eco.def"]
+
+[[fault]]
+name    = "trunk_below_m5_report"
+build   = "sed -i -f tests/cases/trunk_below_m5.sed build/mou/11_eco.def"
+command = "make --no-print-directory -o build/mou/11_eco.def manufacturing-report"
+says    = "clknet_0_clk"
+needs   = ["build/mou/11_eco.def"]
+
+[[fault]]
+name    = "unmatched_name"
+build   = "grep '^set_' tests/cases/unmatched_name.sdc >> constraints/mou_flow.sdc"
+command = "make --no-print-directory -o build/mou/8_placed.def check-placed-design THREADS=1"
+says    = "an SDC name matched nothing"
+needs   = ["build/mou/8_placed.odb"]
+
+[[fault]]
+name    = "issue_valid_no_reset"
+build   = "sed -i -f tests/cases/issue_valid_no_reset.sed rtl/mou_issue.sv"
+command = "make --no-print-directory -f checks/checks.mk reset-sim-rtl THREADS=1"
+says    = "iss_valid is x"
+
+[[fault]]
+name    = "scan_in_swap"
+build   = "sed -i -f tests/cases/scan_in_swap.sed build/mou/final/mou.v"
+command = "make --no-print-directory -f checks/checks.mk scan-flush THREADS=1"
+says    = "stages measured, the chain table lists"
+needs   = ["build/mou/final/mou.v"]
+
+[[fault]]
+name    = "scan_out_cut"
+build   = "sed -i -f tests/cases/scan_out_cut.sed build/mou/final/mou.v"
+command = "make --no-print-directory -f checks/checks.mk scan-flush THREADS=1"
+says    = "chain 6: the walking one never reached scan_out[6]"
+needs   = ["build/mou/final/mou.v"]
+
+[[fault]]
+name    = "abstract_track_blocked"
+build   = "cp tests/cases/abstract_track_blocked.lef build/mou/views/mou.lef"
+command = """python3 checks/abstract_tracks.py --lef build/mou/views/mou.lef --rules build/mou/rules.tcl \
+             --platform $FLOW_HOME/platforms/asap7"""
+says    = "2 M7 rectangles cover a reserved track"
+needs   = ["build/mou/views/mou.lef"]
+
+# The clock cases edit the filled database in place, and the SS clock report
+# is then made again from it
+[[fault]]
+name    = "sram_clock_delay"
+build   = """make --no-print-directory build/mou/cases/views/sram_clock_delay.odb && \
+             mv build/mou/cases/views/sram_clock_delay.odb build/mou/12_fill.odb"""
+command = """rm -f build/mou/views/clock_tree_SS.txt && make --no-print-directory -o build/mou/12_fill.def \
+             -o build/mou/views/mou_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
+says    = "FAIL  clk skew"
+needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_SS.spef"]
+
+[[fault]]
+name    = "sram_clock_open"
+build   = """make --no-print-directory build/mou/cases/views/sram_clock_open.odb && \
+             mv build/mou/cases/views/sram_clock_open.odb build/mou/12_fill.odb"""
+command = """rm -f build/mou/views/clock_tree_SS.txt && make --no-print-directory -o build/mou/12_fill.def \
+             -o build/mou/views/mou_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
+says    = "no arrival: u_table.g_ram[0].u_ram.u_macro/wclk"
+needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_SS.spef"]

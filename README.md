@@ -91,3 +91,8 @@ lock,design,bench,coverage,mutants`, and beside it the flow through
 placement with its checks, the equivalence of the placed netlist with the
 RTL, `signoff run --early` on the placed layout, and every own check of the
 placed layout on its bad input.
+
+The whole sign-off run plants the bad input of every own check, each listed
+as a fault in `signoff/mou.toml`, in a copy of the project and its routed
+build, and each check must fail on it (16 faults, about 4 minutes on two
+threads).
