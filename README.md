@@ -75,6 +75,7 @@ with room (for example under `/var/cache`).
 | `make route`, `make eco`, `make gds` | clock tree, routing, repair on extracted parasitics, fill and the merged GDS |
 | `make views` | abstract, timing models and SPEF per corner, netlist, DEF and SDC per mode |
 | `make manufacturing-counts` | the three manufacturability counts on the routed layout |
+| `make manufacturing-report` | the rules as applied and the counts with their detail, for hand-off (`build/mou/reports/mou_manufacturability.rst`) |
 | `make own-checks` | every own check of a target that sign-off does not measure |
 | `make model` | the Murphi models (needs the `rumur` package) |
 | `make signoff` | the whole flow, `signoff run signoff/mou.toml --record`, then `make own-checks` |
@@ -90,3 +91,8 @@ lock,design,bench,coverage,mutants`, and beside it the flow through
 placement with its checks, the equivalence of the placed netlist with the
 RTL, `signoff run --early` on the placed layout, and every own check of the
 placed layout on its bad input.
+
+The whole sign-off run plants the bad input of every own check, each listed
+as a fault in `signoff/mou.toml`, in a copy of the project and its routed
+build, and each check must fail on it (16 faults, about 4 minutes on two
+threads).
