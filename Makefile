@@ -26,7 +26,7 @@ export SYNTH_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 
 .PHONY: all synth outline floorplan power scan place cts route eco fill gds signoff picture ci-flow ci-equiv \
         ci-floorplan-check check-placed-design check-cases check-cases-placed manufacturing-counts \
-        manufacturing-report signoff-early clean FORCE ci ci-layout ci-model ci-function ci-early own-checks equiv-case
+        manufacturing-report signoff-early clean FORCE ci ci-layout ci-model ci-function ci-early own-checks equiv-proof equiv-case
 .DELETE_ON_ERROR:
 
 all: place
@@ -325,14 +325,21 @@ ci-equiv: $(BUILD)/placed.def
 	$(call stage,equiv,$(call equivalence,$(EQUIV)/job.yaml))
 	@tail -3 $(LOGS)/equiv.log
 
-# The proof again on a copy of the job whose netlist tests/cases/CASE.sed
-# has broken, which must then fail
+# The proof again on the job that ci-equiv left, as it stands
+equiv-proof:
+	@test -f $(EQUIV)/job.yaml || { echo "equivalence: no job in $(EQUIV), run ci-equiv first"; exit 1; }
+	rm -f $(EQUIV)/report.json
+	$(call stage,equiv_proof,$(call equivalence,$(EQUIV)/job.yaml))
+	@tail -1 $(LOGS)/equiv_proof.log
+
+# The proof on a copy of the job whose netlist tests/cases/CASE.sed has
+# broken, which must then fail
 equiv-case:
 	@test -f $(EQUIV)/job.yaml || { echo "equivalence case: no job in $(EQUIV), run ci-equiv first"; exit 1; }
-	rm -rf $(EQUIV)_$(CASE) && cp -r $(EQUIV) $(EQUIV)_$(CASE) && rm -f $(EQUIV)_$(CASE)/report.json
+	rm -rf $(EQUIV)_$(CASE) && cp -r $(EQUIV) $(EQUIV)_$(CASE)
 	sed -i -f tests/cases/$(CASE).sed $(EQUIV)_$(CASE)/in/placed.v
 	@if cmp -s $(EQUIV)/in/placed.v $(EQUIV)_$(CASE)/in/placed.v; then echo "equivalence case: the edit changed nothing"; exit 1; fi
-	$(call stage,equiv_$(CASE),$(call equivalence,$(EQUIV)_$(CASE)/job.yaml))
+	$(MAKE) --no-print-directory equiv-proof EQUIV=$(EQUIV)_$(CASE) LOGS=$(LOGS)/equiv_$(CASE)
 
 # ------------------------------------------------------------------------------
 # Own checks on bad inputs

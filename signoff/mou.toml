@@ -229,3 +229,34 @@ command = """rm -f build/mou/views/clock_tree_SS.txt && make --no-print-director
              -o build/mou/views/mou_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
 says    = "no arrival: u_table.g_ram[0].u_ram.u_macro/wclk"
 needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_SS.spef"]
+
+[[fault]]
+name    = "gate_enable_tied"
+build   = "sed -i -f tests/cases/gate_enable_tied.sed build/mou/placed.def"
+command = "make --no-print-directory -o build/mou/placed.def ci-floorplan-check THREADS=1"
+says    = "FAIL  scan enable"
+needs   = ["build/mou/placed.def"]
+
+[[fault]]
+name    = "outline_too_small"
+build   = "sed -i -f tests/cases/outline_too_small.sed build/mou/floorplan_plan.json"
+command = "make --no-print-directory -o build/mou/placed.def ci-floorplan-check THREADS=1"
+says    = "FAIL  utilization start"
+needs   = ["build/mou/placed.def", "build/mou/floorplan_plan.json"]
+
+[[fault]]
+name    = "ungated_register_gated"
+build   = "sed -i -f tests/cases/ungated_register_gated.sed build/mou/synth/mou.v"
+command = "python3 checks/clock_gates.py --netlist build/mou/synth/mou.v --settings flow/settings.mk --out build/mou/synth/clock_gates_case.txt"
+says    = "is on the ungated list but sits behind"
+needs   = ["build/mou/synth/mou.v"]
+
+# The checker needs its whole budget of 900 s before it gives up, so the case
+# runs only at a release
+[[fault]]
+name    = "gate_enable_high"
+build   = "sed -i -f tests/cases/gate_enable_high.sed build/mou/equiv/in/placed.v"
+command = "make --no-print-directory equiv-proof THREADS=4"
+says    = "Verdict:"
+needs   = ["build/mou/equiv/job.yaml", "build/mou/equiv/in/placed.v"]
+release = true
