@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/libraries.tcl
 set results $::env(RESULTS)
 set views   $::env(VIEWS)
+set name    $::env(VIEW_NAME)
 set_thread_count $::env(THREADS)
 
 read_db $results/12_fill.odb
@@ -33,9 +34,9 @@ puts "views: [llength $obstructions] routing obstructions and [llength $blockage
 
 # The abstract still covers the reserved tracks where the merged shapes of the
 # neighbouring tracks reach over them, so the tracks are opened afterwards
-write_abstract_lef $views/mou_raw.lef
+write_abstract_lef $views/${name}_raw.lef
 
-write_def $views/mou.def
+write_def $views/$name.def
 
 # Fillers and taps hold no logic and are left out of the netlist
-write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $views/mou.v
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $views/$name.v
