@@ -237,7 +237,7 @@ signoff: $(BUILD)/synth/units.txt $(BUILD)/final/$(DESIGN).gds
 	    $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
 # Targets of the specification that the command does not measure
-own-checks: manufacturing-counts ci-floorplan-check reset-sim scan-flush views clock-tree
+own-checks: manufacturing-counts ci-floorplan-check reset-sim scan-flush views check-models clock-tree
 
 # ------------------------------------------------------------------------------
 # Picture

@@ -14,7 +14,7 @@ LOGS     ?= $(CURDIR)/$(BUILD)/logs
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 VIEWS    ?= $(BUILD)/views
 
-.PHONY: views clock-tree check-cases-views check-clock-case
+.PHONY: views clock-tree check-models check-cases-views check-clock-case check-model-case
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -30,6 +30,20 @@ CLOCK_CORNERS            = SS FF
 CLOCK_INSERTION_MAX_PS   = 350
 CLOCK_SKEW_MAX_PS        = 80
 
+# Hold, clock to output and insertion differ from the block only by the linear
+# interpolation between the model's table samples (under 1 ps at the 4 fF
+# load) and the 0.01 ps of its printed values. 2 ps is a quarter of the 7.6 ps
+# of hold left at FF, so a model error that matters to hold still shows.
+MODEL_TOLERANCE_PS       = 2
+# The model's setup grows with the data slew by less than the block's, so at
+# 80 ps of data slew it reads up to 4.4 ps below the block at every corner
+MODEL_SETUP_TOLERANCE_PS = 5
+# 0 ps is the slew of the constraints without a driving cell, and 80 ps is a
+# sample point of the model's tables near the slew of a weak chip driver
+MODEL_SLEWS              = 0 80
+MODEL_SETUP_GROUPS       = cmd_* ack_* iss_* cpl_* apb_* scan_* resets
+MODEL_HOLD_GROUPS        = cmd_* ack_* iss_* cpl_* apb_* scan_*
+MODEL_OUTPUT_GROUPS      = cmd_* iss_* cpl_* apb_* scan_*
 
 # ------------------------------------------------------------------------------
 # Files
@@ -47,6 +61,9 @@ VIEW_MODELS   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(MODEL_CORNERS_$
                    $(VIEWS)/$(VIEW_NAME)_$(mode)_$(corner).lib))
 MODEL_SDC_DIR := $(VIEWS)/model_sdc
 MODEL_SDCS    := $(foreach mode,$(VIEW_MODES),$(MODEL_SDC_DIR)/$(DESIGN)_$(mode).sdc)
+MODEL_CHECK   := $(VIEWS)/model_check
+MODEL_REPORTS := $(patsubst $(VIEWS)/$(VIEW_NAME)_%.lib,$(MODEL_CHECK)/%.txt,$(VIEW_MODELS))
+CHECK_SDCS    := $(foreach mode,$(VIEW_MODES),$(MODEL_CHECK)/$(VIEW_NAME)_$(mode).sdc)
 CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(VIEWS)/clock_tree_$(corner).txt)
 CASES         := $(BUILD)/cases/views
 
@@ -135,6 +152,41 @@ $(VIEW_SDCS): $(VIEWS)/$(VIEW_NAME)_%.sdc: $(STAMPS)/views_sdc.sha $(VIEWS)/$(VI
 	    $(call layout,flow/views_sdc.tcl))
 
 # ------------------------------------------------------------------------------
+# Timing models against the block
+# ------------------------------------------------------------------------------
+
+check-models: $(MODEL_REPORTS)
+
+# The block is timed from the hand-off views, without the driving cells that
+# the models were written without
+$(CHECK_SDCS): $(MODEL_CHECK)/%.sdc: $(VIEWS)/%.sdc
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(STAMPS)/model_check.sha: FORCE
+	$(call stamp,checks/timing_models.tcl flow/libraries.tcl,MODEL_SLEWS)
+
+# Port timing of the block, stem MODE_CORNER
+$(MODEL_CHECK)/%.block: $(VIEW_NETLIST) $(VIEW_SPEFS) $(CHECK_SDCS) $(STAMPS)/model_check.sha
+	$(call stage,model_check_$*,MODEL_CORNER=$(call model_corner,$*) MODEL_NETLIST=$(abspath $(VIEW_NETLIST)) \
+	    MODEL_SPEF=$(abspath $(VIEWS)/$(VIEW_NAME)_$(call model_corner,$*).spef) \
+	    MODEL_SDC=$(abspath $(MODEL_CHECK)/$(VIEW_NAME)_$(call model_mode,$*).sdc) MODEL_SLEWS='$(MODEL_SLEWS)' \
+	    MODEL_FIGURES=$(abspath $@) \
+	    $(TIMED) $(call layout,checks/timing_models.tcl))
+
+# $(call model_compare,MODEL,BLOCK,MODE_CORNER,REPORT)
+model_compare = python3 checks/timing_models.py --model $(1) --block $(2) \
+                --sdc $(MODEL_CHECK)/$(VIEW_NAME)_$(call model_mode,$(3)).sdc --design $(DESIGN) \
+                --mode $(call model_mode,$(3)) --corner $(call model_corner,$(3)) \
+                --tolerance setup=$(MODEL_SETUP_TOLERANCE_PS) --tolerance hold=$(MODEL_TOLERANCE_PS) \
+                --tolerance output=$(MODEL_TOLERANCE_PS) --tolerance insertion=$(MODEL_TOLERANCE_PS) \
+                --setup-groups '$(MODEL_SETUP_GROUPS)' --hold-groups '$(MODEL_HOLD_GROUPS)' \
+                --output-groups '$(MODEL_OUTPUT_GROUPS)' --out $(4)
+
+$(MODEL_REPORTS): $(MODEL_CHECK)/%.txt: $(VIEWS)/$(VIEW_NAME)_%.lib $(MODEL_CHECK)/%.block checks/timing_models.py
+	$(call model_compare,$<,$(MODEL_CHECK)/$*.block,$*,$@)
+
+# ------------------------------------------------------------------------------
 # Clock tree and threshold mix
 # ------------------------------------------------------------------------------
 
@@ -164,6 +216,14 @@ $(VIEWS)/cell_counts.txt: $(VIEW_NETLIST) checks/cell_counts.py
 
 check-cases-views: $(BUILD)/rules.tcl $(VIEWS)/$(VIEW_NAME)_SS.spef
 	BUILD=$(BUILD) bash tests/cases/run_view_cases.sh
+
+# One model case: tests/cases/CASE.sed edits a copy of the functional model at
+# SS, which the model check must then reject
+check-model-case: $(VIEWS)/$(VIEW_NAME)_func_SS.lib $(MODEL_CHECK)/func_SS.block
+	@mkdir -p $(CASES)
+	sed -f tests/cases/$(CASE).sed $< > $(CASES)/$(CASE).lib
+	@if cmp -s $< $(CASES)/$(CASE).lib; then echo "model case $(CASE): the edit changed nothing"; exit 1; fi
+	$(call model_compare,$(CASES)/$(CASE).lib,$(MODEL_CHECK)/func_SS.block,func_SS,$(CASES)/$(CASE).txt)
 
 # One clock case: tests/cases/CASE.tcl edits a copy of the database, which the
 # clock check must then reject
