@@ -38,6 +38,10 @@ expect sram_clock_delay "FAIL  clk skew [0-9.]+ ps is over" $views_make check-cl
 expect sram_clock_open "no arrival: u_table.g_ram\[0\].u_ram.u_macro/wclk" \
     $views_make check-clock-case CASE=sram_clock_open
 
+# Functional model at SS with the hold of iss_ready at zero
+expect model_arc_changed "FAIL  hold at iss_ready rise from clk, slew 0: model 0.00" \
+    $views_make check-model-case CASE=model_arc_changed
+
 # The edited databases are as large as the real one
 rm -f "$scratch"/*.odb
 
