@@ -433,7 +433,7 @@ def report(args, rows, exceptions, faults, constraints, figures):
         "times in ps, difference is model less block, worst of all arcs and slews;",
         f"tolerances in ps: {tolerances}",
         "",
-        f"{'check':<10} {'group':<8} {'clock':<9} {'side':<6} {'arcs':>5} {'model':>9} {'block':>9} "
+        f"{'check':<10} {'group':<8} {'clock':<9} {'side':<6} {'count':>5} {'model':>9} {'block':>9} "
         f"{'worst':>7}  at",
     ]
     over = []
@@ -495,7 +495,7 @@ def main():
             if not Path(path).is_file():
                 raise Failure(f"{path} is missing")
         lines = report(args, *compare(args))
-    except (Failure, OSError, ValueError) as error:
+    except (Failure, OSError, ValueError, IndexError) as error:
         lines = [f"FAIL  {error}", "timing models: FAIL"]
     print("\n".join(lines))
     if args.out:
