@@ -27,6 +27,16 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 
 # ------------------------------------------------------------------------------
+# SRAM inputs
+# ------------------------------------------------------------------------------
+
+# The SRAM views are typical only, and the kit's flops need up to 10 ps more
+# hold at FF than at TT. Layout repairs the SRAM inputs with that much more
+# hold uncertainty, which sign-off leaves out.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "direction == input && name =~ *clk"]
+set_clock_uncertainty -hold 18 $sram_clock_pins
+
+# ------------------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------------------
 
