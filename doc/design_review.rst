@@ -12,9 +12,11 @@ Memory-Ordering Unit: Design Review
 
 The plan was reviewed before any design work, by reading only the
 requirements and the plan, and working concrete cases through it. A second
-set of cases was found later by the same method. Each fault below was shown
+set of cases was found later by the same method, and a third review took
+the clock-gating plan, with only the requirements and the specification
+beside it. Each fault below was shown
 by a failing case, and the plan was changed at its cause. The last column
-names the test or run that covers the case, and section 4 gives what has
+names the test or run that covers the case, and section 5 gives what has
 run so far. Bench runs are named as in *Memory-Ordering Unit: Verification*,
 and layout runs as in the records under ``runs/``.
 
@@ -62,8 +64,9 @@ DR-10  moderate  Sixteen acknowledgments filled a bank's queue  Commands have pr
                                                                 the pending vectors.
 DR-11  moderate  A registered ``cmd_ready`` took a command      Skid register at the link; the command waits     bench run ``errors`` (busy tag)
                  whose tag was still in flight.                 there while its tag is busy.
-DR-12  moderate  An entry gated off during reset kept an        No clock gates are used in this design; every    four-state reset simulation
-                 unknown valid bit.                             control flop is reset synchronously.             (``make reset-sim``), runs 10, 12
+DR-12  moderate  An entry gated off during reset kept an        Every flop is reset synchronously, so the        four-state reset simulation
+                 unknown valid bit.                             enable that synthesis turns into a clock gate    (``make reset-sim``), runs 10, 12, 13
+                                                                holds the synchronized reset.
 DR-13  moderate  The kit's register-file model has the wrong    Own models of the three SRAMs with the           sign-off ``macros`` and ``gatesim``
                  ports and ORs writes into the old word.        Liberty's pins and plain overwrite.              in runs 10, 12
 DR-14  minor     Drops during reset cannot be counted by a      Drops are counted only outside the core reset.   bench run ``resets``
@@ -101,7 +104,45 @@ R2-6   moderate  The quiescent bit read 1 while a completion    The completion q
                  event waited with ``cpl_ready`` low.           be empty for quiescence.
 =====  ========  =============================================  ===============================================  ==========================================
 
-4 Coverage so far
+4 Third review: clock gates
+===========================
+
+Clock gates were added after the RTL freeze, by inference in synthesis
+(*Memory-Ordering Unit: Specification*, section 6). The review worked
+shift and capture through the gates, resets while gates are closed, the
+timing of the enables, the skew between gated and free branches and the
+APB domain through the plan. Its findings are listed below.
+
+=====  ========  =============================================  ===============================================  ==========================================
+ID     Severity  Failing case                                   Fix                                              Covered by
+=====  ========  =============================================  ===============================================  ==========================================
+G3-1   serious   The SRAM clock pins were hung on the nearest   The tree stage hangs SRAM clock pins only on     clock-arrival check (case
+                 leaf of the tree, and most leaves near a bank  leaves of the free clock and stops if a chosen   ``sram_clock_gated``); sign-off
+                 SRAM are gate outputs, so the SRAM missed the  leaf sits behind a gate; the clock-arrival       ``equiv`` and ``gatesim`` on the routed
+                 edges of its read cycles. The placed-netlist   check fails on an SRAM clock pin behind a gate.  netlist (run 13)
+                 proof comes before the tree and cannot see it.
+G3-2   moderate  The trial netlist gated 47 APB-side flops      A check on the synthesized netlist fails on a    ``make synth`` (case
+                 that the plan keeps on the free clock, so its  listed register behind a gate, a gate on         ``ungated_register_gated``); run 13
+                 figures did not describe the planned netlist.  ``apb_pclk`` and a pattern that matches no
+                                                                flop; the figures were restated.
+G3-3   moderate  The gated netlist fills 47% of the outline     The outline is derived once from the gated       floorplan check (case
+                 derived at 52% from the ungated one.           netlist at 52% and pinned; the check holds the   ``outline_too_small``)
+                                                                starting utilization to 0.52 +/- 0.02.
+G3-4   moderate  A net from the tree into a gate, or from a     Checked: the route stage and the count treat a   manufacturability count (run 13)
+                 gate into buffers, lies above the last buffer  clock net as a trunk unless it reaches a flop
+                 level and must stay on M5 and M6.              or SRAM clock pin, so such nets are trunks.
+G3-5   minor     Sign-off holds ``scan_en`` constant in both    The flow's constraints leave ``scan_en`` free    flow timing at the tree stage and
+                 modes, so no sign-off run times it at the      with a 500 ps input delay at the core clock, so  after routing (run 13); listed as
+                 gates' test enables.                           every test enable is timed there at 800 MHz.     a weakness
+G3-6   minor     The skid register loads under ``cmd_valid``,   Kept: the path is timed as a clock-gating        run 13: +398.9 ps at the tree stage
+                 so a port reaches a gate enable whose clock    check against the gate's own clock arrival.
+                 arrives before the mean arrival.
+G3-7   minor     The proof of the gated netlist was not         The proof runs with ``scan_en`` and              ``make ci-equiv`` (CI); case
+                 defined, and no bad input showed that it       ``scan_mode`` at 0 and the hints of synthesis;   ``gate_enable_high`` with
+                 fails.                                         a gate held open in a copy must fail.            ``make equiv-case``
+=====  ========  =============================================  ===============================================  ==========================================
+
+5 Coverage so far
 =================
 
 The table below gives the state of each covering test or run on the frozen

@@ -321,28 +321,65 @@ ready level, low during reset and the clear, is synchronized into the APB
 domain. The SDC bounds every crossing with a maximum delay of 1.25 ns and
 cuts its hold check.
 
+Register groups of four bits or more that share a load enable are clocked
+through an integrated clock gate (``ICGx2_ASAP7_75t_L``), which synthesis
+infers from the RTL's enables. Every flop is reset synchronously, so the
+enable of a register with a reset already holds the synchronized reset,
+and the register is clocked while the reset is asserted. Below four bits a
+gate and its padding cost more area than the enable multiplexers that it
+replaces. Each gate's test enable is connected to ``scan_en``, so every
+flop is clocked in shift. The registers that stay on the free clock are
+listed below.
+
+=====================================  ==================================================
+Registers                              Reason
+=====================================  ==================================================
+``u_apb`` (all)                        APB side of the crossing: held address, data and
+                                       write bit, captured read data and error
+``u_regs`` read data, error and stop   core side of the crossing, loaded under the
+                                       synchronized request
+Synchronizer stages (``*_sync``)       must sample every edge, and have no enable
+Groups under four bits                 per-tag awaiting and pending bits, crossbar
+                                       registers, the time counter
+=====================================  ==================================================
+
+The crossing bounds ignore clock latency, so a gate on a crossing register
+would add time that the bound does not see. The ``apb_pclk`` domain
+therefore has no clock gate.
+
 7 Floorplan
 ===========
 
 The outline is an L. Its bounding rectangle is 1.5 times as wide as it is
 high, and its north-east quarter is cut out for the transmit scheduler and
-blocked on every layer. The outline is derived by the floorplan script from
-the synthesized netlist: the cell area, with every flop counted at the size
-of its scan twin, is divided by the utilization of 52% to give the free
-area, and the macros, their 2 um halos and the notch are added. For the
-netlist of the frozen RTL (section 10) this gives the figures below.
+blocked on every layer. The outline was derived once, from the gated
+netlist of the frozen RTL, and is pinned in the flow's settings, so that
+later netlist changes move neither the outline, the notch nor a pin. The
+derivation (``make outline``) counts the cell area of the synthesized
+netlist with every flop at the size of its scan twin, and finds the
+smallest bounding rectangle of aspect ratio 1.5 whose free area, after the
+macros, their 2 um halos and the notch, holds that cell area at the
+starting utilization of 52%. It gives the figures below, which the
+floorplan takes as given.
 
-=================================  ==========================
+=================================  ============================================
 Item                               Value
-=================================  ==========================
-Cell area with scan flops          21,889 um2
-Free area at 52%                   42,097 um2
-Die (bounding rectangle)           337.392 x 225.180 um
-Bounding rectangle area            75,974 um2
-Notch                              167.616 x 111.510 um
-Die area of the L                  57,283 um2
-Core (bounding rectangle)          335.232 x 223.020 um
-=================================  ==========================
+=================================  ============================================
+Cell area with scan flops          19,085 um2
+Free area                          36,803 um2
+Starting utilization               51.9%
+Die (bounding rectangle)           (0, 0) to (321.192, 214.380) um
+Bounding rectangle area            68,857 um2
+Notch cut from the die             (160.596, 107.190) to (321.192, 214.380) um,
+                                   160.596 x 107.190 um
+Die area of the L                  51,643 um2
+Core (bounding rectangle)          (1.080, 1.080) to (320.112, 213.300) um
+=================================  ============================================
+
+The floorplan check reports the starting utilization of the synthesized
+netlist in the pinned outline and fails outside 0.52 +/- 0.02. A netlist
+that leaves that band needs a new outline, which then goes to chip
+integration as a change.
 
 The macros stand at the outer edges, upright, with their pins on M4 on
 their west or, mirrored, east edge, each facing a channel that leads to its
@@ -378,28 +415,78 @@ the scoreboard's selection into the issue output buffer. At placement of
 run 07 the worst setup slack at SS was +98 ps against a limit of -62 ps
 (5% of the period) for the trial netlist.
 
-Hold is repaired after the clock tree with a margin of 14 ps. The
-extraction after routing reads hold on the SRAM address pins at FF about
-9 ps worse than the router's estimate, so a margin of that size leaves a
-few ps in hand, while the 20 ps of run 10 cost 26,021 hold buffers, most of
-them on scan paths. The detailed routes in the crowded middle of the block
-come out longer than the global-route estimate, so a repair stage after
-routing extracts the block, mends slew, load, setup and hold on the
-extracted parasitics with 5 ps of hold kept in hand, and routes the changed
-nets again. In run 12 it closed five pins over the slew limit (run 11) and
-sign-off read +57.6 ps of setup at SS and +7.6 ps of hold at FF.
+The SRAM views give a flat hold requirement of 50 ps at every corner, from
+a typical characterization. The kit's own flops need up to 9.7 ps more
+hold at FF than at TT at some points of their tables (7.6 ps on the data
+pin of ``DFFHQNx1``, 9.7 ps on the pins of the ``SDFH`` scan flops), so an
+SRAM characterized at FF could need about 10 ps more than its view says.
+The flow's own constraints therefore raise the hold uncertainty at every
+SRAM clock pin from 8 ps to 18 ps. Sign-off keeps the 8 ps of the
+specification, so it reads at least 10 ps of hold slack at every SRAM
+input.
+
+On top of that, hold is repaired after the clock tree with a general
+margin of 14 ps. The extraction after routing reads hold on short paths at
+FF up to 9 ps worse than the router's estimate (runs 11 and 12), and the
+repair stage after routing keeps 5 ps in hand, so 14 ps is what the first
+repair must leave for the second to have little to do. The repair stage
+after routing extracts the block, mends slew, load, setup and hold on the
+extracted parasitics, and routes the changed nets again.
+
+The scan chains are stitched by location before the tree exists, so
+consecutive flops of a chain often hang on different leaves of the tree,
+or on different clock gates, and the capture flop's clock can arrive after
+the launch flop's. The clock-tree stage therefore orders each chain again
+once the tree stands: flops that share a leaf net follow each other, in
+order of location, and the leaves follow each other in order of falling
+clock arrival, so that each hop between leaves captures on a clock that
+arrives no later than the launch clock. The chains keep their flops, their
+lengths and their ports. On the gated netlist this cut the hold buffers of
+the tree stage from 20,661 (16,603 on scan paths) to 4,916 (1,120 on scan
+paths), at the cost of longer scan wiring.
 
 9 Size and verification
 =======================
 
-The cells of each unit at the first synthesis and after the sizing of run
-07 are recorded in the run records. ``WAKEUP_ENTRIES`` is 48, the lowest
-value that the requirements accept and the nearest to the planned 50,000
-cells. The synthesized netlist of the frozen RTL holds 139,368 cells, of
-which 30,971 are flops (run 10). Every register bit of the kit costs a
-flop, an inverter and a multiplexer, because the flops have only an
-inverted output and no enable, which puts the design at 2.8 times the
-plan's estimate.
+The plan's estimate of 50,000 cells was made before the first synthesis.
+It counted about one logic cell for each flop, and a register bit as one
+cell. In this kit a register bit with a load enable and no clock gate
+costs a flop, an inverter and a multiplexer, because the flops have only
+an inverted output and no enable, and the wide selects and enables of the
+scoreboard, the descriptor links and the banks need buffer trees of their
+own. ``WAKEUP_ENTRIES`` is 48, the lowest value that the requirements
+accept, and no function can go, so the planned size is corrected from the
+synthesized netlist of the frozen RTL with clock gates. The cells and
+flops of each unit are given below, without clock gates (run 12) and with
+them.
+
+==================  ==========  ==========  ==========  ==========  ==========
+Unit                Cells,      Cells,      Flops       Flops       Clock
+                    ungated     gated                   behind a    gates
+                                                        gate
+==================  ==========  ==========  ==========  ==========  ==========
+``g_bank``          38,567      27,727      9,152       8,426       730
+``u_sb``            34,792      21,515      8,307       7,488       601
+``u_desc``          17,616      8,663       5,145       4,617       513
+``g_lane``          12,862      13,536      2,224       16          2
+``u_issue``         12,516      8,702       2,412       2,310       163
+``u_cls``           6,492       7,424       1,400       256         18
+``u_cpl``           4,040       2,342       1,156       1,088       85
+``u_xbar``          2,803       2,764       808         0           0
+``u_regs``          1,248       1,344       261         128         12
+``u_apb``           140         130         49          0           0
+``u_table``         40          40          4           0           0
+Top level           8,234       7,281       43          0           0
+Synchronizers       18          18          10          0           0
+Total               139,368     101,486     30,971      24,329      2,124
+==================  ==========  ==========  ==========  ==========  ==========
+
+Behind a gate a register bit costs its flop, an inverter where the
+inverted output must be restored, and a share of one gate for every 11.5
+bits on average. The corrected plan is 101,486 synthesized cells, of which
+15,314 are buffers and inverters that synthesis adds for fanout. The
+acknowledgment lanes keep their per-tag pending and awaiting bits without
+gates, because each bit is set and cleared alone.
 
 The protocol is model-checked as *Memory-Ordering Unit: Model Checking*
 describes. The testbench, its runs and their results are described in

@@ -360,7 +360,7 @@ def main():
         out.write("}\n")
 
     width, height = die[2] - die[0], die[3] - die[1]
-    notch_area = (notch[2] - notch[0]) * (notch[3] - notch[1])
+    cut_width, cut_height = die[2] - notch[0], die[3] - notch[1]
     lines = [
         f"outline                     {'derived at the target utilization' if args.derive else 'pinned'}",
         f"cell area with scan flops   {cell_area:10.1f} um2",
@@ -368,9 +368,10 @@ def main():
         f"utilization                 {plan['utilization']:10.4f}",
         f"die                         {width:10.3f} x {height:.3f} um",
         f"core                        {core[2] - core[0]:10.3f} x {core[3] - core[1]:.3f} um",
-        f"notch                       {notch[2] - notch[0]:10.3f} x {notch[3] - notch[1]:.3f} um",
+        f"notch in the core           {notch[2] - notch[0]:10.3f} x {notch[3] - notch[1]:.3f} um",
+        f"notch cut from the die      {cut_width:10.3f} x {cut_height:.3f} um",
         f"bounding rectangle area     {width * height:10.1f} um2",
-        f"L-shaped die area           {width * height - notch_area:10.1f} um2",
+        f"L-shaped die area           {width * height - cut_width * cut_height:10.1f} um2",
         "",
         "quarter  cell_um2   free_um2   utilization",
     ]
@@ -383,7 +384,7 @@ def main():
     Path(args.report).write_text("\n".join(lines) + "\n")
     Path(args.plan).with_suffix(".json").write_text(json.dumps(
         {k: plan[k] for k in ("die", "core", "notch", "cell_area", "free_area", "utilization", "quarters")}, indent=1))
-    print("\n".join(lines[:17]))
+    print("\n".join(lines[:18]))
     if args.derive:
         print("settings to pin this outline:")
         for name, box in (("DIE_AREA", die), ("CORE_AREA", core), ("NOTCH_AREA", notch)):
