@@ -111,9 +111,48 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+set before_hold {}
+foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Hold buffers by path
+# ------------------------------------------------------------------------------
+
+# A buffer is on a scan path when everything behind it, through further new
+# buffers, is a scan input or a scan output port
+proc scan_only {net added} {
+    if {$net eq "NULL"} { return 0 }
+    foreach bterm [$net getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} { return 0 }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $added [$inst getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && ![scan_only [$output getNet] $added]} { return 0 }
+            }
+        } elseif {[[$iterm getMTerm] getName] ne "SI" || ![string match SDFH* [[$inst getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before_hold [$inst getName]]} { dict set added [$inst getName] $inst }
+}
+set on_scan 0
+dict for {name inst} $added {
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} { incr on_scan [scan_only [$output getNet] $added]; break }
+    }
+}
+puts "hold buffers: [dict size $added] added, $on_scan on scan paths, [expr {[dict size $added] - $on_scan}] on functional paths"
 
 estimate_parasitics -placement
 report_clock_skew
