@@ -166,10 +166,10 @@ $(BUILD)/placed.def: $(BUILD)/8_placed.def
 cts: $(BUILD)/9_cts.def
 
 CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_MAX_SKEW HOLD_MARGIN SETUP_MARGIN \
-                SIGNAL_LAYERS DONT_USE PADDING_SITES
+                SIGNAL_LAYERS DONT_USE PADDING_SITES SCAN_CHAINS SCAN_APB_CHAIN SCAN_APB_CLOCK SCAN_SYNC_STAGE0
 
 $(STAMPS)/cts.sha: $(BUILD)/8_placed.def FORCE
-	$(call stamp,$(BUILD)/8_placed.def $(LAYOUT_INPUTS) flow/clock_tree.tcl,$(CTS_SETTINGS))
+	$(call stamp,$(BUILD)/8_placed.def $(LAYOUT_INPUTS) flow/clock_tree.tcl flow/scan_reorder.tcl,$(CTS_SETTINGS))
 
 $(BUILD)/9_cts.def: $(STAMPS)/cts.sha
 	$(call stage,9_cts,$(call layout,flow/clock_tree.tcl))

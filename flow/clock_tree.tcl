@@ -110,6 +110,7 @@ puts "clock tree: [llength $sram_clocks] SRAM clock pins on $hung buffers beside
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/scan_reorder.tcl
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set before_hold {}
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
