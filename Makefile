@@ -26,7 +26,8 @@ export SYNTH_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 
 .PHONY: all synth outline floorplan power scan place cts route eco fill gds signoff picture ci-flow ci-equiv \
         ci-floorplan-check check-placed-design check-cases check-cases-placed manufacturing-counts \
-        manufacturing-report signoff-early clean FORCE ci ci-layout ci-model ci-function ci-early own-checks equiv-proof equiv-case
+        manufacturing-report signoff-early clean FORCE ci ci-layout ci-model ci-function ci-early own-checks equiv-proof equiv-case \
+        routed-scan-check
 .DELETE_ON_ERROR:
 
 all: place
@@ -256,7 +257,7 @@ signoff: $(BUILD)/synth/units.txt $(BUILD)/final/$(DESIGN).gds
 	    $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
 # Targets of the specification that the command does not measure
-own-checks: manufacturing-counts manufacturing-report ci-floorplan-check reset-sim scan-flush views check-models clock-tree
+own-checks: manufacturing-counts manufacturing-report ci-floorplan-check routed-scan-check reset-sim scan-flush views check-models clock-tree
 
 # ------------------------------------------------------------------------------
 # Picture
@@ -299,6 +300,12 @@ ci-floorplan-check: $(BUILD)/placed.def $(BUILD)/rules.tcl
 	    --settings flow/settings.mk --rules $(BUILD)/rules.tcl --platform $(PLATFORM)
 	python3 checks/quarter_utilization.py --def $(BUILD)/placed.def --plan $(BUILD)/floorplan_plan.json --settings flow/settings.mk \
 	    --platform $(PLATFORM)
+
+# The clock tree stage reorders the chains, so their rules are checked again
+# on the repaired routed layout
+routed-scan-check: $(BUILD)/11_eco.def $(BUILD)/rules.tcl
+	python3 checks/floorplan_check.py --def $(BUILD)/11_eco.def --plan $(BUILD)/floorplan_plan.json \
+	    --settings flow/settings.mk --rules $(BUILD)/rules.tcl --platform $(PLATFORM) --scan-only
 
 signoff-early: $(BUILD)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def

@@ -342,6 +342,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--rules", required=True)
     parser.add_argument("--platform", required=True)
+    parser.add_argument("--scan-only", action="store_true", help="check the scan chains and scan enable alone")
     args = parser.parse_args()
 
     s = read_settings(args.settings)
@@ -352,13 +353,16 @@ def main():
     netlist = Netlist(layout, masters)
 
     report = Report()
-    check_utilization(report, layout, masters, plan, s)
-    check_keepouts(report, layout, masters, plan, s)
-    check_pins(report, layout, plan)
-    check_macros(report, layout, masters, s)
-    check_scan(report, layout, netlist, s)
-    check_layers(report, layout, rules, s)
-    check_padding(report, layout, masters, padded, s)
+    if args.scan_only:
+        check_scan(report, layout, netlist, s)
+    else:
+        check_utilization(report, layout, masters, plan, s)
+        check_keepouts(report, layout, masters, plan, s)
+        check_pins(report, layout, plan)
+        check_macros(report, layout, masters, s)
+        check_scan(report, layout, netlist, s)
+        check_layers(report, layout, rules, s)
+        check_padding(report, layout, masters, padded, s)
     if report.failed:
         sys.exit(f"floorplan check: {report.failed} items failed")
     print("floorplan check: all items passed")

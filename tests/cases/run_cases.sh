@@ -42,6 +42,7 @@ floorplan_case macro_faces_outline "FAIL  macro orientation"
 floorplan_case pin_on_wrong_edge   "FAIL  pin sides"
 floorplan_case chain_cut           "FAIL  scan chains"
 floorplan_case gate_enable_tied    "FAIL  scan enable"
+floorplan_case sync_stage0_ends    "starts or ends on synchronizer stage"
 
 # Starting utilization of the pinned outline, on an edited copy of the plan
 sed -f tests/cases/outline_too_small.sed "$build/floorplan_plan.json" > "$scratch/outline_too_small.json"
@@ -96,6 +97,21 @@ else
     echo "case trunk_below_m5: no routed design, so it cannot run"
     echo "case trunk_below_m5_report: no routed design, so it cannot run"
     failures=$((failures + 2))
+fi
+
+# Scan chains as the clock tree stage reordered them, on an edited copy of the
+# routed design
+if [ "${CASES:-all}" = placed ]; then
+    echo "case routed_stage0_ends: belongs to the routed set, not run in the placed set"
+elif [ -f "$build/11_eco.def" ]; then
+    sed -f tests/cases/sync_stage0_ends.sed "$build/11_eco.def" > "$scratch/routed_stage0_ends.def"
+    expect routed_stage0_ends "starts or ends on synchronizer stage" python3 checks/floorplan_check.py \
+        --def "$scratch/routed_stage0_ends.def" --plan "$build/floorplan_plan.json" --settings flow/settings.mk \
+        --rules "$build/rules.tcl" --platform "$platform" --scan-only
+    rm -f "$scratch/routed_stage0_ends.def"
+else
+    echo "case routed_stage0_ends: no routed design, so it cannot run"
+    failures=$((failures + 1))
 fi
 
 # Placed design: a constraint that names nothing
