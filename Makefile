@@ -263,18 +263,32 @@ own-checks: manufacturing-counts manufacturing-report ci-floorplan-check routed-
 # Picture
 # ------------------------------------------------------------------------------
 
-picture: $(BUILD)/placed.png
+picture: runs/mou_placement.png runs/mou_layout.png
 
 PICTURE_RESOLUTION ?= 0.25
 
-$(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
-	    openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+# $(call picture,DEF,VIEW,RESOLUTION,PNG): the view drawn to a PPM, then stored
+# as a palette PNG, which keeps the committed pictures small
+define picture
+@mkdir -p $(LOGS)
+QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$(1) PICTURE_VIEW=$(2) PICTURE_RESOLUTION=$(3) \
+    PICTURE_PPM=$(CURDIR)/$(4).ppm openroad -exit flow/picture.tcl > $(LOGS)/picture_$(2).log 2>&1
+python3 flow/picture_palette.py $(4).ppm $(4)
+@rm -f $(4).ppm
+endef
 
-# The README's picture of the routed block is drawn at 0.5 um a pixel to stay small
-runs/mou_layout.png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$< PICTURE_PNG=$(CURDIR)/$@ PICTURE_RESOLUTION=0.5 \
-	    openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+# A quick look at any stage's DEF, in the placement view
+$(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl flow/picture_palette.py
+	$(call picture,$<,placement,$(PICTURE_RESOLUTION),$@)
+
+# The README's pictures of the final layout, at 0.5 um a pixel: the placement
+# view (macros, notch, pin groups and cells, with the wires left out) and the
+# routed view
+runs/mou_placement.png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl flow/picture_palette.py
+	$(call picture,$<,placement,0.5,$@)
+
+runs/mou_layout.png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl flow/picture_palette.py
+	$(call picture,$<,routed,0.5,$@)
 
 # ------------------------------------------------------------------------------
 # Checks
