@@ -44,8 +44,9 @@ its skew at most 80 ps, SRAM clock pins included. ``apb_pclk`` is the
 ======================
 
 ``rst_n`` and ``apb_presetn`` may be asserted and released at any time,
-independently. ``clk`` must run during the core reset and for the 256
-cycles of the counter clear after it, during which ``cmd_ready`` is low.
+independently, and each must stay low for at least two cycles of its clock.
+``clk`` must run during the core reset and for the 256 cycles of the counter
+clear after it, during which ``cmd_ready`` is low.
 
 After a core reset the block knows nothing of the operations issued before
 it. Upstream must not reuse a tag until the old acknowledgment of that tag

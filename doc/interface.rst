@@ -235,7 +235,8 @@ live in the core clock domain. Every access crosses to the core and back, so
 an address that is not listed, or a write to a read-only register, completes
 with ``apb_pslverr`` high and has no effect, and a read of it returns 0. An
 access while the core is in reset or in its counter clear completes with
-``apb_pslverr`` high and returns 0.
+``apb_pslverr`` high and returns 0. Section 7 gives the accesses in
+progress when a reset is asserted or released.
 
 ==========  ================  ======  ===========================================================
 Address     Name              Access  Contents
@@ -264,27 +265,83 @@ completion queue and its output register are empty.
 ========
 
 The core reset ``rst_n`` and the APB reset ``apb_presetn`` are asynchronous
-inputs, each synchronized by two registers in its own clock domain, so each
-takes effect on the second rising edge of its clock after it is asserted and
-ends on the second rising edge after it is released. ``clk`` runs during the
-core reset.
+inputs. Each passes two registers in its own clock domain, both when it is
+asserted and when it is released. In this section, edge n of a reset is the
+nth rising edge of its clock (``clk`` or ``apb_pclk``), counted from the
+first edge that samples the reset low. A fall within the setup and hold
+window of an edge is sampled at that edge or at the next one.
 
-* Core reset alone. All core state, configuration and counters return to
-  their reset values. ``cmd_ready``, ``iss_valid`` and ``cpl_valid`` are low.
-  Acknowledgments are dropped uncounted. After the reset ends, the 256-cycle
-  counter clear runs with ``cmd_ready`` low and acknowledgments dropped and
-  counted, and then the link opens. The unit knows nothing of the operations
-  issued before the reset, so upstream must not reuse a tag until its old
-  acknowledgment has arrived. An APB access that is in progress, or that
-  starts, while the core is in reset or clearing ends with ``apb_pslverr``
-  high. The core holds its side of the crossing idle until it has seen the
-  APB request low, so no access is replayed.
-* APB reset alone. The APB side returns to idle with ``apb_pready`` low.
-  The access in flight is abandoned; the core completes or ignores it
-  without effect on any later access. Configuration, counters and traffic
-  on the links are untouched. The APB side ignores the core's acknowledge
-  until it has seen it low, so no access is invented.
+The reset acts at edge 3. Up to and including edge 3 the ports are sampled
+and driven as in operation, so transfers still take place at edges 1 to 3,
+and from edge 4 the outputs hold their reset values. The release is counted
+in the same way from the first edge that samples the reset high, and edge 3
+after the release is the first edge of operation. Each reset must stay low
+for at least two cycles of its clock, so that one edge samples it low
+cleanly, and its clock must run while it is low. ``clk`` must also run
+through the counter clear that follows the core reset.
 
-An access in the first APB cycle after the APB reset ends completes
-normally. A command offered in the first cycle after the counter clear ends
-is accepted.
+7.1 Core reset
+--------------
+
+The ports at a core reset alone are listed below.
+
+================  ==============================================  ==============================================
+Ports             Edges 1 to 3                                    From edge 4 to the end of the counter clear
+================  ==============================================  ==============================================
+Command link      ``cmd_ready`` as in operation. A command        ``cmd_ready`` low
+                  transferred is accepted and then lost. It is
+                  never issued, gives no completion event and is
+                  not counted.
+Issue link        as in operation. A transfer is an issue, and    ``iss_valid`` low. Commands not issued by edge
+                  the unit then forgets the operation.            3 are lost.
+Completion link   as in operation. A transfer delivers its        ``cpl_valid`` low. Events not delivered by
+                  event.                                          edge 3 are lost.
+Acknowledgments   lost. They give no completion event and are     dropped. Those sampled from edge 3 after the
+                  not counted.                                    release on are counted in ACK_DROP.
+APB               the core serves accesses as in operation        an access that the core has not served ends
+                                                                  with ``apb_pslverr`` high and read data 0
+================  ==============================================  ==============================================
+
+An APB access in progress is not held up by a core reset. If its
+``apb_pready`` rises after edge 3, its read data are 0, and
+``apb_pslverr`` is high unless the core served it before edge 3. Such a
+served access can end without an error and with data 0, because the reset
+clears the result before the APB side takes it. A write of CTRL that the
+core served is undone by the reset. The core holds its side of the crossing
+idle until it has seen the APB request low, so no access is replayed.
+
+The counter clear starts at edge 3 after the release, and ``cmd_ready`` is
+first high at edge 260, so a command offered then is accepted. All core
+state, configuration and counters are then at their reset values. The unit
+knows nothing of the operations issued before the reset, those issued at
+edges 1 to 3 included, so upstream must not reuse a tag until its old
+acknowledgment has arrived. An access in the first APB cycle after the
+release falls in the counter clear and ends with ``apb_pslverr`` high.
+
+7.2 APB reset
+-------------
+
+The ports at an APB reset alone are listed below.
+
+================  ==============================================  ==============================================
+Ports             Edges 1 to 3                                    From edge 4 to edge 2 after the release
+================  ==============================================  ==============================================
+APB               as in operation, so an access can complete      ``apb_pready`` and ``apb_pslverr`` low,
+                                                                  ``apb_prdata`` 0
+Links and         untouched                                       untouched
+acknowledgments
+================  ==============================================  ==============================================
+
+Every access whose access phase began by edge 2 reaches the core and is
+carried out, whether it completes or not, so a write of CTRL among them
+takes effect. An access that has not completed by edge 3 is abandoned, and
+``apb_pready`` does not rise for it. An access whose access phase is at
+edge 3 or later is not carried out. Configuration and counters are
+untouched. The APB side ignores the core's acknowledge until it has seen it
+low, so no access is invented.
+
+After the release the core's ready level passes two registers that the APB
+reset cleared. An access whose setup phase is at edge 3 after the release,
+the first cycle of operation, therefore ends with ``apb_pslverr`` high and
+read data 0 and has no effect. An access whose setup phase is at edge 4 or
+later completes normally.

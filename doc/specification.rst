@@ -312,14 +312,40 @@ figure ``ops_per_kcycle``. The bound is 1,000.
 ==============================
 
 Every flop is reset synchronously. Each reset input passes a two-flop
-synchronizer in its own domain. After the core reset the banks clear their
-SRAMs in 256 cycles. The APB crossing is a four-phase handshake of one
-request level and one acknowledge level, each synchronized by two flops,
-with the address, data and write bit held stable under the request and the
-read data and error held stable under the acknowledge. The core's
-ready level, low during reset and the clear, is synchronized into the APB
-domain. The SDC bounds every crossing with a maximum delay of 1.25 ns and
-cuts its hold check.
+synchronizer in its own domain, ``u_rst_sync`` on ``clk`` and
+``u_apb_rst_sync`` on ``apb_pclk``. The synchronizers have no reset of their
+own, so assertion and release both pass the two stages. The edges are
+counted from the first rising edge that samples the input low, or high for
+the release, and are listed in the table below. The flops take their reset
+values at edge 3, so the unit still takes and drives transfers at edges 1
+to 3.
+
+======  ========================================  ========================================
+Edge    After the reset input falls               After the reset input rises
+======  ========================================  ========================================
+1       first stage low, unit in operation        first stage high, unit held in reset
+2       second stage low, unit in operation       second stage high, unit held in reset
+3       every reset flop takes its reset value    first edge of operation
+======  ========================================  ========================================
+
+A reset input must stay low for at least two cycles of its clock, so that
+one edge samples it cleanly, and the clock must run while it is low. After
+the core reset the banks clear their SRAMs at edges 3 to 258 after the
+release, and ``cmd_ready`` is first high at edge 260. The ports around both
+resets are given in *Memory-Ordering Unit: Interface*, section 7.
+
+The APB crossing is a four-phase handshake of one request level and one
+acknowledge level, each synchronized by two flops, with the address, data
+and write bit held stable under the request and the read data and error
+held stable under the acknowledge. The core's ready level, low during reset
+and the clear, is synchronized into the APB domain. The core reset clears
+the request synchronizer and the core's read data and error, and the APB
+reset clears the acknowledge and ready synchronizers. A core reset that acts
+after the core has served an access, but before the APB side has taken the
+result, therefore ends that access with data 0 and possibly no error. After
+an APB reset the ready level takes two more edges to cross, so an access in
+the first APB cycle after the release ends with an error. The SDC bounds
+every crossing with a maximum delay of 1.25 ns and cuts its hold check.
 
 7 Floorplan
 ===========

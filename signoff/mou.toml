@@ -55,14 +55,14 @@ scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_rst_sync.stage0"]
 modes  = ["func"]
-reason = "core reset, asserted at once and released through two stages on clk"
+reason = "core reset; the synchronizer has no reset of its own, so assertion and release both pass its two stages on clk"
 
 [[crossing]]
 scheme = "reset"
 from   = ["apb_presetn"]
 to     = ["u_apb_rst_sync.stage0"]
 modes  = ["func"]
-reason = "APB reset, asserted at once and released through two stages on apb_pclk"
+reason = "APB reset; the synchronizer has no reset of its own, so assertion and release both pass its two stages on apb_pclk"
 
 [[crossing]]
 scheme = "synchroniser"
