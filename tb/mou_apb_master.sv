@@ -32,7 +32,8 @@ module mou_apb_master
     pwdata  = 0;
   end
 
-  // Ready is known once the reset has acted, and low while it is in effect
+  // Ready is known once the reset has acted, and low from edge 4 of the
+  // APB reset, the first edge after it acts
   int  reset_edges = 0;
   bit  reset_acted = 0;
 
@@ -42,11 +43,13 @@ module mou_apb_master
       reset_acted = 1;
     if (reset_acted && $isunknown(pready))
       bench_fail("apb_pready unknown after the APB reset");
-    if (reset_edges >= 3 && pready !== 1'b0)
-      bench_fail($sformatf("apb_pready is %b during the APB reset", pready));
+    if (reset_edges > RESET_ACTS && pready !== 1'b0)
+      bench_fail($sformatf("apb_pready is %b at edge %0d of the APB reset", pready, reset_edges));
   end
 
-  // One access. It is abandoned when the APB reset is asserted under it.
+  // One access. It completes at an edge with apb_pready high, which edges
+  // 1 to 3 of an APB reset still allow, and is otherwise abandoned at the
+  // first edge that samples the APB reset low.
   task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                         output logic [31:0] rdata, output bit error, output bit abandoned);
     int waited = 0;
@@ -68,10 +71,6 @@ module mou_apb_master
 
     forever begin
       @(posedge pclk);
-      if (!presetn) begin
-        abandoned = 1;
-        break;
-      end
       if ($isunknown(pready))
         bench_fail($sformatf("apb_pready unknown in an access to %h", addr));
       if (pready) begin
@@ -79,6 +78,10 @@ module mou_apb_master
           bench_fail($sformatf("apb_pslverr unknown in an access to %h", addr));
         rdata = prdata;
         error = pslverr;
+        break;
+      end
+      if (!presetn) begin
+        abandoned = 1;
         break;
       end
       waited++;

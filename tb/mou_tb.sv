@@ -139,6 +139,7 @@ module mou_tb;
   int           ack_delay_max = 64;
   int           withheld[$];
   bit           ack_pause     = 0;
+  longint       pause_exempt_to = -1;
   bit [3:0]     plan_valid[longint];
   logic [39:0]  plan_tag[longint];
   int           spurious_percent  = 0;
@@ -168,6 +169,8 @@ module mou_tb;
   bit           ready_watch        = 0;
   bit           stop_active        = 0;
   logic         ready_sampled      = 0;
+  real          pready_rose        = 0;
+  longint       pready_next_edge   = 0;
 
   // Model counters cycle by cycle, for registers read under traffic
   longint       history[5][HISTORY];
@@ -237,6 +240,12 @@ module mou_tb;
     -> tick;
   end
 
+  // The clocks' edges never coincide, so the next core edge is known
+  always @(posedge apb_pready) begin
+    pready_rose      = $realtime;
+    pready_next_edge = cycle + 1;
+  end
+
   function automatic void observe();
     bit accepted = powered && cmd_valid && cmd_ready === 1'b1;
 
@@ -295,7 +304,7 @@ module mou_tb;
     if (plan_valid.exists(key)) begin
       bit [3:0]    planned      = plan_valid[key];
       logic [39:0] planned_tags = plan_tag[key];
-      if (ack_pause) begin
+      if (ack_pause && key > pause_exempt_to) begin
         for (int lane = 0; lane < LANES; lane++)
           if (planned[lane]) begin
             longint later = key + 1;
@@ -666,7 +675,7 @@ module mou_tb;
     rst_n    <= 1'b0;
     reset_asserted     = cycle;
     model.reset_window = 1;
-    quiet_from  = cycle + 5;
+    quiet_from  = cycle + RESET_ACTS + 1;
     quiet_to    = NEVER;
     closed_to   = NEVER;
     ready_watch = 0;
@@ -700,9 +709,9 @@ module mou_tb;
                              cycle, cycle - reset_released));
       @(tick);
     end
-    if (ready_seen < reset_released + CLEAR_CYCLES || ready_seen > reset_released + CLEAR_CYCLES + 8)
-      bench_fail($sformatf("cycle %0d: cmd_ready rose %0d cycles after the core reset was released, expected 256 to 264",
-                           cycle, ready_seen - reset_released));
+    if (ready_seen != reset_released + READY_EDGE)
+      bench_fail($sformatf("cycle %0d: cmd_ready first high at edge %0d after the core reset's release, expected %0d",
+                           cycle, ready_seen - reset_released, READY_EDGE));
     ready_watch = 0;
     model.core_state = CORE_ACTIVE;
   endtask
@@ -812,12 +821,29 @@ module mou_tb;
     core_reset(low_cycles, reset_acks, clear_acks, access_after, 0);
   endtask
 
+  // The reset changes between edges of apb_pclk, so that no simulator can
+  // take it at the edge that drives it. The task returns at edge 1 after the
+  // release, so that an access started next has its setup phase at edge 3,
+  // the first cycle of operation.
   task automatic apb_reset(int low_cycles);
-    @(posedge apb_pclk);
+    @(negedge apb_pclk);
     apb_presetn <= 1'b0;
-    repeat (low_cycles) @(posedge apb_pclk);
+    repeat (low_cycles) @(negedge apb_pclk);
     apb_presetn <= 1'b1;
     @(posedge apb_pclk);
+  endtask
+
+  // The core's ready level crosses again after an APB reset, so an access
+  // in the first cycle after it ends with an error. It writes the inverse of
+  // STOP, to show that it has no effect.
+  task automatic first_apb_access(string what);
+    logic [31:0] data;
+    bit          error;
+    bit          abandoned;
+    apb.access(1, REG_CTRL, 32'(!stop_active), data, error, abandoned);
+    if (!error || abandoned || data !== 0)
+      bench_fail($sformatf("cycle %0d: %s: access in the first cycle after the APB reset ended with apb_pslverr %b and data %h",
+                           cycle, what, error, data));
   endtask
 
   // ==========================================================================
@@ -2191,8 +2217,293 @@ module mou_tb;
   endtask
 
   // ==========================================================================
+  // Transfers at the edges before a reset acts
+  // ==========================================================================
+
+  localparam int STREAM_LENGTH = 12;
+  localparam int SWEEP_STEP    = 3;
+  localparam int SWEEP_FINE    = 5;
+
+  // Core reset with a command transferred and an acknowledgment taken at
+  // each of edges 1 to 3, behind a stream of writes that keeps the links busy
+  task automatic core_reset_window();
+    int     acked[RESET_ACTS];
+    int     stream[STREAM_LENGTH];
+    int     serials[STREAM_LENGTH];
+    int     issued = 0;
+    longint start;
+    longint fall;
+    longint when;
+
+    generator = GEN_NONE;
+    settle("before the core reset window");
+    ack_policy  = ACK_MANUAL;
+    iss_percent = 100;
+    cpl_percent = 100;
+
+    // Issued writes whose acknowledgments come at edges 1 to 3
+    for (int i = 0; i < RESET_ACTS; i++) begin
+      acked[i] = fresh_tag();
+      send(RELAXED, new_target(), acked[i]);
+    end
+    for (int i = 0; i < RESET_ACTS; i++)
+      wait_issued(acked[i], 100, "core reset window", when);
+
+    // The stream's last commands meet edges 1 to 3
+    start = cycle + 2;
+    for (int i = 0; i < STREAM_LENGTH; i++) begin
+      stream[i] = fresh_tag();
+      send(RELAXED, new_target(), stream[i]);
+    end
+    fall = start + STREAM_LENGTH - RESET_ACTS - 1;
+    for (int i = 0; i < RESET_ACTS; i++)
+      ack_at(fall + 1 + i, acked[i]);
+    pause_exempt_to = fall + RESET_ACTS;
+
+    at_cycle(fall);
+    fork
+      core_reset(40, 0, 0, 1);
+      begin
+        at_cycle(fall + RESET_ACTS);
+        for (int i = 0; i < STREAM_LENGTH; i++) begin
+          serials[i] = op_of(stream[i]);
+          if (serials[i] < 0)
+            bench_fail($sformatf("cycle %0d: command %0d of the stream not taken by edge %0d of the core reset",
+                                 cycle, i, RESET_ACTS));
+          else if (model.ops[serials[i]].issue_cycle > fall)
+            issued++;
+        end
+        for (int i = STREAM_LENGTH - RESET_ACTS; i < STREAM_LENGTH; i++)
+          if (serials[i] >= 0 && model.ops[serials[i]].accept_cycle != fall + i - STREAM_LENGTH + RESET_ACTS + 1)
+            bench_fail($sformatf("cycle %0d: command offered at edge %0d of the core reset was not taken there",
+                                 cycle, i - STREAM_LENGTH + RESET_ACTS + 1));
+      end
+    join
+    pause_exempt_to = -1;
+
+    // Nothing taken before the reset acted comes out after it. The model
+    // has forgotten those commands and acknowledgments, so it fails any
+    // issue or completion of them.
+    wait_cycles(300);
+    while (apb.busy)
+      @(tick);
+    for (int i = 0; i < STREAM_LENGTH; i++)
+      if (model.ops[serials[i]].state != OP_LOST)
+        bench_fail($sformatf("cycle %0d: %s not lost in the core reset", cycle, model.describe(serials[i])));
+    check_counters("after the core reset window");
+    $display("core reset window: commands taken at edges 1 to %0d, %0d of the stream issued there", RESET_ACTS, issued);
+  endtask
+
+  // Read of ID, or write of STOP, with the core reset falling a number of
+  // cycles after the access's setup phase is driven (none if negative).
+  // Gives the times at which apb_pready rose and of edges 3 and 4.
+  task automatic access_under_core_reset(bit write, int offset, output longint seen, output bit error,
+                                         output logic [31:0] data, output real rose, output real acts,
+                                         output real after);
+    bit abandoned;
+    bit done = 0;
+
+    pready_rose = 0;
+    acts        = 0;
+    after       = 0;
+    // A tick first, so that apb_psel of an access that ended in this time
+    // step has fallen
+    fork
+      begin
+        apb.access(write, write ? REG_CTRL : REG_ID, 32'h1, data, error, abandoned);
+        done = 1;
+      end
+    join_none
+    @(tick);
+    while (apb_psel !== 1'b1)
+      @(tick);
+    seen = cycle;
+    if (offset >= 0) begin
+      at_cycle(seen + offset);
+      fork
+        core_reset(4);
+        begin
+          at_cycle(seen + offset + RESET_ACTS);
+          acts = $realtime;
+          @(tick);
+          after = $realtime;
+        end
+      join
+    end
+    while (!done)
+      @(tick);
+    if (abandoned)
+      bench_fail($sformatf("cycle %0d: bench: access abandoned under a core reset", cycle));
+    rose = pready_rose;
+  endtask
+
+  // The core reset falls at steps over a read's round trip, and at every
+  // cycle where edge 3 passes the rise of apb_pready. A read whose
+  // apb_pready rises before edge 3 completes as in operation, and any
+  // later one returns 0.
+  task automatic core_reset_sweep();
+    longint      seen;
+    bit          error;
+    logic [31:0] data;
+    real         rose;
+    real         acts;
+    real         after;
+    int          trip;
+    int          normal  = 0;
+    int          failed  = 0;
+    int          cleared = 0;
+    int          close   = 0;
+
+    generator = GEN_NONE;
+    settle("before the core reset sweep");
+    while (apb.busy)
+      @(tick);
+
+    // Round trip of an undisturbed read, to the first core edge after apb_pready rises
+    access_under_core_reset(0, -1, seen, error, data, rose, acts, after);
+    trip = int'(pready_next_edge - seen);
+
+    for (int offset = 0; offset <= trip - RESET_ACTS; offset++) begin
+      if (offset < trip - RESET_ACTS - SWEEP_FINE && offset % SWEEP_STEP != 0)
+        continue;
+      access_under_core_reset(0, offset, seen, error, data, rose, acts, after);
+      if (rose > 0 && rose < acts) begin
+        if (error || data !== ID_VALUE)
+          bench_fail($sformatf("cycle %0d: read whose apb_pready rose before edge %0d of the core reset ended with apb_pslverr %b and data %h",
+                               cycle, RESET_ACTS, error, data));
+        normal++;
+      end else begin
+        if (data !== 0)
+          bench_fail($sformatf("cycle %0d: read whose apb_pready rose after edge %0d of the core reset returned %h",
+                               cycle, RESET_ACTS, data));
+        if (error)
+          failed++;
+        else
+          cleared++;
+        if (rose < after)
+          close++;
+      end
+    end
+    if (normal == 0 || close == 0)
+      bench_fail($sformatf("bench: the sweep did not bring edge %0d to the rise of apb_pready (round trip %0d cycles)",
+                           RESET_ACTS, trip));
+
+    // A write of STOP that completes before edge 3, and one that does not,
+    // are both undone by the reset
+    for (int offset = trip - RESET_ACTS - 1; offset <= trip - RESET_ACTS; offset++) begin
+      access_under_core_reset(1, offset, seen, error, data, rose, acts, after);
+      if (rose > 0 && rose < acts && error)
+        bench_fail($sformatf("cycle %0d: write of STOP completed before edge %0d of the core reset with an error",
+                             cycle, RESET_ACTS));
+      reg_expect(REG_CTRL, 32'h0, "CTRL after a core reset that cut a write of STOP");
+    end
+    $display("core reset sweep: round trip %0d cycles; %0d reads as in operation, %0d with an error, %0d without an error and with data 0",
+             trip, normal, failed, cleared);
+  endtask
+
+  // APB reset under a write of STOP whose access phase is at edge 2, or at
+  // edge 3 when late is set, with a command and an acknowledgment between
+  // edges 1 and 3. The first access after the release has its setup phase
+  // at edge 3, or at edge 4 when late is set.
+  task automatic apb_reset_window(bit late);
+    int          acked;
+    int          acked_serial;
+    int          tag;
+    longint      fall;
+    longint      when;
+    longint      limit;
+    real         start;
+    bit          error;
+    bit          abandoned;
+    logic [31:0] data;
+
+    generator = GEN_NONE;
+    settle("before the APB reset window");
+    while (apb.busy)
+      @(tick);
+    ack_policy = ACK_MANUAL;
+    acked = fresh_tag();
+    send(RELAXED, new_target(), acked);
+    wait_issued(acked, 100, "APB reset window", when);
+    acked_serial = op_of(acked);
+    tag = fresh_tag();
+
+    // Access and reset between edges of apb_pclk
+    side_done = 0;
+    @(negedge apb_pclk);
+    if (late)
+      @(negedge apb_pclk);
+    fork
+      begin
+        apb.access(1, REG_CTRL, 32'h1, side_data, side_error, side_abandoned);
+        side_done = 1;
+      end
+    join_none
+    if (!late)
+      @(negedge apb_pclk);
+    apb_presetn <= 1'b0;
+    start = $realtime;
+    pready_rose = 0;
+    fall = cycle;
+    ack_at(fall + 10, acked);
+    fork
+      send_at(fall + 8, RELAXED, new_target(), tag);
+    join_none
+    repeat (3) @(negedge apb_pclk);
+    apb_presetn <= 1'b1;
+    @(posedge apb_pclk);
+    if (late)
+      @(posedge apb_pclk);
+    if (!side_done || !side_abandoned)
+      bench_fail($sformatf("cycle %0d: bench: write of STOP under the APB reset was not abandoned", cycle));
+    if (pready_rose > start)
+      bench_fail($sformatf("cycle %0d: apb_pready rose at %0.3f ns under the APB reset", cycle, pready_rose));
+
+    // First access after the release
+    apb.access(0, REG_ID, 0, data, error, abandoned);
+    if (!late && (!error || abandoned || data !== 0))
+      bench_fail($sformatf("cycle %0d: access with its setup phase at edge 3 after the APB reset ended with apb_pslverr %b and data %h",
+                           cycle, error, data));
+    if (late && (error || abandoned || data !== ID_VALUE))
+      bench_fail($sformatf("cycle %0d: access with its setup phase at edge 4 after the APB reset ended with apb_pslverr %b and data %h",
+                           cycle, error, data));
+
+    // The write is carried out if its access phase was at edge 2
+    reg_expect(REG_CTRL, 32'(!late), late ? "write of STOP with its access phase at edge 3 of the APB reset"
+                                          : "write of STOP with its access phase at edge 2 of the APB reset");
+    if (!late) begin
+      stop_active = 1;
+      wait_cycles(4);
+      set_stop(0);
+    end
+
+    // The links went on through the reset
+    wait_issued(tag, 200, "command under the APB reset", when);
+    if (model.ops[op_of(tag)].accept_cycle != fall + 8)
+      bench_fail($sformatf("cycle %0d: command offered at cycle %0d under the APB reset taken at %0d",
+                           cycle, fall + 8, model.ops[op_of(tag)].accept_cycle));
+    limit = cycle + 200;
+    while (model.ops[acked_serial].state != OP_DONE) begin
+      if (cycle > limit || model.ops[acked_serial].ack_cycle != fall + 10)
+        bench_fail($sformatf("cycle %0d: %s: acknowledgment under the APB reset not completed",
+                             cycle, model.describe(acked_serial)));
+      @(tick);
+    end
+    settle("after the APB reset window");
+  endtask
+
+  // ==========================================================================
   // Run: resets
   // ==========================================================================
+
+  task automatic mix_traffic();
+    ack_policy    = ACK_RANDOM;
+    ack_delay     = 8;
+    ack_delay_max = 60;
+    iss_percent   = 80;
+    cpl_percent   = 80;
+    generator     = GEN_MIX;
+  endtask
 
   task automatic run_resets();
     logic [31:0] data;
@@ -2204,13 +2515,8 @@ module mou_tb;
     for (int i = 0; i < 24; i++)
       target_set.push_back($urandom_range(TARGETS - 1));
     repeat (8) target_set.push_back(hot);
-    mix_weight    = '{60, 20, 15, 5};
-    ack_policy    = ACK_RANDOM;
-    ack_delay     = 8;
-    ack_delay_max = 60;
-    iss_percent   = 80;
-    cpl_percent   = 80;
-    generator     = GEN_MIX;
+    mix_weight = '{60, 20, 15, 5};
+    mix_traffic();
     wait_cycles(800);
 
     // Core reset in mid-traffic and mid-access, then an access in the first
@@ -2244,6 +2550,12 @@ module mou_tb;
       @(tick);
     wait_cycles(300);
 
+    // Transfers at the edges before the core reset acts
+    core_reset_window();
+    core_reset_sweep();
+    mix_traffic();
+    wait_cycles(300);
+
     // APB reset alone in mid-access and mid-traffic
     side_done = 0;
     fork
@@ -2257,9 +2569,11 @@ module mou_tb;
     wait (side_done);
     if (!side_abandoned)
       bench_fail("bench: access under the APB reset was not abandoned");
+    first_apb_access("APB reset in mid-access");
     apb.access(0, REG_ID, 0, data, error, abandoned);
     if (error || abandoned || data !== ID_VALUE)
-      bench_fail($sformatf("cycle %0d: first access after the APB reset: apb_pslverr %b, data %h", cycle, error, data));
+      bench_fail($sformatf("cycle %0d: second access after the APB reset: apb_pslverr %b, data %h", cycle, error, data));
+    reg_expect(REG_CTRL, 32'h0, "CTRL after the first access after an APB reset");
     wait_cycles(300);
 
     // APB reset leaves the configuration
@@ -2268,11 +2582,18 @@ module mou_tb;
     set_stop(1);
     generator = GEN_MIX;
     apb_reset(2);
+    first_apb_access("APB reset with STOP set");
     reg_read(REG_STATUS, data);
     if (data[2] !== 1'b1)
       bench_fail($sformatf("cycle %0d: STATUS %h: STOP lost by an APB reset", cycle, data));
     set_stop(0);
     wait_cycles(400);
+
+    // Transfers at the edges before the APB reset acts
+    apb_reset_window(0);
+    apb_reset_window(1);
+    mix_traffic();
+    wait_cycles(300);
 
     // Row 0 of every bank in use at a core reset
     generator = GEN_NONE;

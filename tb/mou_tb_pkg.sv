@@ -18,6 +18,8 @@ package mou_tb_pkg;
   localparam int ENTRIES_MAX    = 96;
   localparam int SLOTS          = 512;
   localparam int CLEAR_CYCLES   = 256;
+  localparam int RESET_ACTS     = 3;      // edge of a reset at which it acts
+  localparam int READY_EDGE     = 260;    // edge after the core reset's release
   localparam int WAKE_BOUND     = 12;
   localparam int LATENCY_WRAP   = 1 << 17;
 
