@@ -167,7 +167,15 @@ add_label -position [list [expr {$right + $gap + 1.0}] [expr {($bottom + $top) /
 # ------------------------------------------------------------------------------
 
 # The margins hold the pin markers and their labels
-save_image -resolution $::env(PICTURE_RESOLUTION) \
+# The image is drawn with its own display options, which the controls above
+# do not reach
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+                 -display_option {Blockages/Routing false}]
+if {$view eq "placement"} {
+    lappend options -display_option [list "Misc/Detailed view" true] \
+        -display_option {Instances/Physical/* false} -display_option {Misc/Instances/* false}
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options \
     -area [list [expr {$die_left - 24.0}] [expr {$die_bottom - 16.0}] \
                 [expr {$die_right + 6.0}] [expr {$die_top + 16.0}]] \
     $::env(PICTURE_PPM)
