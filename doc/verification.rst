@@ -282,7 +282,18 @@ a read starts                                  the reset are not counted and 30 
 core reset as a write of STOP starts           the write ends with an error and is not replayed: CTRL reads 0
 short core reset of 4 cycles as a read starts  the read ends with an error and does not hang
 APB reset of 3 cycles in mid-access and        the access is abandoned; ``apb_pready`` stays low; an access in
-mid-traffic                                    the first APB cycle after the reset completes normally
+mid-traffic                                    the first APB cycle after the reset ends with an error, and one
+                                               a cycle later completes normally
+core reset with a command and an               the commands taken at edges 1 to 3 and the acknowledgments there
+acknowledgment at each of edges 1 to 3,        are lost; the links are quiet from edge 4 and ``cmd_ready`` rises
+behind a stream of writes                      by edge 260 after the release; all counters equal the model
+core reset falling at each step of a read's    a read whose ``apb_pready`` rises before edge 3 completes as in
+round trip                                     operation; a later one returns 0
+core reset falling at each step of a write of  a write that completes before edge 3 has no error; STOP reads 0
+STOP                                           after the reset
+APB reset under a write of STOP, its access    the write takes effect only with its access phase at edge 2; the
+phase at edge 2 or at edge 3, with a command   command and the acknowledgment pass untouched; the first access
+and an acknowledgment at edges 1 to 3          after the reset ends with an error
 APB reset with STOP set                        STOP stays set
 core reset with a write and an acquire         every target then behaves as after the clear: the row 0 check
 outstanding and a release held on each of      passes
