@@ -164,6 +164,24 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 }
 lappend lines ""
 lappend lines "Limits on $limited: insertion $insertion_max ps, skew $skew_max ps"
+
+# Setup and hold at the clock gates' enables, which sign-off counts into its
+# slack; the worst of each is reported here for the gated tree's records
+set enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+if {[llength $enables]} {
+    foreach {check side} {setup max hold min} {
+        set ends [find_timing_paths -to $enables -path_delay $side -group_path_count 1]
+        if {![llength $ends]} {
+            lappend faults "no $check check at the enables of [llength $enables] clock gates"
+            continue
+        }
+        set end [lindex $ends 0]
+        lappend lines [format "Clock gates: worst %-5s slack %7.1f ps at %s from %s" $check \
+            [expr {[$end slack] * 1e12}] [get_full_name [$end pin]] [get_full_name [get_property $end startpoint]]]
+    }
+} else {
+    lappend lines "Clock gates: none in the design"
+}
 set sram_count [llength [lsearch -all [dict values $kind] sram]]
 set gated_count [llength [lsearch -all [dict values $kind] gated]]
 lappend lines "Sinks: [dict size $kind], of them $gated_count flops behind clock gates and $sram_count SRAM clock pins on $macros macros"
