@@ -71,7 +71,20 @@ while {[llength $todo]} {
     }
 }
 
-# Leaves are the tree buffers on the free clock that drive register clock pins
+# Net at the root of a clock net's tree, up through the tree's buffers
+proc clock_root {net} {
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return [$net getName] }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Leaves are the tree buffers on the free clock that drive register clock
+# pins, each with the root of its tree, since the APB clock has leaves too
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -82,7 +95,7 @@ foreach inst [$block getInsts] {
     foreach load [$net getITerms] {
         if {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
             lassign [$inst getLocation] x y
-            lappend leaves [list $inst $x $y]
+            lappend leaves [list $inst $x $y [clock_root $net]]
             break
         }
     }
@@ -94,16 +107,28 @@ foreach inst [$block getInsts] {
 set hung 0
 foreach inst [$block getInsts] {
     set pins {}
+    set roots {}
     foreach pair $sram_clocks {
-        if {[[lindex $pair 0] getInst] eq $inst} { lappend pins [lindex $pair 0] }
+        if {[[lindex $pair 0] getInst] eq $inst} {
+            lappend pins [lindex $pair 0]
+            lappend roots [[lindex $pair 1] getName]
+        }
     }
     if {![llength $pins]} continue
+    set root [lindex $roots 0]
+    if {[llength [lsort -unique $roots]] > 1} {
+        error "clock tree: the clock pins of [$inst getName] were on more than one clock ([lsort -unique $roots])"
+    }
     lassign [[lindex $pins 0] getAvgXY] found x y
     set best ""
     foreach leaf $leaves {
-        lassign $leaf leaf_inst leaf_x leaf_y
+        lassign $leaf leaf_inst leaf_x leaf_y leaf_root
+        if {$leaf_root ne $root} continue
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < [lindex $best 1]} { set best [list $leaf_inst $distance] }
+    }
+    if {$best eq ""} {
+        error "clock tree: no free register leaf on $root for [$inst getName]"
     }
     set leaf [lindex $best 0]
     set parent [[$leaf findITerm A] getNet]
