@@ -107,6 +107,7 @@ proc arrivals {pin} {
 }
 
 set unclocked {}
+set sram_foreign {}
 set groups {}
 dict for {name what} $kind {
     set times [arrivals [dict get $pins $name]]
@@ -118,6 +119,9 @@ dict for {name what} $kind {
         if {![dict exists $sides max] || ![dict exists $sides min]} {
             lappend unclocked "$name ($what, $clock early or late missing)"
             continue
+        }
+        if {$what eq "sram" && $clock ne $limited} {
+            lappend sram_foreign "$name ($clock)"
         }
         foreach group [list $what all] {
             dict lappend groups $clock,$group [list [dict get $sides min] [dict get $sides max] $name]
@@ -187,6 +191,9 @@ set gated_count [llength [lsearch -all [dict values $kind] gated]]
 lappend lines "Sinks: [dict size $kind], of them $gated_count flops behind clock gates and $sram_count SRAM clock pins on $macros macros"
 foreach name $sram_gated {
     lappend faults "SRAM clock pin $name sits behind a clock gate"
+}
+foreach name $sram_foreign {
+    lappend faults "SRAM clock pin $name is not on $limited"
 }
 
 if {[llength $unclocked]} {

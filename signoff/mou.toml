@@ -271,6 +271,15 @@ says    = "sits behind a clock gate"
 needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.0_SS.spef"]
 
 [[fault]]
+name    = "sram_clock_foreign"
+build   = """make --no-print-directory build/mou/cases/views/sram_clock_foreign.odb && \
+             mv build/mou/cases/views/sram_clock_foreign.odb build/mou/12_fill.odb"""
+command = """rm -f build/mou/views/clock_tree_SS.txt && make --no-print-directory -o build/mou/12_fill.def \
+             -o build/mou/views/mou_1.0_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
+says    = "is not on clk"
+needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.0_SS.spef"]
+
+[[fault]]
 name    = "model_arc_changed"
 build   = "sed -i -f tests/cases/model_arc_changed.sed build/mou/views/mou_1.0_func_SS.lib"
 command = """rm -f build/mou/views/model_check/func_SS.txt && make --no-print-directory -o build/mou/12_fill.def \

@@ -40,6 +40,8 @@ expect sram_clock_open "no arrival: u_table.g_ram\[0\].u_ram.u_macro/wclk" \
 
 expect sram_clock_gated "FAIL  SRAM clock pin g_bank\[0\].u_bank.u_ram.u_macro/clk sits behind a clock gate" \
     $views_make check-clock-case CASE=sram_clock_gated
+expect sram_clock_foreign "FAIL  SRAM clock pin g_bank\[0\].u_bank.u_ram.u_macro/clk \(apb_pclk\) is not on clk" \
+    $views_make check-clock-case CASE=sram_clock_foreign
 
 # Functional model at SS with the hold of iss_ready at zero
 expect model_arc_changed "FAIL  hold at iss_ready rise from clk, slew 0: model 0.00" \
