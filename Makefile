@@ -252,7 +252,9 @@ SIGNOFF_THREADS ?= 4
 
 # The command's verdict and the own checks are both reported, and either
 # failing fails the target
-signoff: $(BUILD)/synth/units.txt $(BUILD)/final/$(DESIGN).gds
+# The faults of the own checks are planted in a copy of this build, so the
+# placed layout and the views must stand before the run
+signoff: $(BUILD)/synth/units.txt $(BUILD)/final/$(DESIGN).gds $(BUILD)/placed.def views
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --record; status=$$?; \
 	    $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
