@@ -9,14 +9,26 @@ acquire's response returns. It is one flat block on ASAP7 at 800 MHz, with
 16 counter-bank SRAMs, 4 table register files and 2 descriptor SRAMs, on an
 L-shaped outline whose north-east quarter is left to the transmit scheduler.
 
-![Routed layout](runs/mou_layout.png)
+![Placement view](runs/mou_placement.png)
 
-The block **signs off**: the whole sign-off run on the routed block, in the
-functional and scan-shift modes at SS, TT and FF, gave `SIGNOFF PASS` with
-all three manufacturability counts at zero (run 12, 1fea105), and every own
-check passed. The RTL is frozen at 950ed08 (last changed in 675f170). One
-target of the specification is not met and stands in `signoff/pending`:
-the design has about 139,000 cells against the planned 50,000.
+The placement view of the gated layout of run 13 shows the 22 macros
+outlined, the notch cut from the north-east corner, the pin groups on the
+edges and the standard cells in gray. The routed view is
+`runs/mou_layout.png`.
+
+Synthesis now gates 78.6% of the 30,971 flops behind 2,124 clock gates,
+which cuts the synthesized netlist from 139,368 to 101,486 cells, the
+corrected plan of specification section 9. The outline is pinned at
+321.192 x 214.380 um with the notch cut 160.596 x 107.190 um from the
+north-east corner. The first whole sign-off of the gated flow, run 13
+(4215d1e), failed: the clock-tree stage had hung the two descriptor SRAMs
+on the APB clock, which the equivalence, rtl, crossings and gate-level
+simulation checks found, and the faults check stopped because the views
+were not built before the run. Both causes are mended (f77b754, 1882c7b)
+and not yet signed off. The last passing sign-off is run 12 (1fea105), of
+the ungated flow, whose figures the table below gives. The RTL is frozen
+at 950ed08 (last changed in 675f170); the clock gates are inferred and
+changed no RTL.
 
 ## Targets and results
 
@@ -36,11 +48,11 @@ typical-only timing views or their stated power are estimates.
 | Sustained rate | 1,000 commands per 1,000 cycles | 1,000 (bench run `workload`) | run 12, 1fea105 |
 | Coverage | 90% of lines and branches | 100% and 99.78% | run 12, 1fea105 |
 | Bench mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run 12, 1fea105 |
-| Standard cells | about 50,000 (at most 150,000 synthesized) | 139,347 synthesized, 159,261 placed | run 12, 1fea105 |
+| Standard cells | estimate 50,000, corrected plan 101,486 synthesized (at most 150,000) | 101,465 synthesized, 115,796 placed | run 13, 4215d1e |
 | Wakeup entries | 48 to 96 | 48 | run 07, b959ee9 |
 | Utilization | 52% of the area left by macros, halos and notch | 52.0% at floorplan, 54.2% placed | run 12, 1fea105 |
 | SLVT share | at most 35% of cells | 0.6% of the routed netlist | run 12, 1fea105 |
-| Die | L-shaped, about 1.5:1 | 337.392 x 225.180 um, notch 167.616 x 111.510 um | run 12, 1fea105 |
+| Die | L-shaped, about 1.5:1, at most 76,000 um2 | pinned 321.192 x 214.380 um (68,857 um2), notch 160.596 x 107.190 um | run 13, 4215d1e |
 
 ## Layout of the repository
 
