@@ -250,13 +250,13 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds_merge.py
 
 SIGNOFF_THREADS ?= 4
 
-# The command's verdict and the own checks are both reported, and either
-# failing fails the target
-# The faults of the own checks are planted in a copy of this build, so the
-# placed layout and the views must stand before the run
-signoff: $(BUILD)/synth/units.txt $(BUILD)/final/$(DESIGN).gds $(BUILD)/placed.def views
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --record; status=$$?; \
-	    $(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
+# Sign-off plants the own checks' faults in a copy of this build, and their
+# clean runs read what the own checks build (the placed layout, the views
+# and the model check's block timing), so the own checks run first. Either
+# failing fails the target.
+signoff: $(BUILD)/synth/units.txt $(BUILD)/final/$(DESIGN).gds
+	$(MAKE) --no-print-directory -k own-checks; status=$$?; \
+	    signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --record || status=1; exit $$status
 
 # Targets of the specification that the command does not measure
 own-checks: manufacturing-counts manufacturing-report ci-floorplan-check routed-scan-check reset-sim scan-flush views check-models clock-tree
