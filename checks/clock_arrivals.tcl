@@ -186,6 +186,27 @@ if {[llength $enables]} {
 } else {
     lappend lines "Clock gates: none in the design"
 }
+
+# Worst hold at the SRAM inputs, whose views are typical only, and at the
+# flops, apart
+set sram_inputs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "direction == input"] {
+        set port [$pin liberty_port]
+        if {$port ne "NULL" && ![get_property $port is_clock]} { lappend sram_inputs $pin }
+    }
+}
+foreach {what pins} [list "SRAM inputs" $sram_inputs "flops" [all_registers -edge_triggered -data_pins]] {
+    set ends [find_timing_paths -to $pins -path_delay min -group_path_count 1]
+    if {![llength $ends]} {
+        lappend faults "no hold check at the $what"
+        continue
+    }
+    set end [lindex $ends 0]
+    lappend lines [format "Hold: worst slack %7.1f ps at the %s, at %s" [expr {[$end slack] * 1e12}] $what \
+        [get_full_name [$end pin]]]
+}
 set sram_count [llength [lsearch -all [dict values $kind] sram]]
 set gated_count [llength [lsearch -all [dict values $kind] gated]]
 lappend lines "Sinks: [dict size $kind], of them $gated_count flops behind clock gates and $sram_count SRAM clock pins on $macros macros"
