@@ -1,95 +1,387 @@
 ..
    ==========================================================================
-   integration.rst         Notes for chip integration
+   integration.rst         Datasheet for chip integration
    ==========================================================================
 
 ==========================================
 Memory-Ordering Unit: Integration Notes
 ==========================================
 
-1 Placement and pins
-====================
-
-The block is an L whose bounding rectangle is 1.5 times as wide as it is
-high. The north-east quarter of that rectangle is left to the transmit
-scheduler and holds no cell or wire of the block on any layer. Pins are
-placed by interface, as listed below.
-
-==============================  =========================================
-Interface                       Edge
-==============================  =========================================
-command link (``cmd_*``)        north
-issue link (``iss_*``)          notch, west-facing inner edge
-completion link (``cpl_*``)     notch, south-facing inner edge
-acknowledgments (``ack_*``)     south
-``clk``, ``rst_n``              notch, near the inner corner
-APB, ``apb_pclk``, scan         west
-==============================  =========================================
-
-Signals of the block use M1 to M7. Power is on M8 and M9, with the block's
-supply pins on M9. Every fourth M7 track is reserved for the chip's
-host-interface buses that cross the block, and carries no shape of the
-block.
-
-2 Clocks
+1 Design
 ========
 
-``clk`` is the 800 MHz core clock. Its insertion delay inside the block is
-at most 350 ps, so that the transmit scheduler can balance against it, and
-its skew at most 80 ps, SRAM clock pins included. ``apb_pclk`` is the
-100 MHz APB clock, asynchronous to ``clk``. In scan shift both clocks run at
-100 MHz.
+The memory-ordering unit is one flat block, level ``mou``, on ASAP7 at
+800 MHz. It sits between the command processor and the transmit scheduler,
+on an L-shaped outline whose north-east quarter is left to the transmit
+scheduler. Its ports and registers are given in *Memory-Ordering Unit:
+Interface*, and its design in *Memory-Ordering Unit: Specification*.
 
-3 Resets and tag reuse
-======================
+Figures named run 13 were read from the routed layout of the gated flow at
+4215d1e. Figures named run 12 come from the last whole sign-off on record,
+of the ungated flow at 1fea105. All coordinates are in um, with the origin
+at the south-west corner of the die.
 
-``rst_n`` and ``apb_presetn`` may be asserted and released at any time,
-independently, and each must stay low for at least two cycles of its clock.
-``clk`` must run during the core reset and for the 256 cycles of the counter
-clear after it, during which ``cmd_ready`` is low.
+2 Outline
+=========
 
-After a core reset the block knows nothing of the operations issued before
-it. Upstream must not reuse a tag until the old acknowledgment of that tag
-has arrived. An acknowledgment that arrives later for a tag not in flight is
-dropped and counted, so it does no harm, but a reused tag in flight would
-take it as its own.
+The die is a rectangle with its north-east quarter cut away. The outline
+below was read from the final DEF of run 13 and agrees with the flow's
+pinned settings.
 
-4 Quiescence
-============
+=================================  ============================================
+Item                               Value
+=================================  ============================================
+Die (bounding rectangle)           (0, 0) to (321.192, 214.380)
+Core (bounding rectangle)          (1.080, 1.080) to (320.112, 213.300)
+Notch cut from the die             (160.596, 107.190) to (321.192, 214.380),
+                                   160.596 x 107.190
+Notch in the core                  (160.596, 107.190) to (320.112, 213.300)
+Area of the L                      51,643 um2
+=================================  ============================================
 
-Software that needs the block idle, for example before a core reset, sets
-CTRL.STOP and polls STATUS.QUIESCENT. The bit reads 1 only when no
-operation, acknowledgment or completion event remains inside the block.
-Completion events wait for ``cpl_ready``, so the completion link must be
-drained for the bit to rise.
+The notch holds no cell and no wire of the block on any layer. In the
+routed layout it is covered by a placement blockage from its corner and by
+routing blockages on every layer from 0.1 um inside it. The hand-off views
+drop these blockages (section 11), so the abstract's outline is the full
+rectangle and the notch shows only as a region without obstructions.
+
+3 Pins
+======
+
+Signal pins are placed by interface on four edges. The north and south
+edges and the notch's south side carry 0.024 x 0.240 pins on M5, and the
+west edge and the notch's west side carry 0.240 x 0.024 pins on M4. Pins on
+the notch stand 0.048 um short of its edge. The pin groups of run 13 are
+listed below, with the first and last pin centre along the edge. The pin
+centres lie on y = 214.260 (north), x = 160.428 (notch west), y = 107.022
+(notch south), y = 0.120 (south) and x = 0.120 (west).
+
+======================================  ============  =====  ========  ========
+Pins                                    Edge          Layer  From      To
+======================================  ============  =====  ========  ========
+``cmd_valid``                           north         M5     102.156   102.156
+``cmd_data[127:0]``                     north         M5     102.588   157.932
+``cmd_ready``                           north         M5     158.364   158.364
+``clk``                                 notch west    M4     109.548   109.548
+``rst_n``                               notch west    M4     110.316   110.316
+``iss_valid``                           notch west    M4     111.084   111.084
+``iss_data[127:0]``                     notch west    M4     111.852   210.108
+``iss_ready``                           notch west    M4     210.876   210.876
+``cpl_valid``                           notch south   M5     163.740   163.740
+``cpl_data[63:0]``                      notch south   M5     166.092   314.556
+``cpl_ready``                           notch south   M5     316.908   316.908
+``ack_valid[3:0]``, ``ack_tag[39:0]``   south         M5     123.996   134.748
+``apb_pclk``                            west          M4     89.436    89.436
+``apb_presetn``                         west          M4     90.204    90.204
+``apb_psel``                            west          M4     90.972    90.972
+``apb_penable``                         west          M4     91.788    91.788
+``apb_pwrite``                          west          M4     92.556    92.556
+``apb_paddr[11:0]``                     west          M4     93.324    101.820
+``apb_pwdata[31:0]``                    west          M4     102.588   126.636
+``apb_prdata[31:0]``                    west          M4     127.404   151.404
+``apb_pready``                          west          M4     152.172   152.172
+``apb_pslverr``                         west          M4     152.940   152.940
+``scan_en``                             west          M4     153.708   153.708
+``scan_mode``                           west          M4     154.476   154.476
+``scan_in[7:0]``                        west          M4     155.292   160.716
+``scan_out[7:0]``                       west          M4     161.484   166.908
+======================================  ============  =====  ========  ========
+
+The acknowledgment lanes keep each valid bit beside its tag bits, so the
+two groups interleave over one range.
+
+4 Reserved tracks
+=================
+
+Signals of the block use M1 to M7. Every fourth track of the vertical M7
+layer is reserved for the chip's host-interface buses that cross the
+block, and carries no shape of the block. The tracks are given below as
+the abstract leaves them.
+
+=================================  ============================================
+Item                               Value
+=================================  ============================================
+Layer and direction                M7, vertical (track pitch 0.064)
+First track centre                 x = 0.016
+Pitch of the reserved tracks       0.256
+Track width                        0.032
+Clear band per track               0.096, centred on the track
+Tracks                             1,255, from x = 0.016 to x = 321.040,
+                                   over the full height of the die
+=================================  ============================================
+
+The abstract's M7 obstructions are cut at every reserved track, and the
+abstract check fails if any M7 shape of the abstract reaches into a clear
+band. The block's M7 supply straps stand midway between two reserved
+tracks.
 
 5 Power
 =======
 
-The static IR-drop limit of 2.5% per rail applies to the block alone. At
-the chip level the drop of the block adds to that of the chip's grid, so the
-chip's budget for the block's supply pins must leave room for it.
+Power is carried on M8 and M9 straps 0.8 um wide every 8.64 um. The
+block's supply pins are on M9 alone, as listed below. Pins west of the
+notch run from y = 1.071 to y = 213.309, and pins below the notch from
+y = 1.071 to y = 106.790.
 
-6 Hand-off views
-================
+=======  =====  ======  =============================  =====  ======
+Net      Layer  Count   Centres                        Width  Pitch
+=======  =====  ======  =============================  =====  ======
+VDD      M9     37      x = 7.400 to 318.440           0.8    8.64
+VSS      M9     37      x = 3.080 to 314.120           0.8    8.64
+=======  =====  ======  =============================  =====  ======
 
-``make views`` writes the views below from the filled layout into
-``build/mou/views/``. None of them is kept in the repository.
+Sign-off assumes the full-load macro power of the specification, given
+below. The 22 macros draw 38 mW in all.
 
-==========================  ==================================================================
-View                        Contents
-==========================  ==================================================================
-``mou.lef``                 abstract, with every reserved M7 track cut out of the M7
-                            obstructions and checked to be clear
-``mou_SS.lib`` and others   timing model at SS, TT and FF, each written in a session of its
-                            own, from the functional constraints without a driving cell
-``mou_SS.spef`` and others  extracted parasitics of each corner
-``mou.v``, ``mou.def``      netlist and layout, without fillers and tap cells
-``mou_func.sdc``,           constraints of each mode, as read with propagated clocks
-``mou_shift.sdc``
-==========================  ==================================================================
+=======================  =====  ===============
+Macro                    Count  Power per macro
+=======================  =====  ===============
+``fakeram7_256x32``      16     1.5 mW
+``fakeregfile_128x64``   4      1.5 mW
+``fakeram_256x128``      2      4.0 mW
+=======================  =====  ===============
 
-The timing models leave out exceptions with ``-through`` or ``-to``, so the
-crossings between ``clk`` and ``apb_pclk`` must be timed at the top from
-the block's own constraints. The abstract's outline is the full rectangle;
-the notch shows only as a region without obstructions.
+The block's power at the testbench workload was 150.07 mW in run 12. Its
+static IR drop was 1.52% (10.6 mV) on the worse rail, with the grid fed at
+its M9 pins as ideal supplies, against a limit of 2.5% per rail (about
+17.4 mV). The block therefore takes 61% of that limit. Note that the drop
+of the chip's grid at the M9 pins adds to it, so if the chip holds the sum
+to 2.5%, its own grid may drop no more than 0.98% (about 6.8 mV) at the
+block.
+
+6 Clocks
+========
+
+``clk`` is the 800 MHz core clock and ``apb_pclk`` the 100 MHz APB clock,
+asynchronous to it. In scan shift both run at 100 MHz. The insertion delay
+of ``clk`` must stay at or below 350 ps and its skew at or below 80 ps,
+SRAM clock pins included, so that the transmit scheduler can balance
+against it.
+
+The arrivals measured on run 13 are given below, one corner per session,
+with the functional constraints and the extracted parasitics of the
+repaired routed layout. The kit's extraction rules hold one model, which
+serves every corner. Insertion is the rising-edge arrival at a sink, and
+skew is the latest late arrival less the earliest late arrival. The mean
+is that of the register clock pins, from which the port budgets of
+section 7 are counted.
+
+======  =============  ===========  ===========  ===========  ===========
+Corner  Clock          Earliest     Latest       Skew         Mean
+======  =============  ===========  ===========  ===========  ===========
+SS      ``clk``        233.0 ps     336.2 ps     64.5 ps      267.1 ps
+TT      ``clk``        173.2 ps     249.0 ps     47.9 ps      198.4 ps
+FF      ``clk``        138.2 ps     199.3 ps     38.6 ps      159.5 ps
+SS      ``apb_pclk``   66.5 ps      99.5 ps      23.6 ps      74.2 ps
+TT      ``apb_pclk``   50.1 ps      75.4 ps      18.4 ps      56.3 ps
+FF      ``apb_pclk``   40.9 ps      61.6 ps      15.2 ps      46.2 ps
+======  =============  ===========  ===========  ===========  ===========
+
+The latest ``clk`` sink at every corner is the clock pin of the SRAM of
+``g_bank[14]``. Over the registers alone the latest ``clk`` arrival at SS
+is 307.0 ps. Run 12 gave 305.9 ps and 38.8 ps of skew at SS over all
+sinks.
+
+Note that in run 13 the clock pins of the two descriptor SRAMs
+(``u_desc.g_ram[0]`` and ``u_desc.g_ram[1]``) hang on the root buffer of
+``apb_pclk`` and not on the ``clk`` tree. The ``clk`` figures above
+therefore cover 24 of the 26 SRAM clock pins, and the ``apb_pclk`` figures
+include those two. The layout must be corrected before its views are
+handed off, and the figures measured again.
+
+7 Port timing
+=============
+
+Port budgets are counted from the mean clock arrival of section 6. Input
+delays are the time that the chip's logic takes after the clock edge, and
+output delays the time that it needs before the next edge. Every port is
+driven by ``BUFx4_ASAP7_75t_L`` and loaded with 4 fF. The clock
+uncertainty is 35 ps for setup and 8 ps for hold. The budgets in the
+functional mode are listed below.
+
+======================================  ============  ==========  ===========
+Ports                                   Clock         Input max   Output max
+======================================  ============  ==========  ===========
+``cmd_valid``, ``cmd_data``             ``clk``       500 ps
+``cmd_ready``                           ``clk``                   440 ps
+``iss_ready``, ``cpl_ready``            ``clk``       500 ps
+``iss_*`` and ``cpl_*`` outputs         ``clk``                   440 ps
+``ack_valid``, ``ack_tag``              ``clk``       650 ps
+``apb_*`` inputs                        ``apb_pclk``  4.0 ns
+``apb_*`` outputs                       ``apb_pclk``              4.0 ns
+``scan_in[6:0]``, ``scan_out[6:0]``     ``clk``       500 ps      440 ps
+``scan_in[7]``, ``scan_out[7]``         ``apb_pclk``  500 ps      440 ps
+``scan_en``, ``scan_mode``              both          500 ps
+======================================  ============  ==========  ===========
+
+Every minimum input and output delay is 0. In scan shift every port has
+4.0 ns in and out of the 10 ns period. ``rst_n`` and ``apb_presetn`` reach
+only the first flop of their synchronizers. Each is bounded to 1.25 ns from
+the port to that flop, without clock latency, and its hold check is cut.
+
+8 Resets
+========
+
+``rst_n`` and ``apb_presetn`` are asynchronous inputs and may be asserted
+and released at any time, independently and in either order. Each passes a
+two-stage synchronizer in its own clock domain, on assertion and on
+release alike. Counting edge 1 as the first rising edge of its clock that
+samples the input low, the reset acts at edge 3. Up to edge 3 the ports
+are sampled and driven as in operation, and from edge 4 the outputs hold
+their reset values. The release is counted in the same way, and edge 3
+after it is the first edge of operation.
+
+The rules for the chip are these:
+
+* Each reset must stay low for at least two cycles of its clock.
+* The clock of each reset must run while the reset is low.
+* ``clk`` must also run through the counter clear of 256 cycles that
+  follows the core reset (edges 3 to 258 after the release).
+* ``cmd_ready`` is low from edge 4 of the assertion and first high at
+  edge 260 after the release.
+* Upstream must not reuse a tag until the acknowledgment of its old
+  operation has arrived, because the unit forgets every operation issued
+  before the reset, those issued at edges 1 to 3 included.
+
+An acknowledgment that arrives later for a tag not in flight is dropped
+and counted in ACK_DROP, so it does no harm, but a reused tag in flight
+would take it as its own. The ports in each cycle around both resets are
+given in *Memory-Ordering Unit: Interface*, section 7.
+
+The first accesses after each release behave as below.
+
+=================  ================================  ==============================================
+Reset              Access                            Result
+=================  ================================  ==============================================
+``rst_n``          command offered at edge 260       accepted
+``rst_n``          APB access in the first APB       ends with ``apb_pslverr`` high and read data
+                   cycle after the release           0, because it falls in the counter clear
+``rst_n``          acknowledgment from edge 3 to     dropped and counted in ACK_DROP
+                   the end of the clear
+``apb_presetn``    APB access with its setup phase   ends with ``apb_pslverr`` high and read data
+                   at edge 3                         0, and has no effect
+``apb_presetn``    APB access with its setup phase   completes normally
+                   at edge 4 or later
+=================  ================================  ==============================================
+
+9 Quiescence
+============
+
+Software that needs the block idle, for example before a core reset, sets
+CTRL.STOP and polls STATUS.QUIESCENT. While STOP is set, ``cmd_ready`` is
+held low. QUIESCENT reads 1 only when no tag is in flight, no operation is
+held, no acknowledgment is pending, no counter bank holds an update and the
+completion queue is empty. Completion events wait for ``cpl_ready``, so the
+completion link must be drained for the bit to rise.
+
+A core reset then clears STOP with the rest of the configuration and the
+counters. Every APB access during the counter clear ends with
+``apb_pslverr`` high.
+
+10 Scan
+=======
+
+The block has eight scan chains, stitched after placement and ordered
+again by clock leaf once the clock tree stands. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``. The chains of run 13 are listed below.
+
+=======  ==============  ============
+Chain    Clock           Flops
+=======  ==============  ============
+0 to 5   ``clk``         4,417 each
+6        ``clk``         4,415
+7        ``apb_pclk``    55
+=======  ==============  ============
+
+Every flop is on a chain. Every clock gate has its test enable driven from
+``scan_en``, so every flop is clocked in shift. The two modes are set as
+below.
+
+=======  ===========  =============  ======================================
+Mode     ``scan_en``  ``scan_mode``  Clocks
+=======  ===========  =============  ======================================
+func     0            0              ``clk`` 1.25 ns, ``apb_pclk`` 10 ns
+shift    1            1              both 10 ns
+=======  ===========  =============  ======================================
+
+``scan_mode`` is read by no logic, because the block has no asynchronous
+reset or clock multiplexer for it to bypass. It is kept for the chip's test
+controller. No capture mode is constrained, so a capture with ``scan_en``
+low is timed by the functional mode.
+
+11 Hand-off views
+=================
+
+``make views`` writes the views below into ``build/mou/views/`` from the
+filled layout. Each name begins with the release, ``mou_1.0``. None of
+them is kept in the repository.
+
+==============================  ==================================================================
+View                            Contents
+==============================  ==================================================================
+``mou_1.0.gds``                 copy of the merged GDS
+``mou_1.0.lef``                 abstract, with every reserved M7 track cut out of the M7
+                                obstructions and checked to be clear
+``mou_1.0.def``                 layout
+``mou_1.0.v``                   netlist
+``mou_1.0_*.spef``              extracted parasitics at SS, TT and FF
+``mou_1.0_*.sdc``               constraints of the func and shift modes, with propagated clocks
+``mou_1.0_func_*.lib``          timing models of the functional mode at SS, TT and FF
+``mou_1.0_shift_*.lib``         timing models of scan shift at SS (setup) and FF (hold)
+==============================  ==================================================================
+
+What each view leaves out is listed below.
+
+==============================  ==================================================================
+View                            Left out
+==============================  ==================================================================
+GDS                             layout of the SRAMs, which the kit gives as abstracts only
+LEF and DEF                     the notch and reserved-track blockages, which steered only the
+                                block's router
+Netlist                         filler and tap cells
+SPEF                            corner dependence, because one extraction model serves all three
+SDC                             nothing, and its port budgets refer to the register nearest the
+                                mean clock arrival at SS
+Liberty                         driving cells, exceptions with ``-through`` or ``-to``, and the
+                                latency-free bound on the resets
+==============================  ==================================================================
+
+Each model is written in a session of its own from a copy of the mode's
+constraints without ``set_driving_cell``, whose delay would otherwise enter
+every arc. The model check holds each model to the block's port timing
+within 5 ps on setup and 2 ps on hold, clock to output and insertion, at
+input slews of 0 and 80 ps. The models' setup grows with data slew by less
+than the block's, by up to 4.4 ps at 80 ps of slew.
+
+The models drop every exception with ``-through`` or ``-to``, which are the
+bounds and hold cuts of the crossings between ``clk`` and ``apb_pclk``, so
+those crossings must be timed at the top from the block's own SDC. The
+models also time ``rst_n`` and ``apb_presetn`` as plain setup arcs against
+the clock period, with the clock latency counted in. They are therefore
+looser than the 1.25 ns bound that the block needs, by about the clock
+latency at the synchronizer's first flop on ``rst_n`` (run 13: 289.2 ps at
+SS, 211.9 ps at TT, 167.3 ps at FF), and by 8.75 ns plus that latency on
+``apb_presetn`` (82.0, 62.7 and 51.7 ps). The chip must time both resets
+against 1.25 ns from the block's SDC.
+
+12 Estimates and checks not run in full
+=======================================
+
+The following figures are estimates:
+
+* Timing at the SRAMs rests on typical-only views, derated by 10% and with
+  a flat hold requirement of 50 ps. The worst hold slack at FF in run 12,
+  +7.6 ps, is on an SRAM address pin.
+* Power and IR drop rest on the SRAMs' stated power, and the grid is fed at
+  its M9 pins as ideal supplies.
+
+The following checks were not run in full in run 12:
+
+* The DRC deck ran on 157 of the 782 windows.
+* LVS traced metal and vias only.
+* The simulations of the netlists, the reset and scan-flush checks
+  included, ran with zero gate delay.
+
+Run 13 has no sign-off record yet, so its power, IR drop and port slacks
+are not given here. No view of run 13 has been written, and its timing
+models have not been checked.
