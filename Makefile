@@ -390,8 +390,13 @@ ci-layout:
 ci-model:
 	python3 -m pytest -q model
 
+# The mutants are the longest step of CI. The bench checks take every core,
+# and share the machine with the layout chain while it runs
+CI_FUNCTION_JOBS ?= $(shell nproc)
+
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ci-function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) \
+	    --out $(SIGNOFF_OUT)/ci-function
 
 ci-early: $(BUILD)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early
