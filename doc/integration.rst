@@ -16,8 +16,9 @@ on an L-shaped outline whose north-east quarter is left to the transmit
 scheduler. Its ports and registers are given in *Memory-Ordering Unit:
 Interface*, and its design in *Memory-Ordering Unit: Specification*.
 
-Figures named run 13 were read from the routed layout of the gated flow at
-4215d1e. Figures named run 12 come from the last whole sign-off on record,
+Figures named run 14 were read from the routed layout of the gated flow at
+506e93b, and figures named run 13 from the layout of 4215d1e, whose pins,
+outline and tracks are the same. Figures named run 12 come from the last whole sign-off on record,
 of the ungated flow at 1fea105. All coordinates are in um, with the origin
 at the south-west corner of the die.
 
@@ -141,12 +142,13 @@ Macro                    Count  Power per macro
 ``fakeram_256x128``      2      4.0 mW
 =======================  =====  ===============
 
-The block's power at the testbench workload was 150.07 mW in run 12. Its
-static IR drop was 1.52% (10.6 mV) on the worse rail, with the grid fed at
+The block's power at the testbench workload was 123.52 mW in run 14, of
+it 96.96 mW in the macros. Its static IR drop was 1.48% (10.3 mV) on the
+worse rail, with the grid fed at
 its M9 pins as ideal supplies, against a limit of 2.5% per rail (about
-17.4 mV). The block therefore takes 61% of that limit. Note that the drop
+17.4 mV). The block therefore takes 59% of that limit. Note that the drop
 of the chip's grid at the M9 pins adds to it, so if the chip holds the sum
-to 2.5%, its own grid may drop no more than 0.98% (about 6.8 mV) at the
+to 2.5%, its own grid may drop no more than 1.02% (about 7.2 mV) at the
 block.
 
 6 Clocks
@@ -158,36 +160,26 @@ of ``clk`` must stay at or below 350 ps and its skew at or below 80 ps,
 SRAM clock pins included, so that the transmit scheduler can balance
 against it.
 
-The arrivals measured on run 13 are given below, one corner per session,
-with the functional constraints and the extracted parasitics of the
-repaired routed layout. The kit's extraction rules hold one model, which
-serves every corner. Insertion is the rising-edge arrival at a sink, and
-skew is the latest late arrival less the earliest late arrival. The mean
-is that of the register clock pins, from which the port budgets of
-section 7 are counted.
+The arrivals measured on run 14 by ``make clock-tree`` are given below,
+one corner per session, with the functional constraints and the extracted
+parasitics of the repaired routed layout. Insertion is the rising-edge
+arrival at a sink, and skew is the latest late arrival less the earliest
+late arrival.
 
-======  =============  ===========  ===========  ===========  ===========
-Corner  Clock          Earliest     Latest       Skew         Mean
-======  =============  ===========  ===========  ===========  ===========
-SS      ``clk``        233.0 ps     336.2 ps     64.5 ps      267.1 ps
-TT      ``clk``        173.2 ps     249.0 ps     47.9 ps      198.4 ps
-FF      ``clk``        138.2 ps     199.3 ps     38.6 ps      159.5 ps
-SS      ``apb_pclk``   66.5 ps      99.5 ps      23.6 ps      74.2 ps
-TT      ``apb_pclk``   50.1 ps      75.4 ps      18.4 ps      56.3 ps
-FF      ``apb_pclk``   40.9 ps      61.6 ps      15.2 ps      46.2 ps
-======  =============  ===========  ===========  ===========  ===========
+======  ==============  =====  ===========  ===========  ===========
+Corner  Sinks of clk    Count  Earliest     Latest       Skew
+======  ==============  =====  ===========  ===========  ===========
+SS      free flops      6588   276.1 ps     311.5 ps     35.4 ps
+SS      gated flops     24329  270.9 ps     303.7 ps     32.8 ps
+SS      SRAM pins       26     301.5 ps     338.2 ps     36.7 ps
+SS      all             30943  270.9 ps     338.2 ps     67.3 ps
+FF      all             30943  160.2 ps     201.0 ps     40.7 ps
+======  ==============  =====  ===========  ===========  ===========
 
-The latest ``clk`` sink at every corner is the clock pin of the SRAM of
-``g_bank[14]``. Over the registers alone the latest ``clk`` arrival at SS
-is 307.0 ps. Run 12 gave 305.9 ps and 38.8 ps of skew at SS over all
-sinks.
-
-Note that in run 13 the clock pins of the two descriptor SRAMs
-(``u_desc.g_ram[0]`` and ``u_desc.g_ram[1]``) hang on the root buffer of
-``apb_pclk`` and not on the ``clk`` tree. The ``clk`` figures above
-therefore cover 24 of the 26 SRAM clock pins, and the ``apb_pclk`` figures
-include those two. The layout must be corrected before its views are
-handed off, and the figures measured again.
+The 55 flops on ``apb_pclk`` arrive from 72.0 to 74.8 ps at SS and from
+45.0 to 47.3 ps at FF. The latest ``clk`` sink at both corners is the
+clock pin of the SRAM of ``g_bank[14]``, so insertion at SS is 12 ps from
+its limit. Run 12, of the ungated flow, gave 305.9 ps and 38.8 ps at SS.
 
 7 Port timing
 =============
@@ -370,18 +362,17 @@ against 1.25 ns from the block's SDC.
 The following figures are estimates:
 
 * Timing at the SRAMs rests on typical-only views, derated by 10% and with
-  a flat hold requirement of 50 ps. The worst hold slack at FF in run 12,
-  +7.6 ps, is on an SRAM address pin.
+  a flat hold requirement of 50 ps. The worst hold slack at FF in run 14,
+  +9.1 ps, is on an SRAM input.
 * Power and IR drop rest on the SRAMs' stated power, and the grid is fed at
   its M9 pins as ideal supplies.
 
-The following checks were not run in full in run 12:
+The following checks were not run in full in run 14:
 
 * The DRC deck ran on 157 of the 782 windows.
 * LVS traced metal and vias only.
 * The simulations of the netlists, the reset and scan-flush checks
   included, ran with zero gate delay.
 
-Run 13 has no sign-off record yet, so its power, IR drop and port slacks
-are not given here. No view of run 13 has been written, and its timing
-models have not been checked.
+The views of run 14 were built by ``make views`` and the timing models
+checked by ``make check-models`` at every mode and corner they cover.

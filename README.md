@@ -11,24 +11,24 @@ L-shaped outline whose north-east quarter is left to the transmit scheduler.
 
 ![Placement view](runs/mou_placement.png)
 
-The placement view of the gated layout of run 13 shows the 22 macros
+The placement view of the gated layout of run 14 shows the 22 macros
 outlined, the notch cut from the north-east corner, the pin groups on the
 edges and the standard cells in gray. The routed view is
 `runs/mou_layout.png`.
 
-Synthesis now gates 78.6% of the 30,971 flops behind 2,124 clock gates,
-which cuts the synthesized netlist from 139,368 to 101,486 cells, the
-corrected plan of specification section 9. The outline is pinned at
-321.192 x 214.380 um with the notch cut 160.596 x 107.190 um from the
-north-east corner. The first whole sign-off of the gated flow, run 13
-(4215d1e), failed: the clock-tree stage had hung the two descriptor SRAMs
-on the APB clock, which the equivalence, rtl, crossings and gate-level
-simulation checks found, and the faults check stopped because the views
-were not built before the run. Both causes are mended (f77b754, 1882c7b)
-and not yet signed off. The last passing sign-off is run 12 (1fea105), of
-the ungated flow, whose figures the table below gives. The RTL is frozen
+Synthesis gates 78.6% of the 30,971 flops behind 2,124 clock gates, which
+cuts the synthesized netlist from 139,368 to 101,486 cells, the corrected
+plan of specification section 9, and halves the standard cells' power at
+the workload. The outline is pinned at 321.192 x 214.380 um with the notch
+cut 160.596 x 107.190 um from the north-east corner. On the gated layout
+of run 14 (506e93b) every sign-off check passed, but not in one run: the
+faults check failed in the whole run on a stale file of the model check
+and passed in a run of its own after the sign-off target was mended
+(172a533). The block is therefore **not yet signed off** with the gated
+flow; that needs one whole run from a clean checkout. The last whole
+`SIGNOFF PASS` is run 12 (1fea105), of the ungated flow. The RTL is frozen
 at 950ed08 (last changed in 675f170); the clock gates are inferred and
-changed no RTL.
+changed no RTL. Tools and their versions are listed in `tools/README.rst`.
 
 ## Targets and results
 
@@ -38,21 +38,21 @@ typical-only timing views or their stated power are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, 28 checks passed, 6 not applicable | run 12, 1fea105 |
-| Core clock, setup slack at SS | 1.25 ns, slack at least 0 | +57.6 ps (estimate on SRAM paths) | run 12, 1fea105 |
-| Hold slack at SS and FF | at least 0, 8 ps uncertainty | +25.2 ps, +7.6 ps (estimate: SRAM address pin) | run 12, 1fea105 |
-| Scan shift at 100 MHz | slack at least 0 | setup +484.2 ps, hold +25.2 ps at SS | run 12, 1fea105 |
-| Clock insertion and skew, SRAM pins counted | at most 350 ps and 80 ps | 305.9 ps, 38.8 ps at SS (`make clock-tree`) | run 12, 1fea105 |
-| Manufacturability counts | all three zero | 0, 0, 0 | run 12, 1fea105 |
-| Static IR drop | at most 2.5% per rail | 1.52% (estimate: SRAM power as stated) | run 12, 1fea105 |
-| Sustained rate | 1,000 commands per 1,000 cycles | 1,000 (bench run `workload`) | run 12, 1fea105 |
-| Coverage | 90% of lines and branches | 100% and 99.78% | run 12, 1fea105 |
-| Bench mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run 12, 1fea105 |
-| Standard cells | estimate 50,000, corrected plan 101,486 synthesized (at most 150,000) | 101,465 synthesized, 115,796 placed | run 13, 4215d1e |
+| Sign-off verdict | `SIGNOFF PASS` | 28 checks passed and faults failed on a stale file (`SIGNOFF FAIL`); faults alone passed, 22 of 22 | run 14, 506e93b and ac04197 |
+| Core clock, setup slack at SS | 1.25 ns, slack at least 0 | +75.6 ps (estimate on SRAM paths) | run 14, 506e93b |
+| Hold slack at SS and FF | at least 0, 8 ps uncertainty | +30.9 ps, +9.1 ps (estimate: SRAM input) | run 14, 506e93b |
+| Scan shift at 100 MHz | slack at least 0 | setup +565.0 ps, hold +30.9 ps at SS | run 14, 506e93b |
+| Clock insertion and skew, SRAM pins counted | at most 350 ps and 80 ps | 338.2 ps, 67.3 ps at SS (`make clock-tree`) | run 14, 506e93b |
+| Manufacturability counts | all three zero | 0, 0, 0 | run 14, 506e93b |
+| Static IR drop | at most 2.5% per rail | 1.48% (estimate: SRAM power as stated) | run 14, 506e93b |
+| Sustained rate | 1,000 commands per 1,000 cycles | 1,000 (bench run `workload`) | run 14, 506e93b |
+| Coverage | 90% of lines and branches | 100% and 99.78% | run 14, 506e93b |
+| Bench mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run 14, 506e93b |
+| Standard cells | estimate 50,000, corrected plan 101,486 synthesized (at most 150,000) | 101,465 synthesized, 116,605 placed | run 14, 506e93b |
 | Wakeup entries | 48 to 96 | 48 | run 07, b959ee9 |
-| Utilization | 52% of the area left by macros, halos and notch | 52.0% at floorplan, 54.2% placed | run 12, 1fea105 |
-| SLVT share | at most 35% of cells | 0.6% of the routed netlist | run 12, 1fea105 |
-| Die | L-shaped, about 1.5:1, at most 76,000 um2 | pinned 321.192 x 214.380 um (68,857 um2), notch 160.596 x 107.190 um | run 13, 4215d1e |
+| Utilization | 52% of the area left by macros, halos and notch | 51.9% at floorplan, 54.0% placed | run 14, 506e93b |
+| SLVT share | at most 35% of cells | 2.1% of the routed netlist | run 14, 506e93b |
+| Die | L-shaped, about 1.5:1, at most 76,000 um2 | pinned 321.192 x 214.380 um (68,857 um2), notch 160.596 x 107.190 um | run 14, 506e93b |
 
 ## Layout of the repository
 
@@ -104,7 +104,12 @@ placement with its checks, the equivalence of the placed netlist with the
 RTL, `signoff run --early` on the placed layout, and every own check of the
 placed layout on its bad input.
 
+CI took 21 min 54 s on 4215d1e, with a whole sign-off sharing the
+machine, against an aim of 20 minutes. The mutants step is the long pole
+(1,308 s), so the bench checks now run with a job for each core (5e7d6ee);
+the time of CI with that setting has not been measured on an idle machine.
+
 The whole sign-off run plants the bad input of every own check, each listed
 as a fault in `signoff/mou.toml`, in a copy of the project and its routed
-build, and each check must fail on it (16 faults, about 4 minutes on two
-threads).
+build, and each check must fail on it (22 faults, 154 s at eight jobs in
+run 14).
