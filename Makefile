@@ -251,11 +251,12 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds_merge.py
 SIGNOFF_THREADS ?= 4
 
 # Sign-off plants the own checks' faults in a copy of this build, and their
-# clean runs read what the own checks build (the placed layout, the views
-# and the model check's block timing), so the own checks run first. Either
-# failing fails the target.
+# clean runs read what the own checks build (the placed layout, the views,
+# the model check's block timing and, for the release's equivalence case,
+# the proof job of the placed netlist), so those run first. Either failing
+# fails the target.
 signoff: $(BUILD)/synth/units.txt $(BUILD)/final/$(DESIGN).gds
-	$(MAKE) --no-print-directory -k own-checks; status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks ci-equiv; status=$$?; \
 	    signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --record || status=1; exit $$status
 
 # Targets of the specification that the command does not measure

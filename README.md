@@ -90,7 +90,7 @@ with room (for example under `/var/cache`).
 | `make manufacturing-report` | the rules as applied and the counts with their detail, for hand-off (`build/mou/reports/mou_manufacturability.rst`) |
 | `make own-checks` | every own check of a target that sign-off does not measure |
 | `make model` | the Murphi models (needs the `rumur` package) |
-| `make signoff` | the whole flow, `signoff run signoff/mou.toml --record`, then `make own-checks` |
+| `make signoff` | the whole flow, `make own-checks` and the placed netlist's equivalence job, then `signoff run signoff/mou.toml --record` |
 
 ## Test
 
