@@ -252,13 +252,14 @@ says    = "is on the ungated list but sits behind"
 needs   = ["build/mou/synth/mou.v"]
 
 # The checker needs its whole budget of 900 s before it gives up, so the case
-# runs only at a release
+# runs only at a release. The job's reference and synthesis hints are over
+# 1 MB each, so the copies carry them only when named here
 [[fault]]
 name    = "gate_enable_high"
 build   = "sed -i -f tests/cases/gate_enable_high.sed build/mou/equiv/in/placed.v"
 command = "make --no-print-directory equiv-proof THREADS=4"
 says    = "Verdict:"
-needs   = ["build/mou/equiv/job.yaml", "build/mou/equiv/in/placed.v"]
+needs   = ["build/mou/equiv/*"]
 release = true
 
 [[fault]]
