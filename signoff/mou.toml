@@ -258,7 +258,7 @@ needs   = ["build/mou/synth/mou.v"]
 name    = "gate_enable_high"
 build   = "sed -i -f tests/cases/gate_enable_high.sed build/mou/equiv/in/placed.v"
 command = "make --no-print-directory equiv-proof THREADS=4"
-says    = "Verdict:"
+says    = "NOT VERIFIED"
 needs   = ["build/mou/equiv/*"]
 release = true
 
