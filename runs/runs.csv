@@ -28,3 +28,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 12,12_eco_signoff.rst,whole sign-off,57.6,0,7.6,,0,23757
 13,13_gated_signoff.rst,whole sign-off,46.1,0,8.0,,0,20652
 14,14_gated_signoff.rst,whole sign-off,75.6,0,9.1,,0,20792
+15,15_gated_signoff_clean.rst,whole sign-off,75.6,0,9.1,,0,20792
