@@ -146,8 +146,8 @@ G3-7   minor     The proof of the gated netlist was not         The proof runs w
 =================
 
 The table below gives the state of each covering test or run on the frozen
-RTL. Bench results are from sign-off's bench check in the whole runs of
-runs 10 and 12, in which all twelve runs pass. Murphi results are from
+RTL. Bench results are from sign-off's bench check in the whole runs 10,
+12, 15 and 16, in which all twelve runs pass. Murphi results are from
 *Memory-Ordering Unit: Model Checking*, section 4.
 
 ===========================  ===============================================================
@@ -164,14 +164,14 @@ bench ``errors``             passes (DR-4, DR-11, R2-2, R2-5)
 bench ``resets``             passes, short core reset included (DR-4, DR-5, DR-14, R2-4)
 bench ``latency``            passes (DR-15, R2-6)
 bench ``banks``              passes, with every bank's update queue filled
-bench mutants                30 of 30 and 19 of 20 in control logic caught (runs 10, 12)
-bench coverage               lines 100%, branches 99.78% (runs 10, 12)
+bench mutants                30 of 30 and 19 of 20 in control logic caught (runs 10, 12, 15, 16)
+bench coverage               lines 100%, branches 99.78% (runs 10, 12, 15, 16)
 first synthesis (DR-8)       run 01 and run 07: cells per unit recorded
 first placement (DR-9)       run 02 and run 07: quarters at 0.543, 0.543 and 0.539
-power-grid check (R2-3)      runs 03 to 12: no supply shape on a reserved M7 track; routed
-                             count of signal wire on reserved tracks 0 (runs 10, 12)
+power-grid check (R2-3)      runs 03 to 16: no supply shape on a reserved M7 track; routed
+                             count of signal wire on reserved tracks 0 (runs 10, 12, 15, 16)
 four-state reset (DR-12)     passes on the RTL and the synthesized netlist, no control
-                             output unknown after any reset (runs 10, 12)
-sign-off macros (DR-13)      passes, 15 of 15 items (runs 10, 12)
-sign-off gatesim (DR-13)     passes on the synthesized and routed netlists, 24 of 24 (runs 10, 12)
+                             output unknown after any reset (runs 10, 12, 15, 16)
+sign-off macros (DR-13)      passes, 15 of 15 items (runs 10, 12, 15, 16)
+sign-off gatesim (DR-13)     passes on the synthesized and routed netlists, 24 of 24 (runs 10, 12, 15, 16)
 ===========================  ===============================================================

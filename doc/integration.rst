@@ -16,17 +16,17 @@ on an L-shaped outline whose north-east quarter is left to the transmit
 scheduler. Its ports and registers are given in *Memory-Ordering Unit:
 Interface*, and its design in *Memory-Ordering Unit: Specification*.
 
-Figures named run 14 were read from the routed layout of the gated flow at
-506e93b, and figures named run 13 from the layout of 4215d1e, whose pins,
-outline and tracks are the same. Figures named run 12 come from the last whole sign-off on record,
-of the ungated flow at 1fea105. All coordinates are in um, with the origin
+This is release 1.0 of the block, commit ec2b0dd. Figures named run 16
+were read from its routed layout, the layout of the release's sign-off
+run. Figures named run 12 come from the last sign-off of the ungated flow,
+at 1fea105. All coordinates are in um, with the origin
 at the south-west corner of the die.
 
 2 Outline
 =========
 
 The die is a rectangle with its north-east quarter cut away. The outline
-below was read from the final DEF of run 13 and agrees with the flow's
+below was read from the final DEF of run 16 and agrees with the flow's
 pinned settings.
 
 =================================  ============================================
@@ -52,7 +52,7 @@ rectangle and the notch shows only as a region without obstructions.
 Signal pins are placed by interface on four edges. The north and south
 edges and the notch's south side carry 0.024 x 0.240 pins on M5, and the
 west edge and the notch's west side carry 0.240 x 0.024 pins on M4. Pins on
-the notch stand 0.048 um short of its edge. The pin groups of run 13 are
+the notch stand 0.048 um short of its edge. The pin groups of run 16 are
 listed below, with the first and last pin centre along the edge. The pin
 centres lie on y = 214.260 (north), x = 160.428 (notch west), y = 107.022
 (notch south), y = 0.120 (south) and x = 0.120 (west).
@@ -142,7 +142,7 @@ Macro                    Count  Power per macro
 ``fakeram_256x128``      2      4.0 mW
 =======================  =====  ===============
 
-The block's power at the testbench workload was 123.52 mW in run 14, of
+The block's power at the testbench workload was 123.52 mW in run 16, of
 it 96.96 mW in the macros. Its static IR drop was 1.48% (10.3 mV) on the
 worse rail, with the grid fed at
 its M9 pins as ideal supplies, against a limit of 2.5% per rail (about
@@ -160,7 +160,7 @@ of ``clk`` must stay at or below 350 ps and its skew at or below 80 ps,
 SRAM clock pins included, so that the transmit scheduler can balance
 against it.
 
-The arrivals measured on run 14 by ``make clock-tree`` are given below,
+The arrivals measured on run 16 by ``make clock-tree`` are given below,
 one corner per session, with the functional constraints and the extracted
 parasitics of the repaired routed layout. Insertion is the rising-edge
 arrival at a sink, and skew is the latest late arrival less the earliest
@@ -275,7 +275,7 @@ counters. Every APB access during the counter clear ends with
 
 The block has eight scan chains, stitched after placement and ordered
 again by clock leaf once the clock tree stands. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. The chains of run 13 are listed below.
+``scan_in[n]`` to ``scan_out[n]``. The chains of run 16 are listed below.
 
 =======  ==============  ============
 Chain    Clock           Flops
@@ -343,7 +343,7 @@ constraints without ``set_driving_cell``, whose delay would otherwise enter
 every arc. The model check holds each model to the block's port timing
 within 5 ps on setup and 2 ps on hold, clock to output and insertion, at
 input slews of 0 and 80 ps. The models' setup grows with data slew by less
-than the block's, by up to 4.4 ps at 80 ps of slew.
+than the block's, by up to 3.2 ps at 80 ps of slew in run 16.
 
 The models drop every exception with ``-through`` or ``-to``, which are the
 bounds and hold cuts of the crossings between ``clk`` and ``apb_pclk``, so
@@ -351,9 +351,9 @@ those crossings must be timed at the top from the block's own SDC. The
 models also time ``rst_n`` and ``apb_presetn`` as plain setup arcs against
 the clock period, with the clock latency counted in. They are therefore
 looser than the 1.25 ns bound that the block needs, by about the clock
-latency at the synchronizer's first flop on ``rst_n`` (run 13: 289.2 ps at
-SS, 211.9 ps at TT, 167.3 ps at FF), and by 8.75 ns plus that latency on
-``apb_presetn`` (82.0, 62.7 and 51.7 ps). The chip must time both resets
+latency at the synchronizer's first flop on ``rst_n`` (run 16: 290.5 ps at
+SS, 212.9 ps at TT, 168.3 ps at FF), and by 8.75 ns plus that latency on
+``apb_presetn`` (74.6, 57.2 and 47.0 ps). The chip must time both resets
 against 1.25 ns from the block's SDC.
 
 12 Estimates and checks not run in full
@@ -362,17 +362,17 @@ against 1.25 ns from the block's SDC.
 The following figures are estimates:
 
 * Timing at the SRAMs rests on typical-only views, derated by 10% and with
-  a flat hold requirement of 50 ps. The worst hold slack at FF in run 14,
+  a flat hold requirement of 50 ps. The worst hold slack at FF in run 16,
   +9.1 ps, is on an SRAM input.
 * Power and IR drop rest on the SRAMs' stated power, and the grid is fed at
   its M9 pins as ideal supplies.
 
-The following checks were not run in full in run 14:
+The following checks were not run in full in run 16:
 
-* The DRC deck ran on 157 of the 782 windows.
+* The DRC deck ran on 146 of the die's 726 windows.
 * LVS traced metal and vias only.
 * The simulations of the netlists, the reset and scan-flush checks
   included, ran with zero gate delay.
 
-The views of run 14 were built by ``make views`` and the timing models
+The views of run 16 were built by ``make views`` and the timing models
 checked by ``make check-models`` at every mode and corner they cover.

@@ -467,11 +467,11 @@ once the tree stands: flops that share a leaf net follow each other, in
 order of location, and the leaves follow each other in order of falling
 clock arrival, so that each hop between leaves captures on a clock that
 arrives no later than the launch clock. The chains keep their flops, their
-lengths and their ports. In run 13 the tree stage then added 4,922 hold
-buffers, 1,125 of them on scan paths; a trial of the same gated netlist
+lengths and their ports. In run 16 the tree stage then added 5,509 hold
+buffers, 1,134 of them on scan paths; a trial of the same gated netlist
 without the reordering took 20,661, 16,603 of them on scan paths. The
 price is longer scan wiring: the chains' summed length grew from 62,198 um
-to 91,690 um as the reordering measured it.
+to 91,830 um as the reordering measured it.
 
 9 Size and verification
 =======================
@@ -525,8 +525,9 @@ describes. The testbench, its runs and their results are described in
 
 The RTL is frozen as it stands at commit 950ed08, where it last changed in
 675f170. Its first whole sign-off run is recorded as run 10, the last run
-of the ungated flow as run 12, and the run that signs off the gated flow
-as run 13. The clock gates are inferred by synthesis from the registers'
-load enables, so they changed no RTL. A later change to ``rtl/`` needs a
+of the ungated flow as run 12, the first whole sign-off of the gated flow
+as run 15, and the sign-off of release 1.0, at ec2b0dd, as run 16. The
+clock gates are inferred by synthesis from the registers' load enables, so
+they changed no RTL. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded in a run
 record. Coverage is part of CI from this commit on.

@@ -29,3 +29,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 13,13_gated_signoff.rst,whole sign-off,46.1,0,8.0,,0,20652
 14,14_gated_signoff.rst,whole sign-off,75.6,0,9.1,,0,20792
 15,15_gated_signoff_clean.rst,whole sign-off,75.6,0,9.1,,0,20792
+16,16_release_1.0.rst,whole sign-off and release run,75.6,0,9.1,,0,20792

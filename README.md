@@ -11,24 +11,20 @@ L-shaped outline whose north-east quarter is left to the transmit scheduler.
 
 ![Placement view](runs/mou_placement.png)
 
-The placement view of the gated layout of run 14 shows the 22 macros
-outlined, the notch cut from the north-east corner, the pin groups on the
-edges and the standard cells in gray. The routed view is
-`runs/mou_layout.png`.
+The placement view of release 1.0 (run 16) shows the 22 macros outlined,
+the notch cut from the north-east corner, the pin groups on the edges and
+the standard cells in gray. The routed view is `runs/mou_layout.png`.
 
-Synthesis gates 78.6% of the 30,971 flops behind 2,124 clock gates, which
-cuts the synthesized netlist from 139,368 to 101,486 cells, the corrected
-plan of specification section 9, and halves the standard cells' power at
-the workload. The outline is pinned at 321.192 x 214.380 um with the notch
-cut 160.596 x 107.190 um from the north-east corner. On the gated layout
-of run 14 (506e93b) every sign-off check passed, but not in one run: the
-faults check failed in the whole run on a stale file of the model check
-and passed in a run of its own after the sign-off target was mended
-(172a533). The block is therefore **not yet signed off** with the gated
-flow; that needs one whole run from a clean checkout. The last whole
-`SIGNOFF PASS` is run 12 (1fea105), of the ungated flow. The RTL is frozen
-at 950ed08 (last changed in 675f170); the clock gates are inferred and
-changed no RTL. Tools and their versions are listed in `tools/README.rst`.
+Release 1.0 is commit ec2b0dd, and the block is signed off. A clean
+checkout of it, with `build/` empty, gave `SIGNOFF PASS` in `make
+signoff`, with every own check passing, and `signoff run signoff/mou.toml
+--release` on the same build gave `SIGNOFF PASS` under the release bars.
+Both runs are recorded as run 16 (`runs/16_release_1.0.rst`). The RTL is
+frozen at 950ed08 (last changed in 675f170). Synthesis infers 2,124
+clock gates, which hold 78.6% of the 30,971 flops, so the gates changed no
+RTL. The outline is pinned at 321.192 x 214.380 um, with the notch cut
+160.596 x 107.190 um from the north-east corner. Tools and their versions
+are listed in `tools/README.rst`.
 
 ## Targets and results
 
@@ -38,21 +34,67 @@ typical-only timing views or their stated power are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS` | 28 checks passed and faults failed on a stale file (`SIGNOFF FAIL`); faults alone passed, 22 of 22 | run 14, 506e93b and ac04197 |
-| Core clock, setup slack at SS | 1.25 ns, slack at least 0 | +75.6 ps (estimate on SRAM paths) | run 14, 506e93b |
-| Hold slack at SS and FF | at least 0, 8 ps uncertainty | +30.9 ps, +9.1 ps (estimate: SRAM input) | run 14, 506e93b |
-| Scan shift at 100 MHz | slack at least 0 | setup +565.0 ps, hold +30.9 ps at SS | run 14, 506e93b |
-| Clock insertion and skew, SRAM pins counted | at most 350 ps and 80 ps | 338.2 ps, 67.3 ps at SS (`make clock-tree`) | run 14, 506e93b |
-| Manufacturability counts | all three zero | 0, 0, 0 | run 14, 506e93b |
-| Static IR drop | at most 2.5% per rail | 1.48% (estimate: SRAM power as stated) | run 14, 506e93b |
-| Sustained rate | 1,000 commands per 1,000 cycles | 1,000 (bench run `workload`) | run 14, 506e93b |
-| Coverage | 90% of lines and branches | 100% and 99.78% | run 14, 506e93b |
-| Bench mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run 14, 506e93b |
-| Standard cells | estimate 50,000, corrected plan 101,486 synthesized (at most 150,000) | 101,465 synthesized, 116,605 placed | run 14, 506e93b |
-| Wakeup entries | 48 to 96 | 48 | run 07, b959ee9 |
-| Utilization | 52% of the area left by macros, halos and notch | 51.9% at floorplan, 54.0% placed | run 14, 506e93b |
-| SLVT share | at most 35% of cells | 2.1% of the routed netlist | run 14, 506e93b |
-| Die | L-shaped, about 1.5:1, at most 76,000 um2 | pinned 321.192 x 214.380 um (68,857 um2), notch 160.596 x 107.190 um | run 14, 506e93b |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed, 5 not applicable | run 16, ec2b0dd |
+| Release bars | nothing open | `SIGNOFF PASS`, 30 checks passed, 4 not applicable, 23 of 23 faults caught | run 16 release, ec2b0dd |
+| Core clock, setup slack at SS | 1.25 ns, slack at least 0 | +75.6 ps (estimate on SRAM paths) | run 16, ec2b0dd |
+| Hold slack at SS and FF | at least 0, 8 ps uncertainty | +30.9 ps, +9.1 ps (estimate: SRAM input) | run 16, ec2b0dd |
+| Scan shift at 100 MHz | slack at least 0 | setup +565.0 ps, hold +30.9 ps at SS | run 16, ec2b0dd |
+| Clock insertion and skew, SRAM pins counted | at most 350 ps and 80 ps | 338.2 ps, 67.3 ps at SS (`make clock-tree`) | run 16, ec2b0dd |
+| Manufacturability counts | all three zero | 0, 0, 0 | run 16, ec2b0dd |
+| Static IR drop | at most 2.5% per rail | 1.48% (estimate: SRAM power as stated) | run 16, ec2b0dd |
+| Sustained rate | 1,000 commands per 1,000 cycles | 1,000 (bench run `workload`) | run 16, ec2b0dd |
+| Coverage | 90% of lines and branches | 100% and 99.78% | run 16, ec2b0dd |
+| Bench mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run 16, ec2b0dd |
+| Standard cells | estimate 50,000, corrected plan 101,486 synthesized (at most 150,000) | 101,465 synthesized, 116,605 placed | run 16, ec2b0dd |
+| Wakeup entries | 48 to 96 | 48 (`WAKEUP_ENTRIES`) | run 16, ec2b0dd |
+| Utilization | 52% of the area left by macros, halos and notch | 51.9% at floorplan, 54.0% placed | run 16, ec2b0dd |
+| SLVT share | at most 35% of cells | 2.1% of the routed netlist | run 16, ec2b0dd |
+| Die | L-shaped, about 1.5:1, at most 76,000 um2 | pinned 321.192 x 214.380 um (68,857 um2), notch 160.596 x 107.190 um | run 16, ec2b0dd |
+
+## Release 1.0
+
+`make views` builds the hand-off views into `build/mou/views/` from the
+filled layout of the release. Their names begin with `mou_1.0`. The
+integration notes give them in full (section 11), with the outline, pins,
+reserved tracks, supplies, clock, resets and scan chains.
+
+| View | Holds | Leaves out |
+|---|---|---|
+| `mou_1.0.gds` | merged layout | the SRAMs' layout, which the kit gives as abstracts only |
+| `mou_1.0.lef` | abstract with pins, obstructions and the reserved M7 tracks left open | the notch and track blockages that steered only the block's router |
+| `mou_1.0_func_{SS,TT,FF}.lib`, `mou_1.0_shift_{SS,FF}.lib` | timing models per mode and corner, each written in a session of its own | driving cells, exceptions with `-through` or `-to` (the clock-domain crossings and the reset bounds) |
+| `mou_1.0.v`, `mou_1.0.def` | netlist with scan, and layout | filler and tap cells (netlist) |
+| `mou_1.0_{SS,TT,FF}.spef` | parasitics per corner | corner dependence, since one extraction model serves all three |
+| `mou_1.0_{func,shift}.sdc` | constraints per mode, with propagated clocks | nothing |
+
+Closed in this release: the function at full size with the testbench,
+coverage and mutants; clock gating by synthesis; the pinned outline; the
+three manufacturability counts at zero with their report
+(`runs/manufacturability_excerpt.txt`); the hand-off views and the check of
+the timing models against the block at every mode and corner they cover.
+At the workload the block draws 123.52 mW, of it 96.96 mW in the macros
+(run 16, estimate).
+
+Open, and listed in the documents with their reasons:
+
+- Timing, power and IR drop at the SRAMs are estimates, because their
+  views are typical only and their power is as stated. The worst hold, +9.1
+  ps at FF, is on an SRAM input.
+- Clock insertion at SS is 338.2 ps, 11.8 ps inside its limit of 350 ps.
+- The DRC deck ran on 146 of the die's 726 windows, LVS traced metal and
+  vias only, and the simulations of netlists run with zero gate delay.
+- The equivalence proof of the RTL rests on 20,000 random cycles for 6 of
+  94,695 compare points, and its bad case for a clock gate held open ends
+  inconclusive after 900 s.
+- One control mutant survives (`rtl/mou_scoreboard_entry.sv`, line 128),
+  on a list head that no port can see while the list is empty.
+- The timing models allow 5 ps on setup, and model the two resets more
+  loosely than the block's 1.25 ns bound, which the chip must take from the
+  block's SDC.
+- Sign-off holds `scan_en` constant in both modes, so the scan enable's
+  paths to the clock gates' test enables are timed only by the flow, at
+  800 MHz.
+- The pictures carry no legend, because the image writer draws no labels.
 
 ## Layout of the repository
 
@@ -111,5 +153,8 @@ with it, CI took 16 min 44 s on 4a56ff4 on an otherwise idle machine.
 
 The whole sign-off run plants the bad input of every own check, each listed
 as a fault in `signoff/mou.toml`, in a copy of the project and its routed
-build, and each check must fail on it (22 faults, 154 s at eight jobs in
-run 14).
+build, and each check must fail on it (22 faults, 85 s at eight jobs in
+run 16). A release run plants one more, a clock gate held open in the
+placed netlist, on which the equivalence proof must fail. It runs only at
+a release because the proof gives up only after its budget of 900 s,
+inconclusive rather than with a counterexample.
