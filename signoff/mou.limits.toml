@@ -112,8 +112,8 @@ top_supply_layer = "M9"
 figure = "bench_ops_per_kcycle"
 min    = 1000
 
-# Outline at the 52% starting utilization of the frozen netlist: an L in a
-# bounding rectangle of 337.392 x 225.180 um (75,974 um2)
+# Pinned outline at the 52% starting utilization of the gated netlist of the
+# frozen RTL: an L in a bounding rectangle of 321.192 x 214.380 um (68,857 um2)
 [[goal]]
 figure = "die_area_um2"
-max    = 76000
+max    = 68860
