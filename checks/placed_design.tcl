@@ -19,7 +19,7 @@ set faults 0
 
 check_setup -verbose
 
-# Placed timing is reported against the milestone's target, not failed on
+# Placed timing is reported against the trial netlist's limit of -62 ps, not failed on
 source $platform/setRC.tcl
 estimate_parasitics -placement
 puts [format "check placed setup slack %.1f ps, target %s ps" [sta::worst_slack -max] $::env(PLACED_WNS_TARGET)]

@@ -181,6 +181,29 @@ The 55 flops on ``apb_pclk`` arrive from 72.0 to 74.8 ps at SS and from
 clock pin of the SRAM of ``g_bank[14]``, so insertion at SS is 12 ps from
 its limit. Run 12, of the ungated flow, gave 305.9 ps and 38.8 ps at SS.
 
+The 350 ps limit applies to the latest arrival above, which is that of the
+rising edge at the register and SRAM clock pins, with an ideal edge at the
+``clk`` port and the block's late derate of 5%. The chip will see the
+insertion of the timing models instead. It holds no derate, because the
+chip's timing applies its own, and it grows with the slew of the chip's
+clock driver. The model's rising edge at 0 ps is the report's arrival
+without the derate. The driver's slew and the falling edge add the
+difference shown below, and no sink of ``clk`` is clocked by the falling
+edge.
+
+The late insertion of ``clk`` in the functional models of run 16 at
+ec2b0dd (``mou_1.0_func_SS.lib``, ``mou_1.0_func_TT.lib`` and
+``mou_1.0_func_FF.lib``) is listed below by edge and input slew at the
+port, beside the latest arrival of the report, which covers SS and FF only.
+
+======  ===========  ===========  ===========  ===========  ============
+Corner  Rise, 0 ps   Rise, 80 ps  Fall, 0 ps   Fall, 80 ps  Arrival
+======  ===========  ===========  ===========  ===========  ============
+SS      322.11 ps    340.98 ps    331.34 ps    353.70 ps    338.2 ps
+TT      238.75 ps    253.26 ps    246.69 ps    266.34 ps    not measured
+FF      191.38 ps    202.34 ps    198.19 ps    214.47 ps    201.0 ps
+======  ===========  ===========  ===========  ===========  ============
+
 7 Port timing
 =============
 

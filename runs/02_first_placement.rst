@@ -15,8 +15,8 @@ global placement, scan stitch, timing-driven placement with repair and
 detailed placement, with 8 threads. At SS with ideal clocks, scan flops,
 clock gates, 5% OCV (10% on the SRAMs) and 35 ps of setup uncertainty in,
 the worst setup slack is +101.5 ps and the total negative slack 0, against
-the milestone's limit of -62 ps. The whole flow took 71 s and the
-equivalence check of the placed netlist against the RTL 53 s.
+the trial netlist's limit of -62 ps, 5% of the period. The whole flow took
+71 s and the equivalence check of the placed netlist against the RTL 53 s.
 
 The figures of the placed design are listed below.
 

@@ -51,7 +51,7 @@ Block    27,092.3   50,271.4   0.539
 =============
 
 The worst setup paths at placement are listed below, one for each pair of
-units. All meet the milestone's limit of -62 ps.
+units. All meet the trial netlist's limit of -62 ps, 5% of the period.
 
 ======  ================================  ==================================  ========================
 Slack   From                              To                                  Units

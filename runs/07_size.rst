@@ -57,10 +57,10 @@ Total                          168,255    140,008    37,675   30,971
 =============================  =========  =========  =======  =======
 
 The flow through placement then gave a placed setup slack of +98.0 ps at
-SS with 5% OCV and 35 ps of uncertainty, against the milestone's limit of
--62 ps. The outline is 52.0% used at the floorplan and 54.2% after
-placement, and the quarters lie at 0.543, 0.543 and 0.539 against 0.542 for
-the block.
+SS with 5% OCV and 35 ps of uncertainty, against the trial netlist's limit
+of -62 ps, 5% of the period. The outline is 52.0% used at the floorplan
+and 54.2% after placement, and the quarters lie at 0.543, 0.543 and 0.539
+against 0.542 for the block.
 
 4 Not checked
 =============
