@@ -531,3 +531,92 @@ clock gates are inferred by synthesis from the registers' load enables, so
 they changed no RTL. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded in a run
 record. Coverage is part of CI from this commit on.
+
+11 900 MHz grade
+================
+
+The 900 MHz grade is the block of release 1.0 closed with ``clk`` at
+1.111 ns. It keeps the frozen RTL, the outline, the pins, the macro places,
+the manufacturability rules and the scan chains. Its limits differ from
+those of section 8 only in the core clock and in the figures that follow
+from it, which are listed below. The grade is built by ``make GRADE=900``
+in a build folder of its own, and ``make`` without the setting still builds
+the 800 MHz block.
+
+============================  ===============  ==========================
+Item                          800 MHz          900 MHz
+============================  ===============  ==========================
+``clk`` period                1.250 ns         1.111 ns
+Command, link ready inputs    500 ps           444.4 ps (40% of period)
+Acknowledgment inputs         650 ps           577.7 ps (52%)
+Issue, completion outputs     440 ps           391.1 ps (35.2%)
+Crossing and reset bound      1.250 ns         1.111 ns
+Macro power at full load      1.5, 1.5, 4 mW   1.6875, 1.6875, 4.5 mW
+============================  ===============  ==========================
+
+11.1 Paths at 1.111 ns
+----------------------
+
+A path between registers loses 139 ps with the period. Because the port
+budgets shrink with it, a path from a command or link input loses 83.3 ps,
+one from an acknowledgment input 66.6 ps and one to an output 90.1 ps. The
+classes below are those whose slack at SS in the sign-off of run 16 is
+under that loss, or within 15 ps of it. The last two columns come from
+timing the routed layout of run 16 under the grade's constraints with the
+layout tool's own parasitics (run 17). That layout meets setup down to a
+period of 1.174 ns, and its worst slack at 1.111 ns is -63.4 ps.
+
+===========================================  =====  ========  ========  =========  ========
+Class (launch into capture)                  Ends   Run 16    Short by  Run 17     Clock
+                                                    slack               slack      skew
+===========================================  =====  ========  ========  =========  ========
+Bank completion event into                   42     +105.9    33.2      -63.4      -30.3
+``u_cpl.stage_info``
+Table read into ``g_lane[*].owed``           12     +96.3     42.7      -54.9      -50.8
+Table read into ``g_lane[*].pending``        800    +111.6    27.4      -39.5      -60.7
+``u_sb.select`` into itself                  20     +135.4    3.6       -17.4      -8.0
+``cmd_data`` into ``u_cls.cmd_ready``        1      +75.6     7.7       -11.7      -38.6
+Lanes' pick logic (``pick_index``)           7      +150.4    none      -11.6      -0.2
+Event counters (``u_regs.*_count``)          7      +142.0    none      -7.4       -7.8
+Banks' X stage into the bank clock gate      14     +143.0    none      met        
+===========================================  =====  ========  ========  =========  ========
+
+Slacks and skews are in picoseconds at SS. A negative skew means that the
+capture clock arrives before the launch clock.
+
+11.2 Closure plan
+-----------------
+
+The table read paths lose 51 to 65 ps to clock skew. Each SRAM hangs on a
+leaf buffer of its own beside a register leaf, and its clock pin arrives
+25 to 35 ps after the flops, so the SRAM sets the block's insertion
+(338.2 ps at SS in run 16). For the grade, each SRAM's buffer is driven
+from one level higher in the tree (``SRAM_CLOCK_LEVELS``), which brings
+its clock about one buffer stage earlier. That time is added to the read
+paths and to hold at the SRAM inputs, where the worst hold of release 1.0
+lies (+9.1 ps at FF), and taken from setup at the SRAM inputs. At
+1.111 ns those have 115 ps (table read enable) and 81 ps (bank write data)
+left before the change. Insertion is then set by the flops, and must stay
+at most 350 ps with a skew of at most 80 ps.
+
+On the command link, ``cmd_data`` drives an inverter whose output goes
+both to the skid register and to the tag-busy decode in front of
+``cmd_ready``. The skid register captures straight from the port with a
+minimum input delay of 0, so it needs hold delay at FF, and the repair
+after the tree put three buffers (71 ps at SS) ahead of the shared
+inverter, where they also delay the decode. The grade's tree stage gives
+every register that captures from an input port its own buffer on the
+shared net before hold is repaired, so that the repair's delay stays on
+the register's branch. The decode then gets that time back.
+
+The completion event crosses the die from a bank to ``u_cpl`` through 38
+gates, most of them SLVT already at 800 MHz, and loses 30 ps to skew.
+Setup repair at the grade's period, on the tree's skew and the gates'
+sizes, is the means for it and for the scoreboard selection, the pick
+logic, the counters and the X stage. SLVT is used where these paths need
+it, never by a blanket swap, and its share (at most 35% of cells) is
+counted by the project's own cell count. Each idea is judged at the tree
+stage or at global routing before the block is routed and signed off.
+
+If three recorded attempts leave a class failing, it is listed as pending
+with its best figure. The RTL is not changed for the grade.
