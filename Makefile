@@ -3,6 +3,7 @@
 # ==============================================================================
 
 include flow/settings.mk
+include flow/grade.mk
 include tools/tools.mk
 include formal/model.mk
 include checks/checks.mk
@@ -11,13 +12,12 @@ include flow/views.mk
 .DEFAULT_GOAL := all
 
 DESIGN   := mou
-BUILD    := build/$(DESIGN)
 STAMPS   := $(BUILD)/stamps
 LOGS     := $(CURDIR)/$(BUILD)/logs
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP      ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SDC := constraints/mou_flow.sdc
+FLOW_SDC := constraints/$(CONFIG)_flow.sdc
 
 export FLOW_DIR      := $(CURDIR)/flow
 export RESULTS       := $(CURDIR)/$(BUILD)
@@ -179,10 +179,11 @@ $(BUILD)/placed.def: $(BUILD)/8_placed.def
 cts: $(BUILD)/9_cts.def
 
 CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_MAX_SKEW HOLD_MARGIN SETUP_MARGIN \
-                SIGNAL_LAYERS DONT_USE PADDING_SITES SCAN_CHAINS SCAN_APB_CHAIN SCAN_APB_CLOCK SCAN_SYNC_STAGE0
+                SIGNAL_LAYERS DONT_USE PADDING_SITES SCAN_CHAINS SCAN_APB_CHAIN SCAN_APB_CLOCK SCAN_SYNC_STAGE0 \
+                SRAM_CLOCK_LEVELS PORT_CAPTURE_BUFFER PORT_CAPTURE_PORTS
 
 $(STAMPS)/cts.sha: $(BUILD)/8_placed.def FORCE
-	$(call stamp,$(BUILD)/8_placed.def $(LAYOUT_INPUTS) flow/clock_tree.tcl flow/scan_reorder.tcl,$(CTS_SETTINGS))
+	$(call stamp,$(BUILD)/8_placed.def $(LAYOUT_INPUTS) flow/clock_tree.tcl flow/scan_reorder.tcl flow/port_captures.tcl,$(CTS_SETTINGS))
 
 $(BUILD)/9_cts.def: $(STAMPS)/cts.sha
 	$(call stage,9_cts,$(call layout,flow/clock_tree.tcl))
@@ -257,7 +258,7 @@ SIGNOFF_THREADS ?= 4
 # fails the target.
 signoff: $(BUILD)/synth/units.txt $(BUILD)/final/$(DESIGN).gds
 	$(MAKE) --no-print-directory -k own-checks ci-equiv; status=$$?; \
-	    signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --record || status=1; exit $$status
+	    signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_THREADS) --record || status=1; exit $$status
 
 # Targets of the specification that the command does not measure
 own-checks: manufacturing-counts manufacturing-report ci-floorplan-check routed-scan-check reset-sim scan-flush views check-models clock-tree
@@ -325,7 +326,7 @@ routed-scan-check: $(BUILD)/11_eco.def $(BUILD)/rules.tcl
 	    --settings flow/settings.mk --rules $(BUILD)/rules.tcl --platform $(PLATFORM) --scan-only
 
 signoff-early: $(BUILD)/placed.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/placed.def
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -400,7 +401,7 @@ ci-function:
 	    --out $(SIGNOFF_OUT)/ci-function
 
 ci-early: $(BUILD)/placed.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/placed.def -j $(THREADS) --out $(SIGNOFF_OUT)/ci-early$(if $(GRADE),-$(GRADE))
 
 clean:
 	rm -rf $(BUILD)

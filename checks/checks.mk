@@ -5,10 +5,10 @@
 # Settings and tool lines, when run alone with make -f checks/checks.mk
 ifndef simulate_netlist
 include flow/settings.mk
+include flow/grade.mk
 include tools/tools.mk
 endif
 
-BUILD    ?= build/mou
 SIM_OUT  ?= $(BUILD)/sim
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

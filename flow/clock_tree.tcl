@@ -71,13 +71,17 @@ while {[llength $todo]} {
     }
 }
 
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
 # Net at the root of a clock net's tree, up through the tree's buffers
 proc clock_root {net} {
     while 1 {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
+        set driver [clock_driver $net]
         if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return [$net getName] }
         set net [[$driver findITerm A] getNet]
     }
@@ -103,7 +107,9 @@ foreach inst [$block getInsts] {
 
 # Each SRAM gets a leaf buffer of its own beside its clock pin, driven by the
 # net that drives the nearest register leaf, so that it sits at the same depth
-# of the tree as the flops and its pin adds no load to theirs
+# of the tree as the flops and its pin adds no load to theirs. Where the SRAM's
+# read paths need an earlier clock, SRAM_CLOCK_LEVELS names the tree levels
+# above that net from which its buffer is driven.
 set hung 0
 foreach inst [$block getInsts] {
     set pins {}
@@ -135,6 +141,14 @@ foreach inst [$block getInsts] {
     if {[dict exists $gated $parent]} {
         error "clock tree: the leaf chosen for [$inst getName] sits behind a clock gate"
     }
+    foreach {pattern levels} $::env(SRAM_CLOCK_LEVELS) {
+        if {[string match $pattern [$inst getName]]} break
+    }
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver [clock_driver $parent]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set parent [[$driver findITerm A] getNet]
+    }
     set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_sram_$hung"]
     set net [odb::dbNet_create $block "clknet_sram_$hung"]
     $net setSigType CLOCK
@@ -160,6 +174,9 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/scan_reorder.tcl
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+if {$::env(PORT_CAPTURE_BUFFER) ne ""} {
+    source $::env(FLOW_DIR)/port_captures.tcl
+}
 set before_hold {}
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -107,6 +107,10 @@ export CTS_BUFFERS        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t
 export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE   = 24
 export CTS_MAX_SKEW       = 40
+export SRAM_CLOCK_LEVELS  = * 0
+# Empty for no split of register branches off shared port nets
+export PORT_CAPTURE_BUFFER =
+export PORT_CAPTURE_PORTS = cmd_* ack_* iss_ready cpl_ready
 # Extraction read hold about 9 ps worse than the router's estimate at FF on
 # SRAM address pins, so the repair aims 14 ps above zero. At 20 ps the tree
 # stage took 26,021 hold buffers, mostly on scan paths.
