@@ -26,6 +26,12 @@ define layout
 laypnr -exit $(1)
 endef
 
+# $(call period_reach,DATABASE,SPEF,SDC,FAILING): shortest period of a routed
+# layout under SDC, and its failing registers in FAILING
+define period_reach
+REACH_DB=$(1) REACH_SPEF=$(2) REACH_SDC=$(3) REACH_FAILING=$(4) laypnr -exit tools/period_reach.tcl
+endef
+
 # Hooks that the routing stage sources, with the trunk nets in trunk_nets
 export ROUTE_HOOKS = $(CURDIR)/tools/route_hook.tcl
 
