@@ -26,7 +26,7 @@ export SYNTH_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 
 .PHONY: all synth outline floorplan power scan place cts route eco fill gds signoff picture ci-flow ci-equiv \
         ci-floorplan-check check-placed-design check-cases check-cases-placed manufacturing-counts \
-        manufacturing-report signoff-early clean FORCE ci ci-layout ci-model ci-function ci-early own-checks equiv-proof equiv-case \
+        manufacturing-report signoff-early clean FORCE ci ci-layout ci-grade ci-model ci-function ci-early own-checks equiv-proof equiv-case period-reach \
         routed-scan-check
 .DELETE_ON_ERROR:
 
@@ -325,6 +325,17 @@ routed-scan-check: $(BUILD)/11_eco.def $(BUILD)/rules.tcl
 	python3 checks/floorplan_check.py --def $(BUILD)/11_eco.def --plan $(BUILD)/floorplan_plan.json \
 	    --settings flow/settings.mk --rules $(BUILD)/rules.tcl --platform $(PLATFORM) --scan-only
 
+# The routed layout timed under the functional constraints of REACH_SDC, by
+# default its own grade's: its shortest period and its failing registers
+REACH_SDC  ?= constraints/$(CONFIG)_func.sdc
+REACH_DATA := $(CURDIR)/$(BUILD)/11_eco
+REACH_OUT  := $(CURDIR)/$(BUILD)/reports/period_reach.tsv
+
+period-reach: $(BUILD)/11_eco.def
+	@mkdir -p $(BUILD)/reports
+	$(call stage,period_reach,$(call period_reach,$(REACH_DATA).odb,$(REACH_DATA).spef,$(CURDIR)/$(REACH_SDC),$(REACH_OUT)))
+	@grep -E '^worst slack|^tns|period_min|Setup is met' $(LOGS)/period_reach.log
+
 signoff-early: $(BUILD)/placed.def
 	signoff run signoff/$(CONFIG).toml --early $(BUILD)/placed.def
 
@@ -382,12 +393,16 @@ check-cases-placed: $(BUILD)/placed.def $(BUILD)/rules.tcl
 
 SIGNOFF_OUT := build/signoff
 
-# The bench checks and the layout chain share no files, so they run side by side
+# The bench checks and the layout chains share no files, so they run side by side
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+	$(MAKE) --no-print-directory -j 3 ci-function ci-layout ci-grade
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-model ci-flow ci-floorplan-check ci-equiv ci-early check-cases-placed
+
+# The 900 MHz grade through placement, and the early sign-off on its placement
+ci-grade:
+	$(MAKE) --no-print-directory GRADE=900 ci-flow ci-early
 
 ci-model:
 	python3 -m pytest -q model
