@@ -25,7 +25,7 @@ VIEW_MODES               = func shift
 MODEL_CORNERS_func       = SS TT FF
 # The chip times scan shift for setup at SS and for hold at FF only
 MODEL_CORNERS_shift      = SS FF
-CLOCK_CORNERS            = SS FF
+CLOCK_CORNERS            = SS TT FF
 CLOCK_INSERTION_MAX_PS   = 350
 CLOCK_SKEW_MAX_PS        = 80
 
