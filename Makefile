@@ -267,7 +267,7 @@ own-checks: manufacturing-counts manufacturing-report ci-floorplan-check routed-
 # Picture
 # ------------------------------------------------------------------------------
 
-picture: runs/mou_placement.png runs/mou_layout.png
+picture: runs/$(CONFIG)_placement.png runs/$(CONFIG)_layout.png
 
 PICTURE_RESOLUTION ?= 0.25
 
@@ -288,10 +288,10 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl flow/picture_palette.py
 # The README's pictures of the final layout, at 0.5 um a pixel: the placement
 # view (macros, notch, pin groups and cells, with the wires left out) and the
 # routed view
-runs/mou_placement.png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl flow/picture_palette.py
+runs/$(CONFIG)_placement.png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl flow/picture_palette.py
 	$(call picture,$<,placement,0.5,$@)
 
-runs/mou_layout.png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl flow/picture_palette.py
+runs/$(CONFIG)_layout.png: $(BUILD)/final/$(DESIGN).def flow/picture.tcl flow/picture_palette.py
 	$(call picture,$<,routed,0.5,$@)
 
 # ------------------------------------------------------------------------------
