@@ -13,3 +13,17 @@ mou,setup_slack_ns,0.075645
 mou,synth_cells,101465
 mou,timed_endpoints,130950
 mou,wire_length_um,1.07329e+06
+mou_900,bench_ops_per_kcycle,1000
+mou_900,cell_area_um2,20777.5
+mou_900,core_area_um2,67705
+mou_900,die_area_um2,68857.1
+mou_900,excepted_endpoints,288
+mou_900,exceptions,16
+mou_900,hold_slack_ns,0.010275
+mou_900,max_delays_ns,1.111
+mou_900,period_ns,1.111
+mou_900,power_mw,138.686
+mou_900,setup_slack_ns,0.038744
+mou_900,synth_cells,101488
+mou_900,timed_endpoints,130950
+mou_900,wire_length_um,1.05313e+06
