@@ -11,16 +11,19 @@ Memory-Ordering Unit: Integration Notes
 ========
 
 The memory-ordering unit is one flat block, level ``mou``, on ASAP7 at
-800 MHz. It sits between the command processor and the transmit scheduler,
-on an L-shaped outline whose north-east quarter is left to the transmit
-scheduler. Its ports and registers are given in *Memory-Ordering Unit:
+800 MHz, with a second grade at 900 MHz (section 13). It sits between the
+command processor and the transmit scheduler, on an L-shaped outline whose
+north-east quarter is left to the transmit scheduler. Its ports and registers are given in *Memory-Ordering Unit:
 Interface*, and its design in *Memory-Ordering Unit: Specification*.
 
-This is release 1.0 of the block, commit ec2b0dd. Figures named run 16
-were read from its routed layout, the layout of the release's sign-off
-run. Figures named run 12 come from the last sign-off of the ungated flow,
-at 1fea105. All coordinates are in um, with the origin
-at the south-west corner of the die.
+This is release 1.1 of the block, commit cc91ef0, which holds both
+grades, and both are signed off. The 800 MHz block's layout is that of
+release 1.0 (ec2b0dd) byte for byte, so its views keep the name
+``mou_1.0``. Figures named run 16 were read from that layout in release
+1.0's sign-off run, and figures named run 19 from the sign-off runs of
+release 1.1. Figures named run 12 come from the last sign-off of the
+ungated flow, at 1fea105. All coordinates are in um, with the origin at
+the south-west corner of the die.
 
 2 Outline
 =========
@@ -160,8 +163,8 @@ of ``clk`` must stay at or below 350 ps and its skew at or below 80 ps,
 SRAM clock pins included, so that the transmit scheduler can balance
 against it.
 
-The arrivals measured on run 16 by ``make clock-tree`` are given below,
-one corner per session, with the functional constraints and the extracted
+The arrivals measured on run 16 by ``make clock-tree`` are given below
+(TT from run 19, on the same layout), one corner per session, with the functional constraints and the extracted
 parasitics of the repaired routed layout. Insertion is the rising-edge
 arrival at a sink, and skew is the latest late arrival less the earliest
 late arrival.
@@ -173,11 +176,12 @@ SS      free flops      6588   276.1 ps     311.5 ps     35.4 ps
 SS      gated flops     24329  270.9 ps     303.7 ps     32.8 ps
 SS      SRAM pins       26     301.5 ps     338.2 ps     36.7 ps
 SS      all             30943  270.9 ps     338.2 ps     67.3 ps
+TT      all             30943  200.2 ps     250.7 ps     50.5 ps
 FF      all             30943  160.2 ps     201.0 ps     40.7 ps
 ======  ==============  =====  ===========  ===========  ===========
 
 The 55 flops on ``apb_pclk`` arrive from 72.0 to 74.8 ps at SS and from
-45.0 to 47.3 ps at FF. The latest ``clk`` sink at both corners is the
+45.0 to 47.3 ps at FF. The latest ``clk`` sink at every corner is the
 clock pin of the SRAM of ``g_bank[14]``, so insertion at SS is 12 ps from
 its limit. Run 12, of the ungated flow, gave 305.9 ps and 38.8 ps at SS.
 
@@ -194,13 +198,14 @@ edge.
 The late insertion of ``clk`` in the functional models of run 16 at
 ec2b0dd (``mou_1.0_func_SS.lib``, ``mou_1.0_func_TT.lib`` and
 ``mou_1.0_func_FF.lib``) is listed below by edge and input slew at the
-port, beside the latest arrival of the report, which covers SS and FF only.
+port, beside the latest arrival of the report (the TT arrival from run 19,
+whose layout is run 16's).
 
 ======  ===========  ===========  ===========  ===========  ============
 Corner  Rise, 0 ps   Rise, 80 ps  Fall, 0 ps   Fall, 80 ps  Arrival
 ======  ===========  ===========  ===========  ===========  ============
 SS      322.11 ps    340.98 ps    331.34 ps    353.70 ps    338.2 ps
-TT      238.75 ps    253.26 ps    246.69 ps    266.34 ps    not measured
+TT      238.75 ps    253.26 ps    246.69 ps    266.34 ps    250.7 ps
 FF      191.38 ps    202.34 ps    198.19 ps    214.47 ps    201.0 ps
 ======  ===========  ===========  ===========  ===========  ============
 
@@ -399,3 +404,117 @@ The following checks were not run in full in run 16:
 
 The views of run 16 were built by ``make views`` and the timing models
 checked by ``make check-models`` at every mode and corner they cover.
+
+13 900 MHz grade
+================
+
+The 900 MHz grade is the same block closed with ``clk`` at 1.111 ns. Its
+outline, pins, reserved tracks, supply pins, macro places, resets and
+scan chains are those of sections 2 to 5, 8 and 10, and its functions and
+registers are unchanged. It is built with ``make GRADE=900`` into
+``build/mou_900/`` and signed off with ``signoff/mou_900.toml``. Its
+figures below name run 19, at commit cc91ef0.
+
+13.1 Differences from 800 MHz
+-----------------------------
+
+The differences are listed below.
+
+==================================  ==================  ==================
+Item                                800 MHz (run 16)    900 MHz (run 19)
+==================================  ==================  ==================
+``clk`` period                      1.25 ns             1.111 ns
+SRAM clock buffers                  at the level of     one tree level
+                                    the register        higher
+                                    leaves
+Port-captured registers split off   no                  15 branches
+shared nets before hold repair
+Synthesized cells                   101,465             101,509
+Placed cells                        116,605             116,041
+Hold buffers of the tree stage      5,509               4,663
+SLVT share of the routed netlist    2.1%                1.4%
+Setup slack, func SS                +75.6 ps            +38.7 ps
+Hold slack, func FF                 +9.1 ps             +10.3 ps
+Power at the workload               123.52 mW           138.69 mW
+Power in the macros                 96.96 mW            108.68 mW
+Static IR drop, worse rail          1.48%               1.66%
+==================================  ==================  ==================
+
+Power and IR drop rest on the SRAMs' stated power, which the grade's
+limits scale to 900 MHz (1.6875 mW for each ``fakeram7_256x32`` and
+``fakeregfile_128x64``, 4.5 mW for each ``fakeram_256x128``), and are
+estimates.
+
+13.2 Clock
+----------
+
+The arrivals of ``clk`` measured on the grade by ``make GRADE=900
+clock-tree`` are given below, in the manner of section 6. The SRAM pins
+now arrive among the flops, so the latest sink at every corner is a flop.
+
+======  ==============  =====  ===========  ===========  ===========
+Corner  Sinks of clk    Count  Earliest     Latest       Skew
+======  ==============  =====  ===========  ===========  ===========
+SS      flops           30917  268.5 ps     317.1 ps     48.6 ps
+SS      SRAM pins       26     267.2 ps     299.0 ps     31.8 ps
+SS      all             30943  267.2 ps     317.1 ps     49.9 ps
+TT      all             30943  198.9 ps     236.2 ps     37.3 ps
+FF      all             30943  158.1 ps     190.8 ps     32.6 ps
+======  ==============  =====  ===========  ===========  ===========
+
+The late insertion of ``clk`` in the grade's functional models
+(``mou_1.1_900_func_SS.lib`` and its TT and FF twins) is listed below by
+edge and input slew, as section 6 gives it for 800 MHz. The 350 ps limit
+applies to the latest arrival, and every figure of the models lies below
+it.
+
+======  ===========  ===========  ===========  ===========  ============
+Corner  Rise, 0 ps   Rise, 80 ps  Fall, 0 ps   Fall, 80 ps  Arrival
+======  ===========  ===========  ===========  ===========  ============
+SS      302.03 ps    322.34 ps    320.30 ps    343.56 ps    317.1 ps
+TT      224.93 ps    241.11 ps    235.88 ps    256.96 ps    236.2 ps
+FF      181.67 ps    194.42 ps    189.06 ps    206.83 ps    190.8 ps
+======  ===========  ===========  ===========  ===========  ============
+
+``apb_pclk`` is unchanged at 100 MHz. Its 55 flops arrive from 71.9 to
+73.5 ps at SS.
+
+13.3 Port timing
+----------------
+
+The port budgets keep the shares of the period that they have at
+800 MHz, as listed below. The APB ports, the minimum delays, drivers and
+loads, and scan shift are as in section 7. ``rst_n``, ``apb_presetn`` and
+the crossings between the clocks are bounded to 1.111 ns, one core cycle.
+
+======================================  ============  ==========  ===========
+Ports                                   Clock         Input max   Output max
+======================================  ============  ==========  ===========
+``cmd_valid``, ``cmd_data``             ``clk``       444.4 ps
+``cmd_ready``                           ``clk``                   391.1 ps
+``iss_ready``, ``cpl_ready``            ``clk``       444.4 ps
+``iss_*`` and ``cpl_*`` outputs         ``clk``                   391.1 ps
+``ack_valid``, ``ack_tag``              ``clk``       577.7 ps
+``scan_in[6:0]``, ``scan_out[6:0]``     ``clk``       444.4 ps    391.1 ps
+``scan_in[7]``, ``scan_out[7]``         ``apb_pclk``  4.0 ns      3.52 ns
+``scan_en``, ``scan_mode``              both          444.4 ps
+======================================  ============  ==========  ===========
+
+In run 19 the worst input path at SS runs from ``cmd_data[17]`` into the
+register of ``cmd_ready``, with +38.7 ps of setup slack, which is also the
+block's worst setup path. The worst output path at SS has +275.3 ps, and the
+worst output hold at FF is +42.5 ps (``cpl_data[62]``). The port registers
+of ``clk`` lie within 29.6 ps of the mean clock arrival at SS, against
+sign-off's bound of 55.6 ps.
+
+13.4 Views
+----------
+
+``make GRADE=900 views`` writes the grade's views into
+``build/mou_900/views/``, named ``mou_1.1_900`` with the suffixes of
+section 11, which also gives what each leaves out. ``make GRADE=900
+check-models`` holds the grade's models to the block at every mode and
+corner that they cover, with the tolerances of section 11, and
+``make GRADE=900 manufacturing-report`` writes its manufacturability report.
+The resets' models are looser than the 1.111 ns bound by the clock latency
+at the synchronizers' first flops, as section 11 says for 800 MHz.

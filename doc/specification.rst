@@ -527,6 +527,8 @@ The RTL is frozen as it stands at commit 950ed08, where it last changed in
 675f170. Its first whole sign-off run is recorded as run 10, the last run
 of the ungated flow as run 12, the first whole sign-off of the gated flow
 as run 15, and the sign-off of release 1.0, at ec2b0dd, as run 16. The
+900 MHz grade of section 11 and release 1.1, at cc91ef0, are recorded as
+runs 17 to 19. The
 clock gates are inferred by synthesis from the registers' load enables, so
 they changed no RTL. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded in a run
@@ -620,3 +622,26 @@ stage or at global routing before the block is routed and signed off.
 
 If three recorded attempts leave a class failing, it is listed as pending
 with its best figure. The RTL is not changed for the grade.
+
+11.3 Result
+-----------
+
+The first layout of the grade met every class (run 18), and its whole
+sign-off from a clean checkout passed (run 19). Its figures are given
+below against those of release 1.0's layout, whose slack at 1.111 ns is
+that of run 17 and whose other figures are those of run 16.
+
+===========================================  ==========  ==========
+Figure                                       1.0 layout  Run 19
+===========================================  ==========  ==========
+Worst setup slack, func SS                   -63.4 ps    +38.7 ps
+Worst hold slack, func FF                                +10.3 ps
+Clock insertion and skew at SS               338.2 ps,   317.1 ps,
+                                             67.3 ps     49.9 ps
+Hold buffers of the tree stage               5,509       4,663
+SLVT share of the routed netlist             2.1%        1.4%
+===========================================  ==========  ==========
+
+The worst setup path is still the command port's, from ``cmd_data`` into
+``cmd_ready``, now without hold buffers. No class needed SLVT beyond what
+setup repair chose, and no RTL change.

@@ -102,7 +102,8 @@ end of run                  all operations drain; STATUS reads 3; CMD_COUNT, ISS
 ======
 
 Sign-off runs the testbench once for each entry below, with
-``+period_ns=1.25`` added. Cycle counts are those of the runs on the RTL.
+``+period_ns=1.25`` added, or ``+period_ns=1.111`` for the 900 MHz grade.
+Cycle counts are those of the runs on the RTL.
 The full run is the longest.
 
 ==============================  ============  ==========================================================================
