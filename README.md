@@ -5,82 +5,102 @@ command processor and the transmit scheduler. It takes one operation per
 cycle on a 128-bit valid/ready link, issues relaxed writes at once, holds a
 release until the writes issued before it to the same target have been
 acknowledged, and holds every operation behind an acquire until the
-acquire's response returns. It is one flat block on ASAP7 at 800 MHz, with
-16 counter-bank SRAMs, 4 table register files and 2 descriptor SRAMs, on an
-L-shaped outline whose north-east quarter is left to the transmit scheduler.
+acquire's response returns. It is one flat block on ASAP7, with 16
+counter-bank SRAMs, 4 table register files and 2 descriptor SRAMs, on an
+L-shaped outline whose north-east quarter is left to the transmit
+scheduler. It is built at 800 MHz and, as a second grade from the same
+RTL, outline and pins, at 900 MHz.
 
 ![Placement view](runs/mou_placement.png)
 
-The placement view of release 1.0 (run 16) shows the 22 macros outlined,
-the notch cut from the north-east corner, the pin groups on the edges and
-the standard cells in gray. The routed view is `runs/mou_layout.png`.
+The placement view of the 800 MHz block (runs 16 and 19) shows the 22
+macros outlined, the notch cut from the north-east corner, the pin groups
+on the edges and the standard cells in gray. The routed view is
+`runs/mou_layout.png`, and the 900 MHz grade's views are
+`runs/mou_900_placement.png` and `runs/mou_900_layout.png`.
 
-Release 1.0 is commit ec2b0dd, and the block is signed off. A clean
-checkout of it, with `build/` empty, gave `SIGNOFF PASS` in `make
-signoff`, with every own check passing, and `signoff run signoff/mou.toml
---release` on the same build gave `SIGNOFF PASS` under the release bars.
-Both runs are recorded as run 16 (`runs/16_release_1.0.rst`). The RTL is
-frozen at 950ed08 (last changed in 675f170). Synthesis infers 2,124
-clock gates, which hold 78.6% of the 30,971 flops, so the gates changed no
-RTL. The outline is pinned at 321.192 x 214.380 um, with the notch cut
-160.596 x 107.190 um from the north-east corner. Tools and their versions
-are listed in `tools/README.rst`.
+Release 1.1 is commit cc91ef0. Both grades are signed off, as listed
+below. A clean checkout of it, with `build/` empty, gave `SIGNOFF PASS` in
+`make signoff` and in `make signoff GRADE=900`, with every own check
+passing, and `signoff run signoff/mou_900.toml --release` on the grade's
+build gave `SIGNOFF PASS` under the release bars. The three runs are
+recorded as run 19 (`runs/19_release_1.1.rst`).
+
+| Grade | Clock | Configuration | Signed off | Run, commit |
+|---|---|---|---|---|
+| 800 MHz | 1.25 ns | `signoff/mou.toml` | yes, `SIGNOFF PASS`; layout equal byte for byte to release 1.0's | run 19, cc91ef0 (release 1.0: run 16, ec2b0dd) |
+| 900 MHz | 1.111 ns | `signoff/mou_900.toml` (`make GRADE=900`) | yes, `SIGNOFF PASS`, and `SIGNOFF PASS` under the release bars | run 19, cc91ef0 |
+
+The RTL is frozen at 950ed08 (last changed in 675f170), and both grades
+are built from it. Synthesis infers 2,124 clock gates, which hold 78.6% of
+the 30,971 flops, so the gates changed no RTL. The outline is pinned at
+321.192 x 214.380 um, with the notch cut 160.596 x 107.190 um from the
+north-east corner. Tools and their versions are listed in
+`tools/README.rst`.
 
 ## Targets and results
 
-The targets of the specification against the latest measured figure, with
-the run that gave it (records in `runs/`). Figures that rest on the SRAMs'
-typical-only timing views or their stated power are estimates.
+The targets of the specification against the measured figures of each
+grade, from run 19 at cc91ef0 (records in `runs/`). Figures that rest on
+the SRAMs' typical-only timing views or their stated power are estimates.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | 800 MHz | 900 MHz |
 |---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed, 5 not applicable | run 16, ec2b0dd |
-| Release bars | nothing open | `SIGNOFF PASS`, 30 checks passed, 4 not applicable, 23 of 23 faults caught | run 16 release, ec2b0dd |
-| Core clock, setup slack at SS | 1.25 ns, slack at least 0 | +75.6 ps (estimate on SRAM paths) | run 16, ec2b0dd |
-| Hold slack at SS and FF | at least 0, 8 ps uncertainty | +30.9 ps, +9.1 ps (estimate: SRAM input) | run 16, ec2b0dd |
-| Scan shift at 100 MHz | slack at least 0 | setup +565.0 ps, hold +30.9 ps at SS | run 16, ec2b0dd |
-| Clock insertion and skew, SRAM pins counted | at most 350 ps and 80 ps | 338.2 ps, 67.3 ps at SS (`make clock-tree`) | run 16, ec2b0dd |
-| Manufacturability counts | all three zero | 0, 0, 0 | run 16, ec2b0dd |
-| Static IR drop | at most 2.5% per rail | 1.48% (estimate: SRAM power as stated) | run 16, ec2b0dd |
-| Sustained rate | 1,000 commands per 1,000 cycles | 1,000 (bench run `workload`) | run 16, ec2b0dd |
-| Coverage | 90% of lines and branches | 100% and 99.78% | run 16, ec2b0dd |
-| Bench mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | run 16, ec2b0dd |
-| Standard cells | estimate 50,000, corrected plan 101,486 synthesized (at most 150,000) | 101,465 synthesized, 116,605 placed | run 16, ec2b0dd |
-| Wakeup entries | 48 to 96 | 48 (`WAKEUP_ENTRIES`) | run 16, ec2b0dd |
-| Utilization | 52% of the area left by macros, halos and notch | 51.9% at floorplan, 54.0% placed | run 16, ec2b0dd |
-| SLVT share | at most 35% of cells | 2.1% of the routed netlist | run 16, ec2b0dd |
-| Die | L-shaped, about 1.5:1, at most 76,000 um2 | pinned 321.192 x 214.380 um (68,857 um2), notch 160.596 x 107.190 um | run 16, ec2b0dd |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed, 5 not applicable | `SIGNOFF PASS`, 29 checks passed, 5 not applicable |
+| Release bars | nothing open | `SIGNOFF PASS` in release 1.0 (run 16) | `SIGNOFF PASS`, 30 checks passed, 4 not applicable, 23 of 23 faults caught |
+| Core clock, setup slack at SS | 1.25 ns or 1.111 ns, slack at least 0 | +75.6 ps (estimate on SRAM paths) | +38.7 ps |
+| Hold slack at SS and FF | at least 0, 8 ps uncertainty | +30.9 ps, +9.1 ps (estimate: SRAM input) | +31.0 ps, +10.3 ps (estimate: SRAM input) |
+| Scan shift at 100 MHz | slack at least 0 | setup +565.0 ps, hold +30.9 ps at SS | setup +379.2 ps, hold +31.0 ps at SS |
+| Clock insertion and skew, SRAM pins counted | at most 350 ps and 80 ps | 338.2 ps, 67.3 ps at SS (`make clock-tree`) | 317.1 ps, 49.9 ps at SS |
+| Manufacturability counts | all three zero | 0, 0, 0 | 0, 0, 0 |
+| Static IR drop | at most 2.5% per rail | 1.48% (estimate: SRAM power as stated) | 1.66% (estimate) |
+| Power at the workload | reported | 123.52 mW, 96.96 mW in the macros (estimate) | 138.69 mW, 108.68 mW in the macros (estimate) |
+| Sustained rate | 1,000 commands per 1,000 cycles | 1,000 (bench run `workload`) | 1,000 |
+| Coverage | 90% of lines and branches | 100% and 99.78% | 100% and 99.78% |
+| Bench mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Standard cells | estimate 50,000, corrected plan 101,486 synthesized (at most 150,000) | 101,465 synthesized, 116,605 placed | 101,488 synthesized, 116,041 placed |
+| Wakeup entries | 48 to 96 | 48 (`WAKEUP_ENTRIES`) | 48 |
+| Utilization | 52% of the area left by macros, halos and notch | 51.9% at floorplan, 54.0% placed | 52.0% at floorplan, 54.1% placed |
+| SLVT share | at most 35% of cells | 2.1% of the routed netlist | 1.4% of the routed netlist |
+| Die | L-shaped, about 1.5:1, at most 68,860 um2 | pinned 321.192 x 214.380 um (68,857 um2), notch 160.596 x 107.190 um | the same outline |
 
-## Release 1.0
+## Release 1.1
 
-`make views` builds the hand-off views into `build/mou/views/` from the
-filled layout of the release. Their names begin with `mou_1.0`. The
-integration notes give them in full (section 11), with the outline, pins,
-reserved tracks, supplies, clock, resets and scan chains.
+`make views` builds the hand-off views of the 800 MHz block into
+`build/mou/views/`, named `mou_1.0` because its layout is release 1.0's,
+and `make GRADE=900 views` those of the 900 MHz grade into
+`build/mou_900/views/`, named `mou_1.1_900`. The integration notes give
+them in full (sections 11 and 13), with the outline, pins, reserved tracks,
+supplies, clocks, resets and scan chains.
 
-| View | Holds | Leaves out |
+| View (800 MHz; 900 MHz) | Holds | Leaves out |
 |---|---|---|
-| `mou_1.0.gds` | merged layout | the SRAMs' layout, which the kit gives as abstracts only |
-| `mou_1.0.lef` | abstract with pins, obstructions and the reserved M7 tracks left open | the notch and track blockages that steered only the block's router |
-| `mou_1.0_func_{SS,TT,FF}.lib`, `mou_1.0_shift_{SS,FF}.lib` | timing models per mode and corner, each written in a session of its own | driving cells, exceptions with `-through` or `-to` (the clock-domain crossings and the reset bounds) |
-| `mou_1.0.v`, `mou_1.0.def` | netlist with scan, and layout | filler and tap cells (netlist) |
-| `mou_1.0_{SS,TT,FF}.spef` | parasitics per corner | corner dependence, since one extraction model serves all three |
-| `mou_1.0_{func,shift}.sdc` | constraints per mode, with propagated clocks | nothing |
+| `mou_1.0.gds`; `mou_1.1_900.gds` | merged layout | the SRAMs' layout, which the kit gives as abstracts only |
+| `mou_1.0.lef`; `mou_1.1_900.lef` | abstract with pins, obstructions and the reserved M7 tracks left open | the notch and track blockages that steered only the block's router |
+| `*_func_{SS,TT,FF}.lib`, `*_shift_{SS,FF}.lib` | timing models per mode and corner, each written in a session of its own | driving cells, exceptions with `-through` or `-to` (the clock-domain crossings and the reset bounds) |
+| `*.v`, `*.def` | netlist with scan, and layout | filler and tap cells (netlist) |
+| `*_{SS,TT,FF}.spef` | parasitics per corner | corner dependence, since one extraction model serves all three |
+| `*_{func,shift}.sdc` | constraints per mode, with propagated clocks | nothing |
 
-Closed in this release: the function at full size with the testbench,
-coverage and mutants; clock gating by synthesis; the pinned outline; the
-three manufacturability counts at zero with their report
-(`runs/manufacturability_excerpt.txt`); the hand-off views and the check of
-the timing models against the block at every mode and corner they cover.
-At the workload the block draws 123.52 mW, of it 96.96 mW in the macros
-(run 16, estimate).
+Closed in this release: the 900 MHz grade on the frozen RTL, pinned
+outline, pins, macro places, rules and chains, with its own constraints,
+sign-off configuration, views, timing-model check, clock arrival report and
+manufacturability report (`runs/mou_900_manufacturability_excerpt.txt`).
+The grade met its timing at the first layout (run 18), with each SRAM's
+clock buffer one tree level higher and the registers that capture from the
+ports split off shared nets before hold repair (specification, section 11).
+The 800 MHz block builds from the same commit to release 1.0's layout.
 
 Open, and listed in the documents with their reasons:
 
 - Timing, power and IR drop at the SRAMs are estimates, because their
-  views are typical only and their power is as stated. The worst hold, +9.1
-  ps at FF, is on an SRAM input.
-- Clock insertion at SS is 338.2 ps, 11.8 ps inside its limit of 350 ps.
+  views are typical only and their power is as stated. The worst hold of
+  each grade, +9.1 ps and +10.3 ps at FF, is on an SRAM input.
+- Clock insertion of the 800 MHz block at SS is 338.2 ps, 11.8 ps inside
+  its limit of 350 ps. The limit is held on the rising edge with an ideal
+  port edge, and the timing model's falling edge at 80 ps of input slew
+  reads 353.7 ps (integration notes, section 6). The grade's figures are
+  317.1 ps and 343.6 ps.
 - The DRC deck ran on 146 of the die's 726 windows, LVS traced metal and
   vias only, and the simulations of netlists run with zero gate delay.
 - The equivalence proof of the RTL rests on 20,000 random cycles for 6 of
@@ -89,11 +109,10 @@ Open, and listed in the documents with their reasons:
 - One control mutant survives (`rtl/mou_scoreboard_entry.sv`, line 128),
   on a list head that no port can see while the list is empty.
 - The timing models allow 5 ps on setup, and model the two resets more
-  loosely than the block's 1.25 ns bound, which the chip must take from the
-  block's SDC.
+  loosely than the block's bound of one core cycle, which the chip must
+  take from the block's SDC.
 - Sign-off holds `scan_en` constant in both modes, so the scan enable's
-  paths to the clock gates' test enables are timed only by the flow, at
-  800 MHz.
+  paths to the clock gates' test enables are timed only by the flow.
 - The pictures carry no legend, because the image writer draws no labels.
 
 ## Layout of the repository
@@ -105,12 +124,12 @@ Open, and listed in the documents with their reasons:
 | `tb/` | self-checking testbench written from the interface document, and the reset and scan benches |
 | `model/` | Python reference model and its tests |
 | `formal/` | Murphi models of the ordering protocol (`make model`, outside CI) |
-| `constraints/` | SDC for the flow and the `func` and `shift` modes |
+| `constraints/` | SDC for the flow and the `func` and `shift` modes, for each grade |
 | `flow/` | layout stages (OpenROAD Tcl), floorplan scripts (Python) and the hand-off views |
 | `checks/` | own checks: manufacturability, floorplan and scan targets, utilization, clock arrivals, simulations |
 | `tests/cases/` | bad inputs on which each own check is seen to fail |
 | `tools/` | every tool command line, the synthesis script and the tool versions |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration and locked limits of each grade, and the pending list |
 | `doc/` | specification, interface, integration notes, design review, verification, model checking |
 | `runs/` | table of runs, sign-off figures and a record of each run that decided something |
 
@@ -133,6 +152,11 @@ with room (for example under `/var/cache`).
 | `make own-checks` | every own check of a target that sign-off does not measure |
 | `make model` | the Murphi models (needs the `rumur` package) |
 | `make signoff` | the whole flow, `make own-checks` and the placed netlist's equivalence job, then `signoff run signoff/mou.toml --record` |
+| `make period-reach` | the shortest period of the routed layout under `REACH_SDC`, with its failing registers |
+
+Every command takes `GRADE=900` for the 900 MHz grade, which builds into
+`build/mou_900/` from `constraints/mou_900_*.sdc` and the settings of
+`flow/settings_900.mk`, and signs off with `signoff/mou_900.toml`.
 
 ## Test
 
@@ -144,7 +168,9 @@ It runs the reference model's tests, `signoff run signoff/mou.toml --only
 lock,design,bench,coverage,mutants`, and beside it the flow through
 placement with its checks, the equivalence of the placed netlist with the
 RTL, `signoff run --early` on the placed layout, and every own check of the
-placed layout on its bad input.
+placed layout on its bad input. A third chain takes the 900 MHz grade
+through placement with its checks and runs `signoff run
+signoff/mou_900.toml --early` on its placed layout.
 
 CI took 21 min 54 s on 4215d1e, with a whole sign-off sharing the
 machine, against an aim of 20 minutes. The mutants step is the long pole
@@ -153,9 +179,9 @@ with it, CI took 16 min 44 s on 4a56ff4 and 9 min 23 s on c9e152c
 (mutants 559 s), each on an otherwise idle machine.
 
 The whole sign-off run plants the bad input of every own check, each listed
-as a fault in `signoff/mou.toml`, in a copy of the project and its routed
-build, and each check must fail on it (22 faults, 85 s at eight jobs in
-run 16). A release run plants one more, a clock gate held open in the
+as a fault in `signoff/mou.toml` and `signoff/mou_900.toml`, in a copy of
+the project and its routed build, and each check must fail on it (22
+faults in each grade, 82 s at eight jobs for the 900 MHz grade in run 19). A release run plants one more, a clock gate held open in the
 placed netlist, on which the equivalence proof must fail. It runs only at
 a release because the proof gives up only after its budget of 900 s,
 inconclusive rather than with a counterexample.
