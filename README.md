@@ -176,7 +176,9 @@ CI took 21 min 54 s on 4215d1e, with a whole sign-off sharing the
 machine, against an aim of 20 minutes. The mutants step is the long pole
 (1,308 s), so the bench checks now run with a job for each core (5e7d6ee);
 with it, CI took 16 min 44 s on 4a56ff4 and 9 min 23 s on c9e152c
-(mutants 559 s), each on an otherwise idle machine.
+(mutants 559 s), each on an otherwise idle machine. With the grade's chain
+added, CI took 9 min 3 s on e5260b2 (mutants 541 s), on an idle machine
+with an empty HOME.
 
 The whole sign-off run plants the bad input of every own check, each listed
 as a fault in `signoff/mou.toml` and `signoff/mou_900.toml`, in a copy of
