@@ -114,6 +114,8 @@ Open, and listed in the documents with their reasons:
 - Sign-off holds `scan_en` constant in both modes, so the scan enable's
   paths to the clock gates' test enables are timed only by the flow.
 - The pictures carry no legend, because the image writer draws no labels.
+- The grade's constraint files repeat most of the 800 MHz ones, so a change
+  to one set must be made in the other by hand.
 
 ## Layout of the repository
 
