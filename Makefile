@@ -17,7 +17,8 @@ LOGS     := $(CURDIR)/$(BUILD)/logs
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP      ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_SDC := constraints/$(CONFIG)_flow.sdc
+FLOW_SDC := constraints/$(DESIGN)_flow.sdc
+GRADE_SDC := constraints/$(DESIGN)_grade.sdc
 
 export FLOW_DIR      := $(CURDIR)/flow
 export RESULTS       := $(CURDIR)/$(BUILD)
@@ -51,7 +52,7 @@ define stage
 @$(2) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; exit 1; }
 endef
 
-LAYOUT_INPUTS := flow/libraries.tcl $(BUILD)/rules.tcl $(FLOW_SDC)
+LAYOUT_INPUTS := flow/libraries.tcl $(BUILD)/rules.tcl $(FLOW_SDC) $(GRADE_SDC)
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -62,7 +63,7 @@ synth: $(BUILD)/synth/units.txt
 SYNTH_COMMAND = $(call synthesize,$(patsubst %/,%,$(dir $(SYNTH_NETLIST))),$(FLOW_SDC),$(RTL))
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL) $(FLOW_SDC) tools/synth.tcl,SYNTH_COMMAND CLOCK_GATE CLOCK_GATE_MIN_BITS UNGATED_REGISTERS)
+	$(call stamp,$(RTL) $(FLOW_SDC) $(GRADE_SDC) tools/synth.tcl,SYNTH_COMMAND CLOCK_GATE CLOCK_GATE_MIN_BITS UNGATED_REGISTERS MOU_GRADE)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(@D)
@@ -306,7 +307,7 @@ check-placed-design: $(BUILD)/8_placed.def
 	    echo "placed design: an SDC name matched nothing, or a path end is unconstrained"; exit 1; fi
 	@grep -E '^check' $(LOGS)/placed_design.log
 
-$(BUILD)/checks/placed_design.txt: $(BUILD)/8_placed.def checks/placed_design.tcl $(FLOW_SDC)
+$(BUILD)/checks/placed_design.txt: $(BUILD)/8_placed.def checks/placed_design.tcl $(FLOW_SDC) $(GRADE_SDC)
 	@mkdir -p $(@D)
 	$(MAKE) --no-print-directory check-placed-design > $@.new && mv $@.new $@
 
@@ -325,9 +326,10 @@ routed-scan-check: $(BUILD)/11_eco.def $(BUILD)/rules.tcl
 	python3 checks/floorplan_check.py --def $(BUILD)/11_eco.def --plan $(BUILD)/floorplan_plan.json \
 	    --settings flow/settings.mk --rules $(BUILD)/rules.tcl --platform $(PLATFORM) --scan-only
 
-# The routed layout timed under the functional constraints of REACH_SDC, by
-# default its own grade's: its shortest period and its failing registers
-REACH_SDC  ?= constraints/$(CONFIG)_func.sdc
+# The routed layout timed under the functional constraints, by default its
+# own grade's (MOU_GRADE=900 on the 800 MHz layout times it against the
+# grade's budgets): its shortest period and its failing registers
+REACH_SDC  ?= constraints/$(DESIGN)_func.sdc
 REACH_DATA := $(CURDIR)/$(BUILD)/11_eco
 REACH_OUT  := $(CURDIR)/$(BUILD)/reports/period_reach.tsv
 

@@ -2,12 +2,14 @@
 # mou_flow.sdc             Layout constraints, scan control left free
 # ==============================================================================
 
+source [file join [file dirname [info script]] mou_grade.sdc]
+
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk      -period 1250  [get_ports clk]
-create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
+create_clock -name clk      -period $clk_period [get_ports clk]
+create_clock -name apb_pclk -period 10000       [get_ports apb_pclk]
 
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
@@ -52,10 +54,10 @@ set apb  [at_mean_arrival apb_pclk]
 # ------------------------------------------------------------------------------
 
 set command_in [get_ports {cmd_valid cmd_data[*]}]
-set_input_delay  {*}$core -max 500 $command_in
-set_input_delay  {*}$core -min 0   $command_in
-set_output_delay {*}$core -max 440 [get_ports cmd_ready]
-set_output_delay {*}$core -min 0   [get_ports cmd_ready]
+set_input_delay  {*}$core -max $input_delay $command_in
+set_input_delay  {*}$core -min 0 $command_in
+set_output_delay {*}$core -max $output_delay [get_ports cmd_ready]
+set_output_delay {*}$core -min 0 [get_ports cmd_ready]
 
 # ------------------------------------------------------------------------------
 # clk: iss_* and cpl_* links
@@ -63,18 +65,18 @@ set_output_delay {*}$core -min 0   [get_ports cmd_ready]
 
 set link_in  [get_ports {iss_ready cpl_ready}]
 set link_out [get_ports {iss_valid iss_data[*] cpl_valid cpl_data[*]}]
-set_input_delay  {*}$core -max 500 $link_in
-set_input_delay  {*}$core -min 0   $link_in
-set_output_delay {*}$core -max 440 $link_out
-set_output_delay {*}$core -min 0   $link_out
+set_input_delay  {*}$core -max $input_delay $link_in
+set_input_delay  {*}$core -min 0 $link_in
+set_output_delay {*}$core -max $output_delay $link_out
+set_output_delay {*}$core -min 0 $link_out
 
 # ------------------------------------------------------------------------------
 # clk: acknowledgment lanes
 # ------------------------------------------------------------------------------
 
 set ack_in [get_ports {ack_valid[*] ack_tag[*]}]
-set_input_delay {*}$core -max 650 $ack_in
-set_input_delay {*}$core -min 0   $ack_in
+set_input_delay {*}$core -max $ack_delay $ack_in
+set_input_delay {*}$core -min 0 $ack_in
 
 # ------------------------------------------------------------------------------
 # apb_pclk: APB
@@ -94,21 +96,23 @@ set_output_delay {*}$apb -min 0    $apb_out
 # Chain 7 holds the apb_pclk registers, chains 0 to 6 the clk registers
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay  {*}$core -max 500 $core_scan_in
-set_input_delay  {*}$core -min 0   $core_scan_in
-set_output_delay {*}$core -max 440 $core_scan_out
-set_output_delay {*}$core -min 0   $core_scan_out
-set_input_delay  {*}$apb  -max 500 [get_ports {scan_in[7]}]
-set_input_delay  {*}$apb  -min 0   [get_ports {scan_in[7]}]
-set_output_delay {*}$apb  -max 440 [get_ports {scan_out[7]}]
-set_output_delay {*}$apb  -min 0   [get_ports {scan_out[7]}]
+set_input_delay  {*}$core -max $input_delay $core_scan_in
+set_input_delay  {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max $output_delay $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay  {*}$apb  -max $apb_scan_input [get_ports {scan_in[7]}]
+set_input_delay  {*}$apb  -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb  -max $apb_scan_output [get_ports {scan_out[7]}]
+set_output_delay {*}$apb  -min 0 [get_ports {scan_out[7]}]
 
-# The scan controls reach the registers of both clocks
+# The scan controls reach the registers of both clocks. Their APB-clock delay
+# is the core input budget, because at a 10 ns share the crossing bound from
+# apb_pclk to clk fails on the enable's paths into the core.
 set scan_control [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core -max 500 $scan_control
-set_input_delay {*}$core -min 0   $scan_control
-set_input_delay {*}$apb  -max 500 -add_delay $scan_control
-set_input_delay {*}$apb  -min 0   -add_delay $scan_control
+set_input_delay {*}$core -max $input_delay $scan_control
+set_input_delay {*}$core -min 0 $scan_control
+set_input_delay {*}$apb  -max $input_delay -add_delay $scan_control
+set_input_delay {*}$apb  -min 0 -add_delay $scan_control
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets
@@ -119,7 +123,7 @@ set_input_delay {*}$apb  -min 0   -add_delay $scan_control
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb  0 [get_ports apb_presetn]
 # Asynchronous reset inputs, each bounded to one core cycle into its synchronizer
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 # A reset edge may land anywhere in the cycle, so a hold check on it means nothing
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
@@ -128,10 +132,10 @@ set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 # ------------------------------------------------------------------------------
 
 # The request level and the held address and data enter the core through a synchronizer, within one core cycle
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 # The clocks are asynchronous, so hold across the crossing is not defined
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 # The acknowledge and ready levels and the read data return through synchronizers, within one core cycle
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 # The clocks are asynchronous, so hold across the crossing is not defined
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]

@@ -2,6 +2,8 @@
 # mou_shift.sdc            Scan shift mode at 100 MHz
 # ==============================================================================
 
+source [file join [file dirname [info script]] mou_grade.sdc]
+
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
@@ -89,7 +91,7 @@ set_input_delay {*}$apb  -min 0    -add_delay $scan_control
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb  0 [get_ports apb_presetn]
 # Asynchronous reset inputs, each bounded to one core cycle into its synchronizer
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 # A reset edge may land anywhere in the cycle, so a hold check on it means nothing
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
@@ -98,10 +100,10 @@ set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 # ------------------------------------------------------------------------------
 
 # Functional crossings stay bounded in shift, where both clocks run at 10 ns but are still unrelated
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 # The clocks are asynchronous, so hold across the crossing is not defined
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
 # Functional crossings stay bounded in shift, where both clocks run at 10 ns but are still unrelated
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
 # The clocks are asynchronous, so hold across the crossing is not defined
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]

@@ -2,9 +2,9 @@
 # grade.mk                 Speed grade, its build folder and settings
 # ==============================================================================
 
-# Empty for the 800 MHz block of release 1.0, 900 for the 900 MHz grade. A
-# grade has its own constraints, sign-off configuration and build folder, and
-# its layout settings override those of settings.mk.
+# Empty for the 800 MHz block, 900 for the 900 MHz grade. A grade has its own
+# sign-off configuration and build folder, and its period and port budgets in
+# the grade table of the constraints. The layout settings are shared.
 ifndef GRADE_MK
 GRADE_MK := 1
 
@@ -13,8 +13,6 @@ DESIGN ?= mou
 CONFIG := $(DESIGN)$(if $(GRADE),_$(GRADE))
 BUILD  ?= build/$(CONFIG)
 
-ifneq ($(GRADE),)
-include flow/settings_$(GRADE).mk
-endif
+export MOU_GRADE := $(if $(GRADE),$(GRADE),800)
 
 endif

@@ -107,9 +107,13 @@ export CTS_BUFFERS        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t
 export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE   = 24
 export CTS_MAX_SKEW       = 40
-export SRAM_CLOCK_LEVELS  = * 0
-# Empty for no split of register branches off shared port nets
-export PORT_CAPTURE_BUFFER =
+# The SRAM clock buffers are driven one tree level higher than the flops'
+# leaves, because their pins arrived 25 to 35 ps after the flops at 800 MHz
+# and the table's read paths into the lanes lost up to 65 ps at 900 MHz
+export SRAM_CLOCK_LEVELS  = * 1
+# Port-captured registers split off shared port nets before hold repair, so
+# that hold delay on the register branch stays off the cmd_ready path
+export PORT_CAPTURE_BUFFER = BUFx2_ASAP7_75t_L
 export PORT_CAPTURE_PORTS = cmd_* ack_* iss_ready cpl_ready
 # Extraction read hold about 9 ps worse than the router's estimate at FF on
 # SRAM address pins, so the repair aims 14 ps above zero. At 20 ps the tree

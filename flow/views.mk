@@ -19,7 +19,7 @@ VIEWS    ?= $(BUILD)/views
 # Settings
 # ------------------------------------------------------------------------------
 
-RELEASE                 ?= 1.0
+RELEASE                 ?= 1.2
 VIEW_CORNERS             = SS TT FF
 VIEW_MODES               = func shift
 MODEL_CORNERS_func       = SS TT FF
@@ -59,7 +59,8 @@ VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(VIEW_NAME)_$(mode).sdc)
 VIEW_MODELS   := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(MODEL_CORNERS_$(mode)),\
                    $(VIEWS)/$(VIEW_NAME)_$(mode)_$(corner).lib))
 MODEL_SDC_DIR := $(VIEWS)/model_sdc
-MODEL_SDCS    := $(foreach mode,$(VIEW_MODES),$(MODEL_SDC_DIR)/$(CONFIG)_$(mode).sdc)
+MODEL_SDCS    := $(foreach mode,$(VIEW_MODES),$(MODEL_SDC_DIR)/$(DESIGN)_$(mode).sdc)
+CONSTRAINTS   := $(foreach part,flow func shift grade,constraints/$(DESIGN)_$(part).sdc)
 MODEL_CHECK   := $(VIEWS)/model_check
 MODEL_REPORTS := $(patsubst $(VIEWS)/$(VIEW_NAME)_%.lib,$(MODEL_CHECK)/%.txt,$(VIEW_MODELS))
 CHECK_SDCS    := $(foreach mode,$(VIEW_MODES),$(MODEL_CHECK)/$(VIEW_NAME)_$(mode).sdc)
@@ -125,18 +126,18 @@ $(VIEW_SPEFS): $(VIEWS)/$(VIEW_NAME)_%.spef: $(STAMPS)/views_corner.sha
 
 # The models are written from a copy of the mode's constraints without
 # set_driving_cell, whose delay the model would add to every arc
-$(MODEL_SDCS) &: constraints/$(CONFIG)_func.sdc constraints/$(CONFIG)_shift.sdc constraints/$(CONFIG)_flow.sdc
+$(MODEL_SDCS) &: $(CONSTRAINTS)
 	@mkdir -p $(MODEL_SDC_DIR)
 	for file in $^; do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(MODEL_SDC_DIR)/$$(basename $$file); done
 	@if grep -n 'set_driving_cell' $(MODEL_SDC_DIR)/*.sdc; then echo "model constraints: set_driving_cell is left"; exit 1; fi
 
 $(STAMPS)/views_model.sha: $(STAMPS)/views_db.sha $(MODEL_SDCS) FORCE
-	$(call stamp,$(STAMPS)/views_db.sha $(MODEL_SDC_DIR)/*.sdc flow/libraries.tcl flow/views_model.tcl,VIEW_NAME)
+	$(call stamp,$(STAMPS)/views_db.sha $(MODEL_SDC_DIR)/*.sdc flow/libraries.tcl flow/views_model.tcl,VIEW_NAME MOU_GRADE)
 
 # The stem is MODE_CORNER
 $(VIEW_MODELS): $(VIEWS)/$(VIEW_NAME)_%.lib: $(STAMPS)/views_model.sha $(VIEW_SPEFS)
 	$(call stage,views_$*,VIEW_MODE=$(call model_mode,$*) VIEW_CORNER=$(call model_corner,$*) \
-	    VIEW_SDC=$(abspath $(MODEL_SDC_DIR))/$(CONFIG)_$(call model_mode,$*).sdc $(VIEW_ENV) $(TIMED) \
+	    VIEW_SDC=$(abspath $(MODEL_SDC_DIR))/$(DESIGN)_$(call model_mode,$*).sdc $(VIEW_ENV) $(TIMED) \
 	    $(call layout,flow/views_model.tcl))
 
 # ------------------------------------------------------------------------------
@@ -144,10 +145,10 @@ $(VIEW_MODELS): $(VIEWS)/$(VIEW_NAME)_%.lib: $(STAMPS)/views_model.sha $(VIEW_SP
 # ------------------------------------------------------------------------------
 
 $(STAMPS)/views_sdc.sha: $(STAMPS)/views_db.sha FORCE
-	$(call stamp,$(STAMPS)/views_db.sha constraints/$(CONFIG)_flow.sdc constraints/$(CONFIG)_func.sdc constraints/$(CONFIG)_shift.sdc flow/libraries.tcl flow/views_sdc.tcl,VIEW_NAME)
+	$(call stamp,$(STAMPS)/views_db.sha $(CONSTRAINTS) flow/libraries.tcl flow/views_sdc.tcl,VIEW_NAME MOU_GRADE)
 
 $(VIEW_SDCS): $(VIEWS)/$(VIEW_NAME)_%.sdc: $(STAMPS)/views_sdc.sha $(VIEWS)/$(VIEW_NAME)_SS.spef
-	$(call stage,views_sdc_$*,VIEW_MODE=$* VIEW_SDC=$(CURDIR)/constraints/$(CONFIG)_$*.sdc $(VIEW_ENV) $(TIMED) \
+	$(call stage,views_sdc_$*,VIEW_MODE=$* VIEW_SDC=$(CURDIR)/constraints/$(DESIGN)_$*.sdc $(VIEW_ENV) $(TIMED) \
 	    $(call layout,flow/views_sdc.tcl))
 
 # ------------------------------------------------------------------------------
@@ -193,7 +194,7 @@ clock-tree: $(CLOCK_REPORTS) $(VIEWS)/cell_counts.txt
 
 # $(call clock_check,CORNER,DATABASE,REPORT)
 clock_check = CLOCK_CORNER=$(1) CLOCK_DB=$(abspath $(2)) CLOCK_SPEF=$(abspath $(VIEWS)/$(VIEW_NAME)_$(1).spef) \
-              CLOCK_SDC=$(abspath $(MODEL_SDC_DIR))/$(CONFIG)_func.sdc CLOCK_REPORT=$(abspath $(3)) \
+              CLOCK_SDC=$(abspath $(MODEL_SDC_DIR))/$(DESIGN)_func.sdc CLOCK_REPORT=$(abspath $(3)) \
               CLOCK_INSERTION_MAX_PS=$(CLOCK_INSERTION_MAX_PS) CLOCK_SKEW_MAX_PS=$(CLOCK_SKEW_MAX_PS) \
               $(TIMED) $(call layout,checks/clock_arrivals.tcl)
 

@@ -204,11 +204,11 @@ needs   = ["build/mou/final/mou.v"]
 
 [[fault]]
 name    = "abstract_track_blocked"
-build   = "cp tests/cases/abstract_track_blocked.lef build/mou/views/mou_1.0.lef"
-command = """python3 checks/abstract_tracks.py --lef build/mou/views/mou_1.0.lef --rules build/mou/rules.tcl \
+build   = "cp tests/cases/abstract_track_blocked.lef build/mou/views/mou_1.2.lef"
+command = """python3 checks/abstract_tracks.py --lef build/mou/views/mou_1.2.lef --rules build/mou/rules.tcl \
              --platform $FLOW_HOME/platforms/asap7"""
 says    = "2 M7 rectangles cover a reserved track"
-needs   = ["build/mou/views/mou_1.0.lef"]
+needs   = ["build/mou/views/mou_1.2.lef"]
 
 # The clock cases edit the filled database in place, and the SS clock report
 # is then made again from it
@@ -217,18 +217,18 @@ name    = "sram_clock_delay"
 build   = """make --no-print-directory build/mou/cases/views/sram_clock_delay.odb && \
              mv build/mou/cases/views/sram_clock_delay.odb build/mou/12_fill.odb"""
 command = """rm -f build/mou/views/clock_tree_SS.txt && make --no-print-directory -o build/mou/12_fill.def \
-             -o build/mou/views/mou_1.0_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
+             -o build/mou/views/mou_1.2_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
 says    = "FAIL  clk skew"
-needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.0_SS.spef"]
+needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.2_SS.spef"]
 
 [[fault]]
 name    = "sram_clock_open"
 build   = """make --no-print-directory build/mou/cases/views/sram_clock_open.odb && \
              mv build/mou/cases/views/sram_clock_open.odb build/mou/12_fill.odb"""
 command = """rm -f build/mou/views/clock_tree_SS.txt && make --no-print-directory -o build/mou/12_fill.def \
-             -o build/mou/views/mou_1.0_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
+             -o build/mou/views/mou_1.2_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
 says    = "no arrival: u_table.g_ram[0].u_ram.u_macro/wclk"
-needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.0_SS.spef"]
+needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.2_SS.spef"]
 
 [[fault]]
 name    = "gate_enable_tied"
@@ -267,24 +267,24 @@ name    = "sram_clock_gated"
 build   = """make --no-print-directory build/mou/cases/views/sram_clock_gated.odb && \
              mv build/mou/cases/views/sram_clock_gated.odb build/mou/12_fill.odb"""
 command = """rm -f build/mou/views/clock_tree_SS.txt && make --no-print-directory -o build/mou/12_fill.def \
-             -o build/mou/views/mou_1.0_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
+             -o build/mou/views/mou_1.2_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
 says    = "sits behind a clock gate"
-needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.0_SS.spef"]
+needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.2_SS.spef"]
 
 [[fault]]
 name    = "sram_clock_foreign"
 build   = """make --no-print-directory build/mou/cases/views/sram_clock_foreign.odb && \
              mv build/mou/cases/views/sram_clock_foreign.odb build/mou/12_fill.odb"""
 command = """rm -f build/mou/views/clock_tree_SS.txt && make --no-print-directory -o build/mou/12_fill.def \
-             -o build/mou/views/mou_1.0_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
+             -o build/mou/views/mou_1.2_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
 says    = "is not on clk"
-needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.0_SS.spef"]
+needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.2_SS.spef"]
 
 [[fault]]
 name    = "model_arc_changed"
-build   = "sed -i -f tests/cases/model_arc_changed.sed build/mou/views/mou_1.0_func_SS.lib"
+build   = "sed -i -f tests/cases/model_arc_changed.sed build/mou/views/mou_1.2_func_SS.lib"
 command = """rm -f build/mou/views/model_check/func_SS.txt && make --no-print-directory -o build/mou/12_fill.def \
-             -o build/mou/views/mou_1.0_func_SS.lib -o build/mou/views/model_check/func_SS.block \
+             -o build/mou/views/mou_1.2_func_SS.lib -o build/mou/views/model_check/func_SS.block \
              build/mou/views/model_check/func_SS.txt THREADS=1"""
 says    = "model 0.00"
-needs   = ["build/mou/views/mou_1.0_func_SS.lib", "build/mou/views/model_check/func_SS.block"]
+needs   = ["build/mou/views/mou_1.2_func_SS.lib", "build/mou/views/model_check/func_SS.block"]

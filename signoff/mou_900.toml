@@ -24,11 +24,13 @@ gds   = "build/mou_900/final/mou.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/mou_900_func.sdc"]
+sdc  = ["constraints/mou_func.sdc"]
+vars = { MOU_GRADE = "900" }
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/mou_900_shift.sdc"]
+sdc  = ["constraints/mou_shift.sdc"]
+vars = { MOU_GRADE = "900" }
 
 # ------------------------------------------------------------------------------
 # Macros, with own models that overwrite rather than OR
@@ -177,7 +179,7 @@ needs   = ["build/mou_900/11_eco.def"]
 
 [[fault]]
 name    = "unmatched_name"
-build   = "grep '^set_' tests/cases/unmatched_name.sdc >> constraints/mou_900_flow.sdc"
+build   = "grep '^set_' tests/cases/unmatched_name.sdc >> constraints/mou_flow.sdc"
 command = "make --no-print-directory GRADE=900 -o build/mou_900/8_placed.def check-placed-design THREADS=1"
 says    = "an SDC name matched nothing"
 needs   = ["build/mou_900/8_placed.odb"]
@@ -204,11 +206,11 @@ needs   = ["build/mou_900/final/mou.v"]
 
 [[fault]]
 name    = "abstract_track_blocked"
-build   = "cp tests/cases/abstract_track_blocked.lef build/mou_900/views/mou_1.1_900.lef"
-command = """python3 checks/abstract_tracks.py --lef build/mou_900/views/mou_1.1_900.lef --rules build/mou_900/rules.tcl \
+build   = "cp tests/cases/abstract_track_blocked.lef build/mou_900/views/mou_1.2_900.lef"
+command = """python3 checks/abstract_tracks.py --lef build/mou_900/views/mou_1.2_900.lef --rules build/mou_900/rules.tcl \
              --platform $FLOW_HOME/platforms/asap7"""
 says    = "2 M7 rectangles cover a reserved track"
-needs   = ["build/mou_900/views/mou_1.1_900.lef"]
+needs   = ["build/mou_900/views/mou_1.2_900.lef"]
 
 # The clock cases edit the filled database in place, and the SS clock report
 # is then made again from it
@@ -217,18 +219,18 @@ name    = "sram_clock_delay"
 build   = """make --no-print-directory GRADE=900 build/mou_900/cases/views/sram_clock_delay.odb && \
              mv build/mou_900/cases/views/sram_clock_delay.odb build/mou_900/12_fill.odb"""
 command = """rm -f build/mou_900/views/clock_tree_SS.txt && make --no-print-directory GRADE=900 -o build/mou_900/12_fill.def \
-             -o build/mou_900/views/mou_1.1_900_SS.spef build/mou_900/views/clock_tree_SS.txt THREADS=1"""
+             -o build/mou_900/views/mou_1.2_900_SS.spef build/mou_900/views/clock_tree_SS.txt THREADS=1"""
 says    = "FAIL  clk skew"
-needs   = ["build/mou_900/12_fill.odb", "build/mou_900/views/mou_1.1_900_SS.spef"]
+needs   = ["build/mou_900/12_fill.odb", "build/mou_900/views/mou_1.2_900_SS.spef"]
 
 [[fault]]
 name    = "sram_clock_open"
 build   = """make --no-print-directory GRADE=900 build/mou_900/cases/views/sram_clock_open.odb && \
              mv build/mou_900/cases/views/sram_clock_open.odb build/mou_900/12_fill.odb"""
 command = """rm -f build/mou_900/views/clock_tree_SS.txt && make --no-print-directory GRADE=900 -o build/mou_900/12_fill.def \
-             -o build/mou_900/views/mou_1.1_900_SS.spef build/mou_900/views/clock_tree_SS.txt THREADS=1"""
+             -o build/mou_900/views/mou_1.2_900_SS.spef build/mou_900/views/clock_tree_SS.txt THREADS=1"""
 says    = "no arrival: u_table.g_ram[0].u_ram.u_macro/wclk"
-needs   = ["build/mou_900/12_fill.odb", "build/mou_900/views/mou_1.1_900_SS.spef"]
+needs   = ["build/mou_900/12_fill.odb", "build/mou_900/views/mou_1.2_900_SS.spef"]
 
 [[fault]]
 name    = "gate_enable_tied"
@@ -267,24 +269,24 @@ name    = "sram_clock_gated"
 build   = """make --no-print-directory GRADE=900 build/mou_900/cases/views/sram_clock_gated.odb && \
              mv build/mou_900/cases/views/sram_clock_gated.odb build/mou_900/12_fill.odb"""
 command = """rm -f build/mou_900/views/clock_tree_SS.txt && make --no-print-directory GRADE=900 -o build/mou_900/12_fill.def \
-             -o build/mou_900/views/mou_1.1_900_SS.spef build/mou_900/views/clock_tree_SS.txt THREADS=1"""
+             -o build/mou_900/views/mou_1.2_900_SS.spef build/mou_900/views/clock_tree_SS.txt THREADS=1"""
 says    = "sits behind a clock gate"
-needs   = ["build/mou_900/12_fill.odb", "build/mou_900/views/mou_1.1_900_SS.spef"]
+needs   = ["build/mou_900/12_fill.odb", "build/mou_900/views/mou_1.2_900_SS.spef"]
 
 [[fault]]
 name    = "sram_clock_foreign"
 build   = """make --no-print-directory GRADE=900 build/mou_900/cases/views/sram_clock_foreign.odb && \
              mv build/mou_900/cases/views/sram_clock_foreign.odb build/mou_900/12_fill.odb"""
 command = """rm -f build/mou_900/views/clock_tree_SS.txt && make --no-print-directory GRADE=900 -o build/mou_900/12_fill.def \
-             -o build/mou_900/views/mou_1.1_900_SS.spef build/mou_900/views/clock_tree_SS.txt THREADS=1"""
+             -o build/mou_900/views/mou_1.2_900_SS.spef build/mou_900/views/clock_tree_SS.txt THREADS=1"""
 says    = "is not on clk"
-needs   = ["build/mou_900/12_fill.odb", "build/mou_900/views/mou_1.1_900_SS.spef"]
+needs   = ["build/mou_900/12_fill.odb", "build/mou_900/views/mou_1.2_900_SS.spef"]
 
 [[fault]]
 name    = "model_arc_changed"
-build   = "sed -i -f tests/cases/model_arc_changed.sed build/mou_900/views/mou_1.1_900_func_SS.lib"
+build   = "sed -i -f tests/cases/model_arc_changed.sed build/mou_900/views/mou_1.2_900_func_SS.lib"
 command = """rm -f build/mou_900/views/model_check/func_SS.txt && make --no-print-directory GRADE=900 -o build/mou_900/12_fill.def \
-             -o build/mou_900/views/mou_1.1_900_func_SS.lib -o build/mou_900/views/model_check/func_SS.block \
+             -o build/mou_900/views/mou_1.2_900_func_SS.lib -o build/mou_900/views/model_check/func_SS.block \
              build/mou_900/views/model_check/func_SS.txt THREADS=1"""
 says    = "model 0.00"
-needs   = ["build/mou_900/views/mou_1.1_900_func_SS.lib", "build/mou_900/views/model_check/func_SS.block"]
+needs   = ["build/mou_900/views/mou_1.2_900_func_SS.lib", "build/mou_900/views/model_check/func_SS.block"]
