@@ -46,8 +46,7 @@ Area of the L                      51,643 um2
 The notch holds no cell and no wire of the block on any layer. In the
 routed layout it is covered by a placement blockage from its corner and by
 routing blockages on every layer from 0.1 um inside it. The hand-off views
-drop these blockages (section 11), so the abstract's outline is the full
-rectangle and the notch shows only as a region without obstructions.
+drop these blockages and carry the L as their outline instead (section 11).
 
 3 Pins
 ======
@@ -339,10 +338,11 @@ them is kept in the repository.
 ==============================  ==================================================================
 View                            Contents
 ==============================  ==================================================================
-``mou_1.0.gds``                 copy of the merged GDS
+``mou_1.0.gds``                 merged GDS, with the L as its boundary
 ``mou_1.0.lef``                 abstract, with every reserved M7 track cut out of the M7
-                                obstructions and checked to be clear
-``mou_1.0.def``                 layout
+                                obstructions and checked to be clear, and the L on the
+                                OVERLAP layer
+``mou_1.0.def``                 layout, with the L as its die area
 ``mou_1.0.v``                   netlist
 ``mou_1.0_*.spef``              extracted parasitics at SS, TT and FF
 ``mou_1.0_*.sdc``               constraints of the func and shift modes, with propagated clocks
@@ -365,6 +365,56 @@ SDC                             nothing, and its port budgets refer to the regis
 Liberty                         driving cells, exceptions with ``-through`` or ``-to``, and the
                                 latency-free bound on the resets
 ==============================  ==================================================================
+
+The outline of section 2 is carried by the views below. ``make views``
+reads it back from each of them and fails if it differs from the floorplan
+settings. The netlist, SPEF, SDC and Liberty views hold no geometry, so the
+chip takes the outline from the LEF, DEF or GDS.
+
+==============================  ==================================================================
+View                            Outline
+==============================  ==================================================================
+DEF                             ``DIEAREA`` of six points, clockwise from the origin
+GDS                             L-shaped polygon in the top cell, on the kit's boundary layer
+                                (100/0) and on the die-area layer of the GDS merge (235/0)
+LEF                             ``SIZE`` of the bounding rectangle, and two rectangles on the
+                                OVERLAP layer, last among the obstructions, which together
+                                cover exactly the L
+==============================  ==================================================================
+
+The readers below were tried on these shapes.
+
+==============================  ==================================================================
+Reader                          Result
+==============================  ==================================================================
+OpenROAD ``read_def``           takes the six points as a polygonal die and writes them back
+KLayout DEF reader (GDS merge)  takes the six points and draws the L on 235/0
+Kit's KLayout DRC deck          reads neither 100/0 nor 235/0, and reports nothing for the L
+OpenROAD ``read_lef``, with     keeps both OVERLAP rectangles beside the other obstructions
+OVERLAP in the technology LEF
+OpenROAD ``read_lef``, without  warns of an undefined layer and drops the OVERLAP rectangles,
+                                together with every obstruction that follows them in the same
+                                OBS section
+==============================  ==================================================================
+
+The kit's technology LEF has its OVERLAP layer commented out. A layer
+defined in the block's own LEF is not taken either, because that file is
+read as a cell library. The chip's technology LEF must therefore define the
+layer, as below.
+
+.. code-block:: text
+
+   LAYER OVERLAP
+     TYPE OVERLAP ;
+   END OVERLAP
+
+Without that layer the abstract reads as the full rectangle, with its other
+obstructions intact. A reader that takes only the ``SIZE`` of the LEF, or the
+bounding box of the GDS cell, sees the full rectangle too. In either case
+the chip must place the transmit scheduler in the notch by the coordinates
+of section 2 and waive the overlap that its checks then report between the
+two blocks. The GDS also keeps the merge's placement blockage over the
+notch, a rectangle on layer 31/0, which the kit's layer map does not name.
 
 Each model is written in a session of its own from a copy of the mode's
 constraints without ``set_driving_cell``, whose delay would otherwise enter

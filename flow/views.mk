@@ -13,7 +13,7 @@ LOGS     ?= $(CURDIR)/$(BUILD)/logs
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 VIEWS    ?= $(BUILD)/views
 
-.PHONY: views clock-tree check-models check-cases-views check-clock-case check-model-case
+.PHONY: views check-outline clock-tree check-models check-cases-views check-clock-case check-model-case
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -53,6 +53,7 @@ VIEW_DB       := $(BUILD)/12_fill.odb
 VIEW_GDS      := $(VIEWS)/$(VIEW_NAME).gds
 VIEW_LEF      := $(VIEWS)/$(VIEW_NAME).lef
 VIEW_DEF      := $(VIEWS)/$(VIEW_NAME).def
+RAW_DEF       := $(VIEWS)/$(VIEW_NAME)_raw.def
 VIEW_NETLIST  := $(VIEWS)/$(VIEW_NAME).v
 VIEW_SPEFS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_NAME)_$(corner).spef)
 VIEW_SDCS     := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(VIEW_NAME)_$(mode).sdc)
@@ -66,6 +67,7 @@ MODEL_REPORTS := $(patsubst $(VIEWS)/$(VIEW_NAME)_%.lib,$(MODEL_CHECK)/%.txt,$(V
 CHECK_SDCS    := $(foreach mode,$(VIEW_MODES),$(MODEL_CHECK)/$(VIEW_NAME)_$(mode).sdc)
 CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(VIEWS)/clock_tree_$(corner).txt)
 CASES         := $(BUILD)/cases/views
+KIT_LAYERS    := $(PLATFORM)/KLayout/asap7.lyt
 
 VIEW_ENV := VIEWS=$(abspath $(VIEWS)) VIEW_NAME=$(VIEW_NAME)
 TIMED    := /usr/bin/time -f 'resources: %e s wall, %M kB peak'
@@ -74,7 +76,7 @@ TIMED    := /usr/bin/time -f 'resources: %e s wall, %M kB peak'
 model_mode   = $(firstword $(subst _, ,$(1)))
 model_corner = $(lastword $(subst _, ,$(1)))
 
-views: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_DEF) $(VIEW_NETLIST) $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEW_SDCS)
+views: $(VIEW_GDS) $(VIEW_LEF) $(VIEW_DEF) $(VIEW_NETLIST) $(VIEW_MODELS) $(VIEW_SPEFS) $(VIEW_SDCS) check-outline
 	@grep -H '^resources' $(LOGS)/views_*.log
 
 # ------------------------------------------------------------------------------
@@ -90,9 +92,9 @@ $(STAMPS)/views_db.sha: $(BUILD)/12_fill.def FORCE
 # GDS
 # ------------------------------------------------------------------------------
 
-$(VIEW_GDS): $(BUILD)/final/$(DESIGN).gds
+$(VIEW_GDS): $(BUILD)/final/$(DESIGN).gds $(STAMPS)/views_outline.sha
 	@mkdir -p $(@D)
-	cp $< $@
+	python3 flow/mark_outline.py gds --settings flow/settings.mk --layer-map $(KIT_LAYERS) --input $< --out $@
 
 # ------------------------------------------------------------------------------
 # Abstract, DEF and netlist
@@ -101,13 +103,31 @@ $(VIEW_GDS): $(BUILD)/final/$(DESIGN).gds
 $(STAMPS)/views_layout.sha: $(STAMPS)/views_db.sha FORCE
 	$(call stamp,$(STAMPS)/views_db.sha flow/libraries.tcl flow/views_layout.tcl,FILL_CELLS TAP_CELL VIEW_NAME)
 
-$(VIEWS)/$(VIEW_NAME)_raw.lef $(VIEW_DEF) $(VIEW_NETLIST) &: $(STAMPS)/views_layout.sha
+$(VIEWS)/$(VIEW_NAME)_raw.lef $(RAW_DEF) $(VIEW_NETLIST) &: $(STAMPS)/views_layout.sha
 	@mkdir -p $(VIEWS)
 	$(call stage,views_layout,$(VIEW_ENV) $(TIMED) $(call layout,flow/views_layout.tcl))
 
-$(VIEW_LEF): $(VIEWS)/$(VIEW_NAME)_raw.lef $(BUILD)/rules.tcl flow/open_reserved_tracks.py checks/abstract_tracks.py
+$(VIEW_LEF): $(VIEWS)/$(VIEW_NAME)_raw.lef $(BUILD)/rules.tcl flow/open_reserved_tracks.py checks/abstract_tracks.py \
+             $(STAMPS)/views_outline.sha
 	python3 flow/open_reserved_tracks.py --lef $< --rules $(BUILD)/rules.tcl --platform $(PLATFORM) --out $@
+	python3 flow/mark_outline.py lef --settings flow/settings.mk --input $@ --out $@
 	python3 checks/abstract_tracks.py --lef $@ --rules $(BUILD)/rules.tcl --platform $(PLATFORM)
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The database and its DEF hold only the bounding rectangle of the die, so
+# the notch is cut from the views' outlines here
+$(STAMPS)/views_outline.sha: FORCE
+	$(call stamp,flow/mark_outline.py checks/view_outline.py,DIE_AREA CORE_AREA NOTCH_AREA)
+
+$(VIEW_DEF): $(RAW_DEF) $(STAMPS)/views_outline.sha
+	python3 flow/mark_outline.py def --settings flow/settings.mk --input $< --out $@
+
+check-outline: $(VIEW_DEF) $(VIEW_GDS) $(VIEW_LEF)
+	python3 checks/view_outline.py --settings flow/settings.mk --layer-map $(KIT_LAYERS) \
+	    --def $(VIEW_DEF) --gds $(VIEW_GDS) --lef $(VIEW_LEF)
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -214,7 +234,7 @@ $(VIEWS)/cell_counts.txt: $(VIEW_NETLIST) checks/cell_counts.py
 # Own checks on bad inputs
 # ------------------------------------------------------------------------------
 
-check-cases-views: $(BUILD)/rules.tcl $(VIEWS)/$(VIEW_NAME)_SS.spef
+check-cases-views: $(BUILD)/rules.tcl $(VIEWS)/$(VIEW_NAME)_SS.spef $(BUILD)/final/$(DESIGN).gds
 	BUILD=$(BUILD) bash tests/cases/run_view_cases.sh
 
 # One model case: tests/cases/CASE.sed edits a copy of the functional model at

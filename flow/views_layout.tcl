@@ -36,7 +36,9 @@ puts "views: [llength $obstructions] routing obstructions and [llength $blockage
 # neighbouring tracks reach over them, so the tracks are opened afterwards
 write_abstract_lef $views/${name}_raw.lef
 
-write_def $views/$name.def
+# The database's die area is the bounding rectangle, so the notch is cut
+# from the DEF afterwards
+write_def $views/${name}_raw.def
 
 # Fillers and taps hold no logic and are left out of the netlist
 write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $views/$name.v

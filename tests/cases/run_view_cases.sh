@@ -33,6 +33,17 @@ expect() {
 expect abstract_track_blocked "2 M7 rectangles cover a reserved track" python3 checks/abstract_tracks.py \
     --lef tests/cases/abstract_track_blocked.lef --rules "$build/rules.tcl" --platform "$platform"
 
+# Outlines that keep the notch, or hide the abstract's obstructions from a
+# chip reader without the OVERLAP layer
+outline_check="python3 checks/view_outline.py --settings flow/settings.mk --layer-map $platform/KLayout/asap7.lyt"
+expect outline_rectangle "FAIL DEF DIEAREA of 2 points differs from the outline of the settings" \
+    $outline_check --def tests/cases/outline_rectangle.def
+expect overlap_over_notch "FAIL LEF OVERLAP obstruction \(1 shape\) differs .* within \(160.596 107.190\)" \
+    $outline_check --lef tests/cases/overlap_over_notch.lef
+expect overlap_first "LAYER M1 follows OVERLAP" $outline_check --lef tests/cases/overlap_first.lef
+expect outline_gds_unmarked "FAIL GDS BOUNDARY layer 100/0 \(0 shapes\) is missing" \
+    $outline_check --gds "$build/final/mou.gds"
+
 # SRAM clock pin behind a delay chain, and a write clock left open
 expect sram_clock_delay "FAIL  clk skew [0-9.]+ ps is over" $views_make check-clock-case CASE=sram_clock_delay
 expect sram_clock_open "no arrival: u_table.g_ram\[0\].u_ram.u_macro/wclk" \
