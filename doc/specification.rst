@@ -429,6 +429,99 @@ fourth M7 track blocked for signals. The M7 supply straps stand midway
 between two reserved tracks, and the power-grid stage stops if any supply
 shape reaches a reserved track.
 
+7.1 Spare cells
+---------------
+
+Both grades carry spare cells, so that a functional change after tape-out
+can be made in metal only, with the base layers of the released layout
+unchanged. The spares stand in islands, which the flow places by query
+after global placement and fixes before the chains are stitched.
+
+The mix of an island follows the gate profile of the synthesized netlist
+(101,465 cells). Its cells are counted by family below. Each family gets
+its share of 24 cells, rounded, and a family above 1% of the netlist gets
+at least one. Each family is represented by its most frequent function,
+at drive 2 so that a spare can drive the wire to the logic it joins, and
+the flops by the netlist's own scan flop.
+
+======================  ========  =======  ==========  ======================
+Family                  Cells     Share    Per island  Spare cell
+======================  ========  =======  ==========  ======================
+Flops                   30,972    30.5%    7           ``SDFHx1``
+Inverters, buffers      15,313    15.1%    4           ``INVx2``
+And-or (AO, AOI)        15,355    15.1%    4           ``AO32x2``
+Or-and (OA, OAI)        16,881    16.6%    4           ``OA332x2``
+And, nand               11,396    11.2%    3           ``AND2x2``
+Or, nor                 7,469     7.4%     2           ``OR2x2``
+Exclusive or            1,131     1.1%     1           ``XOR2x2``
+Clock gates             2,124     2.1%     none
+Adders, majority        820       0.8%     none
+======================  ========  =======  ==========  ======================
+
+A clock gate is left out, because a spare gate would have to sit in the
+clock tree. A change that needs a new enable puts a spare AO32 in front of
+a flop's D pin as a hold multiplexer instead. Every island also holds one
+``TIEHIx1`` with its output open, for a change that needs a constant one.
+
+The islands are spaced by the wire that a change can take at SS. A change
+that puts a spare gate into an existing path adds the gate and a detour
+of length d to the island and back. With the kit's signal-wire estimate
+(32.3 ohm and 0.173 fF per um) and a drive of 2.6 ps per fF on both
+wires, the detour costs 0.9 d + 0.0056 d squared ps (d in um), and the
+gate about 35 ps. The path must keep its slack after a 5% late derate and
+10% for the slower edges. In the routed layouts of runs 16 and 19, 99% of
+the endpoints at SS have more than 164.9 ps (800 MHz) and 128.1 ps
+(900 MHz) of setup slack. At 128 ps the detour may reach d = 61 um, so
+every point of the placement region of both arms must lie within 60 um
+(Manhattan) of the centre of an island.
+
+The islands are placed in two steps. Each unit first gets one island at
+the median of its cells' places after global placement, moved to the
+nearest place where the island fits. That gives the islands below, 28 in
+all.
+
+================  =============================  ==========================
+Islands           Units                          Where they fall
+================  =============================  ==========================
+``bank0`` to      counter banks 0 to 15          beside their SRAMs on both
+``bank15``                                       arms
+``lane0`` to      acknowledgment lanes           by the south pins
+``lane3``
+``crossbar``      crossbar                       by the south pins
+``table``         outstanding-operation table    south centre
+``scoreboard``    wakeup scoreboard              around the inner corner
+``completion``    completion queue               by the notch
+``classifier``    classifier                     by the north pins
+``registers``     registers and APB bridge       by the west pins
+``descriptors``   held-descriptor store          west edge
+``issue``         issue queue                    by the notch
+================  =============================  ==========================
+
+Cover islands (``cover0`` and up) are then added at the point of the
+placement region farthest from every island, until no point is more than
+60 um from one.
+
+The cells of an island stand fixed on legal sites, with one free site on
+each side of every spare, which meets the padding rule for the flops and
+the cells with four or more signal pins. Every input of a spare gate and
+the D pin of a spare flop is tied low through a ``TIELOx1`` of its own in
+the same island, and every output is left open. One island thus has 25
+spares, 1 ``TIEHIx1`` and 25 tie cells, 51 cells and 5.74 um2 in all.
+
+The spare flops hang on the ungated core clock, so the clock tree builder
+balances them with the other flops, and a change that uses one rewires
+only its D and QN pins. They also stand in the scan chains like every
+other flop, so the full-scan target still covers every flop and a spare
+is tested before it is used. Their clock pins add to the tree's load and
+power, and their chain order follows the stitching by location.
+
+A spare is named ``spare_ISLAND_FUNCTION_K`` (for example
+``spare_bank3_ao32_1``), with the function in lower case (``sdfh``,
+``inv``, ``ao32``, ``oa332``, ``and2``, ``or2``, ``xor2``, ``tiehi``).
+Its tie cell is ``spare_ISLAND_tielo_K`` and the tie net
+``spare_ISLAND_FUNCTION_K_low``. A change script finds the nearest free
+spare of a function by name and place.
+
 8 Timing
 ========
 
