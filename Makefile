@@ -152,8 +152,16 @@ $(STAMPS)/global.sha: $(BUILD)/4_scan.def FORCE
 $(BUILD)/5_global.def: $(STAMPS)/global.sha
 	$(call stage,5_global,$(call layout,flow/place_global.tcl))
 
-$(STAMPS)/stitch.sha: $(BUILD)/5_global.def FORCE
-	$(call stamp,$(BUILD)/5_global.def $(LAYOUT_INPUTS) flow/scan_stitch.tcl,SCAN_CHAINS SCAN_APB_CHAIN SCAN_APB_CLOCK SCAN_SYNC_STAGE0)
+SPARE_SETTINGS := SPARE_MIX SPARE_TIE SPARE_DISTANCE PADDING_SITES
+
+$(STAMPS)/spares.sha: $(BUILD)/5_global.def FORCE
+	$(call stamp,$(BUILD)/5_global.def $(LAYOUT_INPUTS) flow/spares.tcl,$(SPARE_SETTINGS))
+
+$(BUILD)/5_spares.def: $(STAMPS)/spares.sha
+	$(call stage,5_spares,$(call layout,flow/spares.tcl))
+
+$(STAMPS)/stitch.sha: $(BUILD)/5_spares.def FORCE
+	$(call stamp,$(BUILD)/5_spares.def $(LAYOUT_INPUTS) flow/scan_stitch.tcl,SCAN_CHAINS SCAN_APB_CHAIN SCAN_APB_CLOCK SCAN_SYNC_STAGE0)
 
 $(BUILD)/6_stitched.def: $(STAMPS)/stitch.sha
 	$(call stage,6_stitched,$(call layout,flow/scan_stitch.tcl))

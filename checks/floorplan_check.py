@@ -31,6 +31,13 @@ INVERTERS = ("INV", "CKINV")
 BUFFERS = ("BUF", "HB")
 TIE = 1e-3
 
+# Spare-cell islands, one on each unit, then cover islands
+UNIT_ISLANDS = ([f"bank{k}" for k in range(16)] + [f"lane{k}" for k in range(4)]
+                + ["crossbar", "table", "scoreboard", "completion", "classifier", "registers", "descriptors", "issue"])
+SPARE_NAME = re.compile(r"^spare_([a-z]+\d*)_([a-z0-9]+)_(\d+)$")
+SAMPLE_STEP = 2.0
+SHOWN_FAULTS = 20
+
 
 class Report:
     def __init__(self):
@@ -331,6 +338,120 @@ def check_padding(report, layout, masters, padded, s):
                 else f"{len(crowded)} listed cells without their padding, such as {crowded[0]}")
 
 
+def spare_function(master):
+    match = re.match(r"^([A-Z0-9]+?)x\d", master)
+    return match.group(1).lower() if match else None
+
+
+def check_spares(report, layout, masters, netlist, plan, s):
+    mix = {}
+    for entry in s["spare_mix"].split():
+        master, count = entry.split(":")
+        mix[master] = int(count)
+    tie = s["spare_tie"]
+    faults = []
+
+    def direction(comp, pin):
+        master = layout.components.get(comp, {}).get("master")
+        return masters[master]["pins"].get(pin) if master in masters else None
+
+    islands = {}
+    for name, c in layout.components.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            islands.setdefault(match.group(1), []).append((name, match.group(2), c))
+    for island in UNIT_ISLANDS:
+        if island not in islands:
+            faults.append(f"no island {island}")
+    for island in islands:
+        if island not in UNIT_ISLANDS and not re.fullmatch(r"cover\d+", island):
+            faults.append(f"island {island} belongs to no unit and is not a cover island")
+
+    for island, cells in sorted(islands.items()):
+        counts = {}
+        tied = 0
+        for name, function, c in cells:
+            counts[c["master"]] = counts.get(c["master"], 0) + 1
+            if function != spare_function(c["master"]):
+                faults.append(f"{name} is a {c['master']}")
+            if c["status"] != "FIXED":
+                faults.append(f"{name} is {c['status']}, not FIXED")
+            pins = masters[c["master"]]["pins"]
+            if c["master"] == tie:
+                continue
+            clocked = "CLK" in pins
+            inputs = ["D"] if clocked else [pin for pin, way in pins.items() if way == "INPUT"]
+            outputs = [] if clocked else [pin for pin, way in pins.items() if way == "OUTPUT"]
+            tied += bool(inputs)
+            nets = set()
+            for pin in inputs:
+                net = netlist.net_of.get((name, pin))
+                terms = layout.nets.get(net, [])
+                drivers = [comp for comp, driver in terms if comp == "PIN" or direction(comp, driver) == "OUTPUT"]
+                ties = [comp for comp in drivers
+                        if comp.startswith(f"spare_{island}_tielo_") and layout.components[comp]["master"] == tie]
+                if net is None or len(drivers) != 1 or len(ties) != 1:
+                    faults.append(f"{name}/{pin} is not tied low by a {tie} of island {island}")
+                elif any(comp not in (name, ties[0]) for comp, _ in terms):
+                    faults.append(f"{name}/{pin} shares its tie {ties[0]} with other cells")
+                if net is not None:
+                    nets.add(net)
+            if len(nets) > 1:
+                faults.append(f"{name} has its inputs on {len(nets)} tie nets")
+            for pin in outputs:
+                if len(layout.nets.get(netlist.net_of.get((name, pin)), [])) > 1:
+                    faults.append(f"{name}/{pin} drives a net")
+            if clocked and netlist.source(name, "CLK")[0] != "clk":
+                faults.append(f"{name}/CLK is not on the clk tree")
+        for master, count in sorted(mix.items()):
+            if counts.get(master, 0) != count:
+                faults.append(f"island {island} has {counts.get(master, 0)} {master}, the mix has {count}")
+        if counts.get(tie, 0) != tied:
+            faults.append(f"island {island} has {counts.get(tie, 0)} {tie} for {tied} tied spares")
+        extra = set(counts) - set(mix) - {tie}
+        if extra:
+            faults.append(f"island {island} holds {', '.join(sorted(extra))}, which the mix does not name")
+
+    # Placement region sampled as the spare stage samples it
+    centres = []
+    for cells in islands.values():
+        boxes = [box_of(c, masters) for _, _, c in cells if c["x"] is not None]
+        if boxes:
+            centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                            (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+    halo = s["macro_halo"]
+    keepouts = [(b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo)
+                for b in (box_of(c, masters) for c in layout.components.values()
+                          if masters[c["master"]]["class"].startswith("BLOCK"))]
+    core, notch = plan["core"], plan["notch"]
+    largest = 0.0
+    columns = int((core[2] - core[0]) / SAMPLE_STEP + 1)
+    rows = int((core[3] - core[1]) / SAMPLE_STEP + 1)
+    for i in range(columns):
+        x = core[0] + SAMPLE_STEP / 2 + i * SAMPLE_STEP
+        for j in range(rows):
+            y = core[1] + SAMPLE_STEP / 2 + j * SAMPLE_STEP
+            if x >= core[2] or y >= core[3] or (x >= notch[0] and y >= notch[1]):
+                continue
+            if any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in keepouts):
+                continue
+            nearest = min((abs(x - cx) + abs(y - cy) for cx, cy in centres), default=float("inf"))
+            largest = max(largest, nearest)
+    limit = s["spare_distance"]
+    if largest > limit:
+        faults.append(f"a point of the placement region lies {largest:.1f} um from the nearest island centre")
+
+    for fault in faults[:SHOWN_FAULTS]:
+        report.item("spare cells", False, fault)
+    if len(faults) > SHOWN_FAULTS:
+        report.item("spare cells", False, f"{len(faults) - SHOWN_FAULTS} more faults")
+    cells = sum(len(c) for c in islands.values())
+    cover = sum(1 for island in islands if island.startswith("cover"))
+    report.item("spare cells", not faults,
+                f"{len(islands)} islands ({len(islands) - cover} on units, {cover} cover), {cells} cells, "
+                f"largest distance {largest:.1f} um of {limit:.0f}")
+
+
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
@@ -363,6 +484,7 @@ def main():
         check_scan(report, layout, netlist, s)
         check_layers(report, layout, rules, s)
         check_padding(report, layout, masters, padded, s)
+        check_spares(report, layout, masters, netlist, plan, s)
     if report.failed:
         sys.exit(f"floorplan check: {report.failed} items failed")
     print("floorplan check: all items passed")

@@ -501,9 +501,11 @@ Cover islands (``cover0`` and up) are then added at the point of the
 placement region farthest from every island, until no point is more than
 60 um from one.
 
-The cells of an island stand fixed on legal sites, with one free site on
-each side of every spare, which meets the padding rule for the flops and
-the cells with four or more signal pins. Every input of a spare gate and
+The cells of an island stand fixed on legal sites, with one free site of
+its own on each side of every spare, so two neighbours stand two sites
+apart. That meets the padding rule for the flops and the cells with four or
+more signal pins, and the legalizer, which counts a padded cell's padding
+against its neighbour's, accepts it. Every input of a spare gate and
 the D pin of a spare flop is tied low through a ``TIELOx1`` of its own in
 the same island, and every output is left open. One island thus has 25
 spares, 1 ``TIEHIx1`` and 25 tie cells, 51 cells and 5.74 um2 in all.

@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/libraries.tcl
 set results $::env(RESULTS)
 set_thread_count $::env(THREADS)
 
-read_db $results/5_global.odb
+read_db $results/5_spares.odb
 read_sdc $::env(SDC)
 
 set block [ord::get_db_block]
@@ -110,6 +110,8 @@ proc output_net {inst pin} {
     return $net
 }
 
+# Flops added after the swap, such as the spares, come with an open scan enable
+set scan_enable [$block findNet scan_en]
 set report [open $results/scan_chains.txt w]
 puts $report [format "%-6s %-9s %7s  %-40s %s" chain clock length first last]
 for {set k 0} {$k < $scan_chains} {incr k} {
@@ -127,6 +129,7 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     foreach flop $chain {
         set inst [lindex $flop 0]
         [$inst findITerm SI] connect $net
+        if {[[$inst findITerm SE] getNet] eq "NULL"} { [$inst findITerm SE] connect $scan_enable }
         set net [output_net $inst QN]
     }
 
@@ -147,9 +150,9 @@ for {set k 0} {$k < $scan_chains} {incr k} {
         [[lindex $chain 0 0] getName] [[lindex $chain end 0] getName]]
 }
 
-# Tie cells left with no load
+# Tie cells left with no load, other than the spares
 foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set used 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]

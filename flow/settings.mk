@@ -100,6 +100,16 @@ export PLACED_WNS_TARGET  = -62
 export QUARTER_TOLERANCE  = 0.05
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# One island of spares per unit and more until every point of the placement
+# region is within SPARE_DISTANCE (um, Manhattan) of an island centre
+export SPARE_MIX          = SDFHx1_ASAP7_75t_L:7 INVx2_ASAP7_75t_L:4 AO32x2_ASAP7_75t_L:4 OA332x2_ASAP7_75t_L:4 AND2x2_ASAP7_75t_L:3 OR2x2_ASAP7_75t_L:2 XOR2x2_ASAP7_75t_L:1 TIEHIx1_ASAP7_75t_L:1
+export SPARE_TIE          = TIELOx1_ASAP7_75t_L
+export SPARE_DISTANCE     = 60
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 

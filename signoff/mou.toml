@@ -131,6 +131,13 @@ command = "make --no-print-directory -o build/mou/placed.def ci-floorplan-check 
 says    = "FAIL  scan chains"
 needs   = ["build/mou/placed.def"]
 
+[[fault]]
+name    = "spare_input_open"
+build   = "sed -i -f tests/cases/spare_input_open.sed build/mou/placed.def"
+command = "make --no-print-directory -o build/mou/placed.def ci-floorplan-check THREADS=1"
+says    = "spare_lane2_oa332_3/C1 is not tied low"
+needs   = ["build/mou/placed.def"]
+
 # The crowded layout is far too small for the floorplan check, so the quarter
 # check is run alone
 [[fault]]

@@ -43,6 +43,7 @@ floorplan_case pin_on_wrong_edge   "FAIL  pin sides"
 floorplan_case chain_cut           "FAIL  scan chains"
 floorplan_case gate_enable_tied    "FAIL  scan enable"
 floorplan_case sync_stage0_ends    "starts or ends on synchronizer stage"
+floorplan_case spare_input_open    "FAIL  spare cells +spare_lane2_oa332_3/C1 is not tied low"
 
 # Starting utilization of the pinned outline, on an edited copy of the plan
 sed -f tests/cases/outline_too_small.sed "$build/floorplan_plan.json" > "$scratch/outline_too_small.json"
