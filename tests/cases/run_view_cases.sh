@@ -44,6 +44,32 @@ expect overlap_first "LAYER M1 follows OVERLAP" $outline_check --lef tests/cases
 expect outline_gds_unmarked "FAIL GDS BOUNDARY layer 100/0 \(0 shapes\) is missing" \
     $outline_check --gds "$build/final/mou.gds"
 
+# Layout in the notch: an M2 obstruction of the abstract, an M3 wire of the
+# DEF, and an M2 box added to the merged GDS before its outline is marked
+expect obstruction_in_notch "FAIL LEF obstruction_in_notch.lef M2: 1 shape in the notch" \
+    $outline_check --lef tests/cases/obstruction_in_notch.lef
+expect wire_in_notch "FAIL DEF wire_in_notch.def M3: 1 shape in the notch" \
+    $outline_check --def tests/cases/wire_in_notch.def
+
+python3 - "$build/final/mou.gds" "$scratch/box_in_notch_raw.gds" <<'EOF'
+import sys
+import klayout.db as db
+
+layout = db.Layout()
+layout.read(sys.argv[1])
+layout.top_cells()[0].shapes(layout.layer(20, 0)).insert(db.DBox(240.0, 160.0, 240.4, 160.018))
+layout.write(sys.argv[2])
+EOF
+if python3 flow/mark_outline.py gds --settings flow/settings.mk --layer-map "$platform/KLayout/asap7.lyt" \
+       --input "$scratch/box_in_notch_raw.gds" --out "$scratch/box_in_notch.gds" > "$scratch/box_in_notch_mark.log" 2>&1; then
+    expect box_in_notch "FAIL GDS box_in_notch.gds M2 20/0: [0-9]+ shapes? in the notch, for example \(240.000 160.000\) to \(240.400 160.018\)" \
+        $outline_check --gds "$scratch/box_in_notch.gds"
+else
+    echo "case box_in_notch: the GDS with the box was not made (see $scratch/box_in_notch_mark.log)"
+    failures=$((failures + 1))
+fi
+rm -f "$scratch"/box_in_notch*.gds
+
 # SRAM clock pin behind a delay chain, and a write clock left open
 expect sram_clock_delay "FAIL  clk skew [0-9.]+ ps is over" $views_make check-clock-case CASE=sram_clock_delay
 expect sram_clock_open "no arrival: u_table.g_ram\[0\].u_ram.u_macro/wclk" \
