@@ -376,8 +376,11 @@ def compare(args):
                         table = timing.sub(f"cell_{data}")
                         if not table:
                             continue
+                        # The output pin's own capacitance is the block's wire to
+                        # the port, which the top counts into the net's load
+                        own = float(pin.attrs.get(f"{data}_capacitance", pin.attrs.get("capacitance", 0.0)))
                         model = table_value(table[0], templates, {"input_net_transition": clock_slew,
-                                                                  "total_output_net_capacitance": load})
+                                                                  "total_output_net_capacitance": load + own})
                         times = block["arrival"].get((port, clock, "rise", data), (None, None))
                         value = times[0 if side == "early" else 1]
                         if value is None:
