@@ -120,7 +120,7 @@ G3-1   serious   The SRAM clock pins were hung on the nearest   The tree stage h
                  leaf of the tree, and most leaves near a bank  leaves of the free clock and stops if a chosen   ``sram_clock_gated``); sign-off
                  SRAM are gate outputs, so the SRAM missed the  leaf sits behind a gate; the clock-arrival       ``equiv`` and ``gatesim`` on the routed
                  edges of its read cycles. The placed-netlist   check fails on an SRAM clock pin behind a gate.  netlist (run 13)
-                 proof comes before the tree and cannot see it.
+                 proof comes before the tree and misses it.
 G3-2   moderate  The trial netlist gated 47 APB-side flops      A check on the synthesized netlist fails on a    ``make synth`` (case
                  that the plan keeps on the free clock, so its  listed register behind a gate, a gate on         ``ungated_register_gated``); run 13
                  figures did not describe the planned netlist.  ``apb_pclk`` and a pattern that matches no
@@ -175,3 +175,78 @@ four-state reset (DR-12)     passes on the RTL and the synthesized netlist, no c
 sign-off macros (DR-13)      passes, 15 of 15 items (runs 10, 12, 15, 16)
 sign-off gatesim (DR-13)     passes on the synthesized and routed netlists, 24 of 24 (runs 10, 12, 15, 16)
 ===========================  ===============================================================
+
+6 Fourth review: spare cells and outline views
+==============================================
+
+The fourth review took the spare-cell plan of *Memory-Ordering Unit:
+Specification*, section 7.1, with the spare stage and its floorplan check,
+and the outline of the hand-off views in *Memory-Ordering Unit: Integration
+Notes*, section 11. Cases were worked on trial layouts of both grades with
+spares and on the views of the 800 MHz layout. The mix, the cell area of an
+island and the spacing arithmetic agree with their inputs, and every row
+centre of the placement region lies within 56.4 um of an island centre.
+The proof of the placed netlist, the scan flush, the four-state reset and
+sign-off's structure and crossings checks pass with the spares in. The
+faults found are listed below.
+
+=====  ========  =============================================  ===============================================  ==========================================
+ID     Severity  Failing case                                   Fix                                              Covered by
+=====  ========  =============================================  ===============================================  ==========================================
+SP-1   serious   The released 800 MHz layout (release 1.1,      Release 1.2 is the first built with spares and   run 20 (release 1.2 layouts, both grades)
+                 commit cc91ef0) holds no spare cell, and in a  is the base of the metal-only change, so its
+                 layout with the islands 97,646 of the 98,379   base layers are the ones frozen. Release 1.1's
+                 shared cells stand elsewhere. The coming       database is not used for it.
+                 metal-only change on the released database
+                 has no spare to take.
+SP-2   serious   The views cut the notch at (160.596,           The wire blockage starts 0.01 um inside the      run_view_cases.sh (obstruction_in_notch,
+                 107.190), but the wire blockage starts 0.1 um  notch, and on M1, V1 and M2 its south edge       wire_in_notch, box_in_notch), make views
+                 inside it (NOTCH_INSET). In the GDS 17 M2 and  stands half a rail and a spacing in (0.028 um),  in run 20
+                 16 M3 wires lie wholly in the notch (net       so that no wire enters the notch beyond the
+                 g_bank[12].u_bank._0060_ on M2 at y 107.235    rails' half width. The view check fails on any
+                 from x 171.405 to 200.061), and the LEF's M2   GDS, LEF or DEF shape in the notch beyond that.
+                 and M3 obstructions reach y 107.244 and x
+                 160.650. The view check compares each outline
+                 with the settings alone and passes.
+SP-3   moderate  The 60 um spacing takes 2.6 ps/fF on both      The spacing is derived with a drive-1 cell on    floorplan check, largest distance, in run
+                 wires of a detour, but the wire to the island  the wire to the island (section 7.1): 45 um at   20
+                 is driven by the path's own cell, and 60% of   128.1 ps, so SPARE_DISTANCE = 45 in both
+                 the routed logic cells are x1 (AO32x1 at SS    grades.
+                 has 5.4 ps/fF rising and 4.4 falling). At 5
+                 ps/fF the detour costs 1.32 d + 0.0056 d
+                 squared ps, so 128.1 ps reaches 48 um at 900
+                 MHz and 64 um at 800 MHz.
+SP-4   minor     Every spare flop hangs on clk, also in the     Two flops of the registers island hang on        floorplan check (spare flop clocks, chain
+                 registers island that serves the APB bridge.   apb_pclk and are stitched into chain 7.          7 on apb_pclk)
+                 A change on the APB side (55 flops on
+                 apb_pclk in chain 7) finds no spare flop of
+                 its clock, and a clk spare used there is a
+                 crossing that no entry lists.
+SP-5   minor     Section 7.1 names the tie of a spare after     Section 7.1 finds a spare's tie as the driver    floorplan check (each input on a tie of
+                 the spare's own K, which is not unique in an   of its net spare_ISLAND_FUNCTION_K_low and says  its own island)
+                 island. The stage numbers the ties 0 to 24     that ties are numbered over the island.
+                 over the island, so spare_bank3_ao32_1 is
+                 tied by spare_bank3_tielo_12, and
+                 spare_bank3_tielo_1 ties spare_bank3_sdfh_1.
+                 A script that follows the specification frees
+                 the wrong spare.
+SP-6   minor     A script cannot tell a free spare by an open   Section 7.1 defines a free spare by its inputs   none needed until the change script
+                 output, because the QN of every spare flop     on its own tie net (D on a flop), and says that
+                 drives its scan chain (net                     a change clears dont_touch on what it rewires.
+                 spare_bank3_sdfh_1_QN). Every spare gate, tie
+                 cell and tie net is dont_touch, so a change
+                 that disconnects a tied input stops with
+                 ODB-0370.
+SP-7   minor     With D tied low every capture loads 0, so a    Section 7.1 says that only the scan path of a    none needed
+                 stuck-at-0 on D or on the data leg of the      spare flop is tested before use.
+                 scan multiplexer is never detected. Only the
+                 shift path of a spare flop is tested before
+                 use, not the spare as section 7.1 says.
+SP-8   minor     The spare check has one bad-input case, an     Cases for a spare left PLACED, an island short   run_cases.sh: spare_not_fixed,
+                 untied input. Its coverage, mix, status and    of one AO32 and renamed cover islands.           spare_missing, spare_cover_renamed
+                 unit-island items were never seen to fail in
+                 a test. A copy of the placed DEF with the
+                 cover islands renamed fails as expected
+                 (121.7 um from the nearest island), but no
+                 case keeps it.
+=====  ========  =============================================  ===============================================  ==========================================
