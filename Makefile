@@ -27,7 +27,7 @@ export SYNTH_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 
 .PHONY: all synth outline floorplan power scan place cts route eco fill gds signoff picture ci-flow ci-equiv \
         ci-floorplan-check check-placed-design check-cases check-cases-placed manufacturing-counts \
-        manufacturing-report signoff-early clean FORCE ci ci-layout ci-grade ci-model ci-function ci-early own-checks equiv-proof equiv-case period-reach \
+        manufacturing-report spare-map signoff-early clean FORCE ci ci-layout ci-grade ci-model ci-function ci-early own-checks equiv-proof equiv-case period-reach \
         routed-scan-check
 .DELETE_ON_ERROR:
 
@@ -94,7 +94,7 @@ $(BUILD)/rules.tcl: $(STAMPS)/rules.sha
 floorplan: $(BUILD)/2_floorplan.def
 
 FLOORPLAN_SETTINGS := SITE TAP_CELL TAP_DISTANCE DIE_AREA CORE_AREA NOTCH_AREA MACRO_HALO \
-                      PIN_CHANNEL BACK_GAP PIN_LENGTH PIN_EDGE_MARGIN PIN_STEP NOTCH_PIN_GAP NOTCH_INSET
+                      PIN_CHANNEL BACK_GAP PIN_LENGTH PIN_EDGE_MARGIN PIN_STEP NOTCH_PIN_GAP NOTCH_INSET RAIL_WIDTH
 
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) $(BUILD)/rules.tcl FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(LAYOUT_INPUTS) flow/floorplan.py flow/layout_data.py flow/floorplan.tcl,$(FLOORPLAN_SETTINGS))
@@ -152,7 +152,7 @@ $(STAMPS)/global.sha: $(BUILD)/4_scan.def FORCE
 $(BUILD)/5_global.def: $(STAMPS)/global.sha
 	$(call stage,5_global,$(call layout,flow/place_global.tcl))
 
-SPARE_SETTINGS := SPARE_MIX SPARE_TIE SPARE_DISTANCE PADDING_SITES
+SPARE_SETTINGS := SPARE_MIX SPARE_TIE SPARE_DISTANCE SPARE_APB_FLOPS SCAN_APB_CLOCK PADDING_SITES
 
 $(STAMPS)/spares.sha: $(BUILD)/5_global.def FORCE
 	$(call stamp,$(BUILD)/5_global.def $(LAYOUT_INPUTS) flow/spares.tcl,$(SPARE_SETTINGS))
@@ -234,6 +234,12 @@ manufacturing-report: $(BUILD)/11_eco.def $(BUILD)/rules.tcl
 	    --rules $(BUILD)/rules.tcl --platform $(PLATFORM) --design $(DESIGN) \
 	    --out $(BUILD)/reports/$(DESIGN)_manufacturability.rst
 
+# The spare-cell islands of the routed layout, for hand-off and for a change
+# that takes a spare
+spare-map: $(BUILD)/11_eco.def flow/spare_map.py
+	@mkdir -p $(BUILD)/reports
+	python3 flow/spare_map.py --def $(BUILD)/11_eco.def --out $(BUILD)/reports/$(CONFIG)_spare_map.txt
+
 # ------------------------------------------------------------------------------
 # Fill and GDS
 # ------------------------------------------------------------------------------
@@ -270,7 +276,7 @@ signoff: $(BUILD)/synth/units.txt $(BUILD)/final/$(DESIGN).gds
 	    signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_THREADS) --record || status=1; exit $$status
 
 # Targets of the specification that the command does not measure
-own-checks: manufacturing-counts manufacturing-report ci-floorplan-check routed-scan-check reset-sim scan-flush views check-models clock-tree
+own-checks: manufacturing-counts manufacturing-report ci-floorplan-check routed-scan-check reset-sim scan-flush views check-models clock-tree spare-map
 
 # ------------------------------------------------------------------------------
 # Picture

@@ -34,6 +34,9 @@ TIE = 1e-3
 # Spare-cell islands, one on each unit, then cover islands
 UNIT_ISLANDS = ([f"bank{k}" for k in range(16)] + [f"lane{k}" for k in range(4)]
                 + ["crossbar", "table", "scoreboard", "completion", "classifier", "registers", "descriptors", "issue"])
+# Spacing of the kit's M1 and M2, which carry the rails
+RAIL_SPACING = 0.018
+
 SPARE_NAME = re.compile(r"^spare_([a-z]+\d*)_([a-z0-9]+)_(\d+)$")
 SAMPLE_STEP = 2.0
 SHOWN_FAULTS = 20
@@ -171,9 +174,14 @@ def check_keepouts(report, layout, masters, plan, s):
     report.item("keep-out notch cells", in_notch == 0, f"{in_notch} cells in the notch")
     report.item("keep-out macro halos", in_halo == 0, f"{in_halo} cells within {halo} um of a macro")
     placement = any(layer == "PLACEMENT" and covers(box, notch) for layer, box in layout.blockages)
-    inner = (notch[0] + s["notch_inset"], notch[1] + s["notch_inset"], notch[2], notch[3])
-    open_layers = [layer for layer in ROUTING_LAYERS
-                   if not any(b_layer == layer and covers(box, inner) for b_layer, box in layout.blockages)]
+    inset = s["notch_inset"]
+    rail_inset = s["rail_width"] / 2 + RAIL_SPACING + 0.001
+    open_layers = []
+    for layer in ROUTING_LAYERS:
+        bottom = rail_inset if layer in ("M1", "M2") else inset
+        inner = (notch[0] + inset, notch[1] + bottom, notch[2], notch[3])
+        if not any(b_layer == layer and covers(box, inner) for b_layer, box in layout.blockages):
+            open_layers.append(layer)
     report.item("keep-out notch blockage", placement and not open_layers,
                 "placement and all routing layers blocked" if placement and not open_layers
                 else f"placement blocked: {placement}, open layers: {' '.join(open_layers) or 'none'}")
@@ -349,6 +357,8 @@ def check_spares(report, layout, masters, netlist, plan, s):
         master, count = entry.split(":")
         mix[master] = int(count)
     tie = s["spare_tie"]
+    apb_island, apb_flops = s["spare_apb_flops"].split(":")
+    apb_flops = int(apb_flops)
     faults = []
 
     def direction(comp, pin):
@@ -401,11 +411,16 @@ def check_spares(report, layout, masters, netlist, plan, s):
             for pin in outputs:
                 if len(layout.nets.get(netlist.net_of.get((name, pin)), [])) > 1:
                     faults.append(f"{name}/{pin} drives a net")
-            if clocked and netlist.source(name, "CLK")[0] != "clk":
-                faults.append(f"{name}/CLK is not on the clk tree")
-        for master, count in sorted(mix.items()):
-            if counts.get(master, 0) != count:
-                faults.append(f"island {island} has {counts.get(master, 0)} {master}, the mix has {count}")
+            k = int(SPARE_NAME.match(name).group(3))
+            clock = s["scan_apb_clock"] if island == apb_island and k < apb_flops else "clk"
+            if clocked and netlist.source(name, "CLK")[0] != clock:
+                faults.append(f"{name}/CLK is not on the {clock} tree")
+        # Cover islands hold the mix without its flops
+        expected = {master: count for master, count in mix.items()
+                    if not (island.startswith("cover") and "CLK" in masters[master]["pins"])}
+        for master in sorted(set(expected) | set(counts) - {tie}):
+            if counts.get(master, 0) != expected.get(master, 0):
+                faults.append(f"island {island} has {counts.get(master, 0)} {master}, the mix has {expected.get(master, 0)}")
         if counts.get(tie, 0) != tied:
             faults.append(f"island {island} has {counts.get(tie, 0)} {tie} for {tied} tied spares")
         extra = set(counts) - set(mix) - {tie}

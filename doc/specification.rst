@@ -465,15 +465,17 @@ a flop's D pin as a hold multiplexer instead. Every island also holds one
 
 The islands are spaced by the wire that a change can take at SS. A change
 that puts a spare gate into an existing path adds the gate and a detour
-of length d to the island and back. With the kit's signal-wire estimate
-(32.3 ohm and 0.173 fF per um) and a drive of 2.6 ps per fF on both
-wires, the detour costs 0.9 d + 0.0056 d squared ps (d in um), and the
-gate about 35 ps. The path must keep its slack after a 5% late derate and
-10% for the slower edges. In the routed layouts of runs 16 and 19, 99% of
-the endpoints at SS have more than 164.9 ps (800 MHz) and 128.1 ps
-(900 MHz) of setup slack. At 128 ps the detour may reach d = 61 um, so
-every point of the placement region of both arms must lie within 60 um
-(Manhattan) of the centre of an island.
+of length d to the island and back. The wire to the island is driven by
+the path's own cell, which in this netlist is most often of drive 1
+(5.4 ps per fF at SS, rising), and the wire back by the spare (2.8 ps per
+fF). With the kit's signal-wire estimate (32.3 ohm and 0.173 fF per um),
+the detour costs 1.43 d + 0.0056 d squared ps (d in um), and the gate
+about 35 ps. The path must keep its slack after a 5% late derate and 10%
+for the slower edges. In the routed layouts of runs 16 and 19, 99% of the
+endpoints at SS have more than 164.9 ps (800 MHz) and 128.1 ps (900 MHz)
+of setup slack. At 128 ps the detour may reach d = 45.2 um, so every point
+of the placement region of both arms must lie within 45 um (Manhattan) of
+the centre of an island.
 
 The islands are placed in two steps. Each unit first gets one island at
 the median of its cells' places after global placement, moved to the
@@ -499,7 +501,10 @@ Islands           Units                          Where they fall
 
 Cover islands (``cover0`` and up) are then added at the point of the
 placement region farthest from every island, until no point is more than
-60 um from one.
+45 um from one. Cover islands hold no flops. A flop belongs to a unit's
+registers, so the unit islands carry them, and a cover island in a channel
+between SRAMs lies where the clock tree builder cannot balance a leaf (a
+trial layout of the 900 MHz grade clocked such flops at 357.8 ps at SS).
 
 The cells of an island stand fixed on legal sites, with one free site of
 its own on each side of every spare, so two neighbours stand two sites
@@ -507,22 +512,38 @@ apart. That meets the padding rule for the flops and the cells with four or
 more signal pins, and the legalizer, which counts a padded cell's padding
 against its neighbour's, accepts it. Every input of a spare gate and
 the D pin of a spare flop is tied low through a ``TIELOx1`` of its own in
-the same island, and every output is left open. One island thus has 25
-spares, 1 ``TIEHIx1`` and 25 tie cells, 51 cells and 5.74 um2 in all.
+the same island, and every output is left open. A unit island thus has 25
+spares, 1 ``TIEHIx1`` and 25 tie cells, 51 cells and 5.74 um2 in all, and
+a cover island 18 gates, 1 ``TIEHIx1`` and 18 tie cells, 37 cells and
+2.88 um2. An island is packed six rows high, or taller and narrower where
+only a channel between SRAMs lies near enough.
 
 The spare flops hang on the ungated core clock, so the clock tree builder
 balances them with the other flops, and a change that uses one rewires
-only its D and QN pins. They also stand in the scan chains like every
-other flop, so the full-scan target still covers every flop and a spare
-is tested before it is used. Their clock pins add to the tree's load and
-power, and their chain order follows the stitching by location.
+only its D and QN pins. Two flops of the ``registers`` island hang on
+``apb_pclk`` instead, for a change on the APB side, and join chain 7. The
+spare flops stand in the scan chains like every other flop, so the
+full-scan target still covers every flop and a spare's scan path is
+tested before it is used. Its D pin is tied low, so a fault on the data
+leg of its scan multiplexer shows only once it is used. Their clock pins
+add to the tree's load and power, and their chain order follows the
+stitching by location.
 
 A spare is named ``spare_ISLAND_FUNCTION_K`` (for example
 ``spare_bank3_ao32_1``), with the function in lower case (``sdfh``,
 ``inv``, ``ao32``, ``oa332``, ``and2``, ``or2``, ``xor2``, ``tiehi``).
-Its tie cell is ``spare_ISLAND_tielo_K`` and the tie net
-``spare_ISLAND_FUNCTION_K_low``. A change script finds the nearest free
-spare of a function by name and place.
+Its inputs are on the net ``spare_ISLAND_FUNCTION_K_low``, whose driver
+is its tie cell. The tie cells are numbered over the island
+(``spare_ISLAND_tielo_K``), so their numbers do not follow the spares'.
+A spare is free while its inputs are on its own tie net. The QN pin of a
+spare flop drives its chain, so a free flop is told by its D pin alone.
+A change script finds the nearest free spare of a function by name and
+place.
+
+The spare gates, the tie cells and the tie nets are marked dont_touch, so
+the flow's repairs leave them alone, and a change script must clear that
+mark on what it rewires. The spare flops are fixed but not dont_touch,
+because the scan stitch and the clock tree builder connect their pins.
 
 8 Timing
 ========

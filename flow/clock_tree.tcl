@@ -88,7 +88,9 @@ proc clock_root {net} {
 }
 
 # Leaves are the tree buffers on the free clock that drive register clock
-# pins, each with the root of its tree, since the APB clock has leaves too
+# pins, each with the root of its tree, since the APB clock has leaves too.
+# A leaf of spare flops alone may stand apart from the tree's balance, so it
+# carries no SRAM.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -97,7 +99,9 @@ foreach inst [$block getInsts] {
     set net [$output getNet]
     if {[$net getSigType] ne "CLOCK" || [dict exists $gated $net]} continue
     foreach load [$net getITerms] {
-        if {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
+        set register [$load getInst]
+        if {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[$register getMaster] getName]]
+            && ![string match spare_* [$register getName]]} {
             lassign [$inst getLocation] x y
             lappend leaves [list $inst $x $y [clock_root $net]]
             break

@@ -86,15 +86,40 @@ proc keep_stage0_inside {chain pattern} {
     return $chain
 }
 
+# A chain ends on its flop nearest its scan output, so that the functional
+# path from that flop to the port stays short. Chains cut by x left the
+# eastern chain's last flop 300 um from its port on the west edge.
+proc end_near_port {chain port pattern} {
+    set box [[[ord::get_db_block] findBTerm $port] getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    set nearest ""
+    set nearest_distance ""
+    for {set i 0} {$i < [llength $chain]} {incr i} {
+        lassign [lindex $chain $i] inst x y
+        if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} continue
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$nearest_distance eq "" || $distance < $nearest_distance} {
+            set nearest $i
+            set nearest_distance $distance
+        }
+    }
+    set flop [lindex $chain $nearest]
+    return [concat [lreplace $chain $nearest $nearest] [list $flop]]
+}
+
+# The core chains take bands of the die from south to north, so that each
+# band reaches the west edge where the scan ports stand
 set scan_chains $::env(SCAN_CHAINS)
 set core_chains [expr {$scan_chains - 1}]
-set by_x [lsort -real -index 1 $core_flops]
-set size [expr {int(ceil([llength $by_x] / double($core_chains)))}]
+set by_y [lsort -real -index 2 $core_flops]
+set size [expr {int(ceil([llength $by_y] / double($core_chains)))}]
 set chains {}
 for {set k 0} {$k < $core_chains} {incr k} {
-    lappend chains [snake [lrange $by_x [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]]
+    set chain [snake [lrange $by_y [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]]
+    lappend chains [end_near_port $chain "scan_out\[$k\]" $::env(SCAN_SYNC_STAGE0)]
 }
-lappend chains [snake $apb_flops]
+lappend chains [end_near_port [snake $apb_flops] "scan_out\[$core_chains\]" $::env(SCAN_SYNC_STAGE0)]
 
 # ------------------------------------------------------------------------------
 # Stitch

@@ -45,7 +45,7 @@ export PIN_LENGTH         = 0.24
 export PIN_EDGE_MARGIN    = 2.0
 export PIN_STEP           = 0.25
 export NOTCH_PIN_GAP      = 0.048
-export NOTCH_INSET        = 0.1
+export NOTCH_INSET        = 0.01
 
 # ------------------------------------------------------------------------------
 # Manufacturability
@@ -107,14 +107,19 @@ export QUARTER_TOLERANCE  = 0.05
 # region is within SPARE_DISTANCE (um, Manhattan) of an island centre
 export SPARE_MIX          = SDFHx1_ASAP7_75t_L:7 INVx2_ASAP7_75t_L:4 AO32x2_ASAP7_75t_L:4 OA332x2_ASAP7_75t_L:4 AND2x2_ASAP7_75t_L:3 OR2x2_ASAP7_75t_L:2 XOR2x2_ASAP7_75t_L:1 TIEHIx1_ASAP7_75t_L:1
 export SPARE_TIE          = TIELOx1_ASAP7_75t_L
-export SPARE_DISTANCE     = 60
+export SPARE_DISTANCE     = 45
+# Spare flops of the registers island that hang on apb_pclk, island:count
+export SPARE_APB_FLOPS    = registers:2
 
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
-export CTS_BUFFERS        = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_L
+# SLVT buffers, because with LVT ones the insertion at SS came to 345 ps with
+# the spare flops in, 5 ps inside the limit of 350 ps, and the timing model's
+# insertion at 80 ps of input slew was over it
+export CTS_BUFFERS        = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE   = 24
 export CTS_MAX_SKEW       = 40
 # The SRAM clock buffers are driven one tree level higher than the flops'

@@ -53,7 +53,16 @@ foreach entry $::env(SPARE_MIX) {
 # Widest first, so that the narrow cells fill what the flops leave
 set widths {}
 foreach item $contents { lappend widths [[lindex $item 0] getWidth] }
-set order [lsort -integer -decreasing -indices $widths]
+set unit_order [lsort -integer -decreasing -indices $widths]
+
+# Cover islands hold no flops, because a flop belongs to a unit's registers
+# and a cover island between SRAMs lies where the tree builder can't balance
+# a leaf. Each flop's tie follows it in the contents.
+set flop_items {}
+for {set index 0} {$index < [llength $contents]} {incr index} {
+    if {[lindex $contents $index 3]} { lappend flop_items $index [expr {$index + 1}] }
+}
+set cover_order [lmap index $unit_order {expr {$index in $flop_items ? [continue] : $index}}]
 
 # ------------------------------------------------------------------------------
 # Rows and fixed objects
@@ -99,8 +108,8 @@ foreach blockage [$block getBlockages] {
 # Packing
 # ------------------------------------------------------------------------------
 
-# Six rows, with a flop's width to spare in each
-set island_rows 6
+# Six rows, with a flop's width to spare in each. Taller and narrower shapes
+# serve where only a channel between SRAMs is near, down to one cell a row.
 set total 0
 set widest 0
 foreach item $contents {
@@ -108,8 +117,11 @@ foreach item $contents {
     incr total [expr {$width + 2 * $gap}]
     if {$width > $widest} { set widest $width }
 }
-set island_width [expr {$total / $island_rows + $widest + 2 * $gap}]
-set island_width [expr {($island_width + $site_width - 1) / $site_width * $site_width}]
+set shapes {}
+foreach rows [list 6 12 24 [llength $contents]] {
+    set width [expr {$rows < [llength $contents] ? $total / $rows + $widest + 2 * $gap : $widest + 2 * $gap}]
+    lappend shapes [list $rows [expr {($width + $site_width - 1) / $site_width * $site_width}]]
+}
 
 # Free stretches of a row inside a window, as the span a cell body may take
 # with the gap kept to every fixed object and to the row's ends
@@ -178,13 +190,14 @@ proc pack {first left} {
 }
 
 # The window nearest to a point, searched in rings of growing Manhattan
-# distance, in steps of one row and five sites
+# distance, in steps of one row and five sites, up to SPARE_DISTANCE
 proc fit {x y} {
     global row_ys island_rows island_width site_width
     set step [expr {5 * $site_width}]
     set centre_row [expr {max(0, [lsearch -integer -bisect $row_ys $y]) - $island_rows / 2}]
     set centre_left [expr {$x - $island_width / 2}]
-    for {set ring 0} {$ring < 800} {incr ring} {
+    set rings [expr {round($::env(SPARE_DISTANCE) * $::dbu / $step) + 1}]
+    for {set ring 0} {$ring < $rings} {incr ring} {
         for {set dy [expr {-$ring}]} {$dy <= $ring} {incr dy} {
             set dx [expr {$ring - abs($dy)}]
             foreach sign [expr {$dx ? {-1 1} : {1}}] {
@@ -204,12 +217,42 @@ set clock_net [[$block findBTerm clk] getNet]
 if {$clock_net eq "NULL"} {
     error "spares: the clk port has no net"
 }
+set apb_clock_net [[$block findBTerm $::env(SCAN_APB_CLOCK)] getNet]
+lassign [split $::env(SPARE_APB_FLOPS) :] apb_island apb_flops
 set islands {}
 set created 0
 
+# The shape whose island centre lands nearest to the point; a taller shape
+# must come more than a row nearer to be taken
+proc place_island {x y} {
+    global shapes island_rows island_width
+    set best {}
+    set best_distance {}
+    foreach shape $shapes {
+        lassign $shape island_rows island_width
+        set places [fit $x $y]
+        if {![llength $places]} continue
+        set xs {}
+        set ys {}
+        dict for {index place} $places {
+            lappend xs [lindex $place 0]
+            lappend ys [lindex $place 1]
+        }
+        set distance [expr {abs(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - $x) + \
+                            abs(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - $y)}]
+        if {$best_distance eq "" || $distance + $::row_height < $best_distance} {
+            set best $places
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 proc build_island {island x y} {
-    global block contents orients clock_net islands created
-    set places [fit $x $y]
+    global block contents orients clock_net apb_clock_net apb_island apb_flops islands created
+    global order unit_order cover_order
+    set order [expr {[string match cover* $island] ? $cover_order : $unit_order}]
+    set places [place_island $x $y]
     if {![llength $places]} {
         error "spares: no room for island $island near ([expr {$x / double($::dbu)}], [expr {$y / double($::dbu)}])"
     }
@@ -246,7 +289,9 @@ proc build_island {island x y} {
             set low [odb::dbNet_create $block "${name}_low"]
             foreach pin $tied { [$inst findITerm $pin] connect $low }
         }
-        if {$clocked} {
+        if {$clocked && $island eq $apb_island && $k < $apb_flops} {
+            [$inst findITerm CLK] connect $apb_clock_net
+        } elseif {$clocked} {
             [$inst findITerm CLK] connect $clock_net
         } else {
             $inst setDoNotTouch 1

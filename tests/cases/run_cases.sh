@@ -44,6 +44,9 @@ floorplan_case chain_cut           "FAIL  scan chains"
 floorplan_case gate_enable_tied    "FAIL  scan enable"
 floorplan_case sync_stage0_ends    "starts or ends on synchronizer stage"
 floorplan_case spare_input_open    "FAIL  spare cells +spare_lane2_oa332_3/C1 is not tied low"
+floorplan_case spare_not_fixed     "FAIL  spare cells +spare_bank3_inv_0 is PLACED, not FIXED"
+floorplan_case spare_missing       "FAIL  spare cells +island table has 3 AO32x2_ASAP7_75t_L, the mix has 4"
+floorplan_case spare_cover_renamed "FAIL  spare cells .* um from the nearest island centre"
 
 # Starting utilization of the pinned outline, on an edited copy of the plan
 sed -f tests/cases/outline_too_small.sed "$build/floorplan_plan.json" > "$scratch/outline_too_small.json"
