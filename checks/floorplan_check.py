@@ -34,9 +34,6 @@ TIE = 1e-3
 # Spare-cell islands, one on each unit, then cover islands
 UNIT_ISLANDS = ([f"bank{k}" for k in range(16)] + [f"lane{k}" for k in range(4)]
                 + ["crossbar", "table", "scoreboard", "completion", "classifier", "registers", "descriptors", "issue"])
-# Spacing of the kit's M1 and M2, which carry the rails
-RAIL_SPACING = 0.018
-
 SPARE_NAME = re.compile(r"^spare_([a-z]+\d*)_([a-z0-9]+)_(\d+)$")
 SAMPLE_STEP = 2.0
 SHOWN_FAULTS = 20
@@ -174,14 +171,9 @@ def check_keepouts(report, layout, masters, plan, s):
     report.item("keep-out notch cells", in_notch == 0, f"{in_notch} cells in the notch")
     report.item("keep-out macro halos", in_halo == 0, f"{in_halo} cells within {halo} um of a macro")
     placement = any(layer == "PLACEMENT" and covers(box, notch) for layer, box in layout.blockages)
-    inset = s["notch_inset"]
-    rail_inset = s["rail_width"] / 2 + RAIL_SPACING + 0.001
-    open_layers = []
-    for layer in ROUTING_LAYERS:
-        bottom = rail_inset if layer in ("M1", "M2") else inset
-        inner = (notch[0] + inset, notch[1] + bottom, notch[2], notch[3])
-        if not any(b_layer == layer and covers(box, inner) for b_layer, box in layout.blockages):
-            open_layers.append(layer)
+    inner = (notch[0] + s["notch_inset"], notch[1] + s["notch_inset"], notch[2], notch[3])
+    open_layers = [layer for layer in ROUTING_LAYERS
+                   if not any(b_layer == layer and covers(box, inner) for b_layer, box in layout.blockages)]
     report.item("keep-out notch blockage", placement and not open_layers,
                 "placement and all routing layers blocked" if placement and not open_layers
                 else f"placement blocked: {placement}, open layers: {' '.join(open_layers) or 'none'}")

@@ -58,26 +58,24 @@ foreach slot $macro_slots {
 
 # The transmit scheduler owns the north-east quarter on every layer. The wire
 # blockage starts NOTCH_INSET inside the notch, less than a wire's spacing, so
-# no wire of the block reaches past the notch's edges. On the rail layers the
-# blockage's south edge stands a half rail and a spacing higher, because the
-# grid drops a rail that comes nearer, and the rail along the notch's south
-# edge then keeps its half width across it.
+# no wire of the block reaches past the notch's edges.
 set notch_box [lmap value [list $notch_left $notch_bottom $die_right $die_top] {expr {round($value * $dbu)}}]
 odb::dbBlockage_create $block {*}$notch_box
 set inset [expr {round($::env(NOTCH_INSET) * $dbu)}]
-set rail_spacing [expr {max([[$tech findLayer M1] getSpacing], [[$tech findLayer M2] getSpacing])}]
-set rail_inset [expr {round($::env(RAIL_WIDTH) * $dbu / 2.0) + $rail_spacing + 1}]
+set wire_box [list [expr {[lindex $notch_box 0] + $inset}] [expr {[lindex $notch_box 1] + $inset}] {*}[lrange $notch_box 2 3]]
 foreach layer [$tech getLayers] {
-    if {[$layer getType] ni {ROUTING CUT}} continue
-    set bottom_inset [expr {[$layer getName] in {M1 V1 M2} ? $rail_inset : $inset}]
-    odb::dbObstruction_create $block $layer [expr {[lindex $notch_box 0] + $inset}] \
-        [expr {[lindex $notch_box 1] + $bottom_inset}] {*}[lrange $notch_box 2 3]
+    if {[$layer getType] eq "ROUTING" || [$layer getType] eq "CUT"} {
+        odb::dbObstruction_create $block $layer {*}$wire_box
+    }
 }
 
-# Rows stop at the notch, so that no tap or filler lands there
+# Rows stop at the notch, so that no tap or filler lands there. The row just
+# below the notch stops too: its rail on the notch's edge would have no via
+# to the straps, which end at the blockage, and its cells there read 2.4% of
+# static drop.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= [lindex $notch_box 1] || [$box xMax] <= [lindex $notch_box 0]} continue
+    if {[$box yMax] < [lindex $notch_box 1] || [$box xMax] <= [lindex $notch_box 0]} continue
     set site_width [[$row getSite] getWidth]
     set sites [expr {([lindex $notch_box 0] - [$box xMin]) / $site_width}]
     lassign [$row getOrigin] row_x row_y
