@@ -46,7 +46,7 @@ def main():
     widths = [12, 9, 9] + [7] * len(FUNCTIONS) + [6]
     rule = "  ".join("=" * width for width in widths)
     head = ["Island", "x (um)", "y (um)"] + FUNCTIONS + ["Cells"]
-    lines = [f"Spare-cell islands of {args.def_file.split('/')[-1]}, written by flow/spare_map.py.",
+    lines = [f"Spare-cell islands of {args.def_file}, written by flow/spare_map.py.",
              "The place is the centre of the island's cells; the columns count cells by function.",
              "", rule, "  ".join(f"{text:<{width}}" for text, width in zip(head, widths)).rstrip(), rule]
     totals = Counter()

@@ -38,3 +38,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,grade,commit,verdic
 18,18_grade_layout.rst,sign-off timing group,38.7,0,10.3,,,,900,98ce776,SIGNOFF PARTIAL
 19,19_release_1.1.rst,whole sign-off and release run,38.7,0,10.3,,0,20777,900,cc91ef0,SIGNOFF PASS; release run SIGNOFF PASS
 19,19_release_1.1.rst,whole sign-off,75.6,0,9.1,,0,20792,800,cc91ef0,SIGNOFF PASS
+20,20_spares_signoff.rst,whole sign-off,54.6,0,9.6,,0,20786,800,a91edb5,SIGNOFF PASS; IR drop 2.42% led to the release fix
