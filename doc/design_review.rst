@@ -193,18 +193,18 @@ faults found are listed below.
 =====  ========  =============================================  ===============================================  ==========================================
 ID     Severity  Failing case                                   Fix                                              Covered by
 =====  ========  =============================================  ===============================================  ==========================================
-SP-1   serious   The released 800 MHz layout (release 1.1,      Release 1.2 is the first built with spares and   run 20 (release 1.2 layouts, both grades)
+SP-1   serious   The released 800 MHz layout (release 1.1,      Release 1.2 is the first built with spares and   run 21 (release 1.2 layouts, both grades)
                  commit cc91ef0) holds no spare cell, and in a  is the base of the metal-only change, so its
                  layout with the islands 97,646 of the 98,379   base layers are the ones frozen. Release 1.1's
                  shared cells stand elsewhere. The coming       database is not used for it.
                  metal-only change on the released database
                  has no spare to take.
 SP-2   serious   The views cut the notch at (160.596,           The wire blockage starts 0.01 um inside the      run_view_cases.sh (obstruction_in_notch,
-                 107.190), but the wire blockage starts 0.1 um  notch, and on M1, V1 and M2 its south edge       wire_in_notch, box_in_notch), make views
-                 inside it (NOTCH_INSET). In the GDS 17 M2 and  stands half a rail and a spacing in (0.028 um),  in run 20
-                 16 M3 wires lie wholly in the notch (net       so that no wire enters the notch beyond the
-                 g_bank[12].u_bank._0060_ on M2 at y 107.235    rails' half width. The view check fails on any
-                 from x 171.405 to 200.061), and the LEF's M2   GDS, LEF or DEF shape in the notch beyond that.
+                 107.190), but the wire blockage starts 0.1 um  notch on every layer, less than a wire's         wire_in_notch, box_in_notch), make views
+                 inside it (NOTCH_INSET). In the GDS 17 M2 and  spacing, and the row below the notch stops at    in run 21
+                 16 M3 wires lie wholly in the notch (net       its west edge, so that no rail runs along it.
+                 g_bank[12].u_bank._0060_ on M2 at y 107.235    The view check fails on any GDS, LEF or DEF
+                 from x 171.405 to 200.061), and the LEF's M2   shape of the block in the notch.
                  and M3 obstructions reach y 107.244 and x
                  160.650. The view check compares each outline
                  with the settings alone and passes.

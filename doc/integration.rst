@@ -16,20 +16,21 @@ command processor and the transmit scheduler, on an L-shaped outline whose
 north-east quarter is left to the transmit scheduler. Its ports and registers are given in *Memory-Ordering Unit:
 Interface*, and its design in *Memory-Ordering Unit: Specification*.
 
-This is release 1.1 of the block, commit cc91ef0, which holds both
-grades, and both are signed off. The 800 MHz block's layout is that of
-release 1.0 (ec2b0dd) byte for byte, so its views keep the name
-``mou_1.0``. Figures named run 16 were read from that layout in release
-1.0's sign-off run, and figures named run 19 from the sign-off runs of
-release 1.1. Figures named run 12 come from the last sign-off of the
-ungated flow, at 1fea105. All coordinates are in um, with the origin at
-the south-west corner of the die.
+This is release 1.2 of the block, commit 8a9d002, which holds both
+grades. It adds spare cells for changes in metal only (section 14), gives
+the 800 MHz block the clock and port fixes of the 900 MHz grade and both
+grades a clock tree of SLVT buffers, and carries the L as the outline of
+the hand-off views. Its views are named ``mou_1.2`` and ``mou_1.2_900``.
+Figures named run 21 were read from the sign-off runs of release 1.2.
+Figures named run 16 and run 19 come from releases 1.0 and 1.1, and run 12
+from the last sign-off of the ungated flow, at 1fea105. All coordinates
+are in um, with the origin at the south-west corner of the die.
 
 2 Outline
 =========
 
 The die is a rectangle with its north-east quarter cut away. The outline
-below was read from the final DEF of run 16 and agrees with the flow's
+below was read from the final DEF of run 21 and agrees with the flow's
 pinned settings.
 
 =================================  ============================================
@@ -45,8 +46,12 @@ Area of the L                      51,643 um2
 
 The notch holds no cell and no wire of the block on any layer. In the
 routed layout it is covered by a placement blockage from its corner and by
-routing blockages on every layer from 0.1 um inside it. The hand-off views
-drop these blockages and carry the L as their outline instead (section 11).
+routing blockages on every layer from 0.01 um inside it, less than a
+wire's spacing. The rows stop at the notch's west edge, and so does the
+row just below the notch, so that no rail runs along the notch's south
+edge. The hand-off views drop these blockages and carry the L as their
+outline instead, and the view check fails on any shape of the block in the
+notch (section 11).
 
 3 Pins
 ======
@@ -54,7 +59,7 @@ drop these blockages and carry the L as their outline instead (section 11).
 Signal pins are placed by interface on four edges. The north and south
 edges and the notch's south side carry 0.024 x 0.240 pins on M5, and the
 west edge and the notch's west side carry 0.240 x 0.024 pins on M4. Pins on
-the notch stand 0.048 um short of its edge. The pin groups of run 16 are
+the notch stand 0.048 um short of its edge. The pin groups of run 21 are
 listed below, with the first and last pin centre along the edge. The pin
 centres lie on y = 214.260 (north), x = 160.428 (notch west), y = 107.022
 (notch south), y = 0.120 (south) and x = 0.120 (west).
@@ -144,11 +149,11 @@ Macro                    Count  Power per macro
 ``fakeram_256x128``      2      4.0 mW
 =======================  =====  ===============
 
-The block's power at the testbench workload was 123.52 mW in run 16, of
+The block's power at the testbench workload was 123.85 mW in run 21, of
 it 96.96 mW in the macros. Its static IR drop was 1.48% (10.3 mV) on the
-worse rail, with the grid fed at
-its M9 pins as ideal supplies, against a limit of 2.5% per rail (about
-17.4 mV). The block therefore takes 59% of that limit. Note that the drop
+worse rail, with the grid fed at its M9 pins as ideal supplies, against a
+limit of 2.5% per rail (about 17.4 mV). The block therefore takes 59% of
+that limit. Note that the drop
 of the chip's grid at the M9 pins adds to it, so if the chip holds the sum
 to 2.5%, its own grid may drop no more than 1.02% (about 7.2 mV) at the
 block.
@@ -162,27 +167,30 @@ of ``clk`` must stay at or below 350 ps and its skew at or below 80 ps,
 SRAM clock pins included, so that the transmit scheduler can balance
 against it.
 
-The arrivals measured on run 16 by ``make clock-tree`` are given below
-(TT from run 19, on the same layout), one corner per session, with the functional constraints and the extracted
-parasitics of the repaired routed layout. Insertion is the rising-edge
-arrival at a sink, and skew is the latest late arrival less the earliest
-late arrival.
+The tree is built of SLVT buffers, and each SRAM's clock buffer is driven
+from one tree level above the register leaves, so that the SRAM pins
+arrive among the flops. The arrivals measured on run 21 by ``make
+clock-tree`` are given below, one corner per session, with the functional
+constraints and the extracted parasitics of the repaired routed layout.
+Insertion is the rising-edge arrival at a sink, and skew is the latest
+late arrival less the earliest late arrival. The sinks include the 196
+spare flops on ``clk``.
 
 ======  ==============  =====  ===========  ===========  ===========
 Corner  Sinks of clk    Count  Earliest     Latest       Skew
 ======  ==============  =====  ===========  ===========  ===========
-SS      free flops      6588   276.1 ps     311.5 ps     35.4 ps
-SS      gated flops     24329  270.9 ps     303.7 ps     32.8 ps
-SS      SRAM pins       26     301.5 ps     338.2 ps     36.7 ps
-SS      all             30943  270.9 ps     338.2 ps     67.3 ps
-TT      all             30943  200.2 ps     250.7 ps     50.5 ps
-FF      all             30943  160.2 ps     201.0 ps     40.7 ps
+SS      free flops      6782   234.1 ps     282.6 ps     48.5 ps
+SS      gated flops     24329  225.4 ps     256.8 ps     31.4 ps
+SS      SRAM pins       26     223.2 ps     273.3 ps     50.1 ps
+SS      all             31137  223.2 ps     282.6 ps     59.4 ps
+TT      all             31137  173.7 ps     213.5 ps     39.8 ps
+FF      all             31137  144.5 ps     175.0 ps     30.5 ps
 ======  ==============  =====  ===========  ===========  ===========
 
-The 55 flops on ``apb_pclk`` arrive from 72.0 to 74.8 ps at SS and from
-45.0 to 47.3 ps at FF. The latest ``clk`` sink at every corner is the
-clock pin of the SRAM of ``g_bank[14]``, so insertion at SS is 12 ps from
-its limit. Run 12, of the ungated flow, gave 305.9 ps and 38.8 ps at SS.
+The 57 flops on ``apb_pclk`` (two of them spares) arrive from 55.1 to
+57.5 ps at SS and from 37.1 to 39.1 ps at FF. Insertion at SS is 67 ps
+from its limit, and the latest sink is a free flop of ``u_regs``. Release 1.0 (run 16), with LVT buffers and the SRAM
+buffers at the leaves' level, gave 338.2 ps and 67.3 ps at SS.
 
 The 350 ps limit applies to the latest arrival above, which is that of the
 rising edge at the register and SRAM clock pins, with an ideal edge at the
@@ -194,18 +202,20 @@ without the derate. The driver's slew and the falling edge add the
 difference shown below, and no sink of ``clk`` is clocked by the falling
 edge.
 
-The late insertion of ``clk`` in the functional models of run 16 at
-ec2b0dd (``mou_1.0_func_SS.lib``, ``mou_1.0_func_TT.lib`` and
-``mou_1.0_func_FF.lib``) is listed below by edge and input slew at the
-port, beside the latest arrival of the report (the TT arrival from run 19,
-whose layout is run 16's).
+The late insertion of ``clk`` in the functional models of run 21
+(``mou_1.2_func_SS.lib``, ``mou_1.2_func_TT.lib`` and
+``mou_1.2_func_FF.lib``) is listed below by edge and input slew at the
+port, beside the latest arrival of the report. With the chip's own 5% late
+derate the model's rising edge at 80 ps of slew reads 298.3 ps at SS, and
+its falling edge 317.8 ps, both below the 350 ps limit. Release 1.0's
+figures at SS were 341.0 ps rising and 353.7 ps falling at 80 ps.
 
 ======  ===========  ===========  ===========  ===========  ============
 Corner  Rise, 0 ps   Rise, 80 ps  Fall, 0 ps   Fall, 80 ps  Arrival
 ======  ===========  ===========  ===========  ===========  ============
-SS      322.11 ps    340.98 ps    331.34 ps    353.70 ps    338.2 ps
-TT      238.75 ps    253.26 ps    246.69 ps    266.34 ps    250.7 ps
-FF      191.38 ps    202.34 ps    198.19 ps    214.47 ps    201.0 ps
+SS      269.17 ps    284.14 ps    282.92 ps    302.70 ps    282.6 ps
+TT      203.34 ps    215.22 ps    212.18 ps    229.72 ps    213.5 ps
+FF      166.62 ps    176.29 ps    172.29 ps    187.73 ps    175.0 ps
 ======  ===========  ===========  ===========  ===========  ============
 
 7 Port timing
@@ -302,14 +312,17 @@ counters. Every APB access during the counter clear ends with
 
 The block has eight scan chains, stitched after placement and ordered
 again by clock leaf once the clock tree stands. Chain n runs from
-``scan_in[n]`` to ``scan_out[n]``. The chains of run 16 are listed below.
+``scan_in[n]`` to ``scan_out[n]``. The chains of ``clk`` take bands of the
+die from south to north, and each ends on its flop nearest its scan
+output. The spare flops (section 14) are on the chains like every other
+flop. The chains of run 21 are listed below.
 
 =======  ==============  ============
 Chain    Clock           Flops
 =======  ==============  ============
-0 to 5   ``clk``         4,417 each
-6        ``clk``         4,415
-7        ``apb_pclk``    55
+0 to 5   ``clk``         4,445 each
+6        ``clk``         4,441
+7        ``apb_pclk``    57
 =======  ==============  ============
 
 Every flop is on a chain. Every clock gate has its test enable driven from
@@ -332,22 +345,22 @@ low is timed by the functional mode.
 =================
 
 ``make views`` writes the views below into ``build/mou/views/`` from the
-filled layout. Each name begins with the release, ``mou_1.0``. None of
+filled layout. Each name begins with the release, ``mou_1.2``. None of
 them is kept in the repository.
 
 ==============================  ==================================================================
 View                            Contents
 ==============================  ==================================================================
-``mou_1.0.gds``                 merged GDS, with the L as its boundary
-``mou_1.0.lef``                 abstract, with every reserved M7 track cut out of the M7
+``mou_1.2.gds``                 merged GDS, with the L as its boundary
+``mou_1.2.lef``                 abstract, with every reserved M7 track cut out of the M7
                                 obstructions and checked to be clear, and the L on the
                                 OVERLAP layer
-``mou_1.0.def``                 layout, with the L as its die area
-``mou_1.0.v``                   netlist
-``mou_1.0_*.spef``              extracted parasitics at SS, TT and FF
-``mou_1.0_*.sdc``               constraints of the func and shift modes, with propagated clocks
-``mou_1.0_func_*.lib``          timing models of the functional mode at SS, TT and FF
-``mou_1.0_shift_*.lib``         timing models of scan shift at SS (setup) and FF (hold)
+``mou_1.2.def``                 layout, with the L as its die area
+``mou_1.2.v``                   netlist
+``mou_1.2_*.spef``              extracted parasitics at SS, TT and FF
+``mou_1.2_*.sdc``               constraints of the func and shift modes, with propagated clocks
+``mou_1.2_func_*.lib``          timing models of the functional mode at SS, TT and FF
+``mou_1.2_shift_*.lib``         timing models of scan shift at SS (setup) and FF (hold)
 ==============================  ==================================================================
 
 What each view leaves out is listed below.
@@ -421,7 +434,7 @@ constraints without ``set_driving_cell``, whose delay would otherwise enter
 every arc. The model check holds each model to the block's port timing
 within 5 ps on setup and 2 ps on hold, clock to output and insertion, at
 input slews of 0 and 80 ps. The models' setup grows with data slew by less
-than the block's, by up to 3.2 ps at 80 ps of slew in run 16.
+than the block's, by up to 2.6 ps at 80 ps of slew in run 21.
 
 The models drop every exception with ``-through`` or ``-to``, which are the
 bounds and hold cuts of the crossings between ``clk`` and ``apb_pclk``, so
@@ -429,9 +442,9 @@ those crossings must be timed at the top from the block's own SDC. The
 models also time ``rst_n`` and ``apb_presetn`` as plain setup arcs against
 the clock period, with the clock latency counted in. They are therefore
 looser than the 1.25 ns bound that the block needs, by about the clock
-latency at the synchronizer's first flop on ``rst_n`` (run 16: 290.5 ps at
-SS, 212.9 ps at TT, 168.3 ps at FF), and by 8.75 ns plus that latency on
-``apb_presetn`` (74.6, 57.2 and 47.0 ps). The chip must time both resets
+latency at the synchronizer's first flop on ``rst_n`` (run 21: 221.9 ps at
+SS, 168.2 ps at TT, 138.8 ps at FF), and by 8.75 ns plus that latency on
+``apb_presetn`` (49.2, 38.6 and 33.0 ps). The chip must time both resets
 against 1.25 ns from the block's SDC.
 
 12 Estimates and checks not run in full
@@ -440,19 +453,20 @@ against 1.25 ns from the block's SDC.
 The following figures are estimates:
 
 * Timing at the SRAMs rests on typical-only views, derated by 10% and with
-  a flat hold requirement of 50 ps. The worst hold slack at FF in run 16,
-  +9.1 ps, is on an SRAM input.
+  a flat hold requirement of 50 ps. The worst hold slack at FF in run 21,
+  +3.7 ps, is on an SRAM input (``raddr_in[2]`` of the table's register
+  file ``u_table.g_ram[2]``).
 * Power and IR drop rest on the SRAMs' stated power, and the grid is fed at
   its M9 pins as ideal supplies.
 
-The following checks were not run in full in run 16:
+The following checks were not run in full in run 21:
 
 * The DRC deck ran on 146 of the die's 726 windows.
 * LVS traced metal and vias only.
 * The simulations of the netlists, the reset and scan-flush checks
   included, ran with zero gate delay.
 
-The views of run 16 were built by ``make views`` and the timing models
+The views of run 21 were built by ``make views`` and the timing models
 checked by ``make check-models`` at every mode and corner they cover.
 
 13 900 MHz grade
@@ -463,7 +477,7 @@ outline, pins, reserved tracks, supply pins, macro places, resets and
 scan chains are those of sections 2 to 5, 8 and 10, and its functions and
 registers are unchanged. It is built with ``make GRADE=900`` into
 ``build/mou_900/`` and signed off with ``signoff/mou_900.toml``. Its
-figures below name run 19, at commit cc91ef0.
+figures below name run 21, at commit 8a9d002.
 
 13.1 Differences from 800 MHz
 -----------------------------
@@ -499,35 +513,35 @@ estimates.
 ----------
 
 The arrivals of ``clk`` measured on the grade by ``make GRADE=900
-clock-tree`` are given below, in the manner of section 6. The SRAM pins
-now arrive among the flops, so the latest sink at every corner is a flop.
+clock-tree`` are given below, in the manner of section 6.
 
 ======  ==============  =====  ===========  ===========  ===========
 Corner  Sinks of clk    Count  Earliest     Latest       Skew
 ======  ==============  =====  ===========  ===========  ===========
-SS      flops           30917  268.5 ps     317.1 ps     48.6 ps
-SS      SRAM pins       26     267.2 ps     299.0 ps     31.8 ps
-SS      all             30943  267.2 ps     317.1 ps     49.9 ps
-TT      all             30943  198.9 ps     236.2 ps     37.3 ps
-FF      all             30943  158.1 ps     190.8 ps     32.6 ps
+SS      free flops      6782   251.7 ps     279.1 ps     27.4 ps
+SS      gated flops     24329  238.5 ps     284.1 ps     45.6 ps
+SS      SRAM pins       26     244.2 ps     293.9 ps     49.6 ps
+SS      all             31137  238.5 ps     293.9 ps     55.4 ps
+TT      all             31137  183.3 ps     224.1 ps     40.8 ps
+FF      all             31137  152.7 ps     185.7 ps     33.0 ps
 ======  ==============  =====  ===========  ===========  ===========
 
 The late insertion of ``clk`` in the grade's functional models
-(``mou_1.1_900_func_SS.lib`` and its TT and FF twins) is listed below by
-edge and input slew, as section 6 gives it for 800 MHz. The 350 ps limit
-applies to the latest arrival, and every figure of the models lies below
-it.
+(``mou_1.2_900_func_SS.lib`` and its TT and FF twins) is listed below by
+edge and input slew, as section 6 gives it for 800 MHz. With a 5% late
+derate the rising edge at 80 ps of slew reads 308.0 ps at SS, below the
+350 ps limit.
 
 ======  ===========  ===========  ===========  ===========  ============
 Corner  Rise, 0 ps   Rise, 80 ps  Fall, 0 ps   Fall, 80 ps  Arrival
 ======  ===========  ===========  ===========  ===========  ============
-SS      302.03 ps    322.34 ps    320.30 ps    343.56 ps    317.1 ps
-TT      224.93 ps    241.11 ps    235.88 ps    256.96 ps    236.2 ps
-FF      181.67 ps    194.42 ps    189.06 ps    206.83 ps    190.8 ps
+SS      279.89 ps    293.35 ps    285.18 ps    304.30 ps    293.9 ps
+TT      213.46 ps    223.58 ps    219.21 ps    235.54 ps    224.1 ps
+FF      176.85 ps    184.98 ps    183.59 ps    197.81 ps    185.7 ps
 ======  ===========  ===========  ===========  ===========  ============
 
-``apb_pclk`` is unchanged at 100 MHz. Its 55 flops arrive from 71.9 to
-73.5 ps at SS.
+``apb_pclk`` is unchanged at 100 MHz. Its 57 flops arrive from 86.5 to
+89.5 ps at SS.
 
 13.3 Port timing
 ----------------
@@ -561,10 +575,80 @@ sign-off's bound of 55.6 ps.
 ----------
 
 ``make GRADE=900 views`` writes the grade's views into
-``build/mou_900/views/``, named ``mou_1.1_900`` with the suffixes of
+``build/mou_900/views/``, named ``mou_1.2_900`` with the suffixes of
 section 11, which also gives what each leaves out. ``make GRADE=900
 check-models`` holds the grade's models to the block at every mode and
 corner that they cover, with the tolerances of section 11, and
 ``make GRADE=900 manufacturing-report`` writes its manufacturability report.
 The resets' models are looser than the 1.111 ns bound by the clock latency
 at the synchronizers' first flops, as section 11 says for 800 MHz.
+
+14 Spare cells
+==============
+
+Both grades carry spare cells for a functional change after tape-out that
+keeps the base layers, as *Memory-Ordering Unit: Specification*,
+section 7.1 plans them. They stand in islands that the layout flow places
+after global placement and fixes: one beside each unit, and cover islands
+between them, so that every point of the placement region lies within
+45 um (Manhattan) of an island centre. ``make spare-map`` lists every
+island with its centre and its cells by function, and
+``runs/mou_spare_map.txt`` and ``runs/mou_900_spare_map.txt`` keep the
+lists of run 21.
+
+The cells of an island are listed below. A cover island holds the same
+without the flops and their tie cells. The two ``apb_pclk`` flops are
+``spare_registers_sdfh_0`` and ``spare_registers_sdfh_1``, and every other
+spare flop hangs on ``clk``.
+
+==========  ========================  =====  ======  ========================================
+Function    Cell                      Unit   Cover   Pins
+==========  ========================  =====  ======  ========================================
+``sdfh``    ``SDFHx1_ASAP7_75t_L``    7      0       D tied low, QN in its scan chain
+``inv``     ``INVx2_ASAP7_75t_L``     4      4       A tied low, Y open
+``ao32``    ``AO32x2_ASAP7_75t_L``    4      4       inputs tied low, Y open
+``oa332``   ``OA332x2_ASAP7_75t_L``   4      4       inputs tied low, Y open
+``and2``    ``AND2x2_ASAP7_75t_L``    3      3       inputs tied low, Y open
+``or2``     ``OR2x2_ASAP7_75t_L``     2      2       inputs tied low, Y open
+``xor2``    ``XOR2x2_ASAP7_75t_L``    1      1       inputs tied low, Y open
+``tiehi``   ``TIEHIx1_ASAP7_75t_L``   1      1       H open
+``tielo``   ``TIELOx1_ASAP7_75t_L``   25     18      one for each spare, driving its inputs
+==========  ========================  =====  ======  ========================================
+
+The islands of run 21 are counted below. The layouts of the two grades
+differ, so their islands do too.
+
+========================================  ============  ============
+Item                                      800 MHz       900 MHz
+========================================  ============  ============
+Islands on units                          28            28
+Cover islands                             14            17
+Largest distance to an island centre      44.0 um       44.8 um
+Spare cells and ties                      1,946         2,057
+Spare flops on ``clk``, on ``apb_pclk``   194, 2        194, 2
+Area of spares and ties                   201.3 um2     209.9 um2
+Share of the standard-cell area           0.96%         1.00%
+========================================  ============  ============
+
+A spare is named ``spare_ISLAND_FUNCTION_K``. Its inputs are on the net
+``spare_ISLAND_FUNCTION_K_low``, which its own tie cell drives, and the
+tie cells are numbered over the island (``spare_ISLAND_tielo_K``), so a
+spare's tie is found as the driver of that net. A change in metal takes a
+spare as follows:
+
+#. Pick, by name and place, the nearest spare of the function needed whose
+   inputs are still on its own tie net. A spare flop's QN drives its scan
+   chain, so a free flop is told by its D pin alone.
+#. Clear the dont_touch mark on the spare, its tie cell and its tie net,
+   which keep the flow's repairs away from them.
+#. Move its inputs from the tie net to the new logic and connect its
+   output, in metal only. The tie cell stays, so the base layers do not
+   change. A spare flop keeps its clock and its place in the chain, and the
+   chain's order is unchanged.
+
+The spare flops add 196 clock pins to the tree of ``clk`` (0.6% of its
+sinks) and two to that of ``apb_pclk``. Their inputs are held, so they
+draw the power of their clock pins and little else. The layout tool's own
+power report at TT, with its default activity and no workload, gives the
+1,946 spares and ties of the 800 MHz block 0.229 mW of 139.8 mW, of it
+0.219 mW in the spare flops. This is an estimate.

@@ -644,8 +644,8 @@ The RTL is frozen as it stands at commit 950ed08, where it last changed in
 of the ungated flow as run 12, the first whole sign-off of the gated flow
 as run 15, and the sign-off of release 1.0, at ec2b0dd, as run 16. The
 900 MHz grade of section 11 and release 1.1, at cc91ef0, are recorded as
-runs 17 to 19. The
-clock gates are inferred by synthesis from the registers' load enables, so
+runs 17 to 19, and release 1.2 of section 12, at 8a9d002, as runs 20 and
+21. The clock gates are inferred by synthesis from the registers' load enables, so
 they changed no RTL. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded in a run
 record. Coverage is part of CI from this commit on.
