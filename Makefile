@@ -189,10 +189,10 @@ cts: $(BUILD)/9_cts.def
 
 CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_MAX_SKEW HOLD_MARGIN SETUP_MARGIN \
                 SIGNAL_LAYERS DONT_USE PADDING_SITES SCAN_CHAINS SCAN_APB_CHAIN SCAN_APB_CLOCK SCAN_SYNC_STAGE0 \
-                SRAM_CLOCK_LEVELS PORT_CAPTURE_BUFFER PORT_CAPTURE_PORTS
+                SRAM_CLOCK_LEVELS PORT_CAPTURE_BUFFER PORT_CAPTURE_PORTS HOLD_KEEP_OFF
 
 $(STAMPS)/cts.sha: $(BUILD)/8_placed.def FORCE
-	$(call stamp,$(BUILD)/8_placed.def $(LAYOUT_INPUTS) flow/clock_tree.tcl flow/scan_reorder.tcl flow/port_captures.tcl,$(CTS_SETTINGS))
+	$(call stamp,$(BUILD)/8_placed.def $(LAYOUT_INPUTS) flow/clock_tree.tcl flow/scan_reorder.tcl flow/port_captures.tcl flow/hold_keep_off.tcl,$(CTS_SETTINGS))
 
 $(BUILD)/9_cts.def: $(STAMPS)/cts.sha
 	$(call stage,9_cts,$(call layout,flow/clock_tree.tcl))
@@ -204,7 +204,7 @@ $(BUILD)/9_cts.def: $(STAMPS)/cts.sha
 route: $(BUILD)/10_route.def
 
 $(STAMPS)/route.sha: $(BUILD)/9_cts.def FORCE
-	$(call stamp,$(BUILD)/9_cts.def $(LAYOUT_INPUTS) flow/route.tcl $(ROUTE_HOOKS),ROUTE_ADJUSTMENT ROUTE_ITERATIONS SIGNAL_LAYERS SETUP_MARGIN HOLD_MARGIN)
+	$(call stamp,$(BUILD)/9_cts.def $(LAYOUT_INPUTS) flow/route.tcl flow/hold_keep_off.tcl $(ROUTE_HOOKS),ROUTE_ADJUSTMENT ROUTE_ITERATIONS SIGNAL_LAYERS SETUP_MARGIN HOLD_MARGIN PORT_CAPTURE_PORTS HOLD_KEEP_OFF)
 
 $(BUILD)/10_route.def: $(STAMPS)/route.sha
 	$(call stage,10_route,$(call layout,flow/route.tcl))

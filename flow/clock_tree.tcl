@@ -177,13 +177,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/scan_reorder.tcl
+source $::env(FLOW_DIR)/hold_keep_off.tcl
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+hold_keep_off_unbuffer
 if {$::env(PORT_CAPTURE_BUFFER) ne ""} {
     source $::env(FLOW_DIR)/port_captures.tcl
 }
 set before_hold {}
 foreach inst [$block getInsts] { dict set before_hold [$inst getName] 1 }
+set kept [hold_keep_off_mark]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+hold_keep_off_clear $kept
 detailed_placement
 check_placement -verbose
 

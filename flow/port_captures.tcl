@@ -6,7 +6,9 @@
 # FF, since the port's earliest arrival is the clock edge itself. Where the
 # same net, or one behind a buffer or inverter on it, also feeds logic, the
 # registers get a buffer of their own, so that hold repair delays only their
-# branch and not the logic's setup path.
+# branch and not the logic's setup path. Setup repair may have put a few
+# buffers or inverters between the port and the registers, so chains of
+# them are followed five deep.
 set split 0
 set block [ord::get_db_block]
 foreach port [$block getBTerms] {
@@ -16,7 +18,7 @@ foreach port [$block getBTerms] {
     }
     if {!$matched || [$port getIoType] ne "INPUT"} continue
     set nets [list [$port getNet]]
-    for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             set captures {}

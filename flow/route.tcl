@@ -44,9 +44,13 @@ global_route -congestion_report_file $results/congestion.rpt
 # Long routes can leave weak drivers over their slew limit, which setup repair
 # alone may not mend when its changes cost hold
 estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/hold_keep_off.tcl
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+hold_keep_off_unbuffer
+set kept [hold_keep_off_mark]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+hold_keep_off_clear $kept
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

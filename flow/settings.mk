@@ -130,6 +130,10 @@ export SRAM_CLOCK_LEVELS  = * 1
 # that hold delay on the register branch stays off the cmd_ready path
 export PORT_CAPTURE_BUFFER = BUFx2_ASAP7_75t_L
 export PORT_CAPTURE_PORTS = cmd_* ack_* iss_ready cpl_ready
+# Hold repair leaves alone the nets from those ports into these registers,
+# because at 800 MHz it put four buffers on cmd_data port nets and two in
+# the tag decode, all on paths into cmd_ready
+export HOLD_KEEP_OFF      = u_cls.cmd_ready*
 # Extraction read hold about 9 ps worse than the router's estimate at FF on
 # SRAM address pins, so the repair aims 14 ps above zero. At 20 ps the tree
 # stage took 26,021 hold buffers, mostly on scan paths.
