@@ -276,7 +276,7 @@ signoff: $(BUILD)/synth/units.txt $(BUILD)/final/$(DESIGN).gds
 	    signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_THREADS) --record || status=1; exit $$status
 
 # Targets of the specification that the command does not measure
-own-checks: manufacturing-counts manufacturing-report ci-floorplan-check routed-scan-check reset-sim scan-flush views check-models clock-tree spare-map
+own-checks: manufacturing-counts manufacturing-report ci-floorplan-check routed-scan-check reset-sim scan-flush views check-models clock-tree port-path-holds spare-map
 
 # ------------------------------------------------------------------------------
 # Picture

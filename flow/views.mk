@@ -13,7 +13,7 @@ LOGS     ?= $(CURDIR)/$(BUILD)/logs
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 VIEWS    ?= $(BUILD)/views
 
-.PHONY: views check-outline clock-tree check-models check-cases-views check-clock-case check-model-case
+.PHONY: views check-outline clock-tree port-path-holds check-models check-cases-views check-clock-case check-model-case check-port-path-case
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -226,6 +226,26 @@ $(CLOCK_REPORTS): $(VIEWS)/clock_tree_%.txt: $(VIEWS)/$(VIEW_NAME)_%.spef $(MODE
 	$(call stage,clock_tree_$*,$(call clock_check,$*,$(VIEW_DB),$@))
 	@cat $@
 
+# Hold buffers on the paths from the command port into the register of cmd_ready
+PORT_PATH_PORTS     ?= cmd_*
+PORT_PATH_REGISTERS ?= u_cls.cmd_ready*
+PORT_PATH_REPORT    := $(VIEWS)/port_path_holds.txt
+
+# $(call port_path_check,DATABASE,REPORT)
+port_path_check = PORT_PATH_DB=$(abspath $(1)) PORT_PATH_REPORT=$(abspath $(2)) \
+                  PORT_PATH_PORTS='$(PORT_PATH_PORTS)' PORT_PATH_REGISTERS='$(PORT_PATH_REGISTERS)' \
+                  $(TIMED) $(call layout,checks/port_path_holds.tcl)
+
+port-path-holds: $(PORT_PATH_REPORT)
+
+$(STAMPS)/port_path.sha: FORCE
+	$(call stamp,checks/port_path_holds.tcl,PORT_PATH_PORTS PORT_PATH_REGISTERS)
+
+$(PORT_PATH_REPORT): $(STAMPS)/views_db.sha $(STAMPS)/port_path.sha
+	@mkdir -p $(@D)
+	$(call stage,port_path_holds,$(call port_path_check,$(VIEW_DB),$@))
+	@cat $@
+
 # Fillers and taps are left out of this netlist, so the share counts logic cells only
 $(VIEWS)/cell_counts.txt: $(VIEW_NETLIST) checks/cell_counts.py
 	python3 checks/cell_counts.py --netlist $< --platform $(PLATFORM) --max-slvt $(MAX_SLVT_SHARE) --out $@
@@ -251,6 +271,9 @@ check-model-case: $(VIEWS)/$(VIEW_NAME)_func_SS.lib $(MODEL_CHECK)/func_SS.block
 $(CASES)/%.odb: tests/cases/%.tcl $(VIEW_DB)
 	@mkdir -p $(@D)
 	$(call stage,case_$*,CASE_DB=$(abspath $@) $(call layout,$<))
+
+check-port-path-case: $(CASES)/$(CASE).odb
+	$(call stage,case_$(CASE)_check,$(call port_path_check,$(CASES)/$(CASE).odb,$(CASES)/$(CASE).txt))
 
 check-clock-case: $(VIEWS)/$(VIEW_NAME)_SS.spef $(MODEL_SDCS) $(CASES)/$(CASE).odb
 	$(call stage,case_$(CASE)_check,$(call clock_check,SS,$(CASES)/$(CASE).odb,$(CASES)/$(CASE).txt))

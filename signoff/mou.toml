@@ -229,6 +229,15 @@ says    = "FAIL  clk skew"
 needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.2_SS.spef"]
 
 [[fault]]
+name    = "port_path_hold"
+build   = """make --no-print-directory build/mou/cases/views/port_path_hold.odb && \
+             mv build/mou/cases/views/port_path_hold.odb build/mou/12_fill.odb"""
+command = """rm -f build/mou/views/port_path_holds.txt && make --no-print-directory -o build/mou/12_fill.def \
+             build/mou/views/port_path_holds.txt"""
+says    = "FAIL  hold buffer hold_case"
+needs   = ["build/mou/12_fill.odb"]
+
+[[fault]]
 name    = "sram_clock_open"
 build   = """make --no-print-directory build/mou/cases/views/sram_clock_open.odb && \
              mv build/mou/cases/views/sram_clock_open.odb build/mou/12_fill.odb"""

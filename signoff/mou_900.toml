@@ -231,6 +231,15 @@ says    = "FAIL  clk skew"
 needs   = ["build/mou_900/12_fill.odb", "build/mou_900/views/mou_1.2_900_SS.spef"]
 
 [[fault]]
+name    = "port_path_hold"
+build   = """make --no-print-directory GRADE=900 build/mou_900/cases/views/port_path_hold.odb && \
+             mv build/mou_900/cases/views/port_path_hold.odb build/mou_900/12_fill.odb"""
+command = """rm -f build/mou_900/views/port_path_holds.txt && make --no-print-directory GRADE=900 -o build/mou_900/12_fill.def \
+             build/mou_900/views/port_path_holds.txt"""
+says    = "FAIL  hold buffer hold_case"
+needs   = ["build/mou_900/12_fill.odb"]
+
+[[fault]]
 name    = "sram_clock_open"
 build   = """make --no-print-directory GRADE=900 build/mou_900/cases/views/sram_clock_open.odb && \
              mv build/mou_900/cases/views/sram_clock_open.odb build/mou_900/12_fill.odb"""

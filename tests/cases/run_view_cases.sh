@@ -80,6 +80,10 @@ expect sram_clock_gated "FAIL  SRAM clock pin g_bank\[0\].u_bank.u_ram.u_macro/c
 expect sram_clock_foreign "FAIL  SRAM clock pin g_bank\[0\].u_bank.u_ram.u_macro/clk \(apb_pclk\) is not on clk" \
     $views_make check-clock-case CASE=sram_clock_foreign
 
+# A hold buffer between cmd_data[17] and its loads
+expect port_path_hold "FAIL  hold buffer hold_case \(BUFx2_ASAP7_75t_L\) is on a path from cmd_\* into u_cls.cmd_ready" \
+    $views_make check-port-path-case CASE=port_path_hold
+
 # Functional model at SS with the hold of iss_ready at zero
 expect model_arc_changed "FAIL  hold at iss_ready rise from clk, slew 0: model 0.00" \
     $views_make check-model-case CASE=model_arc_changed
