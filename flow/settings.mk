@@ -153,7 +153,10 @@ export ROUTE_ITERATIONS   = 64
 # The nets that the routed repair changes are routed again after it, so
 # their wires are only estimated while it repairs. It keeps 5 ps of hold in
 # hand for them (run 12: +5.4 ps on its own extraction, +7.6 ps at sign-off).
-export ECO_HOLD_MARGIN    = 5
+# At 900 MHz sign-off read hold on registers that capture from ports up to
+# 9.2 ps below the repair's own extraction (fd674ad: -4.1 ps at FF against
+# +5.1 ps), so the grade keeps the 14 ps of the tree and routing stages.
+export ECO_HOLD_MARGIN    = $(if $(filter 900,$(MOU_GRADE)),14,5)
 
 # ------------------------------------------------------------------------------
 # Fill
