@@ -16,12 +16,15 @@ command processor and the transmit scheduler, on an L-shaped outline whose
 north-east quarter is left to the transmit scheduler. Its ports and registers are given in *Memory-Ordering Unit:
 Interface*, and its design in *Memory-Ordering Unit: Specification*.
 
-This is release 1.2 of the block, commit 8a9d002, which holds both
+This is release 1.2 of the block, commit 833a8f0, which holds both
 grades. It adds spare cells for changes in metal only (section 14), gives
 the 800 MHz block the clock and port fixes of the 900 MHz grade and both
-grades a clock tree of SLVT buffers, and carries the L as the outline of
+grades a clock tree of SLVT buffers, keeps hold buffers off the path from
+the command port into ``cmd_ready``, and carries the L as the outline of
 the hand-off views. Its views are named ``mou_1.2`` and ``mou_1.2_900``.
-Figures named run 21 were read from the sign-off runs of release 1.2.
+Figures named run 21 were read from the sign-off runs of release 1.2: at
+800 MHz from that of fd674ad, whose 800 MHz layout equals 833a8f0's byte
+for byte, and at 900 MHz from that of 833a8f0.
 Figures named run 16 and run 19 come from releases 1.0 and 1.1, and run 12
 from the last sign-off of the ungated flow, at 1fea105. All coordinates
 are in um, with the origin at the south-west corner of the die.
@@ -179,16 +182,16 @@ spare flops on ``clk``.
 ======  ==============  =====  ===========  ===========  ===========
 Corner  Sinks of clk    Count  Earliest     Latest       Skew
 ======  ==============  =====  ===========  ===========  ===========
-SS      free flops      6782   234.1 ps     282.6 ps     48.5 ps
-SS      gated flops     24329  225.4 ps     256.8 ps     31.4 ps
-SS      SRAM pins       26     223.2 ps     273.3 ps     50.1 ps
-SS      all             31137  223.2 ps     282.6 ps     59.4 ps
-TT      all             31137  173.7 ps     213.5 ps     39.8 ps
-FF      all             31137  144.5 ps     175.0 ps     30.5 ps
+SS      free flops      6782   233.7 ps     282.3 ps     48.6 ps
+SS      gated flops     24329  225.3 ps     257.3 ps     31.9 ps
+SS      SRAM pins       26     223.1 ps     272.7 ps     49.6 ps
+SS      all             31137  223.1 ps     282.3 ps     59.1 ps
+TT      all             31137  173.6 ps     213.2 ps     39.6 ps
+FF      all             31137  144.2 ps     174.8 ps     30.6 ps
 ======  ==============  =====  ===========  ===========  ===========
 
-The 57 flops on ``apb_pclk`` (two of them spares) arrive from 55.1 to
-57.5 ps at SS and from 37.1 to 39.1 ps at FF. Insertion at SS is 67 ps
+The 57 flops on ``apb_pclk`` (two of them spares) arrive from 55.2 to
+57.5 ps at SS and from 37.1 to 39.2 ps at FF. Insertion at SS is 68 ps
 from its limit, and the latest sink is a free flop of ``u_regs``. Release 1.0 (run 16), with LVT buffers and the SRAM
 buffers at the leaves' level, gave 338.2 ps and 67.3 ps at SS.
 
@@ -206,16 +209,16 @@ The late insertion of ``clk`` in the functional models of run 21
 (``mou_1.2_func_SS.lib``, ``mou_1.2_func_TT.lib`` and
 ``mou_1.2_func_FF.lib``) is listed below by edge and input slew at the
 port, beside the latest arrival of the report. With the chip's own 5% late
-derate the model's rising edge at 80 ps of slew reads 298.3 ps at SS, and
-its falling edge 317.8 ps, both below the 350 ps limit. Release 1.0's
+derate the model's rising edge at 80 ps of slew reads 298.0 ps at SS, and
+its falling edge 317.6 ps, both below the 350 ps limit. Release 1.0's
 figures at SS were 341.0 ps rising and 353.7 ps falling at 80 ps.
 
 ======  ===========  ===========  ===========  ===========  ============
 Corner  Rise, 0 ps   Rise, 80 ps  Fall, 0 ps   Fall, 80 ps  Arrival
 ======  ===========  ===========  ===========  ===========  ============
-SS      269.17 ps    284.14 ps    282.92 ps    302.70 ps    282.6 ps
-TT      203.34 ps    215.22 ps    212.18 ps    229.72 ps    213.5 ps
-FF      166.62 ps    176.29 ps    172.29 ps    187.73 ps    175.0 ps
+SS      268.83 ps    283.81 ps    282.75 ps    302.52 ps    282.3 ps
+TT      203.09 ps    214.98 ps    212.04 ps    229.57 ps    213.2 ps
+FF      166.44 ps    176.11 ps    172.18 ps    187.61 ps    174.8 ps
 ======  ===========  ===========  ===========  ===========  ============
 
 7 Port timing
@@ -442,9 +445,9 @@ those crossings must be timed at the top from the block's own SDC. The
 models also time ``rst_n`` and ``apb_presetn`` as plain setup arcs against
 the clock period, with the clock latency counted in. They are therefore
 looser than the 1.25 ns bound that the block needs, by about the clock
-latency at the synchronizer's first flop on ``rst_n`` (run 21: 221.9 ps at
-SS, 168.2 ps at TT, 138.8 ps at FF), and by 8.75 ns plus that latency on
-``apb_presetn`` (49.2, 38.6 and 33.0 ps). The chip must time both resets
+latency at the synchronizer's first flop on ``rst_n`` (run 21, late
+arrival: 254.4 ps at SS, 192.1 ps at TT, 158.0 ps at FF), and by 8.75 ns
+plus that latency on ``apb_presetn`` (57.2, 44.7 and 37.8 ps). The chip must time both resets
 against 1.25 ns from the block's SDC.
 
 12 Estimates and checks not run in full
@@ -454,8 +457,10 @@ The following figures are estimates:
 
 * Timing at the SRAMs rests on typical-only views, derated by 10% and with
   a flat hold requirement of 50 ps. The worst hold slack at FF in run 21,
-  +3.7 ps, is on an SRAM input (``raddr_in[2]`` of the table's register
-  file ``u_table.g_ram[2]``).
+  +3.8 ps, is not at an SRAM but on a register that captures from a port
+  (``ack_tag[34]`` into ``g_lane[3].u_lane.port_tag[4]``). The worst at an
+  SRAM input at FF is +12.3 ps (``addr_in[5]`` of ``g_bank[3]``'s SRAM),
+  as ``make clock-tree`` reads it on the views' parasitics.
 * Power and IR drop rest on the SRAMs' stated power, and the grid is fed at
   its M9 pins as ideal supplies.
 
@@ -477,7 +482,7 @@ outline, pins, reserved tracks, supply pins, macro places, resets and
 scan chains are those of sections 2 to 5, 8 and 10, and its functions and
 registers are unchanged. It is built with ``make GRADE=900`` into
 ``build/mou_900/`` and signed off with ``signoff/mou_900.toml``. Its
-figures below name run 21, at commit 8a9d002.
+figures below name run 21, at commit 833a8f0.
 
 13.1 Differences from 800 MHz
 -----------------------------
@@ -485,24 +490,29 @@ figures below name run 21, at commit 8a9d002.
 The differences are listed below.
 
 ==================================  ==================  ==================
-Item                                800 MHz (run 16)    900 MHz (run 19)
+Item                                800 MHz (run 21)    900 MHz (run 21)
 ==================================  ==================  ==================
 ``clk`` period                      1.25 ns             1.111 ns
-SRAM clock buffers                  at the level of     one tree level
-                                    the register        higher
-                                    leaves
-Port-captured registers split off   no                  15 branches
+Port-captured registers split off   24 branches         24 branches
 shared nets before hold repair
-Synthesized cells                   101,465             101,509
-Placed cells                        116,605             116,041
-Hold buffers of the tree stage      5,509               4,663
-SLVT share of the routed netlist    2.1%                1.4%
-Setup slack, func SS                +75.6 ps            +38.7 ps
-Hold slack, func FF                 +9.1 ps             +10.3 ps
-Power at the workload               123.52 mW           138.69 mW
+Hold margin of the repair on        5 ps                14 ps
+extracted parasitics
+Synthesized cells                   101,465             101,488
+Placed cells, with spares           117,425             120,765
+Hold buffers of the tree stage      4,382               4,756
+SLVT share of the routed netlist    1.6%                5.5%
+Setup slack, func SS                +79.4 ps            +96.6 ps
+Hold slack, func FF                 +3.8 ps             +4.3 ps
+Power at the workload               123.85 mW           139.82 mW
 Power in the macros                 96.96 mW            108.68 mW
-Static IR drop, worse rail          1.48%               1.66%
+Static IR drop, worse rail          1.48%               1.67%
 ==================================  ==================  ==================
+
+Both grades hang each SRAM's clock buffer one tree level above the
+register leaves and build the tree of SLVT buffers. The grade's repair on
+extracted parasitics keeps 14 ps of hold in hand, because its first
+sign-off of release 1.2 read hold on port-captured registers up to 9.2 ps
+below the repair's own extraction.
 
 Power and IR drop rest on the SRAMs' stated power, which the grade's
 limits scale to 900 MHz (1.6875 mW for each ``fakeram7_256x32`` and
@@ -518,30 +528,30 @@ clock-tree`` are given below, in the manner of section 6.
 ======  ==============  =====  ===========  ===========  ===========
 Corner  Sinks of clk    Count  Earliest     Latest       Skew
 ======  ==============  =====  ===========  ===========  ===========
-SS      free flops      6782   251.7 ps     279.1 ps     27.4 ps
-SS      gated flops     24329  238.5 ps     284.1 ps     45.6 ps
-SS      SRAM pins       26     244.2 ps     293.9 ps     49.6 ps
-SS      all             31137  238.5 ps     293.9 ps     55.4 ps
-TT      all             31137  183.3 ps     224.1 ps     40.8 ps
-FF      all             31137  152.7 ps     185.7 ps     33.0 ps
+SS      free flops      6782   252.5 ps     280.1 ps     27.6 ps
+SS      gated flops     24329  239.5 ps     284.3 ps     44.8 ps
+SS      SRAM pins       26     245.2 ps     294.5 ps     49.3 ps
+SS      all             31137  239.5 ps     294.5 ps     55.1 ps
+TT      all             31137  184.7 ps     224.7 ps     40.0 ps
+FF      all             31137  153.8 ps     186.2 ps     32.5 ps
 ======  ==============  =====  ===========  ===========  ===========
 
 The late insertion of ``clk`` in the grade's functional models
 (``mou_1.2_900_func_SS.lib`` and its TT and FF twins) is listed below by
 edge and input slew, as section 6 gives it for 800 MHz. With a 5% late
-derate the rising edge at 80 ps of slew reads 308.0 ps at SS, below the
+derate the rising edge at 80 ps of slew reads 308.6 ps at SS, below the
 350 ps limit.
 
 ======  ===========  ===========  ===========  ===========  ============
 Corner  Rise, 0 ps   Rise, 80 ps  Fall, 0 ps   Fall, 80 ps  Arrival
 ======  ===========  ===========  ===========  ===========  ============
-SS      279.89 ps    293.35 ps    285.18 ps    304.30 ps    293.9 ps
-TT      213.46 ps    223.58 ps    219.21 ps    235.54 ps    224.1 ps
-FF      176.85 ps    184.98 ps    183.59 ps    197.81 ps    185.7 ps
+SS      280.49 ps    293.94 ps    285.85 ps    304.95 ps    294.5 ps
+TT      214.01 ps    224.12 ps    219.85 ps    236.16 ps    224.7 ps
+FF      177.37 ps    185.48 ps    184.49 ps    198.68 ps    186.2 ps
 ======  ===========  ===========  ===========  ===========  ============
 
-``apb_pclk`` is unchanged at 100 MHz. Its 57 flops arrive from 86.5 to
-89.5 ps at SS.
+``apb_pclk`` is unchanged at 100 MHz. Its 57 flops arrive from 87.1 to
+90.0 ps at SS.
 
 13.3 Port timing
 ----------------
@@ -564,12 +574,14 @@ Ports                                   Clock         Input max   Output max
 ``scan_en``, ``scan_mode``              both          444.4 ps
 ======================================  ============  ==========  ===========
 
-In run 19 the worst input path at SS runs from ``cmd_data[17]`` into the
-register of ``cmd_ready``, with +38.7 ps of setup slack, which is also the
-block's worst setup path. The worst output path at SS has +275.3 ps, and the
-worst output hold at FF is +42.5 ps (``cpl_data[62]``). The port registers
-of ``clk`` lie within 29.6 ps of the mean clock arrival at SS, against
-sign-off's bound of 55.6 ps.
+In run 21 the worst setup path at SS runs from the time counter
+``now[0]`` into ``g_bank[1].u_bank.cpl[16]``, with +96.6 ps of slack, and
+the command port's path from ``cmd_data[17]`` into the register of
+``cmd_ready`` is the worst at TT and FF (+238.8 ps and +312.6 ps). The
+worst hold, +3.3 ps at SS and +4.3 ps at FF, is on skid registers that
+capture from ``cmd_data``. The port registers of ``clk`` lie within
+21.2 ps of the mean clock arrival at SS, against sign-off's bound of
+55.6 ps.
 
 13.4 Views
 ----------
@@ -649,6 +661,9 @@ spare as follows:
 The spare flops add 196 clock pins to the tree of ``clk`` (0.6% of its
 sinks) and two to that of ``apb_pclk``. Their inputs are held, so they
 draw the power of their clock pins and little else. The layout tool's own
-power report at TT, with its default activity and no workload, gives the
-1,946 spares and ties of the 800 MHz block 0.229 mW of 139.8 mW, of it
-0.219 mW in the spare flops. This is an estimate.
+power report at TT on the filled layout of run 21, with the views' TT
+parasitics and the tool's default activity, gives the 1,946 spares and
+ties of the 800 MHz block 0.262 mW, of it 0.261 mW in the spare flops,
+and the tree's switching into their 196 clock pins (0.49 fF each) adds
+about 0.038 mW at 0.7 V and 800 MHz. The sum, about 0.30 mW, is 0.24% of
+the block's 123.85 mW at the workload. This is an estimate.

@@ -644,7 +644,7 @@ The RTL is frozen as it stands at commit 950ed08, where it last changed in
 of the ungated flow as run 12, the first whole sign-off of the gated flow
 as run 15, and the sign-off of release 1.0, at ec2b0dd, as run 16. The
 900 MHz grade of section 11 and release 1.1, at cc91ef0, are recorded as
-runs 17 to 19, and release 1.2 of section 12, at 8a9d002, as runs 20 and
+runs 17 to 19, and release 1.2 of section 12, at 833a8f0, as runs 20 and
 21. The clock gates are inferred by synthesis from the registers' load enables, so
 they changed no RTL. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and is recorded in a run
@@ -761,3 +761,138 @@ SLVT share of the routed netlist             2.1%        1.4%
 The worst setup path is still the command port's, from ``cmd_data`` into
 ``cmd_ready``, now without hold buffers. No class needed SLVT beyond what
 setup repair chose, and no RTL change.
+
+12 Release 1.2
+==============
+
+Release 1.2 makes both grades ready for a change in metal only and gives
+the 800 MHz block the fixes that the 900 MHz grade proved in section 11.
+The RTL, the testbench, the outline, the pins, the macro places, the
+manufacturability rules and the chains are unchanged, and no limit or
+target of sections 8 and 11 is relaxed. It adds the following:
+
+* spare cells in both grades, as section 7.1 plans them;
+* each SRAM's clock buffer one tree level higher (``SRAM_CLOCK_LEVELS``)
+  and the port-captured registers split off shared nets before hold
+  repair (``PORT_CAPTURE_BUFFER``), now at 800 MHz as well;
+* a clock tree of SLVT buffers in both grades, which the spares made
+  necessary (section 12.2);
+* hold repair kept off the nets on paths from the command port into the
+  register of ``cmd_ready`` (``HOLD_KEEP_OFF``, section 12.3);
+* one set of constraint files per mode, in which each grade's period and
+  port budgets are a row of one table, picked by the grade;
+* hand-off views that carry the L as their outline.
+
+12.1 Targets
+------------
+
+The targets of the release at SS, beyond those of section 8, are listed
+below.
+
+==========================================  ==================================
+Target                                      Limit
+==========================================  ==================================
+Clock insertion and skew at 800 MHz         about those of the grade in run 19
+                                            (317 ps and 50 ps)
+Timing model's rising-edge insertion at     at most 350 ps, in both grades
+80 ps of input slew, with a 5% late derate
+Hold buffers on the path from ``cmd_data``  none
+into the register of ``cmd_ready``
+Path classes of section 11.1 at 800 MHz     any move of more than 10 ps
+                                            against run 16 named with its
+                                            cause in the run record
+==========================================  ==================================
+
+12.2 Clock tree with spares
+---------------------------
+
+The spare flops add 196 sinks to the tree of ``clk``, many of them in
+cover islands in the channels between SRAMs, away from the logic. In the
+trial layouts before release 1.2, with LVT clock buffers, insertion at SS
+rose from 323.1 ps without spares to 344.4 ps with them, and the timing
+model's rising edge at 80 ps of slew would have read about 365 ps with the
+derate. The tree is therefore built of SLVT buffers (``CTS_BUFFERS``),
+whose share of the routed netlist stays far below the 35% limit, and cover
+islands hold no flops, since a flop in a 2 um channel between two SRAMs was
+clocked at 357.8 ps. No SRAM hangs on a leaf that drives only spare flops.
+
+12.3 Hold repair off the ``cmd_ready`` path
+-------------------------------------------
+
+With the port-capture split alone, the 800 MHz layout of 8a9d002 still
+held six hold buffers on paths from ``cmd_data`` into the register of
+``cmd_ready``: four on port nets, ahead of both the skid registers and the
+tag decode, and two inside the decode. Hold repair may put its delay on
+any net of a violating path that has setup slack to spare, and a buffer
+on a port net delays every load of the port. Setup repair also mends hold
+on the way, and put one of the four there before the split was made. The
+skid registers of ``cmd_data[17]`` stood three inverters behind the port,
+where the split, which followed two, did not reach them.
+
+The flow therefore marks the nets on paths from the ports of
+``PORT_CAPTURE_PORTS`` into the registers of ``HOLD_KEEP_OFF``
+(``u_cls.cmd_ready*``) dont_touch while hold is repaired, in the tree and
+routing stages, and takes out the hold buffers that setup repair put on
+them before that. The split follows chains of buffers and inverters five
+deep. Hold repair then delays only the capturing registers' own branches.
+The own check ``make port-path-holds`` fails on any hold buffer on those
+paths in the routed layout. On the layout of 8a9d002 it fails with the
+six.
+
+12.4 Result
+-----------
+
+The result is recorded as run 21 (*Run 21: release 1.2*), against
+release 1.0 (run 16) for the 800 MHz block and release 1.1 (run 19) for
+the grade. The figures at SS are given below.
+
+==========================================  =========  =========  =========  =========
+Figure                                      800 MHz,   800 MHz,   900 MHz,   900 MHz,
+                                            run 16     run 21     run 19     run 21
+==========================================  =========  =========  =========  =========
+Clock insertion                             338.2 ps   282.3 ps   317.1 ps   294.5 ps
+Clock skew                                  67.3 ps    59.1 ps    49.9 ps    55.1 ps
+Model rising edge at 80 ps, times 1.05      358.0 ps   298.0 ps   338.5 ps   308.6 ps
+Hold buffers of the tree stage              5,509      4,382      4,663      4,756
+Hold buffers on the ``cmd_ready`` path      3          0          0          0
+==========================================  =========  =========  =========  =========
+
+Insertion at 800 MHz came out 35 ps below the grade's run 19 figure, with
+the SLVT tree, and skew 9 ps above it, set by the free flops of
+``u_regs`` at the west edge. Both are inside their limits with 68 ps and
+21 ps to spare. The worst setup path of the 800 MHz block is still the
+command port's, from ``cmd_data[17]`` into ``cmd_ready``, with +79.4 ps at
+SS in sign-off (+75.6 ps in run 16), now with no hold buffer on it.
+
+The path classes of section 11.1 at 800 MHz were timed on the routed
+layouts of release 1.0 and release 1.2 in the same way, with the flow's
+own extraction, and are listed below with their worst slack at SS. The
+run record names the cause of each move of more than 10 ps.
+
+===========================================  ===========  ===========  ========
+Class (launch into capture)                  Release 1.0  Release 1.2  Change
+===========================================  ===========  ===========  ========
+Bank completion event into                   +75.6        +155.7       +80.1
+``u_cpl.stage_info``
+Table read into ``g_lane[*].owed``           +84.1        +98.3        +14.2
+Table read into ``g_lane[*].pending``        +99.5        +138.9       +39.4
+``u_sb.select`` into itself                  +121.6       +206.6       +85.0
+``cmd_data`` into ``u_cls.cmd_ready``        +71.7        +69.9        -1.8
+Lanes' pick logic (``pick_index``)           +127.4       +95.7        -31.7
+Event counters (``u_regs.*_count``)          +131.7       +132.7       +1.0
+Banks' X stage into the bank clock gate      +141.4       +135.5       -5.9
+===========================================  ===========  ===========  ========
+
+Slacks are in picoseconds at SS. The table read classes gained what the
+SRAM clock level gave them (13 and 24 ps of skew), the completion event and
+the scoreboard selection gained from the smaller tree and shorter paths in
+the new placement, and the pick logic lost 32 ps of data delay and keeps
++95.7 ps.
+
+The grade's first sign-off of release 1.2, at fd674ad, failed hold by up
+to 4.1 ps at FF on registers that capture from ports, where sign-off read
+up to 9.2 ps below the flow's own extraction. The grade's repair on
+extracted parasitics therefore keeps the 14 ps hold margin of the tree and
+routing stages (``ECO_HOLD_MARGIN``, 833a8f0), and its sign-off passed with
++3.3 ps at SS and +4.3 ps at FF. The 800 MHz block keeps 5 ps, with
++3.8 ps at FF in sign-off.

@@ -13,23 +13,27 @@ RTL, outline and pins, at 900 MHz.
 
 ![Placement view](runs/mou_placement.png)
 
-The placement view of the 800 MHz block (runs 16 and 19) shows the 22
-macros outlined, the notch cut from the north-east corner, the pin groups
-on the edges and the standard cells in gray. The routed view is
+The placement view of the 800 MHz block (run 21) shows the 22 macros
+outlined, the notch cut from the north-east corner, the pin groups on the
+edges and the standard cells in gray. The routed view is
 `runs/mou_layout.png`, and the 900 MHz grade's views are
 `runs/mou_900_placement.png` and `runs/mou_900_layout.png`.
 
-Release 1.1 is commit cc91ef0. Both grades are signed off, as listed
-below. A clean checkout of it, with `build/` empty, gave `SIGNOFF PASS` in
-`make signoff` and in `make signoff GRADE=900`, with every own check
-passing, and `signoff run signoff/mou_900.toml --release` on the grade's
-build gave `SIGNOFF PASS` under the release bars. The three runs are
-recorded as run 19 (`runs/19_release_1.1.rst`).
+Release 1.2 is commit 833a8f0. It adds spare cells for changes in metal
+only, gives the 800 MHz block the clock and port fixes of the 900 MHz
+grade, keeps hold repair off the path from the command port into
+`cmd_ready`, builds both grades from one set of constraint files, and
+carries the L in the hand-off views. With `build/` empty in a clean
+checkout, `make signoff` gave `SIGNOFF PASS` at fd674ad, whose 800 MHz
+layout equals 833a8f0's byte for byte, and `make signoff GRADE=900` gave
+`SIGNOFF PASS` at 833a8f0, with every own check passing in both grades. The
+release runs (`signoff run --release`) were not made for release 1.2. The
+runs are recorded as run 21 (`runs/21_release_1.2.rst`).
 
 | Grade | Clock | Configuration | Signed off | Run, commit |
 |---|---|---|---|---|
-| 800 MHz | 1.25 ns | `signoff/mou.toml` | yes, `SIGNOFF PASS`; layout equal byte for byte to release 1.0's | run 19, cc91ef0 (release 1.0: run 16, ec2b0dd) |
-| 900 MHz | 1.111 ns | `signoff/mou_900.toml` (`make GRADE=900`) | yes, `SIGNOFF PASS`, and `SIGNOFF PASS` under the release bars | run 19, cc91ef0 |
+| 800 MHz | 1.25 ns | `signoff/mou.toml` | yes, `SIGNOFF PASS` at fd674ad, whose layout 833a8f0 keeps byte for byte | run 21, fd674ad and 833a8f0 |
+| 900 MHz | 1.111 ns | `signoff/mou_900.toml` (`make GRADE=900`) | yes, `SIGNOFF PASS` | run 21, 833a8f0 |
 
 The RTL is frozen at 950ed08 (last changed in 675f170), and both grades
 are built from it. Synthesis infers 2,124 clock gates, which hold 78.6% of
@@ -41,66 +45,93 @@ north-east corner. Tools and their versions are listed in
 ## Targets and results
 
 The targets of the specification against the measured figures of each
-grade, from run 19 at cc91ef0 (records in `runs/`). Figures that rest on
+grade, from run 21 (records in `runs/`). Figures that rest on
 the SRAMs' typical-only timing views or their stated power are estimates.
 
 | Target | Specification | 800 MHz | 900 MHz |
 |---|---|---|---|
-| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed, 5 not applicable | `SIGNOFF PASS`, 29 checks passed, 5 not applicable |
-| Release bars | nothing open | `SIGNOFF PASS` in release 1.0 (run 16) | `SIGNOFF PASS`, 30 checks passed, 4 not applicable, 23 of 23 faults caught |
-| Core clock, setup slack at SS | 1.25 ns or 1.111 ns, slack at least 0 | +75.6 ps (estimate on SRAM paths) | +38.7 ps |
-| Hold slack at SS and FF | at least 0, 8 ps uncertainty | +30.9 ps, +9.1 ps (estimate: SRAM input) | +31.0 ps, +10.3 ps (estimate: SRAM input) |
-| Scan shift at 100 MHz | slack at least 0 | setup +565.0 ps, hold +30.9 ps at SS | setup +379.2 ps, hold +31.0 ps at SS |
-| Clock insertion and skew, SRAM pins counted | at most 350 ps and 80 ps | 338.2 ps, 67.3 ps at SS (`make clock-tree`) | 317.1 ps, 49.9 ps at SS |
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed, 5 not applicable, 24 of 24 faults caught | `SIGNOFF PASS`, 29 checks passed, 5 not applicable, 24 of 24 faults caught |
+| Release bars | nothing open | not run for release 1.2 | not run for release 1.2 |
+| Core clock, setup slack at SS | 1.25 ns or 1.111 ns, slack at least 0 | +79.4 ps (estimate on SRAM paths) | +96.6 ps |
+| Hold slack at SS and FF | at least 0, 8 ps uncertainty | +25.1 ps, +3.8 ps | +3.3 ps, +4.3 ps |
+| Scan shift at 100 MHz | slack at least 0 | setup +513.0 ps at SS, hold +3.8 ps at FF | setup +393.1 ps at SS, hold +4.3 ps at FF |
+| Clock insertion and skew, SRAM pins counted | at most 350 ps and 80 ps | 282.3 ps, 59.1 ps at SS (`make clock-tree`) | 294.5 ps, 55.1 ps at SS |
+| Timing model's rising edge at 80 ps of input slew, times 1.05 | at most 350 ps | 298.0 ps at SS | 308.6 ps at SS |
+| Hold buffers on the path from `cmd_data` into `cmd_ready` | none | none (`make port-path-holds`) | none |
 | Manufacturability counts | all three zero | 0, 0, 0 | 0, 0, 0 |
-| Static IR drop | at most 2.5% per rail | 1.48% (estimate: SRAM power as stated) | 1.66% (estimate) |
-| Power at the workload | reported | 123.52 mW, 96.96 mW in the macros (estimate) | 138.69 mW, 108.68 mW in the macros (estimate) |
+| Static IR drop | at most 2.5% per rail | 1.48% (10.3 mV) (estimate: SRAM power as stated) | 1.67% (11.7 mV) (estimate) |
+| Power at the workload | reported | 123.85 mW, 96.96 mW in the macros (estimate) | 139.82 mW, 108.68 mW in the macros (estimate) |
 | Sustained rate | 1,000 commands per 1,000 cycles | 1,000 (bench run `workload`) | 1,000 |
 | Coverage | 90% of lines and branches | 100% and 99.78% | 100% and 99.78% |
 | Bench mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Standard cells | estimate 50,000, corrected plan 101,486 synthesized (at most 150,000) | 101,465 synthesized, 116,605 placed | 101,488 synthesized, 116,041 placed |
+| Standard cells | estimate 50,000, corrected plan 101,486 synthesized (at most 150,000) | 101,465 synthesized, 117,425 placed (1,946 of them spares and ties) | 101,488 synthesized, 120,765 placed (2,057 of them spares and ties) |
+| Spare cells | islands within 45 um of every placement point | 42 islands, 1,946 cells and ties, 44.0 um | 45 islands, 2,057 cells and ties, 44.8 um |
 | Wakeup entries | 48 to 96 | 48 (`WAKEUP_ENTRIES`) | 48 |
-| Utilization | 52% of the area left by macros, halos and notch | 51.9% at floorplan, 54.0% placed | 52.0% at floorplan, 54.1% placed |
-| SLVT share | at most 35% of cells | 2.1% of the routed netlist | 1.4% of the routed netlist |
+| Utilization | 52% of the area left by macros, halos and notch | 51.9% at floorplan, 54.4% placed | 52.0% at floorplan, 54.7% placed |
+| SLVT share | at most 35% of cells | 1.6% of the routed netlist | 5.5% of the routed netlist |
 | Die | L-shaped, about 1.5:1, at most 68,860 um2 | pinned 321.192 x 214.380 um (68,857 um2), notch 160.596 x 107.190 um | the same outline |
 
-## Release 1.1
+## Release 1.2
 
 `make views` builds the hand-off views of the 800 MHz block into
-`build/mou/views/`, named `mou_1.0` because its layout is release 1.0's,
-and `make GRADE=900 views` those of the 900 MHz grade into
-`build/mou_900/views/`, named `mou_1.1_900`. The integration notes give
-them in full (sections 11 and 13), with the outline, pins, reserved tracks,
-supplies, clocks, resets and scan chains.
+`build/mou/views/`, named `mou_1.2`, and `make GRADE=900 views` those of
+the 900 MHz grade into `build/mou_900/views/`, named `mou_1.2_900`. The
+integration notes give them in full (sections 11, 13 and 14), with the
+outline, pins, reserved tracks, supplies, clocks, resets, scan chains and
+spare cells.
 
 | View (800 MHz; 900 MHz) | Holds | Leaves out |
 |---|---|---|
-| `mou_1.0.gds`; `mou_1.1_900.gds` | merged layout | the SRAMs' layout, which the kit gives as abstracts only |
-| `mou_1.0.lef`; `mou_1.1_900.lef` | abstract with pins, obstructions and the reserved M7 tracks left open | the notch and track blockages that steered only the block's router |
+| `mou_1.2.gds`; `mou_1.2_900.gds` | merged layout, with the L as a boundary shape | the SRAMs' layout, which the kit gives as abstracts only |
+| `mou_1.2.lef`; `mou_1.2_900.lef` | abstract with pins, obstructions, the reserved M7 tracks left open, and OVERLAP shapes that cover the L | the notch and track blockages that steered only the block's router |
+| `*.def` | layout, with the L as a rectilinear DIEAREA | nothing |
 | `*_func_{SS,TT,FF}.lib`, `*_shift_{SS,FF}.lib` | timing models per mode and corner, each written in a session of its own | driving cells, exceptions with `-through` or `-to` (the clock-domain crossings and the reset bounds) |
-| `*.v`, `*.def` | netlist with scan, and layout | filler and tap cells (netlist) |
+| `*.v` | netlist with scan and spares | filler and tap cells |
 | `*_{SS,TT,FF}.spef` | parasitics per corner | corner dependence, since one extraction model serves all three |
 | `*_{func,shift}.sdc` | constraints per mode, with propagated clocks | nothing |
 
-Closed in this release: the 900 MHz grade on the frozen RTL, pinned
-outline, pins, macro places, rules and chains, with its own constraints,
-sign-off configuration, views, timing-model check, clock arrival report and
-manufacturability report (`runs/mou_900_manufacturability_excerpt.txt`).
-The grade met its timing at the first layout (run 18), with each SRAM's
-clock buffer one tree level higher and the registers that capture from the
-ports split off shared nets before hold repair (specification, section 11).
-The 800 MHz block builds from the same commit to release 1.0's layout.
+The LEF's OVERLAP shapes are read only where the chip's technology LEF
+defines an OVERLAP layer, which the kit's leaves commented out
+(integration notes, section 11).
+
+Spare cells: both grades carry islands of spare gates and scan flops, one
+beside each unit and cover islands between them, so that every point of
+the placement region lies within 45 um of an island. `make spare-map`
+lists them by island and function, `runs/mou_spare_map.txt` and
+`runs/mou_900_spare_map.txt` keep the maps of run 21, and the integration
+notes (section 14) give the types, the tie nets and how a change in metal
+finds a spare by name. Sign-off's structure, equivalence and crossing
+checks report no spare cell, so none is listed under their keys.
+
+Closed in this release:
+
+- Spare cells in both grades, planned in the specification (section 7.1),
+  placed by a scripted stage of the layout flow, and held to the plan by
+  the floorplan check (count and types per island, tied inputs, fixed
+  placement, largest distance), which is seen to fail on four bad inputs.
+- The 800 MHz block with `SRAM_CLOCK_LEVELS` and `PORT_CAPTURE_BUFFER`,
+  and both grades with a clock tree of SLVT buffers: insertion and skew at
+  SS are 282.3 ps and 59.1 ps (338.2 ps and 67.3 ps in release 1.0), and
+  the timing model's rising edge at 80 ps of slew reads 298.0 ps with a 5%
+  derate (358.0 ps).
+- No hold buffer on the paths from `cmd_data` into `cmd_ready` in either
+  grade (six at 800 MHz before the fix of ea5e4cd), checked by `make
+  port-path-holds`.
+- One set of constraint files per mode: each grade's period and port
+  budgets are a row of the grade table in `constraints/mou_grade.sdc`,
+  picked by `MOU_GRADE`.
+- The L in the hand-off views: a rectilinear DIEAREA in the DEF, the L as
+  a boundary shape in the GDS and OVERLAP shapes in the LEF, read back by
+  the view check, which fails on a rectangle, on a shape in the notch and
+  on a wrong outline.
 
 Open, and listed in the documents with their reasons:
 
 - Timing, power and IR drop at the SRAMs are estimates, because their
-  views are typical only and their power is as stated. The worst hold of
-  each grade, +9.1 ps and +10.3 ps at FF, is on an SRAM input.
-- Clock insertion of the 800 MHz block at SS is 338.2 ps, 11.8 ps inside
-  its limit of 350 ps. The limit is held on the rising edge with an ideal
-  port edge, and the timing model's falling edge at 80 ps of input slew
-  reads 353.7 ps (integration notes, section 6). The grade's figures are
-  317.1 ps and 343.6 ps.
+  views are typical only and their power is as stated. 
+- A chip reader that takes the LEF's SIZE alone, or a technology LEF
+  without an OVERLAP layer, sees the full rectangle, and the chip must then
+  place by the coordinates of the integration notes (section 2).
 - The DRC deck ran on 146 of the die's 726 windows, LVS traced metal and
   vias only, and the simulations of netlists run with zero gate delay.
 - The equivalence proof of the RTL rests on 20,000 random cycles for 6 of
@@ -114,8 +145,14 @@ Open, and listed in the documents with their reasons:
 - Sign-off holds `scan_en` constant in both modes, so the scan enable's
   paths to the clock gates' test enables are timed only by the flow.
 - The pictures carry no legend, because the image writer draws no labels.
-- The grade's constraint files repeat most of the 800 MHz ones, so a change
-  to one set must be made in the other by hand.
+- The release runs, `signoff run --release`, were not made for release
+  1.2 in either grade; they are the next job's first step on this
+  database.
+- Hold is thin on registers that capture from ports: +3.8 ps at FF at
+  800 MHz and +3.3 ps at SS at 900 MHz, where sign-off reads up to 9.2 ps
+  below the flow's own extraction. The 900 MHz grade's routed repair keeps
+  14 ps in hand for it (833a8f0); the 800 MHz block keeps 5 ps, so that its
+  signed-off layout stands.
 
 ## Layout of the repository
 
@@ -126,9 +163,9 @@ Open, and listed in the documents with their reasons:
 | `tb/` | self-checking testbench written from the interface document, and the reset and scan benches |
 | `model/` | Python reference model and its tests |
 | `formal/` | Murphi models of the ordering protocol (`make model`, outside CI) |
-| `constraints/` | SDC for the flow and the `func` and `shift` modes, for each grade |
+| `constraints/` | SDC for the flow and the `func` and `shift` modes, with each grade's period and port budgets in one table |
 | `flow/` | layout stages (OpenROAD Tcl), floorplan scripts (Python) and the hand-off views |
-| `checks/` | own checks: manufacturability, floorplan and scan targets, utilization, clock arrivals, simulations |
+| `checks/` | own checks: manufacturability, floorplan, spare and scan targets, utilization, clock arrivals, hold buffers on the command path, views' outline, simulations |
 | `tests/cases/` | bad inputs on which each own check is seen to fail |
 | `tools/` | every tool command line, the synthesis script and the tool versions |
 | `signoff/` | sign-off configuration and locked limits of each grade, and the pending list |
@@ -157,8 +194,12 @@ with room (for example under `/var/cache`).
 | `make period-reach` | the shortest period of the routed layout under `REACH_SDC`, with its failing registers |
 
 Every command takes `GRADE=900` for the 900 MHz grade, which builds into
-`build/mou_900/` from `constraints/mou_900_*.sdc` and the settings of
-`flow/settings_900.mk`, and signs off with `signoff/mou_900.toml`.
+`build/mou_900/` from the same constraint files and settings, with the
+grade's row of the table in `constraints/mou_grade.sdc` (picked by
+`MOU_GRADE`, which `flow/grade.mk` sets), and signs off with
+`signoff/mou_900.toml`. `make spare-map` lists the spare cells by island
+and function, and `make port-path-holds` checks that no hold buffer lies on
+a path from the command port into `cmd_ready`.
 
 ## Test
 
@@ -180,12 +221,13 @@ machine, against an aim of 20 minutes. The mutants step is the long pole
 with it, CI took 16 min 44 s on 4a56ff4 and 9 min 23 s on c9e152c
 (mutants 559 s), each on an otherwise idle machine. With the grade's chain
 added, CI took 9 min 3 s on e5260b2 (mutants 541 s), on an idle machine
-with an empty HOME.
+with an empty HOME. On 833a8f0 it took 12 min 13 s with an empty HOME,
+while the 900 MHz grade's sign-off shared the machine.
 
 The whole sign-off run plants the bad input of every own check, each listed
 as a fault in `signoff/mou.toml` and `signoff/mou_900.toml`, in a copy of
-the project and its routed build, and each check must fail on it (22
-faults in each grade, 82 s at eight jobs for the 900 MHz grade in run 19). A release run plants one more, a clock gate held open in the
+the project and its routed build, and each check must fail on it (24
+faults in each grade, 101 s at ten jobs for the 800 MHz block in run 21). A release run plants one more, a clock gate held open in the
 placed netlist, on which the equivalence proof must fail. It runs only at
 a release because the proof gives up only after its budget of 900 s,
 inconclusive rather than with a counterexample.
