@@ -39,3 +39,6 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,grade,commit,verdic
 19,19_release_1.1.rst,whole sign-off and release run,38.7,0,10.3,,0,20777,900,cc91ef0,SIGNOFF PASS; release run SIGNOFF PASS
 19,19_release_1.1.rst,whole sign-off,75.6,0,9.1,,0,20792,800,cc91ef0,SIGNOFF PASS
 20,20_spares_signoff.rst,whole sign-off,54.6,0,9.6,,0,20786,800,a91edb5,SIGNOFF PASS; IR drop 2.42% led to the release fix
+21,21_release_1.2.rst,whole sign-off,79.4,0,3.8,,0,20867,800,fd674ad,SIGNOFF PASS; layout kept byte for byte by 833a8f0
+21,21_release_1.2.rst,whole sign-off,96.6,0,-4.1,,0,20989,900,fd674ad,SIGNOFF FAIL on hold at port-captured registers; fixed in 833a8f0
+21,21_release_1.2.rst,whole sign-off,96.6,0,3.3,,0,21178,900,833a8f0,SIGNOFF PASS

@@ -1,29 +1,29 @@
 name,figure,value
 mou,bench_ops_per_kcycle,1000
-mou,cell_area_um2,20791.9
+mou,cell_area_um2,20866.8
 mou,core_area_um2,67705
 mou,die_area_um2,68857.1
 mou,excepted_endpoints,288
 mou,exceptions,16
-mou,hold_slack_ns,0.009119
+mou,hold_slack_ns,0.003834
 mou,max_delays_ns,1.25
 mou,period_ns,1.25
-mou,power_mw,123.523
-mou,setup_slack_ns,0.075645
+mou,power_mw,123.85
+mou,setup_slack_ns,0.079374
 mou,synth_cells,101465
-mou,timed_endpoints,130950
-mou,wire_length_um,1.07329e+06
+mou,timed_endpoints,131342
+mou,wire_length_um,1.0719e+06
 mou_900,bench_ops_per_kcycle,1000
-mou_900,cell_area_um2,20777.5
+mou_900,cell_area_um2,21178.4
 mou_900,core_area_um2,67705
 mou_900,die_area_um2,68857.1
 mou_900,excepted_endpoints,288
 mou_900,exceptions,16
-mou_900,hold_slack_ns,0.010275
+mou_900,hold_slack_ns,0.003276
 mou_900,max_delays_ns,1.111
 mou_900,period_ns,1.111
-mou_900,power_mw,138.686
-mou_900,setup_slack_ns,0.038744
+mou_900,power_mw,139.816
+mou_900,setup_slack_ns,0.096588
 mou_900,synth_cells,101488
-mou_900,timed_endpoints,130950
-mou_900,wire_length_um,1.05313e+06
+mou_900,timed_endpoints,131342
+mou_900,wire_length_um,1.0689e+06
