@@ -24,7 +24,9 @@ the command port into ``cmd_ready``, and carries the L as the outline of
 the hand-off views. Its views are named ``mou_1.2`` and ``mou_1.2_900``.
 Figures named run 21 were read from the sign-off runs of release 1.2: at
 800 MHz from that of fd674ad, whose 800 MHz layout equals 833a8f0's byte
-for byte, and at 900 MHz from that of 833a8f0.
+for byte, and at 900 MHz from that of 833a8f0. The 800 MHz block also
+passed sign-off's release bars on the build of 833a8f0; the grade's
+release run was not made.
 Figures named run 16 and run 19 come from releases 1.0 and 1.1, and run 12
 from the last sign-off of the ungated flow, at 1fea105. All coordinates
 are in um, with the origin at the south-west corner of the die.

@@ -27,8 +27,26 @@ each with ``build/`` empty at the start, one run after the other:
   structures' date fields, and ``make own-checks`` passed, so the 800 MHz
   sign-off of fd674ad stands for 833a8f0.
 
-The release runs (``signoff run --release``) were not made for release
-1.2: the grade's failed sign-off and its rerun took their time. CI
+Last, in the clone of 833a8f0, ``make ci-equiv`` for the 800 MHz block and
+``signoff run signoff/mou.toml --release -j 10 --out
+build/signoff/release-800`` on its build, with the 800 MHz rows of
+``runs/signoff.csv`` from the sign-off of fd674ad, took 37 minutes and
+gave ``SIGNOFF PASS`` under the release bars:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 252 s
+    PASS  slack        36 of 36 items passed, 1098 s
+    PASS  drc          3 of 3 items passed, 1645 s
+    PASS  faults       25 of 25 items passed, 268 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS mou: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release run planted the 25th fault, a clock gate held open in the
+placed netlist, and the record check found the 16 figures of the first run
+within its bounds. The grade's release run was not made: its failed
+sign-off and the rerun took the time that it needed. CI
 (``.ci/run``) on a clean clone of 833a8f0 with an empty HOME passed in
 12 min 13 s, while the grade's sign-off shared the machine.
 
@@ -263,9 +281,8 @@ The command port path lost 1.8 ps here and gained 3.8 ps in sign-off
 
 The DRC deck ran on 146 of the die's 726 windows in each grade, LVS traced
 metal and vias only, and the simulations of the netlists ran with zero gate
-delay. The release runs (``signoff run --release``) were not made in
-either grade, so the release bars and the release fault (a clock gate held
-open in the placed netlist) were not run for release 1.2.
+delay. The 900 MHz grade's release run (``signoff run --release``) was not
+made, so its release bars and release fault were not run for release 1.2.
 The spares' power share is an estimate from the layout tool's default
 activity, not from the workload. The path classes were timed with the
 flow's extraction, not sign-off's.

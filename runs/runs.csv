@@ -42,3 +42,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,grade,commit,verdic
 21,21_release_1.2.rst,whole sign-off,79.4,0,3.8,,0,20867,800,fd674ad,SIGNOFF PASS; layout kept byte for byte by 833a8f0
 21,21_release_1.2.rst,whole sign-off,96.6,0,-4.1,,0,20989,900,fd674ad,SIGNOFF FAIL on hold at port-captured registers; fixed in 833a8f0
 21,21_release_1.2.rst,whole sign-off,96.6,0,3.3,,0,21178,900,833a8f0,SIGNOFF PASS
+21,21_release_1.2.rst,release run,79.4,0,3.8,,0,20867,800,833a8f0,release run SIGNOFF PASS; 25 of 25 faults

@@ -26,9 +26,10 @@ grade, keeps hold repair off the path from the command port into
 carries the L in the hand-off views. With `build/` empty in a clean
 checkout, `make signoff` gave `SIGNOFF PASS` at fd674ad, whose 800 MHz
 layout equals 833a8f0's byte for byte, and `make signoff GRADE=900` gave
-`SIGNOFF PASS` at 833a8f0, with every own check passing in both grades. The
-release runs (`signoff run --release`) were not made for release 1.2. The
-runs are recorded as run 21 (`runs/21_release_1.2.rst`).
+`SIGNOFF PASS` at 833a8f0, with every own check passing in both grades.
+`signoff run signoff/mou.toml --release` on the 800 MHz build of 833a8f0
+gave `SIGNOFF PASS` under the release bars; the grade's release run was
+not made. The runs are recorded as run 21 (`runs/21_release_1.2.rst`).
 
 | Grade | Clock | Configuration | Signed off | Run, commit |
 |---|---|---|---|---|
@@ -51,7 +52,7 @@ the SRAMs' typical-only timing views or their stated power are estimates.
 | Target | Specification | 800 MHz | 900 MHz |
 |---|---|---|---|
 | Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, 29 checks passed, 5 not applicable, 24 of 24 faults caught | `SIGNOFF PASS`, 29 checks passed, 5 not applicable, 24 of 24 faults caught |
-| Release bars | nothing open | not run for release 1.2 | not run for release 1.2 |
+| Release bars | nothing open | `SIGNOFF PASS`, 30 checks passed, 4 not applicable, 25 of 25 faults caught | not run for release 1.2 |
 | Core clock, setup slack at SS | 1.25 ns or 1.111 ns, slack at least 0 | +79.4 ps (estimate on SRAM paths) | +96.6 ps |
 | Hold slack at SS and FF | at least 0, 8 ps uncertainty | +25.1 ps, +3.8 ps | +3.3 ps, +4.3 ps |
 | Scan shift at 100 MHz | slack at least 0 | setup +513.0 ps at SS, hold +3.8 ps at FF | setup +393.1 ps at SS, hold +4.3 ps at FF |
@@ -145,9 +146,8 @@ Open, and listed in the documents with their reasons:
 - Sign-off holds `scan_en` constant in both modes, so the scan enable's
   paths to the clock gates' test enables are timed only by the flow.
 - The pictures carry no legend, because the image writer draws no labels.
-- The release runs, `signoff run --release`, were not made for release
-  1.2 in either grade; they are the next job's first step on this
-  database.
+- The 900 MHz grade's release run, `signoff run signoff/mou_900.toml
+  --release`, was not made for release 1.2.
 - Hold is thin on registers that capture from ports: +3.8 ps at FF at
   800 MHz and +3.3 ps at SS at 900 MHz, where sign-off reads up to 9.2 ps
   below the flow's own extraction. The 900 MHz grade's routed repair keeps
