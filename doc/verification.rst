@@ -461,3 +461,116 @@ The mutant that sets the list head of entry 31 on its last pop
 (``mou_scoreboard_entry.sv:128``) remains. The head is not read while the
 list is empty and is loaded again by the next append, so no test at the
 ports is expected to see it.
+
+7 Revision B
+============
+
+Revision B (section 13 of *Memory-Ordering Unit: Specification*) is
+verified on a patched copy of the sources. ``make REV=b sources`` copies
+``rtl/``, ``tb/``, ``model/`` and ``sim/`` into ``build/mou_rev_b/src/``
+(``build/mou_900_rev_b/src/`` with ``GRADE=900``), applies the patches in
+``eco/rev_b/`` to it, and writes its design description there with
+``eco/rev_b_design.py``. The release files are not changed.
+
+7.1 Testbench and model
+-----------------------
+
+The testbench patch sets ``ID_VALUE`` to 0x4D4F5502 and adds ``ACK_EDGE``
+(258), the first edge after the core reset's release at which an
+acknowledgment is taken or counted. The checking model is given that edge
+at every release, and drops an acknowledgment without counting it from the
+reset up to that edge. Before, it counted those that arrived during the
+counter clear. The body of ``resets`` becomes a task that the new run
+``clear`` also calls, and the 30 acknowledgments that it sends in the clear
+of its first core reset are now expected uncounted. The reference model
+gains ``core_reset`` and ``clear_done``, between which an acknowledgment is
+dropped and not counted, and three test cases of that rule.
+
+The run ``clear`` first does everything that ``resets`` does and then the
+cases below, written from sections 5.3, 6 and 7 of the interface. Edges are
+counted from the release of the reset, and every ACK_DROP value is exact
+and is also checked against the model's count.
+
+=============================================  ================================================================
+Case                                           Expected
+=============================================  ================================================================
+core reset of 40 cycles in mid-traffic, with   the read ends with ``apb_pslverr`` and 0; the eight
+12 relaxed writes issued before it and         acknowledgments at edges 3 and 257 are not counted and the four
+acknowledged four a cycle, lanes 0 to 3, at    at edge 258 are; the first reads after the clear give ACK_DROP 4
+edges 3, 257 and 258; ID read in the first     and ID 0x4D4F5502
+APB cycle after the release
+after that clear, in traffic: an idle tag, a   the first acknowledgment on the right lane is taken; the other
+wrong lane, and a second acknowledgment after  three are counted, so ACK_DROP reads 7
+completion
+APB reset of 3 cycles alone, four times, in    with the setup phase at edge 3 the read ends with
+traffic: a read of ID and one of ACK_DROP,     ``apb_pslverr`` and 0; at edge 4 ID reads 0x4D4F5502 and
+each with its setup phase at edge 3 and at     ACK_DROP 7
+edge 4 after the release
+core reset of 6 cycles at rest, with idle      the read ends with ``apb_pslverr`` and 0; ACK_DROP reads 4 after
+tags four a cycle at edges 3, 257 and 258;     the clear and at the end of the run
+ACK_DROP read in the first APB cycle after
+the release
+=============================================  ================================================================
+
+7.2 Runs
+--------
+
+The revision's design description keeps the twelve runs of section 3 with
+``+test=clear`` in place of ``+test=resets``, which it contains, so every
+check of the release list is still made. The script stops with an error if
+``+test=resets`` is not in the list exactly once. Sign-off runs the list
+from ``signoff/mou_rev_b.toml`` and ``signoff/mou_900_rev_b.toml``, and
+``make ci-rev-b`` runs the model's tests on the copy and then the design and
+bench checks of the grade's list.
+
+``make REV=b check-rev-b-test`` runs ``clear`` in the simulator twice, with
+the patched testbench on the release 1.2 RTL, where it must end in BENCH
+FAIL, and on the patched RTL, where it must end in BENCH PASS. Both logs are
+kept in ``build/mou_rev_b/sim/``. On the release RTL the run stops in the
+``resets`` part, at the check after the first core reset, whose 30 planned
+acknowledgments in the clear (cycles 1220 to 1365, release at cycle 1200)
+are all counted. The last lines of the log with ``+trace`` are:
+
+.. code-block:: text
+
+   trace 1365 ack lane 2 tag 833
+   trace 1460 accept 9640d5
+   BENCH FAIL at 2138.300 ns: cycle 1711: after a core reset in mid-traffic, ACK_DROP: register 01c reads 0000001e, expected 00000000
+
+A longer excerpt is kept in ``runs/rev_b_bench_release_rtl.txt``. In a copy
+of the testbench kept out of the repository, with the ``resets`` part left
+out, the first new case fails on the release RTL with ACK_DROP 0x1C after
+the clear (expected 4), and on a copy of the patched RTL whose drop pulse
+waits one cycle longer for ``init_done`` it reads 0 (expected 4).
+
+7.3 Results
+-----------
+
+The edge of section 5.3 of the interface was confirmed with a separate
+bench, also kept out of the repository, that sends idle tags on all four
+lanes at one edge after the release of a core reset and reads ACK_DROP
+after the clear. The counts at the edges tried are listed below.
+
+==========================  ===========  ==========
+Edge                        Release 1.2  Revision B
+==========================  ===========  ==========
+1 and 2                     0            0
+3 to 5, and 255 to 257      4            0
+258 to 260                  4            4
+==========================  ===========  ==========
+
+The results of the checks are listed below. Simulation times are sign-off's
+totals for the twelve runs in Verilator, against its limit of 40 s.
+
+==============================================  ======  ==============================================================
+Check                                           Result  Note
+==============================================  ======  ==============================================================
+``make REV=b check-rev-b-test``                 pass    FAIL on the release RTL, PASS on the patched RTL, 3 s
+``make ci-rev-b``                               pass    25 model tests; design and bench as below
+sign-off design and bench, ``mou_rev_b``        pass    6.4 s for the twelve runs, ``clear`` 19,183 cycles in 0.73 s
+sign-off design and bench, ``mou_900_rev_b``    pass    7.5 s for the twelve runs
+sign-off design and bench, ``mou``              pass    6.6 s, ``resets`` 16,471 cycles; release 1.2 unchanged
+==============================================  ======  ==============================================================
+
+Coverage, mutants and the gate-level runs have not been made on the
+revision, and neither has its synthesis.
