@@ -8,6 +8,7 @@ include tools/tools.mk
 include formal/model.mk
 include checks/checks.mk
 include flow/views.mk
+include eco/sources.mk
 
 .DEFAULT_GOAL := all
 
@@ -16,7 +17,6 @@ STAMPS   := $(BUILD)/stamps
 LOGS     := $(CURDIR)/$(BUILD)/logs
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP      ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC := constraints/$(DESIGN)_flow.sdc
 GRADE_SDC := constraints/$(DESIGN)_grade.sdc
 
@@ -86,6 +86,10 @@ $(STAMPS)/rules.sha: FORCE
 
 $(BUILD)/rules.tcl: $(STAMPS)/rules.sha
 	python3 checks/manufacturing_rules.py --platform $(PLATFORM) --settings flow/settings.mk --out $@
+
+# The release's stages. A revision starts from the release database instead,
+# by the stages of eco/rev_$(REV).mk.
+ifeq ($(REV),)
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -221,6 +225,10 @@ $(STAMPS)/eco.sha: $(BUILD)/10_route.def FORCE
 $(BUILD)/11_eco.def: $(STAMPS)/eco.sha
 	$(call stage,11_eco,$(call layout,flow/eco.tcl))
 
+else
+include eco/rev_$(REV).mk
+endif
+
 # Clock trunk wire below M5, cells without their padding and signal wire on
 # reserved tracks, each of which must be zero
 manufacturing-counts: $(BUILD)/11_eco.def $(BUILD)/rules.tcl
@@ -271,9 +279,17 @@ SIGNOFF_THREADS ?= 4
 # the model check's block timing and, for the release's equivalence case,
 # the proof job of the placed netlist), so those run first. Either failing
 # fails the target.
+#
+# The release's run goes on to each revision on its database (REVISIONS),
+# whose change is timed on the parasitics that the release's run extracted.
+REVISIONS := b
+
 signoff: $(BUILD)/synth/units.txt $(BUILD)/final/$(DESIGN).gds
 	$(MAKE) --no-print-directory -k own-checks ci-equiv; status=$$?; \
-	    signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_THREADS) --record || status=1; exit $$status
+	    signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	    $(if $(REV),$(MAKE) --no-print-directory rev-$(REV)-paths || status=1;,\
+	    $(foreach rev,$(REVISIONS),$(MAKE) --no-print-directory REV=$(rev) signoff || status=1;)) \
+	    exit $$status
 
 # Targets of the specification that the command does not measure
 own-checks: manufacturing-counts manufacturing-report ci-floorplan-check routed-scan-check reset-sim scan-flush views check-models clock-tree port-path-holds spare-map
@@ -411,7 +427,7 @@ SIGNOFF_OUT := build/signoff
 
 # The bench checks and the layout chains share no files, so they run side by side
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-function ci-layout ci-grade
+	$(MAKE) --no-print-directory -j 4 ci-function ci-layout ci-grade ci-rev-b
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-model ci-flow ci-floorplan-check ci-equiv ci-early check-cases-placed

@@ -11,7 +11,6 @@ endif
 
 SIM_OUT  ?= $(BUILD)/sim
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 SIM_SEED ?= 1
 SIM_WALL ?= 900
