@@ -114,6 +114,30 @@ class Netlist:
                         todo.append(output)
         return loads, ports
 
+    def logic_loads(self, net):
+        """Loads behind a net, through buffers and inverters, other than scan inputs and scan outputs."""
+        loads, todo, done = [], [net], set()
+        while todo:
+            net = todo.pop()
+            if net in done:
+                continue
+            done.add(net)
+            for comp, pin in self.layout.nets.get(net, []):
+                if comp == "PIN":
+                    if not pin.startswith("scan_out"):
+                        loads.append((comp, pin))
+                    continue
+                master = self.layout.components[comp]["master"]
+                if pin == "SI":
+                    continue
+                if pin == "A" and master.startswith(INVERTERS + BUFFERS):
+                    output = self.net_of.get((comp, "Y"))
+                    if output:
+                        todo.append(output)
+                elif self.masters[master]["pins"].get(pin) != "OUTPUT":
+                    loads.append((comp, pin))
+        return loads
+
     def source(self, comp, pin):
         """The port behind an input pin, through buffers, inverters and clock gates, and the inversions."""
         inversions = 0
@@ -369,9 +393,13 @@ def check_spares(report, layout, masters, netlist, plan, s):
         if island not in UNIT_ISLANDS and not re.fullmatch(r"cover\d+", island):
             faults.append(f"island {island} belongs to no unit and is not a cover island")
 
+    def is_open(comp, pin):
+        return len(layout.nets.get(netlist.net_of.get((comp, pin)), [])) < 2
+
+    used = []
     for island, cells in sorted(islands.items()):
         counts = {}
-        tied = 0
+        tied = in_use = freed = open_ties = 0
         for name, function, c in cells:
             counts[c["master"]] = counts.get(c["master"], 0) + 1
             if function != spare_function(c["master"]):
@@ -380,29 +408,55 @@ def check_spares(report, layout, masters, netlist, plan, s):
                 faults.append(f"{name} is {c['status']}, not FIXED")
             pins = masters[c["master"]]["pins"]
             if c["master"] == tie:
+                open_ties += all(is_open(name, pin) for pin, way in pins.items() if way == "OUTPUT")
                 continue
             clocked = "CLK" in pins
             inputs = ["D"] if clocked else [pin for pin, way in pins.items() if way == "INPUT"]
             outputs = [] if clocked else [pin for pin, way in pins.items() if way == "OUTPUT"]
-            tied += bool(inputs)
-            nets = set()
-            for pin in inputs:
-                net = netlist.net_of.get((name, pin))
-                terms = layout.nets.get(net, [])
-                drivers = [comp for comp, driver in terms if comp == "PIN" or direction(comp, driver) == "OUTPUT"]
-                ties = [comp for comp in drivers
-                        if comp.startswith(f"spare_{island}_tielo_") and layout.components[comp]["master"] == tie]
-                if net is None or len(drivers) != 1 or len(ties) != 1:
-                    faults.append(f"{name}/{pin} is not tied low by a {tie} of island {island}")
-                elif any(comp not in (name, ties[0]) for comp, _ in terms):
-                    faults.append(f"{name}/{pin} shares its tie {ties[0]} with other cells")
-                if net is not None:
-                    nets.add(net)
-            if len(nets) > 1:
-                faults.append(f"{name} has its inputs on {len(nets)} tie nets")
-            for pin in outputs:
-                if len(layout.nets.get(netlist.net_of.get((name, pin)), [])) > 1:
-                    faults.append(f"{name}/{pin} drives a net")
+
+            # A spare flop's QN always drives the scan chain, so the flop is
+            # in use only where QN also reaches logic
+            if clocked:
+                active = bool(netlist.logic_loads(netlist.net_of.get((name, "QN"))))
+            else:
+                active = not all(is_open(name, pin) for pin in outputs)
+
+            # Used spares, whose inputs are on logic
+            if active:
+                used.append(name)
+                in_use += bool(inputs)
+                on_tie = 0
+                for pin in inputs:
+                    net = netlist.net_of.get((name, pin))
+                    ties = [comp for comp, driver in layout.nets.get(net, [])
+                            if comp != "PIN" and layout.components[comp]["master"] == tie
+                            and direction(comp, driver) == "OUTPUT"]
+                    if net is None or netlist.driver(net) is None:
+                        faults.append(f"used spare {name} has input {pin} open")
+                    elif ties:
+                        faults.append(f"used spare {name} has input {pin} on tie net {net} of {ties[0]}")
+                        on_tie += 1
+                freed += bool(inputs) and not on_tie
+
+            # Free spares, each on its own tie net
+            else:
+                tied += bool(inputs)
+                nets = set()
+                for pin in inputs:
+                    net = netlist.net_of.get((name, pin))
+                    terms = layout.nets.get(net, [])
+                    drivers = [comp for comp, driver in terms if comp == "PIN" or direction(comp, driver) == "OUTPUT"]
+                    ties = [comp for comp in drivers
+                            if comp.startswith(f"spare_{island}_tielo_") and layout.components[comp]["master"] == tie]
+                    if net is None or len(drivers) != 1 or len(ties) != 1:
+                        faults.append(f"{name}/{pin} is not tied low by a {tie} of island {island}")
+                    elif any(comp not in (name, ties[0]) for comp, _ in terms):
+                        faults.append(f"{name}/{pin} shares its tie {ties[0]} with other cells")
+                    if net is not None:
+                        nets.add(net)
+                if len(nets) > 1:
+                    faults.append(f"{name} has its inputs on {len(nets)} tie nets")
+
             k = int(SPARE_NAME.match(name).group(3))
             clock = s["scan_apb_clock"] if island == apb_island and k < apb_flops else "clk"
             if clocked and netlist.source(name, "CLK")[0] != clock:
@@ -413,8 +467,14 @@ def check_spares(report, layout, masters, netlist, plan, s):
         for master in sorted(set(expected) | set(counts) - {tie}):
             if counts.get(master, 0) != expected.get(master, 0):
                 faults.append(f"island {island} has {counts.get(master, 0)} {master}, the mix has {expected.get(master, 0)}")
-        if counts.get(tie, 0) != tied:
-            faults.append(f"island {island} has {counts.get(tie, 0)} {tie} for {tied} tied spares")
+        # A used spare keeps its TIELO, whose output is left open once the
+        # spare's last input leaves the tie net
+        if counts.get(tie, 0) != tied + in_use:
+            spares = f"{tied} tied and {in_use} used spares" if in_use else f"{tied} tied spares"
+            faults.append(f"island {island} has {counts.get(tie, 0)} {tie} for {spares}")
+        if open_ties > freed:
+            faults.append(f"island {island} has {open_ties} {tie} with an open output for {freed} used spares "
+                          "off their tie nets")
         extra = set(counts) - set(mix) - {tie}
         if extra:
             faults.append(f"island {island} holds {', '.join(sorted(extra))}, which the mix does not name")
@@ -454,9 +514,11 @@ def check_spares(report, layout, masters, netlist, plan, s):
         report.item("spare cells", False, f"{len(faults) - SHOWN_FAULTS} more faults")
     cells = sum(len(c) for c in islands.values())
     cover = sum(1 for island in islands if island.startswith("cover"))
-    report.item("spare cells", not faults,
-                f"{len(islands)} islands ({len(islands) - cover} on units, {cover} cover), {cells} cells, "
-                f"largest distance {largest:.1f} um of {limit:.0f}")
+    summary = (f"{len(islands)} islands ({len(islands) - cover} on units, {cover} cover), {cells} cells, "
+               f"largest distance {largest:.1f} um of {limit:.0f}")
+    if used:
+        summary += f", {len(used)} used: {', '.join(sorted(used))}"
+    report.item("spare cells", not faults, summary)
 
 
 # ------------------------------------------------------------------------------
@@ -472,6 +534,9 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--scan-only", action="store_true", help="check the scan chains and scan enable alone")
     args = parser.parse_args()
+    for name in (args.def_file, args.plan, args.settings, args.rules):
+        if not Path(name).is_file():
+            sys.exit(f"floorplan check: {name} does not exist")
 
     s = read_settings(args.settings)
     plan = json.loads(Path(args.plan).read_text())

@@ -7,6 +7,7 @@ import argparse
 import re
 import sys
 import time
+from collections import Counter
 from pathlib import Path
 
 import klayout.db as db
@@ -31,6 +32,9 @@ IGNORED_GDS_LAYERS = {(100, 0), (235, 0), (31, 0)}
 
 # Technology LEF of the kit, which holds the layer widths and the fixed vias
 TECH_LEF = "asap7_tech_1x_201209.lef"
+
+# Pins reported when an abstract differs from its reference
+SHOWN_PINS = 10
 
 # DEF orientations as KLayout transformations
 ORIENTS = {"N": db.Trans.R0, "W": db.Trans.R90, "S": db.Trans.R180, "E": db.Trans.R270,
@@ -749,9 +753,168 @@ def lef_strays(path, shapes, layers, outline):
     return findings, skipped
 
 
+def lef_abstract(path):
+    """SIZE, pins and OVERLAP shapes of the one macro of a LEF, with every statement read."""
+    size = None
+    pins = {}
+    overlap = []
+    macro = pin = port = layer = None
+    block = "LIBRARY"
+    statement = []
+    for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
+        line = raw.split("#", 1)[0]
+        if line.count(";") > 1:
+            fail(f"{path} line {number}: more than one statement")
+        words = line.replace(";", " ; ").split()
+        if not words:
+            continue
+        where = f"{path} line {number}"
+
+        # Shapes, of which a polygon may run over several lines
+        if statement or words[0] in ("RECT", "POLYGON"):
+            statement += words
+            if statement[-1] != ";":
+                continue
+            words, statement = statement[:-1], []
+            if block not in ("PORT", "OBS") or layer is None:
+                fail(f"{where}: {words[0]} outside a layer of a port or OBS")
+            mask = words[2] if words[1:2] == ["MASK"] else ""
+            try:
+                values = [grid(word) for word in words[3 if mask else 1:]]
+            except ValueError:
+                fail(f"{where}: {words[0]} not understood")
+            if words[0] == "RECT" and len(values) == 4:
+                values = [min(values[0], values[2]), min(values[1], values[3]),
+                          max(values[0], values[2]), max(values[1], values[3])]
+            elif not (words[0] == "POLYGON" and len(values) >= 6 and len(values) % 2 == 0):
+                fail(f"{where}: {words[0]} not understood")
+            shape = (layer, words[0], mask, tuple(values))
+            if block == "PORT":
+                port.append(shape)
+            elif layer == "OVERLAP":
+                overlap.append(shape)
+            continue
+
+        key = words[0]
+        if block == "LIBRARY" and key in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR"):
+            pass
+        elif block == "LIBRARY" and key == "UNITS":
+            block = "UNITS"
+        elif block == "UNITS" and key == "DATABASE":
+            pass
+        elif block == "UNITS" and words == ["END", "UNITS"]:
+            block = "LIBRARY"
+        elif block == "LIBRARY" and key == "MACRO" and len(words) == 2:
+            if macro:
+                fail(f"{where}: a second macro {words[1]}")
+            macro, block = words[1], "MACRO"
+        elif block == "LIBRARY" and words == ["END", "LIBRARY"]:
+            break
+        elif block == "MACRO" and key in ("FOREIGN", "CLASS"):
+            pass
+        elif block == "MACRO" and key == "SIZE" and len(words) == 5 and words[2] == "BY":
+            try:
+                size = (grid(words[1]), grid(words[3]))
+            except ValueError:
+                fail(f"{where}: SIZE not understood")
+        elif block == "MACRO" and key == "PIN" and len(words) == 2:
+            pin, block = words[1], "PIN"
+            if pin in pins:
+                fail(f"{where}: pin {pin} given twice")
+            pins[pin] = {"DIRECTION": None, "USE": None, "SHAPE": None, "ports": []}
+        elif block == "MACRO" and key == "OBS":
+            block, layer = "OBS", None
+        elif block == "MACRO" and words == ["END", macro]:
+            block = "LIBRARY"
+        elif block == "PIN" and key in ("DIRECTION", "USE", "SHAPE") and len(words) == 3:
+            pins[pin][key] = words[1]
+        elif block == "PIN" and key == "PORT":
+            port, layer, block = [], None, "PORT"
+            pins[pin]["ports"].append(port)
+        elif block == "PIN" and words == ["END", pin]:
+            block = "MACRO"
+        elif block in ("PORT", "OBS") and key == "LAYER" and len(words) == 3:
+            layer = words[1]
+        elif block in ("PORT", "OBS") and words == ["END"]:
+            block = "PIN" if block == "PORT" else "MACRO"
+        else:
+            fail(f"{where}: '{' '.join(words[:3])}' in {block} not understood")
+    if statement:
+        fail(f"{path}: {statement[0]} at the end has no ';'")
+    if block != "LIBRARY":
+        fail(f"{path} ends in {block}")
+    if macro is None or size is None:
+        fail(f"{path} holds no macro with a SIZE")
+    return size, pins, sorted(overlap)
+
+
 # ------------------------------------------------------------------------------
 # Comparison
 # ------------------------------------------------------------------------------
+
+def shape_text(shape):
+    layer, kind, mask, values = shape
+    points = " ".join(f"{value * GRID:.3f}" for value in values)
+    return f"{layer} {kind.lower()} {points}" + (f" mask {mask}" if mask else "")
+
+
+def pin_kind(pin):
+    return " ".join(pin[key] for key in ("DIRECTION", "USE", "SHAPE") if pin[key])
+
+
+def shape_changes(found, reference):
+    """The shapes that one list has and the other lacks, in words, or None."""
+    added = sorted((Counter(found) - Counter(reference)).elements())
+    removed = sorted((Counter(reference) - Counter(found)).elements())
+    if len(added) == 1 and len(removed) == 1:
+        return f"{shape_text(added[0])} where the reference has {shape_text(removed[0])}"
+    parts = []
+    if added:
+        parts.append(f"{counted(len(added))} not in the reference, such as {shape_text(added[0])}")
+    if removed:
+        parts.append(f"{counted(len(removed))} of the reference missing, such as {shape_text(removed[0])}")
+    return ", and ".join(parts) or None
+
+
+def compare_abstracts(path, reference):
+    """Faults where the SIZE, pins or OVERLAP shapes of an abstract differ from those of the reference."""
+    size, pins, overlap = lef_abstract(path)
+    reference_size, reference_pins, reference_overlap = lef_abstract(reference)
+    what = f"LEF {Path(path).name} against {Path(reference).name}"
+    faults = []
+    if size != reference_size:
+        faults.append(f"{what}: SIZE {size[0] * GRID:.3f} BY {size[1] * GRID:.3f}, "
+                      f"the reference has {reference_size[0] * GRID:.3f} BY {reference_size[1] * GRID:.3f}")
+
+    # Pins by name, direction, use, and shapes of each port
+    pin_faults = []
+    for name in sorted(set(pins) | set(reference_pins)):
+        pin, other = pins.get(name), reference_pins.get(name)
+        if other is None:
+            pin_faults.append(f"pin {name} is not in the reference")
+        elif pin is None:
+            pin_faults.append(f"pin {name} of the reference is missing")
+        elif pin_kind(pin) != pin_kind(other):
+            pin_faults.append(f"pin {name} is {pin_kind(pin)}, the reference has {pin_kind(other)}")
+        else:
+            ports, other_ports = sorted(map(sorted, pin["ports"])), sorted(map(sorted, other["ports"]))
+            if ports != other_ports:
+                changes = shape_changes([shape for port in ports for shape in port],
+                                        [shape for port in other_ports for shape in port])
+                pin_faults.append(f"pin {name} has {changes}" if changes else
+                                  f"pin {name} has {len(ports)} ports, the reference {len(other_ports)}")
+    faults += [f"{what}: {fault}" for fault in pin_faults[:SHOWN_PINS]]
+    if len(pin_faults) > SHOWN_PINS:
+        faults.append(f"{what}: {len(pin_faults) - SHOWN_PINS} more pins differ")
+
+    changes = shape_changes(overlap, reference_overlap)
+    if changes:
+        faults.append(f"{what}: OBS has {changes}")
+    if not faults:
+        report(f"LEF {Path(path).name}: SIZE, {counted(len(pins), 'pin')} and "
+               f"{counted(len(overlap), 'OVERLAP shape')} equal those of {Path(reference).name}")
+    return faults
+
 
 def compare(what, found, expected):
     """None where the shapes cover exactly the outline, else the reason."""
@@ -781,13 +944,16 @@ def main():
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--gds")
     parser.add_argument("--lef")
+    parser.add_argument("--reference-lef", help="abstract whose SIZE, pins and OVERLAP shapes the LEF must keep")
     args = parser.parse_args()
 
     views = [path for path in (args.def_file, args.gds, args.lef) if path]
     if not views:
         fail("no view given")
+    if args.reference_lef and not args.lef:
+        fail("a reference abstract needs --lef")
     tech_lef = args.tech_lef or Path(args.layer_map).resolve().parents[1] / "lef" / TECH_LEF
-    for path in views + [tech_lef]:
+    for path in views + [tech_lef] + ([args.reference_lef] if args.reference_lef else []):
         if not Path(path).is_file():
             fail(f"{path} does not exist")
 
@@ -832,6 +998,8 @@ def main():
         report(findings.summary("pin and obstruction shapes",
                                 f", {skipped} on implant and other layers left out" if skipped else ""))
         faults += findings.faults()
+        if args.reference_lef:
+            faults += compare_abstracts(args.lef, args.reference_lef)
 
     failed = [fault for fault in faults if fault]
     for fault in failed:
@@ -839,7 +1007,8 @@ def main():
     seconds = time.monotonic() - started
     if failed:
         fail(f"{counted(len(failed), 'fault')} in the views ({seconds:.0f} s)")
-    report(f"all outlines agree and no shape lies in the notch "
+    kept = f", and the abstract keeps that of {Path(args.reference_lef).name}" if args.reference_lef else ""
+    report(f"all outlines agree and no shape lies in the notch{kept} "
            f"({', '.join(Path(path).name for path in views)}, {seconds:.0f} s)")
 
 

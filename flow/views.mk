@@ -19,7 +19,10 @@ VIEWS    ?= $(BUILD)/views
 # Settings
 # ------------------------------------------------------------------------------
 
-RELEASE                 ?= 1.2
+# A revision hands off under a release of its own, and keeps the abstract
+# of the release whose database it changes
+BASE_RELEASE             = 1.2
+RELEASE                 ?= $(if $(REV),1.3,$(BASE_RELEASE))
 VIEW_CORNERS             = SS TT FF
 VIEW_MODES               = func shift
 MODEL_CORNERS_func       = SS TT FF
@@ -49,6 +52,7 @@ MODEL_OUTPUT_GROUPS      = cmd_* iss_* cpl_* apb_* scan_*
 # ------------------------------------------------------------------------------
 
 VIEW_NAME     := $(DESIGN)_$(RELEASE)$(if $(GRADE),_$(GRADE))
+BASE_VIEW_LEF := $(BASE_BUILD)/views/$(DESIGN)_$(BASE_RELEASE)$(if $(GRADE),_$(GRADE)).lef
 VIEW_DB       := $(BUILD)/12_fill.odb
 VIEW_GDS      := $(VIEWS)/$(VIEW_NAME).gds
 VIEW_LEF      := $(VIEWS)/$(VIEW_NAME).lef
@@ -125,9 +129,11 @@ $(STAMPS)/views_outline.sha: FORCE
 $(VIEW_DEF): $(RAW_DEF) $(STAMPS)/views_outline.sha
 	python3 flow/mark_outline.py def --settings flow/settings.mk --input $< --out $@
 
+# The release's abstract is no prerequisite, so that a revision never
+# rebuilds it. The check fails where it is missing.
 check-outline: $(VIEW_DEF) $(VIEW_GDS) $(VIEW_LEF)
 	python3 checks/view_outline.py --settings flow/settings.mk --layer-map $(KIT_LAYERS) \
-	    --def $(VIEW_DEF) --gds $(VIEW_GDS) --lef $(VIEW_LEF)
+	    --def $(VIEW_DEF) --gds $(VIEW_GDS) --lef $(VIEW_LEF) $(if $(REV),--reference-lef $(BASE_VIEW_LEF))
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -254,8 +260,8 @@ $(VIEWS)/cell_counts.txt: $(VIEW_NETLIST) checks/cell_counts.py
 # Own checks on bad inputs
 # ------------------------------------------------------------------------------
 
-check-cases-views: $(BUILD)/rules.tcl $(VIEWS)/$(VIEW_NAME)_SS.spef $(BUILD)/final/$(DESIGN).gds
-	BUILD=$(BUILD) bash tests/cases/run_view_cases.sh
+check-cases-views: $(BUILD)/rules.tcl $(VIEWS)/$(VIEW_NAME)_SS.spef $(BUILD)/final/$(DESIGN).gds $(VIEW_LEF)
+	BUILD=$(BUILD) VIEW_LEF=$(VIEW_LEF) bash tests/cases/run_view_cases.sh
 
 # One model case: tests/cases/CASE.sed edits a copy of the functional model at
 # SS, which the model check must then reject

@@ -26,11 +26,12 @@ expect() {
     fi
 }
 
-# Floorplan and scan targets, on edited copies of the placed design
+# Floorplan and scan targets, on edited copies of the placed design or of
+# the layout given as third argument
 floorplan_case() {
-    local name=$1
-    sed -f "tests/cases/$name.sed" "$build/placed.def" > "$scratch/$name.def"
-    if cmp -s "$scratch/$name.def" "$build/placed.def"; then
+    local name=$1 layout=${3:-$build/placed.def}
+    sed -f "tests/cases/$name.sed" "$layout" > "$scratch/$name.def"
+    if cmp -s "$scratch/$name.def" "$layout"; then
         echo "case $name: the edit changed nothing"
         failures=$((failures + 1))
         return
@@ -47,6 +48,25 @@ floorplan_case spare_input_open    "FAIL  spare cells +spare_lane2_oa332_3/C1 is
 floorplan_case spare_not_fixed     "FAIL  spare cells +spare_bank3_inv_0 is PLACED, not FIXED"
 floorplan_case spare_missing       "FAIL  spare cells +island table has 3 AO32x2_ASAP7_75t_L, the mix has 4"
 floorplan_case spare_cover_renamed "FAIL  spare cells .* um from the nearest island centre"
+
+# A used spare with an input taken off its net, on the first layout that holds
+# a used spare. A revision takes spares into use, a release has none.
+used_layout=
+for layout in placed.def 11_eco.def; do
+    if [ "$layout" = 11_eco.def ] && [ "${CASES:-all}" = placed ]; then
+        continue
+    fi
+    if [ -f "$build/$layout" ] && grep -qE '\( spare_[a-z0-9_]+ Y \)' "$build/$layout"; then
+        used_layout=$build/$layout
+        break
+    fi
+done
+if [ -n "$used_layout" ]; then
+    floorplan_case spare_used_open "FAIL  spare cells +used spare spare_[a-z0-9_]+ has input A[0-9]* open" "$used_layout"
+    rm -f "$scratch/spare_used_open.def"
+else
+    echo "case spare_used_open: skipped, the layout has no used spare"
+fi
 
 # Starting utilization of the pinned outline, on an edited copy of the plan
 sed -f tests/cases/outline_too_small.sed "$build/floorplan_plan.json" > "$scratch/outline_too_small.json"

@@ -70,6 +70,22 @@ else
 fi
 rm -f "$scratch"/box_in_notch*.gds
 
+# Abstract with one pin rectangle moved, against the abstract it was made from
+lef=${VIEW_LEF:-$build/views/mou_1.2.lef}
+if [ ! -f "$lef" ]; then
+    echo "case lef_pin_moved: no abstract $lef, so it cannot run"
+    failures=$((failures + 1))
+else
+    sed -f tests/cases/lef_pin_moved.sed "$lef" > "$scratch/lef_pin_moved.lef"
+    if cmp -s "$scratch/lef_pin_moved.lef" "$lef"; then
+        echo "case lef_pin_moved: the edit changed nothing"
+        failures=$((failures + 1))
+    else
+        expect lef_pin_moved "FAIL LEF lef_pin_moved.lef against .*: pin clk has M4 rect 160.308 109.584 160.548 109.608 where" \
+            $outline_check --lef "$scratch/lef_pin_moved.lef" --reference-lef "$lef"
+    fi
+fi
+
 # SRAM clock pin behind a delay chain, and a write clock left open
 expect sram_clock_delay "FAIL  clk skew [0-9.]+ ps is over" $views_make check-clock-case CASE=sram_clock_delay
 expect sram_clock_open "no arrival: u_table.g_ram\[0\].u_ram.u_macro/wclk" \
