@@ -14,7 +14,9 @@ The plan was reviewed before any design work, by reading only the
 requirements and the plan, and working concrete cases through it. A second
 set of cases was found later by the same method, and a third review took
 the clock-gating plan, with only the requirements and the specification
-beside it. Each fault below was shown
+beside it. The fourth review took the spare cells and the outline views,
+and the fifth took revision B with only the interface and the plan of the
+change beside it. Each fault below was shown
 by a failing case, and the plan was changed at its cause. The last column
 names the test or run that covers the case, and section 5 gives what has
 run so far. Bench runs are named as in *Memory-Ordering Unit: Verification*,
@@ -250,3 +252,86 @@ SP-8   minor     The spare check has one bad-input case, an     Cases for a spar
                  (121.7 um from the nearest island), but no
                  case keeps it.
 =====  ========  =============================================  ===============================================  ==========================================
+
+7 Fifth review: revision B
+==========================
+
+The fifth review took revision B (*Memory-Ordering Unit: Specification*,
+section 13) with the interface document, which now describes it, and the
+reset edges of section 6 of the specification. Cases were worked edge by
+edge on the documents alone, for both grades. Acknowledgments at edges 3
+and 259 after the release, a second core reset during the clear, and reads
+of ID and ACK_DROP in the first cycle after a core reset or an APB reset
+agree between the documents and the plan. Outside reset, the XOR and OR
+give 0x4D4F5502 on an ID read and leave every other load, a write to 0x000,
+a faulting read and every hold cycle as they were. The AND is exact in
+reset too, because the old next state is 0 there. The faults found are
+listed below.
+
+=====  ========  =============================================  ===============================================  ==========================================
+ID     Severity  Failing case                                   Fix                                              Covered by
+=====  ========  =============================================  ===============================================  ==========================================
+RB-1   serious   An ID read reaches the core in the cycle       ``read_id`` also takes the synchronized core     equivalence of RB-2; bench test resets, ID
+                 before edge 3 of a core reset. The reset       reset (an AND3 spare, or a second AND2), or the  read served at edge 3, in gate simulation
+                 forces the old next state of the read data to  tapped load net is one that already holds the    (to be added)
+                 0, but ``read_id`` stays high, so the XOR and  reset.
+                 OR load 1 into ``rdata[0]`` and ``rdata[1]``.
+                 The core then holds 0x00000003 until the
+                 first access served after the clear, where
+                 the patched RTL holds 0.
+RB-2   serious   Nets are chosen by random simulation, and      Each chosen net is confirmed by proving the      equivalence of both patched netlists with
+                 section 13 proves nothing after the patch.     patched netlist of each grade equivalent to the  the patched RTL; gate simulation of both
+                 The ID decode is 1 in one vector of 4,096, so  patched RTL, and the bench is run on both        (to be added)
+                 over 1,000 vectors it agrees with the CTRL     patched netlists in gate simulation.
+                 decode with probability 0.61. With the CTRL
+                 decode tapped, a CTRL read with STOP clear
+                 returns 0x00000003 and ID returns 0x4D4F5501.
+RB-3   moderate  A wrong-lane acknowledgment (tag 1 on lane 0)  The specification gives the edge at which        bench test clear, wrong-lane
+                 is sampled at edge 258 after the release. The  ``init_done`` rises and derives the first        acknowledgments at edges 257, 258 and 259
+                 interface (sections 5.3 and 8) counts it, so   counted edge from it. Section 13.1 and the       (to be added)
+                 ACK_DROP reads 1. The specification puts edge  interface then name sample edges rather than
+                 258 in the clear (section 6) and leaves it     the clear.
+                 uncounted (section 13.1), so ACK_DROP reads
+                 0. The drop pulse takes ``init_done`` in the
+                 cycle after sampling, and neither document
+                 gives the edge at which ``init_done`` rises.
+RB-4   moderate  The formulas assume that each D pin carries    The polarity of each target D pin is found by    equivalence of RB-2, per grade (to be
+                 the true next state. Most ASAP7 flops have     simulation in each grade. An inverted one takes  added)
+                 only a QN output, so a grade can hold a        the dual gate (OR with inverted ``init_done``,
+                 register inverted. With a drop pulse held      AND with inverted ``read_id``). The XOR needs
+                 inverted, the AND gives a drop on that lane    no change.
+                 in every cycle of the clear, and ACK_DROP
+                 gains one for each.
+RB-5   moderate  Section 13 keeps the release 1.2 testbench as  A revision B bench is kept as a patch in         bench test resets on the patched RTL,
+                 it is, while the interface, its reference,     ``eco/`` beside the RTL patch and is applied to  ACK_DROP 0 after the clear, ID 0x4D4F5502
+                 now describes revision B. No bench case        the copy of the sources.                         (to be added)
+                 checks the new ID value or ACK_DROP after a
+                 reset with acknowledgments during the clear.
+RB-6   moderate  An acquire is issued at edge 2 of a core       None in the logic, because a late                bench test clear, acknowledgment at edge
+                 reset and its response arrives at edge 300     acknowledgment cannot be told from a fault. The  300 counted (to be added)
+                 after the release. It is dropped and counted,  interface states that ACK_DROP stays 0 only if
+                 so ACK_DROP reads 1 and the health check that  every acknowledgment of an operation issued
+                 motivates the change still fails. Section      before the reset arrives within the clear, and
+                 13.1 says that release 1.2 is never 0 after a  section 13.1 says seldom.
+                 reset, and the interface says seldom.
+RB-7   moderate  The patch changes the capture function of      Scan patterns are generated again from the       pattern generation and simulation on both
+                 ``rdata[0]``, ``rdata[1]`` and the four drop   patched netlist of each grade.                   patched netlists (to be added)
+                 pulses. A release 1.2 test pattern that
+                 captures an ID read expects 1 in ``rdata[0]``
+                 and reads 0, so a good revision B die fails
+                 test, and the new gates are not covered.
+RB-8   minor     Section 13.3 says the drop pulse only gains    Hold of the new arcs is timed at FF in both      sign-off timing of both patched layouts,
+                 hold, but the arc from ``init_done`` through   grades before a copy is chosen. Where the        hold at FF from ``init_done`` (to be
+                 the AND2 is new, and the nearest copy makes    margin is thin, a copy higher in the tree is     added)
+                 it short. If it fails hold at FF, the drop     tapped, since no buffer can be added.
+                 pulse takes ``init_done`` one edge early, and
+                 the acknowledgment sampled just before the
+                 first counted edge is counted.
+RB-9   minor     The interface (section 5.3) calls edge 258     Sections 5.3 and 7.1 say that drops are counted  bench test clear of RB-3
+                 the first edge at which an acknowledgment can  from that edge, and that the first taken
+                 be taken. No tag is in flight until a command  acknowledgment follows the first issue.
+                 accepted at edge 260 has issued about six
+                 cycles later, so every acknowledgment up to
+                 then is dropped and counted.
+=====  ========  =============================================  ===============================================  ==========================================
+

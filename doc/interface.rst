@@ -211,8 +211,12 @@ An acknowledgment on lane n is taken only if the lane number equals tag bits
 taken since. Every other acknowledgment is dropped and counted in ACK_DROP:
 a tag not in flight, a tag on the wrong lane, a second acknowledgment of an
 issued operation, and an acknowledgment of an operation that is still held.
-Acknowledgments that arrive while the core is in reset are dropped and not
-counted. Those that arrive during the counter clear are dropped and counted.
+Acknowledgments that arrive while the core is in reset or during the
+counter clear that follows it, up to edge 257 after the release of the
+core reset, are dropped and not counted. From edge 258 on they are taken or
+dropped and counted as above (section 7.1). No tag is in flight until the
+first command accepted after the clear has issued, so every acknowledgment
+before that issue is dropped and counted.
 
 5.4 Completion link
 -------------------
@@ -241,7 +245,7 @@ progress when a reset is asserted or released.
 ==========  ================  ======  ===========================================================
 Address     Name              Access  Contents
 ==========  ================  ======  ===========================================================
-0x000       ID                RO      0x4D4F5501
+0x000       ID                RO      0x4D4F5502 (revision B)
 0x004       CTRL              RW      bit 0 STOP: ``cmd_ready`` held low while set; reset 0
 0x008       STATUS            RO      bit 0 QUIESCENT, bit 1 INIT_DONE, bit 2 STOP as set
 0x00C       PARAM             RO      bits 7:0 wakeup entries, bits 19:8 descriptor slots (512)
@@ -296,8 +300,9 @@ Issue link        as in operation. A transfer is an issue, and    ``iss_valid`` 
                   the unit then forgets the operation.            3 are lost.
 Completion link   as in operation. A transfer delivers its        ``cpl_valid`` low. Events not delivered by
                   event.                                          edge 3 are lost.
-Acknowledgments   lost. They give no completion event and are     dropped. Those sampled from edge 3 after the
-                  not counted.                                    release on are counted in ACK_DROP.
+Acknowledgments   lost. They give no completion event and are     dropped and not counted. Those sampled from
+                  not counted.                                    edge 258 after the release on are taken or
+                                                                  counted as in operation.
 APB               the core serves accesses as in operation        an access that the core has not served ends
                                                                   with ``apb_pslverr`` high and read data 0
 ================  ==============================================  ==============================================
@@ -345,3 +350,18 @@ reset cleared. An access whose setup phase is at edge 3 after the release,
 the first cycle of operation, therefore ends with ``apb_pslverr`` high and
 read data 0 and has no effect. An access whose setup phase is at edge 4 or
 later completes normally.
+
+8 Revisions
+===========
+
+This document gives revision B, a change in metal only on the layouts of
+release 1.2. Software tells the two apart by the ID register. Release 1.2
+differs from revision B as listed below.
+
+=========================================  =======================================================
+Item                                       Release 1.2
+=========================================  =======================================================
+ID register                                reads ``0x4D4F5501``
+Acknowledgment sampled at edges 3 to 257   dropped and counted in ACK_DROP, so ACK_DROP is
+after the release of the core reset        seldom 0 after a core reset
+=========================================  =======================================================

@@ -896,3 +896,103 @@ extracted parasitics therefore keeps the 14 ps hold margin of the tree and
 routing stages (``ECO_HOLD_MARGIN``, 833a8f0), and its sign-off passed with
 +3.3 ps at SS and +4.3 ps at FF. The 800 MHz block keeps 5 ps, with
 +3.8 ps at FF in sign-off.
+
+13 Revision B
+=============
+
+Revision B changes two behaviours of release 1.2 and is made in metal only
+on both released layouts, with the spare cells of section 7.1. The base
+layers of both grades are those of release 1.2, and the changed wiring
+stays on M1 to M4 and their vias, so that the masks of M5 to M9 are
+reused. The RTL, testbench, constraints and flow scripts of release 1.2 are
+kept as they are, so that the flow still rebuilds the release 1.2 database,
+and the change is a patch and a scripted stage on that database.
+
+13.1 Changes
+------------
+
+The two changes are listed below.
+
+=========================================  ==========================================  ==========================================
+Item                                       Release 1.2                                 Revision B
+=========================================  ==========================================  ==========================================
+Acknowledgment that arrives during the     dropped and counted in ACK_DROP             dropped and not counted, as in reset
+counter clear after a core reset
+ID register                                ``0x4D4F5501``                              ``0x4D4F5502``
+=========================================  ==========================================  ==========================================
+
+Acknowledgments of operations issued before a core reset still arrive
+during the clear, so in release 1.2 ACK_DROP is seldom 0 after a reset, and
+software cannot use it as a health check. An acknowledgment sampled at
+edge 258 after the release or later, when ``init_done`` is high, is counted
+as before. One of an operation issued before the reset that arrives after
+the clear is still counted, because it cannot be told from a fault.
+
+In the RTL, each acknowledgment lane's drop pulse is qualified by the
+global ``init_done``, and the package's ``ID_VALUE`` is changed. The
+patches are kept in ``eco/``, and the flow applies them to a copy of the
+sources, so the release 1.2 sources stay as they are.
+
+13.2 Netlist change
+-------------------
+
+No tool computes a functional patch, so the change is written for the
+registers whose next state changes, and is found in each grade's netlist
+by function, not by name, because the two grades were synthesized
+separately and their gate names differ. Net functions are found by
+simulating the combinational logic from the registers' outputs with random
+values, and comparing each net's values with the target function.
+
+==========================  ==========================================  ==========================================
+Register                    New next state                              Spares
+==========================  ==========================================  ==========================================
+``g_lane[n].drop_pulse``    old next state AND ``init_done``            one AND2 per lane, nearest to the register
+``u_regs.rdata[0]``         old next state XOR ``read_id``              one XOR2
+``u_regs.rdata[1]``         old next state OR ``read_id``               one OR2
+(new net ``read_id``)       two nets whose AND is an ID read served     one AND2
+                            out of reset: ``addr_held`` 0x000, a
+                            served request, no write, no core reset
+==========================  ==========================================  ==========================================
+
+``read_id`` is high exactly when an ID read loads its data. The release
+1.2 ID loads 1 into bit 0 and 0 into bit 1 then, so the XOR clears bit 0
+and the OR sets bit 1, and every other load, hold and reset is unchanged.
+The script checks both implications on every vector. The two terms of
+``read_id`` are found as any pair of nets of the read data cone whose AND
+it is, because the 900 MHz netlist has no single net for address 0x000.
+
+A drop pulse's register is not always driven by a net that can be routed
+again on M1 to M4, so the cut is made on its D net or on the first net
+behind its inverters and buffers that is wired on M1 to M4 alone, or on an
+input of the gate that drives that chain. A cut of the pulse's polarity
+takes an AND2 with ``init_done``, one of the other polarity an OR2 with its
+complement. No local copy of ``init_done`` exists, so each lane taps a
+copy of the global net, which is wired up to M7.
+
+Nets are chosen on two sets of 4,096 random vectors, one weighted towards
+ID reads and the end of the clear and one uniform, and must match on both.
+The choice rests on these vectors alone, so the changed netlist of each
+grade is proved equal to the patched RTL before it is signed off.
+
+A spare is free while its inputs are on its own tie net. The change takes
+the nearest free spare of the needed function, takes its inputs off the
+tie net, removes that net and leaves its tie cell with the output open,
+and clears ``dont_touch`` on what it rewires. Only the nets whose pins
+change get new wiring, on M2 to M4 with their pins on M1, in a session in
+which every other net is held as fixed special wiring. A net that loses a
+pin is routed again whole. A net that only gains a pin keeps its wiring,
+and a branch is routed from the new pin to the nearest of its segments on
+M2 to M4 at least 0.4 um long, which stands in for it as a pin. The new
+wiring is then joined to the release 1.2 layout. No cell is added, moved
+or resized, and fill stays where it is.
+
+13.3 Timing
+-----------
+
+The change is timed on sign-off's own extracted parasitics of the base.
+A drop pulse's next state gains an AND2 and the wire to it, on a path
+with setup to spare, and only gains hold. The ID read paths are on the
+APB crossing, loaded under the synchronized request. Hold cannot be
+repaired in metal only, because no buffer can be added, so the change
+keeps off the registers that capture from ports, whose hold at FF is thin
+(section 12.4).
