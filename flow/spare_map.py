@@ -13,25 +13,31 @@ FUNCTIONS = ["sdfh", "inv", "ao32", "oa332", "and2", "or2", "xor2", "tiehi", "ti
 
 
 def read_islands(path):
+    """Spares by island, and the spare gates whose output drives a net, which
+    a change in metal has taken into use."""
     dbu = None
     islands = defaultdict(list)
-    inside = False
+    used = {}
+    section = None
     with open(path) as def_file:
-        for line in def_file:
-            if dbu is None and line.startswith("UNITS DISTANCE MICRONS"):
-                dbu = float(line.split()[3])
-            elif line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside:
-                match = SPARE.match(line)
-                if match:
-                    name, island, function, master, x, y = match.groups()
-                    islands[island].append((function, int(x) / dbu, int(y) / dbu))
+        text = def_file.read()
+    for line in text.splitlines():
+        if dbu is None and line.startswith("UNITS DISTANCE MICRONS"):
+            dbu = float(line.split()[3])
+        elif line.startswith(("COMPONENTS", "NETS")):
+            section = line.split()[0]
+        elif line.startswith("END "):
+            section = None
+        elif section == "COMPONENTS":
+            match = SPARE.match(line)
+            if match:
+                name, island, function, master, x, y = match.groups()
+                islands[island].append((function, int(x) / dbu, int(y) / dbu))
+    for name, island in re.findall(r"\( (spare_([a-z]+\d*)_(?:and2|or2|xor2|inv|ao32|oa332)_\d+) Y \)", text):
+        used[name] = island
     if dbu is None or not islands:
         sys.exit(f"spare map: no spare cells in {path}")
-    return islands
+    return islands, used
 
 
 def main():
@@ -40,7 +46,7 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    islands = read_islands(args.def_file)
+    islands, used = read_islands(args.def_file)
     order = sorted(islands, key=lambda name: (name.startswith("cover"), re.sub(r"\d+", "", name),
                                               int(re.sub(r"\D", "", name) or 0)))
     widths = [12, 9, 9] + [7] * len(FUNCTIONS) + [6]
@@ -64,9 +70,12 @@ def main():
     row.append(str(sum(totals.values())))
     lines.append("  ".join(f"{text:<{width}}" for text, width in zip(row, widths)).rstrip())
     lines.append(rule)
+    if used:
+        lines += ["", "Spares in use, which the counts above still hold:", ""]
+        lines += [f"{name:<28}{island}" for name, island in sorted(used.items(), key=lambda item: item[::-1])]
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")
-    print(f"spare map: {len(islands)} islands, {sum(totals.values())} cells written to {args.out}")
+    print(f"spare map: {len(islands)} islands, {sum(totals.values())} cells, {len(used)} in use, written to {args.out}")
 
 
 if __name__ == "__main__":
