@@ -271,64 +271,64 @@ listed below.
 =====  ========  =============================================  ===============================================  ==========================================
 ID     Severity  Failing case                                   Fix                                              Covered by
 =====  ========  =============================================  ===============================================  ==========================================
-RB-1   serious   An ID read reaches the core in the cycle       ``read_id`` also takes the synchronized core     equivalence of RB-2; bench test resets, ID
-                 before edge 3 of a core reset. The reset       reset (an AND3 spare, or a second AND2), or the  read served at edge 3, in gate simulation
-                 forces the old next state of the read data to  tapped load net is one that already holds the    (to be added)
-                 0, but ``read_id`` stays high, so the XOR and  reset.
+RB-1   serious   An ID read reaches the core in the cycle       ``read_id`` also takes the synchronized core     ``read_id`` is searched with the synchronized
+                 before edge 3 of a core reset. The reset       reset (an AND3 spare, or a second AND2), or the  reset in it; equivalence of the changed
+                 forces the old next state of the read data to  tapped load net is one that already holds the    netlists with the patched RTL (``make REV=b
+                 0, but ``read_id`` stays high, so the XOR and  reset.                                           ci-equiv`` and sign-off, run 22)
                  OR load 1 into ``rdata[0]`` and ``rdata[1]``.
                  The core then holds 0x00000003 until the
                  first access served after the clear, where
                  the patched RTL holds 0.
-RB-2   serious   Nets are chosen by random simulation, and      Each chosen net is confirmed by proving the      equivalence of both patched netlists with
-                 section 13 proves nothing after the patch.     patched netlist of each grade equivalent to the  the patched RTL; gate simulation of both
-                 The ID decode is 1 in one vector of 4,096, so  patched RTL, and the bench is run on both        (to be added)
+RB-2   serious   Nets are chosen by random simulation, and      Each chosen net is confirmed by proving the      equivalence as for RB-1, and the bench on
+                 section 13 proves nothing after the patch.     patched netlist of each grade equivalent to the  both changed netlists in sign-off's gate
+                 The ID decode is 1 in one vector of 4,096, so  patched RTL, and the bench is run on both        simulation (run 22)
                  over 1,000 vectors it agrees with the CTRL     patched netlists in gate simulation.
                  decode with probability 0.61. With the CTRL
                  decode tapped, a CTRL read with STOP clear
                  returns 0x00000003 and ID returns 0x4D4F5501.
-RB-3   moderate  A wrong-lane acknowledgment (tag 1 on lane 0)  The specification gives the edge at which        bench test clear, wrong-lane
-                 is sampled at edge 258 after the release. The  ``init_done`` rises and derives the first        acknowledgments at edges 257, 258 and 259
-                 interface (sections 5.3 and 8) counts it, so   counted edge from it. Section 13.1 and the       (to be added)
+RB-3   moderate  A wrong-lane acknowledgment (tag 1 on lane 0)  The specification gives the edge at which        bench test clear, acknowledgments at edges
+                 is sampled at edge 258 after the release. The  ``init_done`` rises and derives the first        3, 257 (not counted) and 258 (counted)
+                 interface (sections 5.3 and 8) counts it, so   counted edge from it. Section 13.1 and the
                  ACK_DROP reads 1. The specification puts edge  interface then name sample edges rather than
                  258 in the clear (section 6) and leaves it     the clear.
                  uncounted (section 13.1), so ACK_DROP reads
                  0. The drop pulse takes ``init_done`` in the
                  cycle after sampling, and neither document
                  gives the edge at which ``init_done`` rises.
-RB-4   moderate  The formulas assume that each D pin carries    The polarity of each target D pin is found by    equivalence of RB-2, per grade (to be
-                 the true next state. Most ASAP7 flops have     simulation in each grade. An inverted one takes  added)
-                 only a QN output, so a grade can hold a        the dual gate (OR with inverted ``init_done``,
+RB-4   moderate  The formulas assume that each D pin carries    The polarity of each target D pin is found by    no register was inverted in either grade;
+                 the true next state. Most ASAP7 flops have     simulation in each grade. An inverted one takes  the cut takes an AND2 or OR2 by its
+                 only a QN output, so a grade can hold a        the dual gate (OR with inverted ``init_done``,   polarity; equivalence as for RB-1
                  register inverted. With a drop pulse held      AND with inverted ``read_id``). The XOR needs
                  inverted, the AND gives a drop on that lane    no change.
                  in every cycle of the clear, and ACK_DROP
                  gains one for each.
-RB-5   moderate  Section 13 keeps the release 1.2 testbench as  A revision B bench is kept as a patch in         bench test resets on the patched RTL,
-                 it is, while the interface, its reference,     ``eco/`` beside the RTL patch and is applied to  ACK_DROP 0 after the clear, ID 0x4D4F5502
-                 now describes revision B. No bench case        the copy of the sources.                         (to be added)
+RB-5   moderate  Section 13 keeps the release 1.2 testbench as  A revision B bench is kept as a patch in         bench test clear (fails on the release RTL,
+                 it is, while the interface, its reference,     ``eco/`` beside the RTL patch and is applied to  ``make REV=b check-rev-b-test``)
+                 now describes revision B. No bench case        the copy of the sources.
                  checks the new ID value or ACK_DROP after a
                  reset with acknowledgments during the clear.
-RB-6   moderate  An acquire is issued at edge 2 of a core       None in the logic, because a late                bench test clear, acknowledgment at edge
-                 reset and its response arrives at edge 300     acknowledgment cannot be told from a fault. The  300 counted (to be added)
+RB-6   moderate  An acquire is issued at edge 2 of a core       None in the logic, because a late                not tested: no case at edge 300; the
+                 reset and its response arrives at edge 300     acknowledgment cannot be told from a fault. The  integration notes (section 15) state it
                  after the release. It is dropped and counted,  interface states that ACK_DROP stays 0 only if
                  so ACK_DROP reads 1 and the health check that  every acknowledgment of an operation issued
                  motivates the change still fails. Section      before the reset arrives within the clear, and
                  13.1 says that release 1.2 is never 0 after a  section 13.1 says seldom.
                  reset, and the interface says seldom.
-RB-7   moderate  The patch changes the capture function of      Scan patterns are generated again from the       pattern generation and simulation on both
-                 ``rdata[0]``, ``rdata[1]`` and the four drop   patched netlist of each grade.                   patched netlists (to be added)
-                 pulses. A release 1.2 test pattern that
+RB-7   moderate  The patch changes the capture function of      Scan patterns are generated again from the       not run: the project generates no
+                 ``rdata[0]``, ``rdata[1]`` and the four drop   patched netlist of each grade.                   patterns; the integration notes (section
+                 pulses. A release 1.2 test pattern that                                                         15) ask for new ones; scan flush passes
                  captures an ID read expects 1 in ``rdata[0]``
                  and reads 0, so a good revision B die fails
                  test, and the new gates are not covered.
-RB-8   minor     Section 13.3 says the drop pulse only gains    Hold of the new arcs is timed at FF in both      sign-off timing of both patched layouts,
-                 hold, but the arc from ``init_done`` through   grades before a copy is chosen. Where the        hold at FF from ``init_done`` (to be
-                 the AND2 is new, and the nearest copy makes    margin is thin, a copy higher in the tree is     added)
+RB-8   minor     Section 13.3 says the drop pulse only gains    Hold of the new arcs is timed at FF in both      hold at FF through every changed net on
+                 hold, but the arc from ``init_done`` through   grades before a copy is chosen. Where the        sign-off's parasitics (run 22)
+                 the AND2 is new, and the nearest copy makes    margin is thin, a copy higher in the tree is
                  it short. If it fails hold at FF, the drop     tapped, since no buffer can be added.
                  pulse takes ``init_done`` one edge early, and
                  the acknowledgment sampled just before the
                  first counted edge is counted.
-RB-9   minor     The interface (section 5.3) calls edge 258     Sections 5.3 and 7.1 say that drops are counted  bench test clear of RB-3
-                 the first edge at which an acknowledgment can  from that edge, and that the first taken
+RB-9   minor     The interface (section 5.3) calls edge 258     Sections 5.3 and 7.1 say that drops are counted  interface section 5.3 rewritten; bench
+                 the first edge at which an acknowledgment can  from that edge, and that the first taken         test clear
                  be taken. No tag is in flight until a command  acknowledgment follows the first issue.
                  accepted at edge 260 has issued about six
                  cycles later, so every acknowledgment up to

@@ -669,3 +669,49 @@ ties of the 800 MHz block 0.262 mW, of it 0.261 mW in the spare flops,
 and the tree's switching into their 196 clock pins (0.49 fF each) adds
 about 0.038 mW at 0.7 V and 800 MHz. The sum, about 0.30 mW, is 0.24% of
 the block's 123.85 mW at the workload. This is an estimate.
+
+15 Revision B
+=============
+
+Revision B is a change in metal only on the layouts of release 1.2, in
+both grades. It reads 0x4D4F5502 from the ID register, where release 1.2
+reads 0x4D4F5501, so software tells the two apart by one read of ID at
+address 0x000. It no longer counts in ACK_DROP the acknowledgments that
+arrive up to edge 257 after the release of a core reset, so ACK_DROP
+reads 0 after a reset unless an acknowledgment was dropped from edge 258
+on (*Memory-Ordering Unit: Interface*, sections 5.3 and 8).
+Acknowledgments of operations issued before the reset that arrive after
+the clear are still counted, so upstream should let them drain before it
+reads ACK_DROP as a health check.
+
+The base layers, the cells, the fill, the pins, the outline and the clock
+tree are those of release 1.2, and only M1 to M4 and the vias V1 to V3
+change, so the masks from V4 up are reused. The views are named
+``mou_1.3`` and ``mou_1.3_900``, and their abstracts equal those of
+release 1.2 in size, pins and OVERLAP shapes, which the view check
+compares. A chip floorplanned with release 1.2 takes them unchanged, but
+its timing must be closed again on the new timing models.
+
+The change rewires the next state of ``u_regs.rdata[0]``,
+``u_regs.rdata[1]`` and the four lanes' ``drop_pulse`` registers, so test
+patterns generated on the release 1.2 netlist no longer hold for these
+registers, and the chip's patterns must be generated again from the
+revision's netlist of its grade.
+
+The spares taken are listed below. Every other spare of section 14 stays
+free, so each island keeps its full mix but for these.
+
+=============  ============================================  ============================================
+Island         800 MHz                                       900 MHz
+=============  ============================================  ============================================
+``registers``  ``and2_0``, ``or2_0``, ``xor2_0``             ``and2_1``, ``or2_0``, ``xor2_0``
+``bank9``      ``and2_1``, ``and2_2``                        none
+``crossbar``   ``and2_0``                                    none
+``table``      ``or2_1``                                     ``and2_0``, ``and2_1``, ``and2_2``
+``lane0``      none                                          ``and2_0``
+=============  ============================================  ============================================
+
+After the change, the ``registers`` island has no free XOR2 left in
+either grade, and the 900 MHz ``table`` island no free AND2. The spare
+map of each revision build (``make REV=b spare-map``) lists the spares in
+use below its table.
