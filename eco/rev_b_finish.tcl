@@ -8,6 +8,12 @@ set results $::env(RESULTS)
 set_thread_count $::env(THREADS)
 
 read_def $results/rev_b_spliced.def
+
+# A database read from DEF has lost the supply rules of the grid stage, which
+# the fill stage applies to its filler cells
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
