@@ -171,9 +171,10 @@ class Netlist:
 class Simulator:
     """Random vectors on every register, port and macro output, and the logic between."""
 
-    def __init__(self, netlist, biases, seed):
+    def __init__(self, netlist, biases, seed, fixed=None):
         self.netlist = netlist
         self.biases = biases
+        self.fixed = fixed or {}
         self.random = random.Random(seed)
         self.values = {}
         self.compiled = {}
@@ -196,7 +197,9 @@ class Simulator:
             return 0
         if cell["state"] and pin in ("Q", "QN"):
             register = comp.split("$")[0]
-            stored = self.vector(self.biases.get(register, 0.5))
+            stored = self.fixed.get(register)
+            if stored is None:
+                stored = self.vector(self.biases.get(register, 0.5))
             return stored ^ ((1 << VECTORS) - 1) if pin == "QN" else stored
         return self.vector(0.5)
 
@@ -413,13 +416,21 @@ def main():
     read_sources = sorted(backward(netlist, rdata0_net, 12) | backward(netlist, rdata1_net, 12) |
                           forward(netlist, address_nets, 8))
 
-    # Two sets of vectors: one weighted towards the cases of the change, one
-    # uniform. A net or pair is taken only if it matches in both.
+    # Three sets of vectors: one weighted towards the cases of the change, one
+    # uniform, and one that walks every held address with a read served out
+    # of reset, since an address with several bits set is all but absent
+    # from the others. A net or pair is taken only if it matches in all.
     weights = {name: 0.9 for name in init_registers}
     weights.update({name: 0.1 for name in address})
+    if VECTORS != 1 << ADDRESS_BITS:
+        fail("the address walk needs one vector for each address")
+    walk = {name: sum(1 << index for index in range(VECTORS) if index >> bit & 1)
+            for bit, name in enumerate(address)}
+    walk.update({"u_regs.armed": full, "u_request_sync.stage1": full, "u_regs.acknowledge": 0,
+                 "u_rst_sync.stage1": full, "u_apb.write_held": 0})
     read_pairs = None
-    for seed, biases in ((SEED, weights), (SEED + 1, {})):
-        simulator = Simulator(netlist, biases, seed)
+    for seed, biases, fixed in ((SEED, weights, {}), (SEED + 1, {}, {}), (SEED + 2, weights, walk)):
+        simulator = Simulator(netlist, biases, seed, fixed)
 
         def register_value(name):
             comp = netlist.register(name)
@@ -480,7 +491,7 @@ def main():
             fail("an ID read does not load 1 into rdata[0]")
         if simulator.value(rdata1_net) & read_id:
             fail("an ID read does not load 0 into rdata[1]")
-        if biases and (not read_id or not init_done or init_done == full):
+        if biases and not fixed and (not read_id or not init_done or init_done == full):
             fail("the weighted vectors miss the cases of the change")
 
     for lane, cuts in enumerate(drops):
