@@ -43,3 +43,9 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,grade,commit,verdic
 21,21_release_1.2.rst,whole sign-off,96.6,0,-4.1,,0,20989,900,fd674ad,SIGNOFF FAIL on hold at port-captured registers; fixed in 833a8f0
 21,21_release_1.2.rst,whole sign-off,96.6,0,3.3,,0,21178,900,833a8f0,SIGNOFF PASS
 21,21_release_1.2.rst,release run,79.4,0,3.8,,0,20867,800,833a8f0,release run SIGNOFF PASS; 25 of 25 faults
+22,22_release_1.3.rst,whole sign-off,79.4,0,3.8,,0,20867,800,ec1a59f,SIGNOFF PASS; release 1.2 base rebuilt byte for byte
+22,22_release_1.3.rst,revision B sign-off,76.4,0,3.8,,0,20867,800,ec1a59f,SIGNOFF FAIL on grid and ir: fillers' supply pins open; fixed in 4addf66
+22,22_release_1.3.rst,revision B sign-off,76.4,0,3.8,,0,20867,800,4addf66,SIGNOFF PASS; 26 of 26 faults
+22,22_release_1.3.rst,revision B sign-off,,,,,,,900,4addf66,SIGNOFF FAIL on equiv at u_regs.rdata[0] and rdata[1]; fixed in f49f2d6
+22,22_release_1.3.rst,revision B sign-off,96.6,0,2.2,,0,21178,900,f49f2d6,29 passed; faults not run (disk full)
+22,22_release_1.3.rst,revision B release run,,,,,,,800,f49f2d6,killed for lack of memory after 2004 s; not made again

@@ -27,3 +27,31 @@ mou_900,setup_slack_ns,0.096588
 mou_900,synth_cells,101488
 mou_900,timed_endpoints,131342
 mou_900,wire_length_um,1.0689e+06
+mou_900_rev_b,bench_ops_per_kcycle,1000
+mou_900_rev_b,cell_area_um2,21178.4
+mou_900_rev_b,core_area_um2,67705
+mou_900_rev_b,die_area_um2,68857.1
+mou_900_rev_b,excepted_endpoints,288
+mou_900_rev_b,exceptions,16
+mou_900_rev_b,hold_slack_ns,0.00215
+mou_900_rev_b,max_delays_ns,1.111
+mou_900_rev_b,period_ns,1.111
+mou_900_rev_b,power_mw,139.817
+mou_900_rev_b,setup_slack_ns,0.09658
+mou_900_rev_b,synth_cells,99350
+mou_900_rev_b,timed_endpoints,131342
+mou_900_rev_b,wire_length_um,1.06909e+06
+mou_rev_b,bench_ops_per_kcycle,1000
+mou_rev_b,cell_area_um2,20866.8
+mou_rev_b,core_area_um2,67705
+mou_rev_b,die_area_um2,68857.1
+mou_rev_b,excepted_endpoints,288
+mou_rev_b,exceptions,16
+mou_rev_b,hold_slack_ns,0.003767
+mou_rev_b,max_delays_ns,1.25
+mou_rev_b,period_ns,1.25
+mou_rev_b,power_mw,123.85
+mou_rev_b,setup_slack_ns,0.076366
+mou_rev_b,synth_cells,99158
+mou_rev_b,timed_endpoints,131342
+mou_rev_b,wire_length_um,1.07218e+06
