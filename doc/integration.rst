@@ -16,7 +16,11 @@ command processor and the transmit scheduler, on an L-shaped outline whose
 north-east quarter is left to the transmit scheduler. Its ports and registers are given in *Memory-Ordering Unit:
 Interface*, and its design in *Memory-Ordering Unit: Specification*.
 
-This is release 1.2 of the block, commit 833a8f0, which holds both
+This is release 1.3 of the block, revision B, a change in metal only on
+the layouts of release 1.2 in both grades (section 15). Its views are
+named ``mou_1.3`` and ``mou_1.3_900``, and figures named run 22 were read
+from its sign-off runs. Everything else in this document is that of
+release 1.2, which revision B keeps. Release 1.2 is commit 833a8f0, which holds both
 grades. It adds spare cells for changes in metal only (section 14), gives
 the 800 MHz block the clock and port fixes of the 900 MHz grade and both
 grades a clock tree of SLVT buffers, keeps hold buffers off the path from

@@ -996,3 +996,25 @@ APB crossing, loaded under the synchronized request. Hold cannot be
 repaired in metal only, because no buffer can be added, so the change
 keeps off the registers that capture from ports, whose hold at FF is thin
 (section 12.4).
+
+13.4 Result
+-----------
+
+The result is recorded as run 22 (*Run 22: release 1.3*). Each grade
+takes seven spares, and sign-off's frozen check finds no change to the base
+layers, pins, outline, ports, clock tree or the layers from V4 up. The
+figures of sign-off are given below against release 1.2.
+
+=====================================  ============  ============  ============  ============
+Figure                                 800 MHz, 1.2  800 MHz, B    900 MHz, 1.2  900 MHz, B
+=====================================  ============  ============  ============  ============
+Setup slack at SS                      +79.4 ps      +76.4 ps      +96.6 ps      +96.6 ps
+Hold slack at FF                       +3.8 ps       +3.8 ps       +4.3 ps       +5.1 ps
+Cells added, moved, resized            none          0, 0, 0       none          0, 0, 0
+Nets rerouted                          none          24            none          24
+New wire on M2 to M4                   none          317 um        none          245 um
+=====================================  ============  ============  ============  ============
+
+The first sign-off of each grade failed once, on the fillers' supply pins
+at 800 MHz and on the ID read's decode at 900 MHz. Both causes were in the
+change's scripts and are mended there (run 22, sections 3 and 4).
