@@ -16,25 +16,58 @@ RTL, outline and pins, at 900 MHz.
 The placement view of the 800 MHz block (run 21) shows the 22 macros
 outlined, the notch cut from the north-east corner, the pin groups on the
 edges and the standard cells in gray. The routed view is
-`runs/mou_layout.png`, and the 900 MHz grade's views are
-`runs/mou_900_placement.png` and `runs/mou_900_layout.png`.
+`runs/mou_layout.png`, the 900 MHz grade's views are
+`runs/mou_900_placement.png` and `runs/mou_900_layout.png`, and those of
+revision B are `runs/mou_rev_b_*.png` and `runs/mou_900_rev_b_*.png`.
 
-Release 1.2 is commit 833a8f0. It adds spare cells for changes in metal
-only, gives the 800 MHz block the clock and port fixes of the 900 MHz
-grade, keeps hold repair off the path from the command port into
-`cmd_ready`, builds both grades from one set of constraint files, and
-carries the L in the hand-off views. With `build/` empty in a clean
-checkout, `make signoff` gave `SIGNOFF PASS` at fd674ad, whose 800 MHz
-layout equals 833a8f0's byte for byte, and `make signoff GRADE=900` gave
-`SIGNOFF PASS` at 833a8f0, with every own check passing in both grades.
-`signoff run signoff/mou.toml --release` on the 800 MHz build of 833a8f0
-gave `SIGNOFF PASS` under the release bars; the grade's release run was
-not made. The runs are recorded as run 21 (`runs/21_release_1.2.rst`).
+Release 1.3 is revision B, a change in metal only on the layouts of
+release 1.2 in both grades. The ID register reads `0x4D4F5502`, and
+acknowledgments that arrive during the counter clear after a core reset
+are dropped and no longer counted in ACK_DROP. The base layers, cells,
+fill, pins, outline and clock tree of release 1.2 are kept, and only M1 to
+M4 and their vias change, with seven spares per grade taken into use. The
+release 1.2 sources, testbench, constraints and flow are unchanged, so
+make still rebuilds the release 1.2 databases (their final DEFs equal run
+21's byte for byte). The change is a set of patches in `eco/rev_b/` and
+the stages of `eco/rev_b.mk` (`make REV=b`), and is recorded as run 22
+(`runs/22_release_1.3.rst`). In the 800 MHz clone, `make signoff` rebuilt
+the release 1.2 block (`SIGNOFF PASS`) and revision B, whose sign-off
+gave `SIGNOFF PASS` after one fix to the change's stage (4addf66). The
+grade's revision B passed every sign-off check but faults, which the
+first run could not copy for a full disk, after one fix to the change's
+net search (f49f2d6); a separate `--only faults` run at f49f2d6 then caught 26 of 26 faults. Both release runs of revision B were
+ended by the kernel for lack of memory while another run shared the
+machine, so release 1.3 has no run under the release bars.
 
-| Grade | Clock | Configuration | Signed off | Run, commit |
-|---|---|---|---|---|
-| 800 MHz | 1.25 ns | `signoff/mou.toml` | yes, `SIGNOFF PASS` at fd674ad, whose layout 833a8f0 keeps byte for byte | run 21, fd674ad and 833a8f0 |
-| 900 MHz | 1.111 ns | `signoff/mou_900.toml` (`make GRADE=900`) | yes, `SIGNOFF PASS` | run 21, 833a8f0 |
+| Grade | Configuration | Signed off | Run |
+|---|---|---|---|
+| 800 MHz, revision B | `signoff/mou_rev_b.toml` (`make REV=b`) | yes, `SIGNOFF PASS` at 4addf66 | run 22 |
+| 900 MHz, revision B | `signoff/mou_900_rev_b.toml` (`make GRADE=900 REV=b`) | every check passed at f49f2d6, faults in a run of their own (26 of 26); no single run holds all | run 22 |
+| 800 MHz, release 1.2 | `signoff/mou.toml` | yes, `SIGNOFF PASS`, rebuilt and signed off again in run 22 | runs 21 and 22 |
+| 900 MHz, release 1.2 | `signoff/mou_900.toml` (`make GRADE=900`) | yes, `SIGNOFF PASS` in run 21; rebuilt byte for byte in run 22 | run 21 |
+
+## Release 1.3: targets and results
+
+The targets of revision B against sign-off's figures of run 22. Every
+target of release 1.2 below applies as well, with the same limits.
+
+| Target | Limit | 800 MHz, revision B | 900 MHz, revision B |
+|---|---|---|---|
+| Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed, 4 not applicable, 26 of 26 faults caught | 29 checks passed, 4 not applicable; faults 26 of 26 in a run of their own |
+| Release bars | nothing open | not made: the run was killed for lack of memory after 2,004 s, every check ended by then passing | not made: killed for lack of memory after 421 s |
+| Frozen items: base layers, pins, pin order, outline, ports, clock tree, V4 to M9 | 0 changes each | 0 changes each (16 of 16) | 0 changes each (16 of 16) |
+| Cells added and moved | at most 0 | 0 and 0 (0 resized; 7 tie cells left open, counted as removed) | 0 and 0 (0 resized; 7 tie cells left open, counted as removed) |
+| Nets rerouted | only those whose pins change | 24 (17 changed nets, 7 removed tie nets) | 24 (17 changed nets, 7 removed tie nets) |
+| Changed wiring | M1 to M4 and their vias | M2 to M4 and V1 to V3, 317 um of new wire | M2 to M4 and V1 to V3, 245 um of new wire |
+| Spares used | nearest free of the needed function | 7: 4 AND2, 2 OR2, 1 XOR2, from 4 islands | 7: 5 AND2, 1 OR2, 1 XOR2, from 3 islands |
+| Equivalence with the patched RTL | proved | sign-off's equiv, and eqcheck on the routed netlist: equivalent | sign-off's equiv and eqcheck: equivalent (after f49f2d6, run 22 section 4) |
+| Bench test of the change | fails on release 1.2, passes on revision B | `make REV=b check-rev-b-test`: as required | the same bench |
+| Setup slack at SS | at least 0 | +76.4 ps (release 1.2: +79.4; the port's clock reference moved, section 5 of run 22) | +96.6 ps (release 1.2: +96.6) |
+| Hold slack at SS and FF | at least 0 | +22.1 ps, +3.8 ps (release 1.2: +25.1, +3.8) | +2.2 ps, +5.1 ps (release 1.2: +3.3, +4.3) |
+| Static IR drop | at most 2.5% per rail | 1.48% (estimate) | 1.67% (estimate) |
+| Power at the workload | reported | 123.85 mW (estimate) | 139.82 mW (estimate) |
+| Manufacturability counts | all three zero | 0, 0, 0 | 0, 0, 0 |
+| Abstract against release 1.2 | size, pins and OVERLAP equal | equal (`make REV=b check-outline`) | equal (`make GRADE=900 REV=b check-outline`) |
 
 The RTL is frozen at 950ed08 (last changed in 675f170), and both grades
 are built from it. Synthesis infers 2,124 clock gates, which hold 78.6% of
@@ -43,10 +76,10 @@ the 30,971 flops, so the gates changed no RTL. The outline is pinned at
 north-east corner. Tools and their versions are listed in
 `tools/README.rst`.
 
-## Targets and results
+## Release 1.2: targets and results
 
 The targets of the specification against the measured figures of each
-grade, from run 21 (records in `runs/`). Figures that rest on
+grade of release 1.2, from run 21 (records in `runs/`). Figures that rest on
 the SRAMs' typical-only timing views or their stated power are estimates.
 
 | Target | Specification | 800 MHz | 900 MHz |
@@ -113,8 +146,8 @@ Closed in this release:
 - The 800 MHz block with `SRAM_CLOCK_LEVELS` and `PORT_CAPTURE_BUFFER`,
   and both grades with a clock tree of SLVT buffers: insertion and skew at
   SS are 282.3 ps and 59.1 ps (338.2 ps and 67.3 ps in release 1.0), and
-  the timing model's rising edge at 80 ps of slew reads 298.0 ps with a 5%
-  derate (358.0 ps).
+  the timing model's rising edge at 80 ps of slew, with a 5% derate, reads
+  298.0 ps (358.0 ps in release 1.0).
 - No hold buffer on the paths from `cmd_data` into `cmd_ready` in either
   grade (six at 800 MHz before the fix of ea5e4cd), checked by `make
   port-path-holds`.
@@ -147,7 +180,8 @@ Open, and listed in the documents with their reasons:
   paths to the clock gates' test enables are timed only by the flow.
 - The pictures carry no legend, because the image writer draws no labels.
 - The 900 MHz grade's release run, `signoff run signoff/mou_900.toml
-  --release`, was not made for release 1.2.
+  --release`, was not made for release 1.2, and the release runs of
+  revision B in both grades were killed for lack of memory (run 22).
 - Hold is thin on registers that capture from ports: +3.8 ps at FF at
   800 MHz and +3.3 ps at SS at 900 MHz, where sign-off reads up to 9.2 ps
   below the flow's own extraction. The 900 MHz grade's routed repair keeps
@@ -190,7 +224,7 @@ with room (for example under `/var/cache`).
 | `make manufacturing-report` | the rules as applied and the counts with their detail, for hand-off (`build/mou/reports/mou_manufacturability.rst`) |
 | `make own-checks` | every own check of a target that sign-off does not measure |
 | `make model` | the Murphi models (needs the `rumur` package) |
-| `make signoff` | the whole flow, `make own-checks` and the placed netlist's equivalence job, then `signoff run signoff/mou.toml --record` |
+| `make signoff` | the whole flow, `make own-checks` and the placed netlist's equivalence job, then `signoff run signoff/mou.toml --record`, and then the same for revision B (`make REV=b signoff`) on the release's database |
 | `make period-reach` | the shortest period of the routed layout under `REACH_SDC`, with its failing registers |
 
 Every command takes `GRADE=900` for the 900 MHz grade, which builds into
@@ -200,6 +234,20 @@ grade's row of the table in `constraints/mou_grade.sdc` (picked by
 `signoff/mou_900.toml`. `make spare-map` lists the spare cells by island
 and function, and `make port-path-holds` checks that no hold buffer lies on
 a path from the command port into `cmd_ready`.
+
+Every command also takes `REV=b` for revision B, which builds into
+`build/mou_rev_b/` (`build/mou_900_rev_b/` with `GRADE=900`) from the
+release's routed database in `build/mou/`. `make REV=b sources` copies the
+RTL, testbench, model and SRAM models there and applies the patches of
+`eco/rev_b/`; synthesis of that copy is the reference of the equivalence
+checks. The change's stages (`eco/rev_b.mk`) write the edit list, make the
+edits, route the changed nets on M2 to M4 with every other net held,
+splice the new wiring in, and hand the result to the release's fill, GDS
+and view rules. They time the change on sign-off's parasitics of the
+release, so the release must have been signed off first, as `make signoff`
+does. The views are named `mou_1.3` and `mou_1.3_900`. `make REV=b
+check-rev-b-test` runs the revision's new bench test on the release 1.2
+RTL, where it must fail, and on the patched RTL, where it must pass.
 
 ## Test
 
@@ -213,7 +261,10 @@ placement with its checks, the equivalence of the placed netlist with the
 RTL, `signoff run --early` on the placed layout, and every own check of the
 placed layout on its bad input. A third chain takes the 900 MHz grade
 through placement with its checks and runs `signoff run
-signoff/mou_900.toml --early` on its placed layout.
+signoff/mou_900.toml --early` on its placed layout. A fourth applies the
+revision B patches to a copy of the sources and runs the model's tests
+and `signoff run signoff/mou_rev_b.toml --only design,bench` on it
+(`make ci-rev-b`).
 
 CI took 21 min 54 s on 4215d1e, with a whole sign-off sharing the
 machine, against an aim of 20 minutes. The mutants step is the long pole
@@ -222,7 +273,9 @@ with it, CI took 16 min 44 s on 4a56ff4 and 9 min 23 s on c9e152c
 (mutants 559 s), each on an otherwise idle machine. With the grade's chain
 added, CI took 9 min 3 s on e5260b2 (mutants 541 s), on an idle machine
 with an empty HOME. On 833a8f0 it took 12 min 13 s with an empty HOME,
-while the 900 MHz grade's sign-off shared the machine.
+while the 900 MHz grade's sign-off shared the machine. With the revision
+B chain added, it took 18 min 10 s on 0f4a27d with an empty HOME, six
+bench jobs and a sign-off run sharing the machine.
 
 The whole sign-off run plants the bad input of every own check, each listed
 as a fault in `signoff/mou.toml` and `signoff/mou_900.toml`, in a copy of
