@@ -274,7 +274,7 @@ with it, CI took 16 min 44 s on 4a56ff4 and 9 min 23 s on c9e152c
 added, CI took 9 min 3 s on e5260b2 (mutants 541 s), on an idle machine
 with an empty HOME. On 833a8f0 it took 12 min 13 s with an empty HOME,
 while the 900 MHz grade's sign-off shared the machine. With the revision
-B chain added, it took 18 min 10 s on 0f4a27d with an empty HOME, six
+B chain added, it took 18 min 31 s on 0f4a27d with an empty HOME, six
 bench jobs and a sign-off run sharing the machine.
 
 The whole sign-off run plants the bad input of every own check, each listed
