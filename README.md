@@ -200,6 +200,7 @@ Open, and listed in the documents with their reasons:
 | `constraints/` | SDC for the flow and the `func` and `shift` modes, with each grade's period and port budgets in one table |
 | `flow/` | layout stages (OpenROAD Tcl), floorplan scripts (Python) and the hand-off views |
 | `checks/` | own checks: manufacturability, floorplan, spare and scan targets, utilization, clock arrivals, hold buffers on the command path, views' outline, simulations |
+| `eco/` | revision B: patches of the RTL, testbench and model, the change's scripts and stages (`make REV=b`) |
 | `tests/cases/` | bad inputs on which each own check is seen to fail |
 | `tools/` | every tool command line, the synthesis script and the tool versions |
 | `signoff/` | sign-off configuration and locked limits of each grade, and the pending list |
