@@ -42,7 +42,8 @@ clean clone with ``build/`` empty at its start.
   -j 12`` on the build of f49f2d6 was killed the same way after 421 s,
   while the CI check of 0f4a27d shared the machine. ``signoff run
   signoff/mou_900_rev_b.toml --only faults -j 6`` then caught 26 of 26
-  faults in 157 s.
+  faults in 157 s. A second ``--release -j 8`` run, alone on the machine,
+  gave SIGNOFF PASS, 31 passed, 27 of 27 faults, record 16 of 16.
 
 The grade's base was not signed off again in this session. Its layout is
 the one that run 21 signed off at 833a8f0, byte for byte. The revision B
@@ -269,7 +270,8 @@ Frozen items changed                       none          0 of 16       none     
 
 * The grade's base was not signed off again (section 1).
 * The 800 MHz revision B release run ended by the kernel for lack of
-  memory (section 1) and was not made again; the grade's was made alone.
+  memory (section 1) and was not made again; the grade's was made alone
+  at the second try.
 * The own equivalence job of the grade's first change ended inconclusive;
   that of f49f2d6 proved it. The proofs rest on the same 6 of about
   94,700 compare points settled by random cycles as release 1.2's.

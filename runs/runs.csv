@@ -49,3 +49,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,grade,commit,verdic
 22,22_release_1.3.rst,revision B sign-off,,,,,,,900,4addf66,SIGNOFF FAIL on equiv at u_regs.rdata[0] and rdata[1]; fixed in f49f2d6
 22,22_release_1.3.rst,revision B sign-off,96.6,0,2.2,,0,21178,900,f49f2d6,29 passed; faults not run (disk full)
 22,22_release_1.3.rst,revision B release run,,,,,,,800,f49f2d6,killed for lack of memory after 2004 s; not made again
+22,22_release_1.3.rst,revision B release run,96.6,0,2.2,,0,21178,900,f49f2d6,release run SIGNOFF PASS; 27 of 27 faults; record 16 of 16

@@ -35,14 +35,16 @@ the release 1.2 block (`SIGNOFF PASS`) and revision B, whose sign-off
 gave `SIGNOFF PASS` after one fix to the change's stage (4addf66). The
 grade's revision B passed every sign-off check but faults, which the
 first run could not copy for a full disk, after one fix to the change's
-net search (f49f2d6); a separate `--only faults` run at f49f2d6 then caught 26 of 26 faults. Both release runs of revision B were
-ended by the kernel for lack of memory while another run shared the
-machine, so release 1.3 has no run under the release bars.
+net search (f49f2d6); a separate `--only faults` run at f49f2d6 then caught 26 of 26 faults. Under the release bars, `signoff run
+signoff/mou_900_rev_b.toml --release` gave SIGNOFF PASS, 31 passed, 27 of 27 faults, record 16 of 16 at f49f2d6, which also
+closes release 1.2's missing grade release run. The 800 MHz revision B
+release run was ended by the kernel for lack of memory while another run
+shared the machine, and was not made again.
 
 | Grade | Configuration | Signed off | Run |
 |---|---|---|---|
 | 800 MHz, revision B | `signoff/mou_rev_b.toml` (`make REV=b`) | yes, `SIGNOFF PASS` at 4addf66 | run 22 |
-| 900 MHz, revision B | `signoff/mou_900_rev_b.toml` (`make GRADE=900 REV=b`) | every check passed at f49f2d6, faults in a run of their own (26 of 26); no single run holds all | run 22 |
+| 900 MHz, revision B | `signoff/mou_900_rev_b.toml` (`make GRADE=900 REV=b`) | yes, under the release bars: SIGNOFF PASS, 31 passed, 27 of 27 faults, record 16 of 16 at f49f2d6 | run 22 |
 | 800 MHz, release 1.2 | `signoff/mou.toml` | yes, `SIGNOFF PASS`, rebuilt and signed off again in run 22 | runs 21 and 22 |
 | 900 MHz, release 1.2 | `signoff/mou_900.toml` (`make GRADE=900`) | yes, `SIGNOFF PASS` in run 21; rebuilt byte for byte in run 22 | run 21 |
 
@@ -54,7 +56,7 @@ target of release 1.2 below applies as well, with the same limits.
 | Target | Limit | 800 MHz, revision B | 900 MHz, revision B |
 |---|---|---|---|
 | Sign-off verdict | `SIGNOFF PASS` | `SIGNOFF PASS`, 30 checks passed, 4 not applicable, 26 of 26 faults caught | 29 checks passed, 4 not applicable; faults 26 of 26 in a run of their own |
-| Release bars | nothing open | not made: the run was killed for lack of memory after 2,004 s, every check ended by then passing | not made: killed for lack of memory after 421 s |
+| Release bars | nothing open | not made: the run was killed for lack of memory after 2,004 s, every check ended by then passing | SIGNOFF PASS, 31 passed, 27 of 27 faults, record 16 of 16 (second run; the first was killed for lack of memory) |
 | Frozen items: base layers, pins, pin order, outline, ports, clock tree, V4 to M9 | 0 changes each | 0 changes each (16 of 16) | 0 changes each (16 of 16) |
 | Cells added and moved | at most 0 | 0 and 0 (0 resized; 7 tie cells left open, counted as removed) | 0 and 0 (0 resized; 7 tie cells left open, counted as removed) |
 | Nets rerouted | only those whose pins change | 24 (17 changed nets, 7 removed tie nets) | 24 (17 changed nets, 7 removed tie nets) |
@@ -180,8 +182,9 @@ Open, and listed in the documents with their reasons:
   paths to the clock gates' test enables are timed only by the flow.
 - The pictures carry no legend, because the image writer draws no labels.
 - The 900 MHz grade's release run, `signoff run signoff/mou_900.toml
-  --release`, was not made for release 1.2, and the release runs of
-  revision B in both grades were killed for lack of memory (run 22).
+  --release`, was not made for release 1.2, and was made for revision B
+  instead (run 22); the 800 MHz revision B release run was killed for lack
+  of memory.
 - Hold is thin on registers that capture from ports: +3.8 ps at FF at
   800 MHz and +3.3 ps at SS at 900 MHz, where sign-off reads up to 9.2 ps
   below the flow's own extraction. The 900 MHz grade's routed repair keeps
