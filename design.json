@@ -69,7 +69,7 @@
       "+test=full",
       "+test=ordering",
       "+test=errors",
-      "+test=resets",
+      "+test=clear",
       "+test=latency",
       "+test=registers",
       "+test=banks +seed=1"

@@ -59,6 +59,7 @@ class Mou:
         self.completions = []
         self.counters = dict.fromkeys(
             ("CMD_COUNT", "ISS_COUNT", "CPL_COUNT", "ACK_DROP", "HELD_COUNT", "ILLEGAL"), 0)
+        self.clearing = False
 
     # ------------------------------------------------------------------------
     # Commands
@@ -148,6 +149,8 @@ class Mou:
     # Acknowledgments
     # ------------------------------------------------------------------------
     def ack(self, lane, tag):
+        if self.clearing:
+            return None
         operation = self.in_flight.get(tag)
         if operation is None or lane != (tag & 0x3) or not operation.issued:
             self._count("ACK_DROP")
@@ -167,6 +170,18 @@ class Mou:
         self._count("CPL_COUNT")
         self._judge(state)
         return completion
+
+    # ------------------------------------------------------------------------
+    # Core reset
+    # ------------------------------------------------------------------------
+    # Acknowledgments are dropped and not counted from the reset to the end
+    # of the counter clear that follows it.
+    def core_reset(self):
+        self.__init__()
+        self.clearing = True
+
+    def clear_done(self):
+        self.clearing = False
 
     # ------------------------------------------------------------------------
     # Registers and status

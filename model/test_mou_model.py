@@ -229,6 +229,54 @@ def test_completion_fields():
 
 
 # ----------------------------------------------------------------------------
+# Core reset and counter clear
+# ----------------------------------------------------------------------------
+def test_core_reset_forgets_operations():
+    mou = Mou()
+    send(mou, RELAXED, 1)
+    send(mou, RELEASE, 2)
+    issue_all(mou)
+    assert mou.ack(0, 9) is None
+    mou.core_reset()
+    assert mou.quiescent()
+    assert mou.held(TARGET) == []
+    assert set(mou.counters.values()) == {0}
+
+
+def test_acknowledgments_in_clear_not_counted():
+    mou = Mou()
+    for tag in (1, 2, 3):
+        send(mou, RELAXED, tag)
+    issue_all(mou)
+    mou.core_reset()
+    assert ack(mou, 1) is None
+    assert mou.ack(0, 9) is None
+    assert mou.ack(3, 2) is None
+    assert mou.counters["ACK_DROP"] == 0
+
+    mou.clear_done()
+    assert ack(mou, 2) is None
+    assert mou.counters["ACK_DROP"] == 1
+
+
+def test_taken_and_dropped_after_clear():
+    mou = Mou()
+    send(mou, RELAXED, 1)
+    issue_all(mou)
+    mou.core_reset()
+    assert ack(mou, 1) is None
+    mou.clear_done()
+
+    send(mou, RELAXED, 1)
+    issue_all(mou)
+    assert mou.ack(2, 1) is None
+    assert ack(mou, 1) is not None
+    assert ack(mou, 1) is None
+    assert mou.counters["ACK_DROP"] == 2
+    assert mou.counters["CPL_COUNT"] == 1
+
+
+# ----------------------------------------------------------------------------
 # Bad input
 # ----------------------------------------------------------------------------
 def test_early_release_is_rejected():

@@ -90,7 +90,7 @@ module mou_ack_lane
     if (rst)
       drop_pulse <= 1'b0;
     else
-      drop_pulse <= port_valid && !take;
+      drop_pulse <= port_valid && init_done && !take;
   end
 
   // ==========================================================================

@@ -31,7 +31,7 @@ package mou_pkg;
 
   localparam logic [ENTRY_W-1:0] ENTRY_NONE = '1;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D4F_5501;
+  localparam logic [31:0] ID_VALUE = 32'h4D4F_5502;
 
   // ------------------------------------------------------------------------
   // Ordering class

@@ -29,6 +29,7 @@ package mou_model_pkg;
     bit          quarantine[TAGS];
     longint      free_cycle[TAGS];
     core_state_e core_state;
+    longint      clear_end;
     bit          reset_window;
 
     // Counters since the last core reset
@@ -65,6 +66,7 @@ package mou_model_pkg;
       foreach (epoch[target])
         epoch[target] = 0;
       core_state   = CORE_ACTIVE;
+      clear_end    = 0;
       reset_window = 0;
       clear_counters();
       open_count   = 0;
@@ -196,7 +198,8 @@ package mou_model_pkg;
         free_cycle[tag] = now;
       end
 
-      if (core_state == CORE_RESET)
+      // Dropped and not counted in the reset and the counter clear
+      if (core_state == CORE_RESET || (core_state == CORE_CLEAR && now < clear_end))
         return;
 
       for (int i = 0; i < tag_ops[tag].size(); i++)

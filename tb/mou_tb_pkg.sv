@@ -20,6 +20,7 @@ package mou_tb_pkg;
   localparam int CLEAR_CYCLES   = 256;
   localparam int RESET_ACTS     = 3;      // edge of a reset at which it acts
   localparam int READY_EDGE     = 260;    // edge after the core reset's release
+  localparam int ACK_EDGE       = 258;    // first edge after the counter clear
   localparam int WAKE_BOUND     = 12;
   localparam int LATENCY_WRAP   = 1 << 17;
 
@@ -64,7 +65,7 @@ package mou_tb_pkg;
   localparam logic [11:0] REG_ILLEGAL    = 12'h028;
   localparam logic [11:0] REG_OCCUPANCY  = 12'h02C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4D4F5501;
+  localparam logic [31:0] ID_VALUE = 32'h4D4F5502;
 
   // --------------------------------------------------------------------------
   // Operation record
