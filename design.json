@@ -3,6 +3,7 @@
   "files": [
     "rtl/mou_pkg.sv",
     "rtl/mou_sync.sv",
+    "rtl/mou_clock_gate.sv",
     "rtl/mou_sram_256x32.sv",
     "rtl/mou_sram_256x128.sv",
     "rtl/mou_rf_128x64.sv",

@@ -11,8 +11,19 @@ module mou_sram_256x128 (
   output logic [127:0] rdata
 );
 
+  logic macro_clk;
+
+  // The macro is clocked only in cycles that access it. The test enable is
+  // joined to scan_en when the scan flops are swapped in.
+  mou_clock_gate u_clock (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (addr),
