@@ -49,6 +49,35 @@ proc behind_gate {pin} {
     return [expr {$net ne "NULL" && [dict exists $::gated $net]}]
 }
 
+# An SRAM clock pin must be driven straight by a clock gate of its own
+# wrapper, and that gate must sit on the free clock, behind no other gate
+proc wrapper_of {name} {
+    set levels [split $name .]
+    set drop [expr {[lindex $levels end] eq "u_cell" ? 3 : 2}]
+    return [join [lrange $levels 0 end-[expr {$drop - 1}]] .]
+}
+
+proc sram_gate_fault {inst iterm} {
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set gate ""
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} { set gate [$driver getInst] }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        return "SRAM clock pin $name sits behind no clock gate"
+    }
+    if {[wrapper_of [$gate getName]] ne [wrapper_of [$inst getName]]} {
+        return "SRAM clock pin $name sits behind [$gate getName], which is not its wrapper's gate"
+    }
+    set input [[$gate findITerm CLK] getNet]
+    if {$input ne "NULL" && [dict exists $::gated $input]} {
+        return "SRAM clock pin $name sits behind [$gate getName], which sits behind another clock gate"
+    }
+    return ""
+}
+
 set kind {}
 set pins {}
 foreach pin [all_registers -clock_pins] {
@@ -66,7 +95,8 @@ foreach inst [$block getInsts] {
         if {$port eq "NULL" || ![get_property $port is_clock]} continue
         dict set kind [get_full_name $pin] sram
         dict set pins [get_full_name $pin] $pin
-        if {[behind_gate $pin]} { lappend sram_gated [get_full_name $pin] }
+        set fault [sram_gate_fault $inst [sta::sta_to_db_pin $pin]]
+        if {$fault ne ""} { lappend sram_gated $fault }
         incr found
     }
     if {!$found} {
@@ -209,9 +239,9 @@ foreach {what pins} [list "SRAM inputs" $sram_inputs "flops" [all_registers -edg
 }
 set sram_count [llength [lsearch -all [dict values $kind] sram]]
 set gated_count [llength [lsearch -all [dict values $kind] gated]]
-lappend lines "Sinks: [dict size $kind], of them $gated_count flops behind clock gates and $sram_count SRAM clock pins on $macros macros"
-foreach name $sram_gated {
-    lappend faults "SRAM clock pin $name sits behind a clock gate"
+lappend lines "Sinks: [dict size $kind], of them $gated_count flops behind clock gates and $sram_count SRAM clock pins on $macros macros, each behind its wrapper's gate"
+foreach fault $sram_gated {
+    lappend faults $fault
 }
 foreach name $sram_foreign {
     lappend faults "SRAM clock pin $name is not on $limited"
