@@ -24,23 +24,41 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $clock_trunk
 set_wire_rc -clock -layer M5
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM clock gates
 # ------------------------------------------------------------------------------
 
-# The tree builder gives macros a tree of their own, clocked well before the
-# flops. The SRAM clock pins are taken off before the tree is built and hung
-# on the leaf of the register tree nearest to the pin, not to the macro's
-# origin, which lies up to 84 um from the pin.
+# Each SRAM clock pin is driven by the clock gate of its own wrapper. The tree
+# builder would give such gates a tree of their own, clocked well before the
+# flops, so their clock pins are taken off before the tree is built and hung
+# on the leaf of the register tree nearest to the SRAM's pin, not to the
+# macro's origin, which lies up to 84 um from the pin. The gate is set beside
+# the pin, so the gated net is a few microns long, and takes the drive of
+# SRAM_CLOCK_GATE for the pin's 25 fF.
 set block [ord::get_db_block]
 set dbu_per_um [[ord::get_db_tech] getDbUnitsPerMicron]
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *clk [[$iterm getMTerm] getName]]} continue
-        if {[$iterm getNet] eq "NULL"} continue
-        lappend sram_clocks [list $iterm [$iterm getNet]]
-        $iterm disconnect
+        set gated_net [$iterm getNet]
+        if {$gated_net eq "NULL"} continue
+        set gate ""
+        foreach driver [$gated_net getITerms] {
+            if {[$driver isOutputSignal]} { set gate [$driver getInst] }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "clock tree: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+        }
+        $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+        set gate_clock [$gate findITerm CLK]
+        lappend sram_clocks [list $inst $gate_clock [[$gate_clock getNet] getName]]
+        $gate_clock disconnect
+        lassign [$iterm getAvgXY] found x y
+        set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
+        $gate setLocation [expr {$x + $side * round(3 * $dbu_per_um)}] $y
+        $gate setPlacementStatus PLACED
     }
 }
 
@@ -109,27 +127,28 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Each SRAM gets a leaf buffer of its own beside its clock pin, driven by the
-# net that drives the nearest register leaf, so that it sits at the same depth
-# of the tree as the flops and its pin adds no load to theirs. Where the SRAM's
+# Each SRAM's gates get a leaf buffer of their own beside them, driven by the
+# net that drives the nearest register leaf, so that they sit at the same
+# depth of the tree as the flops and add no load to theirs. Where the SRAM's
 # read paths need an earlier clock, SRAM_CLOCK_LEVELS names the tree levels
-# above that net from which its buffer is driven.
+# above that net from which the buffer is driven.
 set hung 0
 foreach inst [$block getInsts] {
     set pins {}
     set roots {}
-    foreach pair $sram_clocks {
-        if {[[lindex $pair 0] getInst] eq $inst} {
-            lappend pins [lindex $pair 0]
-            lappend roots [[lindex $pair 1] getName]
+    foreach entry $sram_clocks {
+        lassign $entry macro gate_clock root
+        if {$macro eq $inst} {
+            lappend pins $gate_clock
+            lappend roots $root
         }
     }
     if {![llength $pins]} continue
     set root [lindex $roots 0]
     if {[llength [lsort -unique $roots]] > 1} {
-        error "clock tree: the clock pins of [$inst getName] were on more than one clock ([lsort -unique $roots])"
+        error "clock tree: the clock gates of [$inst getName] were on more than one clock ([lsort -unique $roots])"
     }
-    lassign [[lindex $pins 0] getAvgXY] found x y
+    lassign [[[lindex $pins 0] getInst] getLocation] x y
     set best ""
     foreach leaf $leaves {
         lassign $leaf leaf_inst leaf_x leaf_y leaf_root
@@ -159,13 +178,11 @@ foreach inst [$block getInsts] {
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     foreach pin $pins { $pin connect $net }
-    set box [$inst getBBox]
-    set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
-    $buffer setLocation [expr {$x + $side * round(2 * $dbu_per_um)}] [expr {$y - round(0.5 * $dbu_per_um)}]
+    $buffer setLocation $x [expr {$y + round(1 * $dbu_per_um)}]
     $buffer setPlacementStatus PLACED
     incr hung
 }
-puts "clock tree: [llength $sram_clocks] SRAM clock pins on $hung buffers beside [llength $leaves] free register leaves, [dict size $gated] gated clock nets"
+puts "clock tree: [llength $sram_clocks] SRAM clock gates on $hung buffers beside [llength $leaves] free register leaves, [dict size $gated] gated clock nets"
 
 # ------------------------------------------------------------------------------
 # Repair behind the tree

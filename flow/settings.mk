@@ -126,6 +126,10 @@ export CTS_MAX_SKEW       = 40
 # leaves, because their pins arrived 25 to 35 ps after the flops at 800 MHz
 # and the table's read paths into the lanes lost up to 65 ps at 900 MHz
 export SRAM_CLOCK_LEVELS  = * 1
+
+# Each SRAM clock pin is driven by the clock gate of its wrapper. The
+# synthesized gate gave 199 ps of slew into the pin's 25 fF at SS.
+export SRAM_CLOCK_GATE    = ICGx8DC_ASAP7_75t_SL
 # Port-captured registers split off shared port nets before hold repair, so
 # that hold delay on the register branch stays off the cmd_ready path
 export PORT_CAPTURE_BUFFER = BUFx2_ASAP7_75t_L
