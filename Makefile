@@ -8,7 +8,7 @@ include tools/tools.mk
 include formal/model.mk
 include checks/checks.mk
 include flow/views.mk
-include eco/sources.mk
+include flow/release.mk
 
 .DEFAULT_GOAL := all
 
@@ -86,10 +86,6 @@ $(STAMPS)/rules.sha: FORCE
 
 $(BUILD)/rules.tcl: $(STAMPS)/rules.sha
 	python3 checks/manufacturing_rules.py --platform $(PLATFORM) --settings flow/settings.mk --out $@
-
-# The release's stages. A revision starts from the release database instead,
-# by the stages of eco/rev_$(REV).mk.
-ifeq ($(REV),)
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -193,7 +189,7 @@ cts: $(BUILD)/9_cts.def
 
 CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_MAX_SKEW HOLD_MARGIN SETUP_MARGIN \
                 SIGNAL_LAYERS DONT_USE PADDING_SITES SCAN_CHAINS SCAN_APB_CHAIN SCAN_APB_CLOCK SCAN_SYNC_STAGE0 \
-                SRAM_CLOCK_LEVELS PORT_CAPTURE_BUFFER PORT_CAPTURE_PORTS HOLD_KEEP_OFF
+                SRAM_CLOCK_LEVELS SRAM_CLOCK_GATE PORT_CAPTURE_BUFFER PORT_CAPTURE_PORTS HOLD_KEEP_OFF
 
 $(STAMPS)/cts.sha: $(BUILD)/8_placed.def FORCE
 	$(call stamp,$(BUILD)/8_placed.def $(LAYOUT_INPUTS) flow/clock_tree.tcl flow/scan_reorder.tcl flow/port_captures.tcl flow/hold_keep_off.tcl,$(CTS_SETTINGS))
@@ -224,10 +220,6 @@ $(STAMPS)/eco.sha: $(BUILD)/10_route.def FORCE
 
 $(BUILD)/11_eco.def: $(STAMPS)/eco.sha
 	$(call stage,11_eco,$(call layout,flow/eco.tcl))
-
-else
-include eco/rev_$(REV).mk
-endif
 
 # Clock trunk wire below M5, cells without their padding and signal wire on
 # reserved tracks, each of which must be zero
@@ -279,16 +271,9 @@ SIGNOFF_THREADS ?= 4
 # the model check's block timing and, for the release's equivalence case,
 # the proof job of the placed netlist), so those run first. Either failing
 # fails the target.
-#
-# The release's run goes on to each revision on its database (REVISIONS),
-# whose change is timed on the parasitics that the release's run extracted.
-REVISIONS := b
-
 signoff: $(BUILD)/synth/units.txt $(BUILD)/final/$(DESIGN).gds
 	$(MAKE) --no-print-directory -k own-checks ci-equiv; status=$$?; \
 	    signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_THREADS) --record || status=1; \
-	    $(if $(REV),$(MAKE) --no-print-directory rev-$(REV)-paths || status=1;,\
-	    $(foreach rev,$(REVISIONS),$(MAKE) --no-print-directory REV=$(rev) signoff || status=1;)) \
 	    exit $$status
 
 # Targets of the specification that the command does not measure
@@ -427,7 +412,7 @@ SIGNOFF_OUT := build/signoff
 
 # The bench checks and the layout chains share no files, so they run side by side
 ci:
-	$(MAKE) --no-print-directory -j 4 ci-function ci-layout ci-grade ci-rev-b
+	$(MAKE) --no-print-directory -j 3 ci-function ci-layout ci-grade
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-model ci-flow ci-floorplan-check ci-equiv ci-early check-cases-placed

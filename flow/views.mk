@@ -19,10 +19,7 @@ VIEWS    ?= $(BUILD)/views
 # Settings
 # ------------------------------------------------------------------------------
 
-# A revision hands off under a release of its own, and keeps the abstract
-# of the release whose database it changes
-BASE_RELEASE             = 1.2
-RELEASE                 ?= $(if $(REV),1.3,$(BASE_RELEASE))
+RELEASE                  = 1.4
 VIEW_CORNERS             = SS TT FF
 VIEW_MODES               = func shift
 MODEL_CORNERS_func       = SS TT FF
@@ -52,7 +49,9 @@ MODEL_OUTPUT_GROUPS      = cmd_* iss_* cpl_* apb_* scan_*
 # ------------------------------------------------------------------------------
 
 VIEW_NAME     := $(DESIGN)_$(RELEASE)$(if $(GRADE),_$(GRADE))
-BASE_VIEW_LEF := $(BASE_BUILD)/views/$(DESIGN)_$(BASE_RELEASE)$(if $(GRADE),_$(GRADE)).lef
+# The abstract of release 1.3, whose size, pins and OVERLAP shapes the views
+# must keep (make abstract-reference writes it)
+REFERENCE_ABSTRACT := flow/$(DESIGN)_1.3$(if $(GRADE),_$(GRADE))_abstract.json
 VIEW_DB       := $(BUILD)/12_fill.odb
 VIEW_GDS      := $(VIEWS)/$(VIEW_NAME).gds
 VIEW_LEF      := $(VIEWS)/$(VIEW_NAME).lef
@@ -129,11 +128,9 @@ $(STAMPS)/views_outline.sha: FORCE
 $(VIEW_DEF): $(RAW_DEF) $(STAMPS)/views_outline.sha
 	python3 flow/mark_outline.py def --settings flow/settings.mk --input $< --out $@
 
-# The release's abstract is no prerequisite, so that a revision never
-# rebuilds it. The check fails where it is missing.
 check-outline: $(VIEW_DEF) $(VIEW_GDS) $(VIEW_LEF)
 	python3 checks/view_outline.py --settings flow/settings.mk --layer-map $(KIT_LAYERS) \
-	    --def $(VIEW_DEF) --gds $(VIEW_GDS) --lef $(VIEW_LEF) $(if $(REV),--reference-lef $(BASE_VIEW_LEF))
+	    --def $(VIEW_DEF) --gds $(VIEW_GDS) --lef $(VIEW_LEF) --reference-lef $(REFERENCE_ABSTRACT)
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -261,7 +258,7 @@ $(VIEWS)/cell_counts.txt: $(VIEW_NETLIST) checks/cell_counts.py
 # ------------------------------------------------------------------------------
 
 check-cases-views: $(BUILD)/rules.tcl $(VIEWS)/$(VIEW_NAME)_SS.spef $(BUILD)/final/$(DESIGN).gds $(VIEW_LEF)
-	BUILD=$(BUILD) VIEW_LEF=$(VIEW_LEF) bash tests/cases/run_view_cases.sh
+	BUILD=$(BUILD) VIEW_LEF=$(VIEW_LEF) REFERENCE_ABSTRACT=$(REFERENCE_ABSTRACT) bash tests/cases/run_view_cases.sh
 
 # One model case: tests/cases/CASE.sed edits a copy of the functional model at
 # SS, which the model check must then reject

@@ -103,6 +103,20 @@ names  = ["apb_pwdata[1*]", "apb_pwdata[2*]", "apb_pwdata[3*]", "apb_pwdata[4]",
 reason = "the only writable register is CTRL, whose single bit STOP is write data bit 0"
 
 # ------------------------------------------------------------------------------
+# Goals of release 1.4
+# ------------------------------------------------------------------------------
+
+# Power at the testbench workload at most 80% of release 1.3's (123.85 mW)
+[[goal]]
+figure = "power_mw"
+max    = 99.0
+
+# Hold at SS and FF with 5 ps in hand, where release 1.3 read +3.8 ps at FF
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
+
+# ------------------------------------------------------------------------------
 # Own checks, each planted with its bad input from tests/cases
 # ------------------------------------------------------------------------------
 
@@ -211,11 +225,11 @@ needs   = ["build/mou/final/mou.v"]
 
 [[fault]]
 name    = "abstract_track_blocked"
-build   = "cp tests/cases/abstract_track_blocked.lef build/mou/views/mou_1.2.lef"
-command = """python3 checks/abstract_tracks.py --lef build/mou/views/mou_1.2.lef --rules build/mou/rules.tcl \
+build   = "cp tests/cases/abstract_track_blocked.lef build/mou/views/mou_1.4.lef"
+command = """python3 checks/abstract_tracks.py --lef build/mou/views/mou_1.4.lef --rules build/mou/rules.tcl \
              --platform $FLOW_HOME/platforms/asap7"""
 says    = "2 M7 rectangles cover a reserved track"
-needs   = ["build/mou/views/mou_1.2.lef"]
+needs   = ["build/mou/views/mou_1.4.lef"]
 
 # The clock cases edit the filled database in place, and the SS clock report
 # is then made again from it
@@ -224,9 +238,9 @@ name    = "sram_clock_delay"
 build   = """make --no-print-directory build/mou/cases/views/sram_clock_delay.odb && \
              mv build/mou/cases/views/sram_clock_delay.odb build/mou/12_fill.odb"""
 command = """rm -f build/mou/views/clock_tree_SS.txt && make --no-print-directory -o build/mou/12_fill.def \
-             -o build/mou/views/mou_1.2_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
+             -o build/mou/views/mou_1.4_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
 says    = "FAIL  clk skew"
-needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.2_SS.spef"]
+needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.4_SS.spef"]
 
 [[fault]]
 name    = "port_path_hold"
@@ -242,9 +256,9 @@ name    = "sram_clock_open"
 build   = """make --no-print-directory build/mou/cases/views/sram_clock_open.odb && \
              mv build/mou/cases/views/sram_clock_open.odb build/mou/12_fill.odb"""
 command = """rm -f build/mou/views/clock_tree_SS.txt && make --no-print-directory -o build/mou/12_fill.def \
-             -o build/mou/views/mou_1.2_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
+             -o build/mou/views/mou_1.4_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
 says    = "no arrival: u_table.g_ram[0].u_ram.u_macro/wclk"
-needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.2_SS.spef"]
+needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.4_SS.spef"]
 
 [[fault]]
 name    = "gate_enable_tied"
@@ -283,24 +297,41 @@ name    = "sram_clock_gated"
 build   = """make --no-print-directory build/mou/cases/views/sram_clock_gated.odb && \
              mv build/mou/cases/views/sram_clock_gated.odb build/mou/12_fill.odb"""
 command = """rm -f build/mou/views/clock_tree_SS.txt && make --no-print-directory -o build/mou/12_fill.def \
-             -o build/mou/views/mou_1.2_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
-says    = "sits behind a clock gate"
-needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.2_SS.spef"]
+             -o build/mou/views/mou_1.4_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
+says    = "which is not its wrapper's gate"
+needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.4_SS.spef"]
 
 [[fault]]
 name    = "sram_clock_foreign"
 build   = """make --no-print-directory build/mou/cases/views/sram_clock_foreign.odb && \
              mv build/mou/cases/views/sram_clock_foreign.odb build/mou/12_fill.odb"""
 command = """rm -f build/mou/views/clock_tree_SS.txt && make --no-print-directory -o build/mou/12_fill.def \
-             -o build/mou/views/mou_1.2_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
+             -o build/mou/views/mou_1.4_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
 says    = "is not on clk"
-needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.2_SS.spef"]
+needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.4_SS.spef"]
+
+[[fault]]
+name    = "sram_clock_free"
+build   = """make --no-print-directory build/mou/cases/views/sram_clock_free.odb && \
+             mv build/mou/cases/views/sram_clock_free.odb build/mou/12_fill.odb"""
+command = """rm -f build/mou/views/clock_tree_SS.txt && make --no-print-directory -o build/mou/12_fill.def \
+             -o build/mou/views/mou_1.4_SS.spef build/mou/views/clock_tree_SS.txt THREADS=1"""
+says    = "sits behind no clock gate"
+needs   = ["build/mou/12_fill.odb", "build/mou/views/mou_1.4_SS.spef"]
+
+[[fault]]
+name    = "lef_pin_moved"
+build   = "sed -i -f tests/cases/lef_pin_moved.sed build/mou/views/mou_1.4.lef"
+command = """make --no-print-directory -o build/mou/views/mou_1.4.lef -o build/mou/views/mou_1.4.def \
+             -o build/mou/views/mou_1.4.gds check-outline"""
+says    = "pin clk has M4 rect"
+needs   = ["build/mou/views/mou_1.4.lef", "build/mou/views/mou_1.4.def", "build/mou/views/mou_1.4.gds"]
 
 [[fault]]
 name    = "model_arc_changed"
-build   = "sed -i -f tests/cases/model_arc_changed.sed build/mou/views/mou_1.2_func_SS.lib"
+build   = "sed -i -f tests/cases/model_arc_changed.sed build/mou/views/mou_1.4_func_SS.lib"
 command = """rm -f build/mou/views/model_check/func_SS.txt && make --no-print-directory -o build/mou/12_fill.def \
-             -o build/mou/views/mou_1.2_func_SS.lib -o build/mou/views/model_check/func_SS.block \
+             -o build/mou/views/mou_1.4_func_SS.lib -o build/mou/views/model_check/func_SS.block \
              build/mou/views/model_check/func_SS.txt THREADS=1"""
 says    = "model 0.00"
-needs   = ["build/mou/views/mou_1.2_func_SS.lib", "build/mou/views/model_check/func_SS.block"]
+needs   = ["build/mou/views/mou_1.4_func_SS.lib", "build/mou/views/model_check/func_SS.block"]

@@ -105,6 +105,20 @@ names  = ["apb_pwdata[1*]", "apb_pwdata[2*]", "apb_pwdata[3*]", "apb_pwdata[4]",
 reason = "the only writable register is CTRL, whose single bit STOP is write data bit 0"
 
 # ------------------------------------------------------------------------------
+# Goals of release 1.4
+# ------------------------------------------------------------------------------
+
+# Power at the testbench workload at most 80% of release 1.3's (139.82 mW)
+[[goal]]
+figure = "power_mw"
+max    = 111.8
+
+# Hold at SS and FF with 5 ps in hand, where release 1.3 read +2.2 ps at SS
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
+
+# ------------------------------------------------------------------------------
 # Own checks, each planted with its bad input from tests/cases
 # ------------------------------------------------------------------------------
 
@@ -213,11 +227,11 @@ needs   = ["build/mou_900/final/mou.v"]
 
 [[fault]]
 name    = "abstract_track_blocked"
-build   = "cp tests/cases/abstract_track_blocked.lef build/mou_900/views/mou_1.2_900.lef"
-command = """python3 checks/abstract_tracks.py --lef build/mou_900/views/mou_1.2_900.lef --rules build/mou_900/rules.tcl \
+build   = "cp tests/cases/abstract_track_blocked.lef build/mou_900/views/mou_1.4_900.lef"
+command = """python3 checks/abstract_tracks.py --lef build/mou_900/views/mou_1.4_900.lef --rules build/mou_900/rules.tcl \
              --platform $FLOW_HOME/platforms/asap7"""
 says    = "2 M7 rectangles cover a reserved track"
-needs   = ["build/mou_900/views/mou_1.2_900.lef"]
+needs   = ["build/mou_900/views/mou_1.4_900.lef"]
 
 # The clock cases edit the filled database in place, and the SS clock report
 # is then made again from it
@@ -226,9 +240,9 @@ name    = "sram_clock_delay"
 build   = """make --no-print-directory GRADE=900 build/mou_900/cases/views/sram_clock_delay.odb && \
              mv build/mou_900/cases/views/sram_clock_delay.odb build/mou_900/12_fill.odb"""
 command = """rm -f build/mou_900/views/clock_tree_SS.txt && make --no-print-directory GRADE=900 -o build/mou_900/12_fill.def \
-             -o build/mou_900/views/mou_1.2_900_SS.spef build/mou_900/views/clock_tree_SS.txt THREADS=1"""
+             -o build/mou_900/views/mou_1.4_900_SS.spef build/mou_900/views/clock_tree_SS.txt THREADS=1"""
 says    = "FAIL  clk skew"
-needs   = ["build/mou_900/12_fill.odb", "build/mou_900/views/mou_1.2_900_SS.spef"]
+needs   = ["build/mou_900/12_fill.odb", "build/mou_900/views/mou_1.4_900_SS.spef"]
 
 [[fault]]
 name    = "port_path_hold"
@@ -244,9 +258,9 @@ name    = "sram_clock_open"
 build   = """make --no-print-directory GRADE=900 build/mou_900/cases/views/sram_clock_open.odb && \
              mv build/mou_900/cases/views/sram_clock_open.odb build/mou_900/12_fill.odb"""
 command = """rm -f build/mou_900/views/clock_tree_SS.txt && make --no-print-directory GRADE=900 -o build/mou_900/12_fill.def \
-             -o build/mou_900/views/mou_1.2_900_SS.spef build/mou_900/views/clock_tree_SS.txt THREADS=1"""
+             -o build/mou_900/views/mou_1.4_900_SS.spef build/mou_900/views/clock_tree_SS.txt THREADS=1"""
 says    = "no arrival: u_table.g_ram[0].u_ram.u_macro/wclk"
-needs   = ["build/mou_900/12_fill.odb", "build/mou_900/views/mou_1.2_900_SS.spef"]
+needs   = ["build/mou_900/12_fill.odb", "build/mou_900/views/mou_1.4_900_SS.spef"]
 
 [[fault]]
 name    = "gate_enable_tied"
@@ -285,24 +299,41 @@ name    = "sram_clock_gated"
 build   = """make --no-print-directory GRADE=900 build/mou_900/cases/views/sram_clock_gated.odb && \
              mv build/mou_900/cases/views/sram_clock_gated.odb build/mou_900/12_fill.odb"""
 command = """rm -f build/mou_900/views/clock_tree_SS.txt && make --no-print-directory GRADE=900 -o build/mou_900/12_fill.def \
-             -o build/mou_900/views/mou_1.2_900_SS.spef build/mou_900/views/clock_tree_SS.txt THREADS=1"""
-says    = "sits behind a clock gate"
-needs   = ["build/mou_900/12_fill.odb", "build/mou_900/views/mou_1.2_900_SS.spef"]
+             -o build/mou_900/views/mou_1.4_900_SS.spef build/mou_900/views/clock_tree_SS.txt THREADS=1"""
+says    = "which is not its wrapper's gate"
+needs   = ["build/mou_900/12_fill.odb", "build/mou_900/views/mou_1.4_900_SS.spef"]
 
 [[fault]]
 name    = "sram_clock_foreign"
 build   = """make --no-print-directory GRADE=900 build/mou_900/cases/views/sram_clock_foreign.odb && \
              mv build/mou_900/cases/views/sram_clock_foreign.odb build/mou_900/12_fill.odb"""
 command = """rm -f build/mou_900/views/clock_tree_SS.txt && make --no-print-directory GRADE=900 -o build/mou_900/12_fill.def \
-             -o build/mou_900/views/mou_1.2_900_SS.spef build/mou_900/views/clock_tree_SS.txt THREADS=1"""
+             -o build/mou_900/views/mou_1.4_900_SS.spef build/mou_900/views/clock_tree_SS.txt THREADS=1"""
 says    = "is not on clk"
-needs   = ["build/mou_900/12_fill.odb", "build/mou_900/views/mou_1.2_900_SS.spef"]
+needs   = ["build/mou_900/12_fill.odb", "build/mou_900/views/mou_1.4_900_SS.spef"]
+
+[[fault]]
+name    = "sram_clock_free"
+build   = """make --no-print-directory GRADE=900 build/mou_900/cases/views/sram_clock_free.odb && \
+             mv build/mou_900/cases/views/sram_clock_free.odb build/mou_900/12_fill.odb"""
+command = """rm -f build/mou_900/views/clock_tree_SS.txt && make --no-print-directory GRADE=900 -o build/mou_900/12_fill.def \
+             -o build/mou_900/views/mou_1.4_900_SS.spef build/mou_900/views/clock_tree_SS.txt THREADS=1"""
+says    = "sits behind no clock gate"
+needs   = ["build/mou_900/12_fill.odb", "build/mou_900/views/mou_1.4_900_SS.spef"]
+
+[[fault]]
+name    = "lef_pin_moved"
+build   = "sed -i -f tests/cases/lef_pin_moved.sed build/mou_900/views/mou_1.4_900.lef"
+command = """make --no-print-directory GRADE=900 -o build/mou_900/views/mou_1.4_900.lef -o build/mou_900/views/mou_1.4_900.def \
+             -o build/mou_900/views/mou_1.4_900.gds check-outline"""
+says    = "pin clk has M4 rect"
+needs   = ["build/mou_900/views/mou_1.4_900.lef", "build/mou_900/views/mou_1.4_900.def", "build/mou_900/views/mou_1.4_900.gds"]
 
 [[fault]]
 name    = "model_arc_changed"
-build   = "sed -i -f tests/cases/model_arc_changed.sed build/mou_900/views/mou_1.2_900_func_SS.lib"
+build   = "sed -i -f tests/cases/model_arc_changed.sed build/mou_900/views/mou_1.4_900_func_SS.lib"
 command = """rm -f build/mou_900/views/model_check/func_SS.txt && make --no-print-directory GRADE=900 -o build/mou_900/12_fill.def \
-             -o build/mou_900/views/mou_1.2_900_func_SS.lib -o build/mou_900/views/model_check/func_SS.block \
+             -o build/mou_900/views/mou_1.4_900_func_SS.lib -o build/mou_900/views/model_check/func_SS.block \
              build/mou_900/views/model_check/func_SS.txt THREADS=1"""
 says    = "model 0.00"
-needs   = ["build/mou_900/views/mou_1.2_900_func_SS.lib", "build/mou_900/views/model_check/func_SS.block"]
+needs   = ["build/mou_900/views/mou_1.4_900_func_SS.lib", "build/mou_900/views/model_check/func_SS.block"]

@@ -70,8 +70,9 @@ else
 fi
 rm -f "$scratch"/box_in_notch*.gds
 
-# Abstract with one pin rectangle moved, against the abstract it was made from
-lef=${VIEW_LEF:-$build/views/mou_1.2.lef}
+# Abstract with one pin rectangle moved, against release 1.3's
+lef=${VIEW_LEF:-$build/views/mou_1.4.lef}
+reference=${REFERENCE_ABSTRACT:-flow/mou_1.3_abstract.json}
 if [ ! -f "$lef" ]; then
     echo "case lef_pin_moved: no abstract $lef, so it cannot run"
     failures=$((failures + 1))
@@ -82,7 +83,7 @@ else
         failures=$((failures + 1))
     else
         expect lef_pin_moved "FAIL LEF lef_pin_moved.lef against .*: pin clk has M4 rect 160.308 109.584 160.548 109.608 where" \
-            $outline_check --lef "$scratch/lef_pin_moved.lef" --reference-lef "$lef"
+            $outline_check --lef "$scratch/lef_pin_moved.lef" --reference-lef "$reference"
     fi
 fi
 
@@ -91,8 +92,10 @@ expect sram_clock_delay "FAIL  clk skew [0-9.]+ ps is over" $views_make check-cl
 expect sram_clock_open "no arrival: u_table.g_ram\[0\].u_ram.u_macro/wclk" \
     $views_make check-clock-case CASE=sram_clock_open
 
-expect sram_clock_gated "FAIL  SRAM clock pin g_bank\[0\].u_bank.u_ram.u_macro/clk sits behind a clock gate" \
+expect sram_clock_gated "FAIL  SRAM clock pin g_bank\[0\].u_bank.u_ram.u_macro/clk sits behind g_bank\[0\].u_bank.clockgate.*which is not its wrapper's gate" \
     $views_make check-clock-case CASE=sram_clock_gated
+expect sram_clock_free "FAIL  SRAM clock pin g_bank\[0\].u_bank.u_ram.u_macro/clk sits behind no clock gate" \
+    $views_make check-clock-case CASE=sram_clock_free
 expect sram_clock_foreign "FAIL  SRAM clock pin g_bank\[0\].u_bank.u_ram.u_macro/clk \(apb_pclk\) is not on clk" \
     $views_make check-clock-case CASE=sram_clock_foreign
 

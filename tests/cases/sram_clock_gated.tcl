@@ -1,5 +1,5 @@
 # ==============================================================================
-# sram_clock_gated.tcl     One SRAM clock pin moved behind a clock gate
+# sram_clock_gated.tcl     One SRAM clock pin moved behind a unit's gate
 # ==============================================================================
 
 source $::env(FLOW_DIR)/libraries.tcl

@@ -1,345 +1,0 @@
-# ==============================================================================
-# mou_rev_b.toml             Sign-off configuration of revision B
-# ==============================================================================
-
-include = "signoff/mou_rev_b.limits.toml"
-design  = "build/mou_rev_b/src/design.json"
-
-# 156,000 placed cells: the gate-level runs and the deck need more than the
-# default time-outs
-patience = 3
-
-# ------------------------------------------------------------------------------
-# Built views
-# ------------------------------------------------------------------------------
-
-[files]
-synth = "build/mou_rev_b/synth/mou.v"
-def   = "build/mou_rev_b/final/mou.def"
-gds   = "build/mou_rev_b/final/mou.gds"
-
-# ------------------------------------------------------------------------------
-# Change in metal only on the release database
-# ------------------------------------------------------------------------------
-
-[frozen]
-start  = "build/mou/final/mou.def"
-keep   = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = """Revision B reuses every mask of release 1.2 but those of M1 to M4 and their vias. base_layers: the cells, \
-spares and fill keep their places, since the change only rewires spares. pins, pin_order, outline and ports: the \
-chip was floorplanned around the release's abstract, which revision B must match. clock_tree: the change takes no \
-spare flop, so the tree's cells, places and sinks stay as signed off."""
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/mou_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/mou_shift.sdc"]
-
-# ------------------------------------------------------------------------------
-# Macros, with own models that overwrite rather than OR
-# ------------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram7_256x32"
-model = ["sim/fakeram7_256x32.sv"]
-
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv"]
-
-# ------------------------------------------------------------------------------
-# Clock-domain crossings
-# ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-to     = ["u_rst_sync.stage0"]
-modes  = ["func"]
-reason = "core reset; the synchronizer has no reset of its own, so assertion and release both pass its two stages on clk"
-
-[[crossing]]
-scheme = "reset"
-from   = ["apb_presetn"]
-to     = ["u_apb_rst_sync.stage0"]
-modes  = ["func"]
-reason = "APB reset; the synchronizer has no reset of its own, so assertion and release both pass its two stages on apb_pclk"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_apb.request", "u_regs.acknowledge", "u_regs.core_ready"]
-reason = "levels of the four-phase APB handshake and the core-ready flag, each through two stages"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_apb.addr_held", "u_apb.wdata_held", "u_apb.write_held"]
-to     = ["u_regs.error", "u_regs.rdata", "u_regs.stop"]
-reason = "held on apb_pclk from before the request rises until it falls; the core takes them only while its synchronized request is high and its acknowledge low"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_regs.error", "u_regs.rdata"]
-to     = ["u_apb.apb_pslverr", "u_apb.apb_prdata"]
-reason = "held on clk from before the acknowledge rises until the next request; the APB side takes them only while its synchronized acknowledge is high"
-
-# ------------------------------------------------------------------------------
-# Scan, added after synthesis
-# ------------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and chained after global placement"
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_mode"]
-reason = "the design has no asynchronous reset or clock mux for scan mode to bypass; the port is kept for the chip's test controller"
-
-[[allow]]
-what   = "unread_input"
-names  = ["apb_pwdata[1*]", "apb_pwdata[2*]", "apb_pwdata[3*]", "apb_pwdata[4]", "apb_pwdata[5]",
-          "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]"]
-reason = "the only writable register is CTRL, whose single bit STOP is write data bit 0"
-
-# ------------------------------------------------------------------------------
-# Own checks, each planted with its bad input from tests/cases
-# ------------------------------------------------------------------------------
-
-# Make is told not to remake the layout that a command judges (-o). In a copy
-# of the project the synthesis stamp, which holds the absolute path of the
-# build, would otherwise differ and start the whole flow again.
-
-[[fault]]
-name    = "macro_faces_outline"
-build   = "sed -i -f tests/cases/macro_faces_outline.sed build/mou_rev_b/placed.def"
-command = "make --no-print-directory REV=b -o build/mou_rev_b/placed.def ci-floorplan-check THREADS=1"
-says    = "FAIL  macro orientation"
-needs   = ["build/mou_rev_b/placed.def"]
-
-[[fault]]
-name    = "pin_on_wrong_edge"
-build   = "sed -i -f tests/cases/pin_on_wrong_edge.sed build/mou_rev_b/placed.def"
-command = "make --no-print-directory REV=b -o build/mou_rev_b/placed.def ci-floorplan-check THREADS=1"
-says    = "FAIL  pin sides"
-needs   = ["build/mou_rev_b/placed.def"]
-
-[[fault]]
-name    = "chain_cut"
-build   = "sed -i -f tests/cases/chain_cut.sed build/mou_rev_b/placed.def"
-command = "make --no-print-directory REV=b -o build/mou_rev_b/placed.def ci-floorplan-check THREADS=1"
-says    = "FAIL  scan chains"
-needs   = ["build/mou_rev_b/placed.def"]
-
-[[fault]]
-name    = "spare_input_open"
-build   = "sed -i -f tests/cases/spare_input_open.sed build/mou_rev_b/placed.def"
-command = "make --no-print-directory REV=b -o build/mou_rev_b/placed.def ci-floorplan-check THREADS=1"
-says    = "spare_lane2_oa332_3/C1 is not tied low"
-needs   = ["build/mou_rev_b/placed.def"]
-
-# The crowded layout is far too small for the floorplan check, so the quarter
-# check is run alone
-[[fault]]
-name    = "quarter_crowded"
-build   = "cp tests/cases/quarter_crowded.def build/mou_rev_b/placed.def && cp tests/cases/quarter_crowded.json build/mou_rev_b/floorplan_plan.json"
-command = """python3 checks/quarter_utilization.py --def build/mou_rev_b/placed.def --plan build/mou_rev_b/floorplan_plan.json \
-             --settings flow/settings.mk --platform $FLOW_HOME/platforms/asap7"""
-says    = "NW over the block"
-needs   = ["build/mou_rev_b/placed.def"]
-
-[[fault]]
-name    = "rules_m7_horizontal"
-build   = "sed -i 's|manufacturing_rules.py --platform $(PLATFORM)|& --tech-lef tests/cases/rules_m7_horizontal.lef|' Makefile"
-command = "make --no-print-directory REV=b -B build/mou_rev_b/rules.tcl"
-says    = "M7 runs horizontal"
-
-[[fault]]
-name    = "rules_stale"
-build   = "sed -i -f tests/cases/rules_stale.sed build/mou_rev_b/rules.tcl"
-command = "make --no-print-directory REV=b -o build/mou_rev_b/11_eco.def manufacturing-report"
-says    = "is not what the kit and settings give now"
-needs   = ["build/mou_rev_b/11_eco.def"]
-
-[[fault]]
-name    = "report_unrouted"
-build   = "cp build/mou_rev_b/8_placed.def build/mou_rev_b/11_eco.def"
-command = "make --no-print-directory REV=b -o build/mou_rev_b/11_eco.def manufacturing-report"
-says    = "nothing was counted for clock trunk layers"
-needs   = ["build/mou_rev_b/11_eco.def", "build/mou_rev_b/8_placed.def"]
-
-[[fault]]
-name    = "trunk_below_m5"
-build   = "sed -i -f tests/cases/trunk_below_m5.sed build/mou_rev_b/11_eco.def"
-command = "make --no-print-directory REV=b -o build/mou_rev_b/11_eco.def manufacturing-counts"
-says    = "clknet_0_clk ("
-needs   = ["build/mou_rev_b/11_eco.def"]
-
-[[fault]]
-name    = "trunk_below_m5_report"
-build   = "sed -i -f tests/cases/trunk_below_m5.sed build/mou_rev_b/11_eco.def"
-command = "make --no-print-directory REV=b -o build/mou_rev_b/11_eco.def manufacturing-report"
-says    = "clknet_0_clk"
-needs   = ["build/mou_rev_b/11_eco.def"]
-
-[[fault]]
-name    = "unmatched_name"
-build   = "grep '^set_' tests/cases/unmatched_name.sdc >> constraints/mou_flow.sdc"
-command = "make --no-print-directory REV=b -o build/mou_rev_b/8_placed.def check-placed-design THREADS=1"
-says    = "an SDC name matched nothing"
-needs   = ["build/mou_rev_b/8_placed.odb"]
-
-[[fault]]
-name    = "issue_valid_no_reset"
-build   = "sed -i -f tests/cases/issue_valid_no_reset.sed build/mou_rev_b/src/rtl/mou_issue.sv"
-command = "make --no-print-directory -f checks/checks.mk REV=b reset-sim-rtl THREADS=1"
-says    = "iss_valid is x"
-needs   = ["build/mou_rev_b/src/rtl/*"]
-
-[[fault]]
-name    = "scan_in_swap"
-build   = "sed -i -f tests/cases/scan_in_swap.sed build/mou_rev_b/final/mou.v"
-command = "make --no-print-directory -f checks/checks.mk REV=b scan-flush THREADS=1"
-says    = "stages measured, the chain table lists"
-needs   = ["build/mou_rev_b/final/mou.v"]
-
-[[fault]]
-name    = "scan_out_cut"
-build   = "sed -i -f tests/cases/scan_out_cut.sed build/mou_rev_b/final/mou.v"
-command = "make --no-print-directory -f checks/checks.mk REV=b scan-flush THREADS=1"
-says    = "chain 6: the walking one never reached scan_out[6]"
-needs   = ["build/mou_rev_b/final/mou.v"]
-
-[[fault]]
-name    = "abstract_track_blocked"
-build   = "cp tests/cases/abstract_track_blocked.lef build/mou_rev_b/views/mou_1.3.lef"
-command = """python3 checks/abstract_tracks.py --lef build/mou_rev_b/views/mou_1.3.lef --rules build/mou_rev_b/rules.tcl \
-             --platform $FLOW_HOME/platforms/asap7"""
-says    = "2 M7 rectangles cover a reserved track"
-needs   = ["build/mou_rev_b/views/mou_1.3.lef"]
-
-# The clock cases edit the filled database in place, and the SS clock report
-# is then made again from it
-[[fault]]
-name    = "sram_clock_delay"
-build   = """make --no-print-directory REV=b build/mou_rev_b/cases/views/sram_clock_delay.odb && \
-             mv build/mou_rev_b/cases/views/sram_clock_delay.odb build/mou_rev_b/12_fill.odb"""
-command = """rm -f build/mou_rev_b/views/clock_tree_SS.txt && make --no-print-directory REV=b -o build/mou_rev_b/12_fill.def \
-             -o build/mou_rev_b/views/mou_1.3_SS.spef build/mou_rev_b/views/clock_tree_SS.txt THREADS=1"""
-says    = "FAIL  clk skew"
-needs   = ["build/mou_rev_b/12_fill.odb", "build/mou_rev_b/views/mou_1.3_SS.spef"]
-
-[[fault]]
-name    = "port_path_hold"
-build   = """make --no-print-directory REV=b build/mou_rev_b/cases/views/port_path_hold.odb && \
-             mv build/mou_rev_b/cases/views/port_path_hold.odb build/mou_rev_b/12_fill.odb"""
-command = """rm -f build/mou_rev_b/views/port_path_holds.txt && make --no-print-directory REV=b -o build/mou_rev_b/12_fill.def \
-             build/mou_rev_b/views/port_path_holds.txt"""
-says    = "FAIL  hold buffer hold_case"
-needs   = ["build/mou_rev_b/12_fill.odb"]
-
-[[fault]]
-name    = "sram_clock_open"
-build   = """make --no-print-directory REV=b build/mou_rev_b/cases/views/sram_clock_open.odb && \
-             mv build/mou_rev_b/cases/views/sram_clock_open.odb build/mou_rev_b/12_fill.odb"""
-command = """rm -f build/mou_rev_b/views/clock_tree_SS.txt && make --no-print-directory REV=b -o build/mou_rev_b/12_fill.def \
-             -o build/mou_rev_b/views/mou_1.3_SS.spef build/mou_rev_b/views/clock_tree_SS.txt THREADS=1"""
-says    = "no arrival: u_table.g_ram[0].u_ram.u_macro/wclk"
-needs   = ["build/mou_rev_b/12_fill.odb", "build/mou_rev_b/views/mou_1.3_SS.spef"]
-
-[[fault]]
-name    = "gate_enable_tied"
-build   = "sed -i -f tests/cases/gate_enable_tied.sed build/mou_rev_b/placed.def"
-command = "make --no-print-directory REV=b -o build/mou_rev_b/placed.def ci-floorplan-check THREADS=1"
-says    = "FAIL  scan enable"
-needs   = ["build/mou_rev_b/placed.def"]
-
-[[fault]]
-name    = "outline_too_small"
-build   = "sed -i -f tests/cases/outline_too_small.sed build/mou_rev_b/floorplan_plan.json"
-command = "make --no-print-directory REV=b -o build/mou_rev_b/placed.def ci-floorplan-check THREADS=1"
-says    = "FAIL  utilization start"
-needs   = ["build/mou_rev_b/placed.def", "build/mou_rev_b/floorplan_plan.json"]
-
-[[fault]]
-name    = "ungated_register_gated"
-build   = "sed -i -f tests/cases/ungated_register_gated.sed build/mou_rev_b/synth/mou.v"
-command = "python3 checks/clock_gates.py --netlist build/mou_rev_b/synth/mou.v --settings flow/settings.mk --out build/mou_rev_b/synth/clock_gates_case.txt"
-says    = "is on the ungated list but sits behind"
-needs   = ["build/mou_rev_b/synth/mou.v"]
-
-# The checker needs its whole budget of 900 s before it gives up, so the case
-# runs only at a release. The job's reference and synthesis hints are over
-# 1 MB each, so the copies carry them only when named here
-[[fault]]
-name    = "gate_enable_high"
-build   = "sed -i -f tests/cases/gate_enable_high.sed build/mou_rev_b/equiv/in/placed.v"
-command = "make --no-print-directory REV=b equiv-proof THREADS=4"
-says    = "NOT VERIFIED"
-needs   = ["build/mou_rev_b/equiv/*"]
-release = true
-
-[[fault]]
-name    = "sram_clock_gated"
-build   = """make --no-print-directory REV=b build/mou_rev_b/cases/views/sram_clock_gated.odb && \
-             mv build/mou_rev_b/cases/views/sram_clock_gated.odb build/mou_rev_b/12_fill.odb"""
-command = """rm -f build/mou_rev_b/views/clock_tree_SS.txt && make --no-print-directory REV=b -o build/mou_rev_b/12_fill.def \
-             -o build/mou_rev_b/views/mou_1.3_SS.spef build/mou_rev_b/views/clock_tree_SS.txt THREADS=1"""
-says    = "sits behind a clock gate"
-needs   = ["build/mou_rev_b/12_fill.odb", "build/mou_rev_b/views/mou_1.3_SS.spef"]
-
-[[fault]]
-name    = "sram_clock_foreign"
-build   = """make --no-print-directory REV=b build/mou_rev_b/cases/views/sram_clock_foreign.odb && \
-             mv build/mou_rev_b/cases/views/sram_clock_foreign.odb build/mou_rev_b/12_fill.odb"""
-command = """rm -f build/mou_rev_b/views/clock_tree_SS.txt && make --no-print-directory REV=b -o build/mou_rev_b/12_fill.def \
-             -o build/mou_rev_b/views/mou_1.3_SS.spef build/mou_rev_b/views/clock_tree_SS.txt THREADS=1"""
-says    = "is not on clk"
-needs   = ["build/mou_rev_b/12_fill.odb", "build/mou_rev_b/views/mou_1.3_SS.spef"]
-
-[[fault]]
-name    = "model_arc_changed"
-build   = "sed -i -f tests/cases/model_arc_changed.sed build/mou_rev_b/views/mou_1.3_func_SS.lib"
-command = """rm -f build/mou_rev_b/views/model_check/func_SS.txt && make --no-print-directory REV=b -o build/mou_rev_b/12_fill.def \
-             -o build/mou_rev_b/views/mou_1.3_func_SS.lib -o build/mou_rev_b/views/model_check/func_SS.block \
-             build/mou_rev_b/views/model_check/func_SS.txt THREADS=1"""
-says    = "model 0.00"
-needs   = ["build/mou_rev_b/views/mou_1.3_func_SS.lib", "build/mou_rev_b/views/model_check/func_SS.block"]
-
-# Revision B takes spares into use, and its abstract must equal the release's
-
-[[fault]]
-name    = "spare_used_open"
-build   = "sed -i -f tests/cases/spare_used_open.sed build/mou_rev_b/placed.def"
-command = "make --no-print-directory REV=b -o build/mou_rev_b/placed.def ci-floorplan-check THREADS=1"
-says    = "has input A open"
-needs   = ["build/mou_rev_b/placed.def"]
-
-[[fault]]
-name    = "lef_pin_moved"
-build   = "sed -i -f tests/cases/lef_pin_moved.sed build/mou_rev_b/views/mou_1.3.lef"
-command = """make --no-print-directory REV=b -o build/mou_rev_b/views/mou_1.3.lef -o build/mou_rev_b/views/mou_1.3.def \
-             -o build/mou_rev_b/views/mou_1.3.gds check-outline"""
-says    = "pin clk has M4 rect"
-needs   = ["build/mou_rev_b/views/mou_1.3.lef", "build/mou_rev_b/views/mou_1.3.def", "build/mou_rev_b/views/mou_1.3.gds", "build/mou/views/mou_1.2.lef"]
