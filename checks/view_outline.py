@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import json
 import re
 import sys
 import time
@@ -858,6 +859,20 @@ def shape_text(shape):
     return f"{layer} {kind.lower()} {points}" + (f" mask {mask}" if mask else "")
 
 
+def tuples(value):
+    return tuple(tuples(item) for item in value) if isinstance(value, list) else value
+
+
+def read_abstract(path):
+    """SIZE, pins and OVERLAP shapes of a LEF, or of a summary written by --write-abstract."""
+    if not str(path).endswith(".json"):
+        return lef_abstract(path)
+    data = json.loads(Path(path).read_text())
+    pins = {name: {**pin, "ports": [[tuples(shape) for shape in port] for port in pin["ports"]]}
+            for name, pin in data["pins"].items()}
+    return tuples(data["size"]), pins, [tuples(shape) for shape in data["overlap"]]
+
+
 def pin_kind(pin):
     return " ".join(pin[key] for key in ("DIRECTION", "USE", "SHAPE") if pin[key])
 
@@ -879,7 +894,7 @@ def shape_changes(found, reference):
 def compare_abstracts(path, reference):
     """Faults where the SIZE, pins or OVERLAP shapes of an abstract differ from those of the reference."""
     size, pins, overlap = lef_abstract(path)
-    reference_size, reference_pins, reference_overlap = lef_abstract(reference)
+    reference_size, reference_pins, reference_overlap = read_abstract(reference)
     what = f"LEF {Path(path).name} against {Path(reference).name}"
     faults = []
     if size != reference_size:
@@ -944,8 +959,21 @@ def main():
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--gds")
     parser.add_argument("--lef")
-    parser.add_argument("--reference-lef", help="abstract whose SIZE, pins and OVERLAP shapes the LEF must keep")
+    parser.add_argument("--reference-lef", help="abstract whose SIZE, pins and OVERLAP shapes the LEF must keep, "
+                        "as a LEF or as a summary of --write-abstract")
+    parser.add_argument("--write-abstract", help="writes the SIZE, pins and OVERLAP shapes of --lef as JSON, and stops")
     args = parser.parse_args()
+
+    if args.write_abstract:
+        if not args.lef:
+            fail("--write-abstract needs --lef")
+        size, pins, overlap = lef_abstract(args.lef)
+        summary = {"generated-by": f"checks/view_outline.py --write-abstract from {Path(args.lef).name}",
+                   "size": size, "pins": pins, "overlap": overlap}
+        Path(args.write_abstract).write_text(json.dumps(summary, indent=1, sort_keys=True) + "\n")
+        report(f"abstract of {Path(args.lef).name}: {counted(len(pins), 'pin')}, "
+               f"{counted(len(overlap), 'OVERLAP shape')}, written to {args.write_abstract}")
+        return
 
     views = [path for path in (args.def_file, args.gds, args.lef) if path]
     if not views:

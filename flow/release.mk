@@ -31,3 +31,15 @@ release-1.3:
 	python3 flow/release_hashes.py $(RELEASE_1.3_FOLDER)/build/$(RELEASE_1.3_BASE)/final/$(DESIGN).def \
 	    $(RELEASE_1.3_FOLDER)/build/$(RELEASE_1.3_BASE)_rev_b/final/$(DESIGN).def \
 	    --expect $(RELEASE_1.3_DEF_$(MOU_GRADE))
+
+# The abstract of release 1.3, which the views of later releases must keep,
+# from the rebuilt revision B views of that release
+RELEASE_1.3_LEF = $(RELEASE_1.3_FOLDER)/build/$(RELEASE_1.3_BASE)_rev_b/views/$(DESIGN)_1.3$(if $(GRADE),_$(GRADE)).lef
+
+.PHONY: abstract-reference
+
+abstract-reference:
+	$(MAKE) -C $(RELEASE_1.3_FOLDER) --no-print-directory GRADE=$(GRADE) REV=b THREADS=$(THREADS) \
+	    $(patsubst $(RELEASE_1.3_FOLDER)/%,%,$(RELEASE_1.3_LEF))
+	python3 checks/view_outline.py --settings flow/settings.mk --layer-map $(KIT_LAYERS) \
+	    --lef $(RELEASE_1.3_LEF) --write-abstract $(REFERENCE_ABSTRACT)
