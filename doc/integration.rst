@@ -717,5 +717,29 @@ Island         800 MHz                                       900 MHz
 
 After the change, the ``registers`` island has no free XOR2 left in
 either grade, and the 900 MHz ``table`` island no free AND2. The spare
-map of each revision build (``make REV=b spare-map``) lists the spares in
-use below its table.
+map of each revision build lists the spares in use below its table.
+
+Each spare taken had its inputs on a tie net of its own, driven by one
+``TIELOx1_ASAP7_75t_L``. The change removed those seven tie nets and left
+the tie cells in place with their outputs open, because a change in metal
+only cannot remove a cell from the base layers. The tie cells stay in the
+GDS and in the netlist views ``mou_1.3.v`` and ``mou_1.3_900.v``, where each
+is an instance with no connection (for example ``TIELOx1_ASAP7_75t_L
+spare_crossbar_tielo_19 ();``), so a chip-level LVS against these netlists
+finds them in both and sees no extra device. They are the seven cells of
+``cells_removed`` in sign-off's frozen check of run 22, which lost every
+connection but not their place. They are listed below.
+
+=====================================  =====================================
+800 MHz                                900 MHz
+=====================================  =====================================
+``spare_crossbar_tielo_19``            ``spare_lane0_tielo_19``
+``spare_bank9_tielo_20``               ``spare_registers_tielo_20``
+``spare_bank9_tielo_21``               ``spare_registers_tielo_22``
+``spare_table_tielo_23``               ``spare_registers_tielo_24``
+``spare_registers_tielo_19``           ``spare_table_tielo_19``
+``spare_registers_tielo_22``           ``spare_table_tielo_20``
+``spare_registers_tielo_24``           ``spare_table_tielo_21``
+=====================================  =====================================
+
+A later change in metal keeps such a cell in its netlist in the same way.

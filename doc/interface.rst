@@ -354,8 +354,11 @@ later completes normally.
 8 Revisions
 ===========
 
-This document gives revision B, a change in metal only on the layouts of
-release 1.2. Software tells the two apart by the ID register. Release 1.2
+This document gives revision B of the block, which release 1.3 made as a
+change in metal only on the layouts of release 1.2 and which release 1.4
+carries in its RTL. Releases 1.3 and 1.4 behave alike at every port and
+register, and their ID register reads the same value. Software tells
+release 1.2 from the later releases by the ID register. Release 1.2
 differs from revision B as listed below.
 
 =========================================  =======================================================

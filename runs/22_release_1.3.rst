@@ -164,8 +164,8 @@ therefore wrong on addresses that neither set held, as the fifth review
 warned (RB-2), and the own equivalence job of that build had ended
 inconclusive after 765 s rather than with a proof. f49f2d6 adds a third
 set that walks all 4,096 held addresses with a read served out of reset.
-The grade then takes ``u_regs._0383_`` and ``u_regs._0659_``, and eqcheck
-proved the changed netlist equal to the patched RTL. The 800 MHz block's
+The grade then takes ``u_regs._0383_`` and ``u_regs._0659_``, and the equivalence
+checker proved the changed netlist equal to the patched RTL. The 800 MHz block's
 pair is unchanged by the walk.
 
 5 Timing
