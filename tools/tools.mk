@@ -75,6 +75,34 @@ printf '%s\n' \
   "budget_wall_s: $(EQUIVALENCE_WALL)"
 endef
 
+# $(call rtl_gates,OUT_FILE,SOURCES,LIBERTY): the RTL as generic gates after
+# bit blasting, registers under their RTL names. OUT_FILE must end in .gates.v,
+# or the dump is written as behavioural Verilog. Undefined values are fixed as
+# they are read, so that two texts with the same x get the same value.
+define rtl_gates
+gatesyn --top $(TOP) --threads $(THREADS) $(foreach lib,$(3),--lib $(lib)) --registers keep --undefined fixed \
+    --mem-max-bits 32768 --dump blast=$(1) --stop-after blast $(2)
+endef
+
+# $(call rtl_equivalence_job,GOLDEN,CANDIDATE,LIBERTY): register by register,
+# with library clock gates read as enables, on standard output
+define rtl_equivalence_job
+printf '%s\n' \
+  "input_paths: ['$(1)', '$(2)']" \
+  "verilog_design1_top: '$(TOP)'" \
+  "verilog_design2_top: '$(TOP)'" \
+  "liberty_files: [$(3)]" \
+  "registers: paired" \
+  "fine_cells: both" \
+  "clock: ['clk', 'apb_pclk']" \
+  "control_rule: off" \
+  "clock_gates: as_enables" \
+  "constants: {scan_en: 0, scan_mode: 0}" \
+  "report_json: report.json" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: $(EQUIVALENCE_WALL)"
+endef
+
 # ------------------------------------------------------------------------------
 # Simulation (poppy)
 # ------------------------------------------------------------------------------
