@@ -395,6 +395,45 @@ equiv-case:
 	$(MAKE) --no-print-directory equiv-proof EQUIV=$(EQUIV)_$(CASE) LOGS=$(LOGS)/equiv_$(CASE)
 
 # ------------------------------------------------------------------------------
+# RTL equivalence of the SRAM clock gates
+# ------------------------------------------------------------------------------
+
+# Golden: revision B of release 1.3, before the SRAM clock gates
+RTL_EQUIV_GOLDEN := 7c540d6
+
+# The SRAMs are given their simulation models on both sides, so their words
+# are registers and each macro clock gate is proved as the enable of its own
+# words and read data. RTL_EQUIV_CASE names an edit of the candidate in
+# tests/cases, under which the proof must fail.
+RTL_EQUIV_CASE ?=
+RTL_EQUIV = $(shell realpath -m build)/rtl_equiv$(if $(RTL_EQUIV_CASE),_$(RTL_EQUIV_CASE))
+SRAM_MODELS := sim/fakeram7_256x32.sv sim/fakeregfile_128x64.sv sim/fakeram_256x128.sv
+CELL_LIBERTY := $(filter $(PLATFORM)/lib/NLDM/asap7sc7p5t_%,$(LIBERTY))
+CELL_LIBERTY_LIST := $(subst $(space),$(comma) ,$(strip $(foreach lib,$(CELL_LIBERTY),'$(lib)')))
+DESIGN_FILES = python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))'
+GOLDEN_RTL = $(shell git show $(RTL_EQUIV_GOLDEN):design.json | $(DESIGN_FILES))
+CANDIDATE_RTL = $(shell $(DESIGN_FILES) < design.json)
+
+.PHONY: rtl-equiv
+rtl-equiv: LOGS = $(RTL_EQUIV)/logs
+rtl-equiv:
+	rm -rf $(RTL_EQUIV) && mkdir -p $(RTL_EQUIV)/golden $(RTL_EQUIV)/candidate $(RTL_EQUIV)/in
+	for file in $(GOLDEN_RTL); do git show $(RTL_EQUIV_GOLDEN):$$file > $(RTL_EQUIV)/golden/$$(basename $$file) || exit 1; done
+	cp $(CANDIDATE_RTL) $(RTL_EQUIV)/candidate/
+ifneq ($(RTL_EQUIV_CASE),)
+	sed -i -f tests/cases/$(RTL_EQUIV_CASE).sed $(RTL_EQUIV)/candidate/*.sv
+	@cat $(CANDIDATE_RTL) > $(RTL_EQUIV)/release.sv
+	@if cat $(addprefix $(RTL_EQUIV)/candidate/,$(notdir $(CANDIDATE_RTL))) | cmp -s - $(RTL_EQUIV)/release.sv; then \
+	    echo "rtl equivalence case: the edit changed nothing"; exit 1; fi
+endif
+	$(call stage,rtl_equiv_golden,$(call rtl_gates,$(RTL_EQUIV)/in/golden.gates.v,$(addprefix $(RTL_EQUIV)/golden/,$(notdir $(GOLDEN_RTL))) $(SRAM_MODELS),$(CELL_LIBERTY)))
+	$(call stage,rtl_equiv_candidate,$(call rtl_gates,$(RTL_EQUIV)/in/candidate.gates.v,$(addprefix $(RTL_EQUIV)/candidate/,$(notdir $(CANDIDATE_RTL))) $(SRAM_MODELS),$(CELL_LIBERTY)))
+	$(call rtl_equivalence_job,in/golden.gates.v,in/candidate.gates.v,$(CELL_LIBERTY_LIST)) > $(RTL_EQUIV)/job.yaml
+	@echo "stage rtl_equiv"
+	@$(call equivalence,$(RTL_EQUIV)/job.yaml) > $(LOGS)/rtl_equiv.log 2>&1; status=$$?; \
+	    grep -h "Verdict" $(LOGS)/rtl_equiv.log | tail -1; echo "checker exit $$status"; exit $$status
+
+# ------------------------------------------------------------------------------
 # Own checks on bad inputs
 # ------------------------------------------------------------------------------
 
