@@ -189,10 +189,10 @@ cts: $(BUILD)/9_cts.def
 
 CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_MAX_SKEW HOLD_MARGIN SETUP_MARGIN \
                 SIGNAL_LAYERS DONT_USE PADDING_SITES SCAN_CHAINS SCAN_APB_CHAIN SCAN_APB_CLOCK SCAN_SYNC_STAGE0 \
-                SRAM_CLOCK_LEVELS SRAM_CLOCK_GATE PORT_CAPTURE_BUFFER PORT_CAPTURE_PORTS HOLD_KEEP_OFF
+                SRAM_CLOCK_LEVELS SRAM_CLOCK_GATE PORT_CAPTURE_BUFFER PORT_CAPTURE_PORTS PORT_HOLD_PORTS PORT_HOLD_WINDOW HOLD_KEEP_OFF
 
 $(STAMPS)/cts.sha: $(BUILD)/8_placed.def FORCE
-	$(call stamp,$(BUILD)/8_placed.def $(LAYOUT_INPUTS) flow/clock_tree.tcl flow/scan_reorder.tcl flow/port_captures.tcl flow/hold_keep_off.tcl,$(CTS_SETTINGS))
+	$(call stamp,$(BUILD)/8_placed.def $(LAYOUT_INPUTS) flow/clock_tree.tcl flow/scan_reorder.tcl flow/port_captures.tcl flow/hold_keep_off.tcl flow/port_hold_reference.tcl,$(CTS_SETTINGS))
 
 $(BUILD)/9_cts.def: $(STAMPS)/cts.sha
 	$(call stage,9_cts,$(call layout,flow/clock_tree.tcl))
@@ -216,7 +216,7 @@ $(BUILD)/10_route.def: $(STAMPS)/route.sha
 eco: $(BUILD)/11_eco.def
 
 $(STAMPS)/eco.sha: $(BUILD)/10_route.def FORCE
-	$(call stamp,$(BUILD)/10_route.def $(LAYOUT_INPUTS) flow/eco.tcl $(ECO_HOOKS),ECO_HOLD_MARGIN SETUP_MARGIN SIGNAL_LAYERS DONT_USE PADDING_SITES)
+	$(call stamp,$(BUILD)/10_route.def $(LAYOUT_INPUTS) flow/eco.tcl flow/port_hold_reference.tcl $(ECO_HOOKS),ECO_HOLD_MARGIN PORT_HOLD_PORTS PORT_HOLD_WINDOW SETUP_MARGIN SIGNAL_LAYERS DONT_USE PADDING_SITES)
 
 $(BUILD)/11_eco.def: $(STAMPS)/eco.sha
 	$(call stage,11_eco,$(call layout,flow/eco.tcl))

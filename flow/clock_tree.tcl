@@ -193,6 +193,7 @@ puts "clock tree: [llength $sram_clocks] SRAM clock gates on $hung buffers besid
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/port_hold_reference.tcl
 source $::env(FLOW_DIR)/scan_reorder.tcl
 source $::env(FLOW_DIR)/hold_keep_off.tcl
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

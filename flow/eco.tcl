@@ -27,6 +27,7 @@ write_spef $results/10_route.spef
 foreach corner $corners {
     read_spef -corner $corner $results/10_route.spef
 }
+source $::env(FLOW_DIR)/port_hold_reference.tcl
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min

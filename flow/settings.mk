@@ -138,6 +138,13 @@ export PORT_CAPTURE_PORTS = cmd_* ack_* iss_ready cpl_ready
 # because at 800 MHz it put four buffers on cmd_data port nets and two in
 # the tag decode, all on paths into cmd_ready
 export HOLD_KEEP_OFF      = u_cls.cmd_ready*
+# Ports whose hold is also timed from each corner's earliest register near
+# the mean arrival, as sign-off picks its reference pin corner by corner
+# (flow/port_hold_reference.tcl). The window, in ps, covers the difference
+# between the two timers' ranking of registers near the mean.
+export PORT_HOLD_PORTS    = cmd_* ack_* iss_ready cpl_ready scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] \
+                            scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+export PORT_HOLD_WINDOW   = 1.0
 # Extraction read hold about 9 ps worse than the router's estimate at FF on
 # SRAM address pins, so the repair aims 14 ps above zero. At 20 ps the tree
 # stage took 26,021 hold buffers, mostly on scan paths.
@@ -155,12 +162,12 @@ export ROUTE_ITERATIONS   = 64
 # ------------------------------------------------------------------------------
 
 # The nets that the routed repair changes are routed again after it, so
-# their wires are only estimated while it repairs. It keeps 5 ps of hold in
-# hand for them (run 12: +5.4 ps on its own extraction, +7.6 ps at sign-off).
-# At 900 MHz sign-off read hold on registers that capture from ports up to
-# 9.2 ps below the repair's own extraction (fd674ad: -4.1 ps at FF against
-# +5.1 ps), so the grade keeps the 14 ps of the tree and routing stages.
-export ECO_HOLD_MARGIN    = $(if $(filter 900,$(MOU_GRADE)),14,5)
+# their wires are only estimated while it repairs. It keeps 8 ps of hold in
+# hand, 5 ps for the sign-off goal and 3 ps for the estimate (run 12: +5.4 ps
+# on its own extraction, +7.6 ps at sign-off). Registers that capture from
+# ports are timed from each corner's own reference (PORT_HOLD_PORTS), which
+# removes the 4 to 14 ps by which the flow read them above sign-off (run 23).
+export ECO_HOLD_MARGIN    = 8
 
 # ------------------------------------------------------------------------------
 # Fill
