@@ -27,7 +27,7 @@ export SYNTH_NETLIST := $(CURDIR)/$(BUILD)/synth/$(DESIGN).v
 
 .PHONY: all synth outline floorplan power scan place cts route eco fill gds signoff picture ci-flow ci-equiv \
         ci-floorplan-check check-placed-design check-cases check-cases-placed manufacturing-counts \
-        manufacturing-report spare-map signoff-early clean FORCE ci ci-layout ci-grade ci-model ci-function ci-early own-checks equiv-proof equiv-case period-reach \
+        manufacturing-report spare-map power-classes signoff-early clean FORCE ci ci-layout ci-grade ci-model ci-function ci-early own-checks equiv-proof equiv-case period-reach \
         routed-scan-check
 .DELETE_ON_ERROR:
 
@@ -274,10 +274,19 @@ SIGNOFF_THREADS ?= 4
 signoff: $(BUILD)/synth/units.txt $(BUILD)/final/$(DESIGN).gds
 	$(MAKE) --no-print-directory -k own-checks ci-equiv; status=$$?; \
 	    signoff run signoff/$(CONFIG).toml -j $(SIGNOFF_THREADS) --record || status=1; \
+	    $(MAKE) --no-print-directory power-classes || status=1; \
 	    exit $$status
 
 # Targets of the specification that the command does not measure
 own-checks: manufacturing-counts manufacturing-report ci-floorplan-check routed-scan-check reset-sim scan-flush views check-models clock-tree port-path-holds spare-map
+
+# Sign-off's power at the workload split by class, from the run's own folder
+PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(if $(GRADE),design_$(GRADE).json,design.json)"))["clocks"][0]["period_ns"])')
+
+power-classes:
+	@mkdir -p $(BUILD)/reports
+	python3 checks/power_classes.py --signoff $(SIGNOFF_OUT)/$(CONFIG) --period-ns $(PERIOD_NS) \
+	    --out $(BUILD)/reports/power_classes.txt
 
 # ------------------------------------------------------------------------------
 # Picture
@@ -476,3 +485,4 @@ ci-early: $(BUILD)/placed.def
 
 clean:
 	rm -rf $(BUILD)
+
