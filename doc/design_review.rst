@@ -15,8 +15,10 @@ requirements and the plan, and working concrete cases through it. A second
 set of cases was found later by the same method, and a third review took
 the clock-gating plan, with only the requirements and the specification
 beside it. The fourth review took the spare cells and the outline views,
-and the fifth took revision B with only the interface and the plan of the
-change beside it. Each fault below was shown
+the fifth took revision B with only the interface and the plan of the
+change beside it, and the sixth took the gated SRAM clocks of release 1.4
+with the interface, the specification's units, pipelines, clocks and
+timing, and the plan of the change. Each fault below was shown
 by a failing case, and the plan was changed at its cause. The last column
 names the test or run that covers the case, and section 5 gives what has
 run so far. Bench runs are named as in *Memory-Ordering Unit: Verification*,
@@ -303,7 +305,8 @@ RB-4   moderate  The formulas assume that each D pin carries    The polarity of 
                  in every cycle of the clear, and ACK_DROP
                  gains one for each.
 RB-5   moderate  Section 13 keeps the release 1.2 testbench as  A revision B bench is kept as a patch in         bench test clear (fails on the release RTL,
-                 it is, while the interface, its reference,     ``eco/`` beside the RTL patch and is applied to  ``make REV=b check-rev-b-test``)
+                 it is, while the interface, its reference,     ``eco/`` beside the RTL patch and is applied to  run 22); part of the testbench from
+                                                                                                                 release 1.4 on
                  now describes revision B. No bench case        the copy of the sources.
                  checks the new ID value or ACK_DROP after a
                  reset with acknowledgments during the clear.
@@ -335,3 +338,66 @@ RB-9   minor     The interface (section 5.3) calls edge 258     Sections 5.3 and
                  then is dropped and counted.
 =====  ========  =============================================  ===============================================  ==========================================
 
+
+8 Sixth review: gated SRAM clocks
+=================================
+
+The sixth review took the gated SRAM clocks of release 1.4
+(*Memory-Ordering Unit: Specification*, section 14) and worked eighteen
+cases through the plan of the change, for both grades. A bank read in L
+whose data D takes after the clock is gated again, a write-back while L
+does not read, the counter clear and the cycle after it, a core reset in
+mid-traffic, a read and a write of one table word with the two clocks
+gated apart, an idle descriptor SRAM and its first access, glitches on the
+gated clock, enables fed from read data, and unknown enables before the
+first reset all hold. Each macro sees a rising edge in exactly the cycles
+in which its enable was high before, and its read data hold otherwise, as
+they did with the enable low. The faults and open cases are listed below.
+
+=====  ========  =============================================  ===============================================  ==========================================
+ID     Severity  Failing case                                   Fix                                              Covered by
+=====  ========  =============================================  ===============================================  ==========================================
+CR-5   minor     The 26 gates are instances with their test     None needed in the RTL. The layout joins every   floorplan check, item scan enable, on the
+                 enable tied low in the RTL. If the scan swap   clock gate's test enable to ``scan_en``, and     placed and routed layouts (fails on case
+                 missed them, the SRAMs would be clocked in     the floorplan check holds every clock gate of     ``gate_enable_tied``)
+                 shift only when the shifted state sets an      the layout, the SRAM gates among them, to the
+                 enable.                                        ``scan_en`` tree.
+CR-8   serious   The enable must reach the gate before the      The gates' enable checks are timed in both       sign-off's slack check in both grades, and
+         if it   gate's clock, which rises a buffer and the     grades, and the clock check reports the worst    the clock check's worst gate enable
+         fails   gate's delay ahead of the SRAM pin. The table  of them. The gate sits beside the pin, so the    (run 23)
+                 write enable holds ``iss_ready``, a port with  enable's wire is shared with ``ce_in``.
+                 500 ps of input delay.
+CR-10  moderate  The SRAM pins arrive later by the gate's       The gate is sized for the pin's 25 fF            clock check in both grades, sign-off's
+                 delay, which adds to insertion and skew and    (``SRAM_CLOCK_GATE``), and its leaf buffer is    clocks and slack checks (run 23)
+                 costs the table read into the crossbar         driven one tree level above the flops' leaves
+                 request, a critical path at 900 MHz.           (``SRAM_CLOCK_LEVELS``).
+CR-11  moderate  The gate's driver is counted up from the       The flow takes leaves only from nets of the      clock tree stage (stops on a gated leaf),
+                 nearest register leaf, which may sit behind a  free tree and stops where the chosen leaf is     and the clock check (fails on cases
+                 register group's gate. The SRAM would then     gated. The clock check fails a layout in which   ``sram_clock_gated`` and
+                 lose its edge whenever that group is not       an SRAM gate sits behind another gate.           ``sram_clock_free``)
+                 loaded.
+CR-12  minor     The plan put the SRAM pin at the flops'        The arrival is taken from the clock check's      clock check (run 23)
+                 arrival plus the gate's delay less a buffer.   report rather than derived.
+                 With a leaf buffer of its own the gate's
+                 clock is level with the flops, so the buffer
+                 is not saved.
+CR-13  minor     The gates are off the clock while the tree is  The gates are hung on the tree before the       clock tree stage; clock check on the
+                 built, so the tree's own figures leave out     setup and hold repair, and insertion and skew    routed layout
+                 the SRAM pins.                                 are measured on the routed layout.
+CR-14  moderate  With the macros as black boxes, every macro    The macros' own simulation models are read as    ``make rtl-equiv`` (section 14 of the
+                 clock pin differs between the RTLs in each     logic in both RTLs, so each gated clock is       specification)
+                 cycle with the enable low, so the proof fails  proved as an enable of the memory words.
+                 or leaves the gating unproved.
+CR-18  moderate  1.345 pJ an edge at 800 MHz is 1.08 mW a pin   The saving is measured from sign-off's power     power by class before and after (run 23)
+                 on one edge a cycle, and a bank is enabled in  report at the workload, class by class.
+                 most cycles while records wait in its queue,
+                 so the plan's 56 mW may not be saved.
+=====  ========  =============================================  ===============================================  ==========================================
+
+CR-9 (hold at the SRAM inputs behind the gate's delay) holds where hold
+repair delays only the macro's branch of an enable net, since the gate
+shares the net. The clock check reports the worst hold at the SRAM inputs
+and the worst setup at the gates' enables of each layout. CR-17 (an unknown
+enable before the first reset) passes one unknown edge to a macro whose
+enable is unknown too, as before, and the four-state reset simulation
+checks the outputs after reset.
