@@ -373,6 +373,31 @@ The crossing bounds ignore clock latency, so a gate on a crossing register
 would add time that the bound does not see. The ``apb_pclk`` domain
 therefore has no clock gate.
 
+Each SRAM clock pin is driven by a clock gate of its own wrapper
+(``mou_clock_gate``, the kit's ``ICGx2_ASAP7_75t_L`` in synthesis), whose
+enable is the macro's own access enable. The macro therefore sees a rising
+edge in exactly the cycles in which it is enabled, and its read data hold
+in every other cycle, as they did with the enable low. The gates are listed
+below. Up to release 1.3 the SRAM clocks ran free, and the clock check held
+every SRAM clock pin off any gate. The SRAM views charge 1.345 pJ on each
+edge of a clock pin, enabled or not, which came to 2.15 mW a pin at
+800 MHz, so from release 1.4 the check requires instead that every SRAM
+clock pin sits behind its own wrapper's gate, which itself sits on the free
+clock behind no other gate.
+
+========================================  =================================  =====
+Gate                                      Enable                             Count
+========================================  =================================  =====
+``g_bank[n].u_bank.u_ram.u_clock``        counter clear, L read, write-back  16
+``u_table.g_ram[n].u_ram.u_read_clock``   lane n's table read                4
+``u_table.g_ram[n].u_ram.u_write_clock``  table write of lane n's tags       4
+``u_desc.g_ram[k].u_ram.u_clock``         descriptor write or read           2
+========================================  =================================  =====
+
+The enables are not ORed with the reset, because the SRAMs have no reset.
+The gates' test enables are tied low in the RTL and joined to ``scan_en``
+when the scan flops are swapped in, as for every other gate.
+
 7 Floorplan
 ===========
 
