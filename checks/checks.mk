@@ -49,7 +49,8 @@ $(CELL_MODELS): checks/cell_models.py
 
 reset-sim: reset-sim-rtl reset-sim-netlist
 
-reset-sim-rtl: $(RESET_RTL) $(SRAM_MODELS) tb/mou_reset_tb.sv
+# The RTL instantiates the kit's clock gate, so the cell models come too
+reset-sim-rtl: $(CELL_MODELS) $(RESET_RTL) $(SRAM_MODELS) tb/mou_reset_tb.sv
 	@mkdir -p $(SIM_OUT)
 	@printf '%s\n' $^ > $(SIM_OUT)/reset_rtl.f
 	$(call run_sim,reset_rtl,$(call simulate_rtl,$(SIM_OUT)/reset_rtl.f,mou_reset_tb,$(SIM_SEED)))
