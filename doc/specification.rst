@@ -1043,3 +1043,89 @@ New wire on M2 to M4                   none          317 um        none         
 The first sign-off of each grade failed once, on the fillers' supply pins
 at 800 MHz and on the ID read's decode at 900 MHz. Both causes were in the
 change's scripts and are mended there (run 22, sections 3 and 4).
+
+14 Release 1.4
+==============
+
+Release 1.4 is a full-layer revision that carries revision B in its RTL
+and recovers power. Its function at every port and register is that of
+release 1.3, and its outline, pins, pin order, reserved tracks and abstract
+are those of release 1.3, which the view check compares. It adds the
+following:
+
+* every SRAM clock behind a clock gate of its own wrapper (section 6), so
+  a macro is clocked only in the cycles that access it;
+* a clock plan that sets each SRAM's gates beside its clock pin and hangs
+  them on the register tree (section 14.1);
+* hold repair that times the ports from each corner's own reference, as
+  sign-off does (section 14.3);
+* power at the workload of at most 80% of release 1.3's, and hold of at
+  least 5 ps at SS and FF, both as goals of sign-off in both grades.
+
+14.1 Clock plan
+---------------
+
+The tree builder would give the SRAM gates a tree of their own, clocked
+well before the flops, as it did the SRAM pins before. The gates' clock
+inputs are therefore taken off the clock before the tree is built, and
+each gate is set 3 um beside its SRAM's clock pin, so that the gated net
+is a few microns long. After the tree is built, each SRAM's gates get a
+leaf buffer of their own, driven one tree level above the net that drives
+the nearest register leaf (``SRAM_CLOCK_LEVELS``), as the SRAM pins were
+before. The leaf is taken from the free tree only, so no SRAM gate can sit
+behind a register group's gate. The synthesized gate gave 199 ps of slew
+into the pin's 25 fF at SS and put the SRAM pins 65 ps after the latest
+flop (skew 107.6 ps in the first trial layout), so the flow sizes each SRAM
+gate to ``ICGx8DC_ASAP7_75t_SL`` (``SRAM_CLOCK_GATE``). The SRAM pins then
+arrive within the flops' spread.
+
+14.2 Power
+----------
+
+Power is sign-off's figure at the testbench workload, at TT, with the
+activity of the workload run on the routed netlist. It includes the power
+that the specification states for each macro at full load (38.0 mW at
+800 MHz, 42.75 mW at 900 MHz), which no change of the design can move.
+``make power-classes`` splits the rest by class from sign-off's instance
+report. A macro clock pin costs 1.345 pJ on each edge, so at 800 MHz a
+free-running pin costs 2.15 mW and a gated one that share of it that its
+macro is accessed.
+
+14.3 Hold on port-captured registers
+------------------------------------
+
+Port budgets count from the mean clock arrival, and sign-off times each
+corner alone with the register nearest that corner's mean as the ports'
+reference, picked on extracted wires. The flow holds one reference for all
+its corners, picked when the constraints are read, before any wires. On
+release 1.3 this made the flow read hold on port-captured registers up to
+13.6 ps above sign-off (900 MHz at SS: +16.9 ps against +3.3 ps on
+sign-off's own parasitics). The gap splits into 7.3 ps for one reference
+serving both corners, 5.1 ps for the reference picked before the wires,
+and 1.2 ps for the two timers' ranking of registers that lie within a
+fraction of a picosecond of the mean. Derates, parasitics and clock
+reconvergence account for less than 0.2 ps. At 800 MHz at FF the gap was
+4.1 ps, all from the reference picked before the wires.
+
+The flow therefore adds, once parasitics are loaded in the tree stage and
+in the routed repair, a further hold reference at every corner: the
+register with the earliest early arrival among those within 1 ps of that
+corner's mean (``PORT_HOLD_PORTS``, ``PORT_HOLD_WINDOW``). Hold then takes
+the earliest launch of all references, which is never later than
+sign-off's. On the release 1.3 layouts this read 1.2 to 5.2 ps below
+sign-off. The routed repair then keeps 8 ps of hold in hand in both grades,
+5 ps for the goal and 3 ps for the repair's estimate of rerouted nets.
+
+14.4 Equivalence with release 1.3
+---------------------------------
+
+``make rtl-equiv`` proves the RTL of release 1.4 equal to revision B's RTL
+of release 1.3. Every SRAM is replaced by its simulation model in both
+designs, so that each macro word and read register is a flip-flop paired
+by name. Each model changes nothing at a clock edge without its own
+enable, and each gate's enable is that same enable, so every clock gate is
+proved as the load enable of the flip-flops behind it and the two designs
+are compared register by register. Unknown values of the models are fixed
+alike in both designs, so the proof covers defined data only. The proof
+fails on a candidate whose table write clock is gated by the read enable
+(case ``table_write_gate_read_enable``).
