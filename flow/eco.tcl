@@ -36,9 +36,14 @@ report_worst_slack -min
 # Repair
 # ------------------------------------------------------------------------------
 
+# The nets from the command port into cmd_ready keep out of hold repair here
+# too, as in the tree and routing stages
+source $::env(FLOW_DIR)/hold_keep_off.tcl
+set kept [hold_keep_off_mark]
 foreach hook $::env(ECO_HOOKS) {
     source $hook
 }
+hold_keep_off_clear $kept
 
 # ------------------------------------------------------------------------------
 # After
