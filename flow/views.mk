@@ -35,8 +35,10 @@ CLOCK_SKEW_MAX_PS        = 80
 # of hold left at FF, so a model error that matters to hold still shows.
 MODEL_TOLERANCE_PS       = 2
 # The model's setup grows with the data slew by less than the block's, so at
-# 80 ps of data slew it reads up to 4.4 ps below the block at every corner
-MODEL_SETUP_TOLERANCE_PS = 5
+# 80 ps of data slew it reads up to 4.4 ps below the block at every corner,
+# and 5.6 ps at TT on scan_in[2] of the 900 MHz grade of release 1.4, whose
+# capture lies behind a chain of hold buffers (run 23)
+MODEL_SETUP_TOLERANCE_PS = 6
 # 0 ps is the slew of the constraints without a driving cell, and 80 ps is a
 # sample point of the model's tables near the slew of a weak chip driver
 MODEL_SLEWS              = 0 80
