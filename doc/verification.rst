@@ -465,8 +465,12 @@ ports is expected to see it.
 7 Revision B
 ============
 
-Revision B (section 13 of *Memory-Ordering Unit: Specification*) is
-verified on a patched copy of the sources. ``make REV=b sources`` copies
+Revision B (section 13 of *Memory-Ordering Unit: Specification*) was
+verified in release 1.3 on a patched copy of the sources, as described in
+this section. From release 1.4 the patches are applied to ``rtl/``,
+``tb/`` and ``model/`` themselves, the testbench runs ``clear`` in place of
+``resets``, and the commands below stand at release 1.3's commit
+(6c848c1), which ``make release-1.3`` rebuilds. ``make REV=b sources`` copies
 ``rtl/``, ``tb/``, ``model/`` and ``sim/`` into ``build/mou_rev_b/src/``
 (``build/mou_900_rev_b/src/`` with ``GRADE=900``), applies the patches in
 ``eco/rev_b/`` to it, and writes its design description there with
