@@ -107,7 +107,8 @@ def main():
     if macro_count != 22 or clock_pins != 26:
         fail(f"{macro_count} macros and {clock_pins} macro clock pins, the block has 22 and 26")
 
-    lines = [f"Power at the workload by class, from {folder.name} (power_mw {figures['power_mw']:.2f})", "",
+    lines = [f"Power at the workload by class, from sign-off run {folder.name} (power_mw {figures['power_mw']:.2f}),",
+             "written by checks/power_classes.py", "",
              f"{'class':24s} {'mW':>8s} {'share':>7s}"]
     for kind, value in sorted(classes.items(), key=lambda item: -item[1]):
         lines.append(f"{kind:24s} {value:8.2f} {100 * value / figures['power_mw']:6.1f}%")
