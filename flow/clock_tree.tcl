@@ -197,6 +197,7 @@ source $::env(FLOW_DIR)/port_hold_reference.tcl
 source $::env(FLOW_DIR)/scan_reorder.tcl
 source $::env(FLOW_DIR)/hold_keep_off.tcl
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+source $::env(FLOW_DIR)/port_buffers.tcl
 hold_keep_off_unbuffer
 if {$::env(PORT_CAPTURE_BUFFER) ne ""} {
     source $::env(FLOW_DIR)/port_captures.tcl

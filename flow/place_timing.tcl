@@ -31,6 +31,7 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+source $::env(FLOW_DIR)/port_buffers.tcl
 
 report_worst_slack -max
 report_tns
