@@ -50,3 +50,6 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,grade,commit,verdic
 22,22_release_1.3.rst,revision B sign-off,96.6,0,2.2,,0,21178,900,f49f2d6,29 passed; faults not run (disk full)
 22,22_release_1.3.rst,revision B release run,,,,,,,800,f49f2d6,killed for lack of memory after 2004 s; not made again
 22,22_release_1.3.rst,revision B release run,96.6,0,2.2,,0,21178,900,f49f2d6,release run SIGNOFF PASS; 27 of 27 faults; record 16 of 16
+23,23_release_1.4.rst,revision B release run,76.4,0,3.8,,0,20867,800,6c848c1,release run SIGNOFF PASS; 27 of 27 faults; record 16 of 16; run in the rebuilt release folder
+23,23_release_1.4.rst,whole sign-off,87.4,0,12.8,,0,20819,800,4ab8773,SIGNOFF PASS; 26 of 26 faults; power 82.27 mW
+23,23_release_1.4.rst,whole sign-off,96.7,0,11.6,,,,900,4ab8773,SIGNOFF FAIL on electrical port_buffers (cmd_data[0] and cmd_data[1]); stopped after the slack check; fixed in 16941f8
