@@ -16,11 +16,14 @@ command processor and the transmit scheduler, on an L-shaped outline whose
 north-east quarter is left to the transmit scheduler. Its ports and registers are given in *Memory-Ordering Unit:
 Interface*, and its design in *Memory-Ordering Unit: Specification*.
 
-This is release 1.3 of the block, revision B, a change in metal only on
-the layouts of release 1.2 in both grades (section 15). Its views are
-named ``mou_1.3`` and ``mou_1.3_900``, and figures named run 22 were read
-from its sign-off runs. Everything else in this document is that of
-release 1.2, which revision B keeps. Release 1.2 is commit 833a8f0, which holds both
+This is release 1.4 of the block, which carries revision B in its RTL,
+clocks each SRAM only in the cycles that access it and is laid out anew in
+both grades (section 16). Its views are named ``mou_1.4`` and
+``mou_1.4_900``, and figures named run 23 were read from its sign-off runs.
+Section 16 gives what differs from the earlier releases, whose figures the
+other sections keep. Release 1.3 is revision B, a change in metal only on
+the layouts of release 1.2 in both grades (section 15), with views named
+``mou_1.3`` and ``mou_1.3_900`` and figures named run 22. Release 1.2 is commit 833a8f0, which holds both
 grades. It adds spare cells for changes in metal only (section 14), gives
 the 800 MHz block the clock and port fixes of the 900 MHz grade and both
 grades a clock tree of SLVT buffers, keeps hold buffers off the path from
@@ -743,3 +746,75 @@ connection but not their place. They are listed below.
 =====================================  =====================================
 
 A later change in metal keeps such a cell in its netlist in the same way.
+
+16 Release 1.4
+==============
+
+Release 1.4 carries revision B in its RTL and is laid out anew in both
+grades. Nothing at the ports or registers differs from release 1.3: the ID
+register reads 0x4D4F5502, and ACK_DROP counts as in revision B
+(section 15). The outline, pins, pin order, reserved tracks and supply pins
+of sections 2 to 5 are unchanged, and the abstracts ``mou_1.4.lef`` and
+``mou_1.4_900.lef`` equal release 1.3's in size, pins and OVERLAP shapes,
+which the view check compares. A chip floorplanned with release 1.3 takes
+them unchanged, but its timing must be closed again on the new timing
+models. Figures named run 23 were read from the sign-off runs of release
+1.4. The 800 MHz block is signed off. The 900 MHz grade is not yet signed
+off (run 23, section 6), and its figures here come from its own checks.
+
+16.1 Gated SRAM clocks
+----------------------
+
+Every SRAM clock pin is driven by a clock gate of its own wrapper, which
+is enabled only in the cycles that access the macro (*Memory-Ordering
+Unit: Specification*, section 6). The gates sit beside the pins and hang
+on the register tree, and the SRAM pins are counted in insertion and skew
+as before. The arrivals of ``clk`` measured by ``make clock-tree`` in run
+23 are given below.
+
+======  =======  ===========  ===========  ===========  =================
+Grade   Corner   Earliest     Latest       Skew         SRAM pins
+======  =======  ===========  ===========  ===========  =================
+800     SS       230.4 ps     275.7 ps     45.4 ps      250.0 to 268.8 ps
+800     TT       176.7 ps     212.5 ps     35.8 ps      191.3 to 212.5 ps
+800     FF       148.0 ps     182.6 ps     34.6 ps      158.1 to 182.6 ps
+900     SS       218.7 ps     271.2 ps     52.5 ps      231.0 to 271.2 ps
+900     TT       167.1 ps     215.8 ps     48.7 ps      177.7 to 215.8 ps
+900     FF       138.5 ps     186.0 ps     47.5 ps      148.7 to 186.0 ps
+======  =======  ===========  ===========  ===========  =================
+
+16.2 Power and IR drop
+----------------------
+
+The power at the testbench workload and the static IR drop of run 23 are
+given below, against release 1.3. Both rest on the SRAMs' stated power,
+which is unchanged, and are estimates. The 900 MHz grade of release 1.4
+was not measured in run 23, and its release 1.3 figure for the macro
+clock pins is computed for 26 free-running pins.
+
+=============================  ==============  ==============  ==============  ==============
+Figure                         800 MHz, 1.3    800 MHz, 1.4    900 MHz, 1.3    900 MHz, 1.4
+=============================  ==============  ==============  ==============  ==============
+Power at the workload          123.85 mW       82.27 mW        139.82 mW       not measured
+of it, macro clock pins        55.95 mW        13.55 mW        62.9 mW         not measured
+Static IR drop, worse rail     1.48%           0.74%           1.67%           not measured
+=============================  ==============  ==============  ==============  ==============
+
+The chip's own grid may therefore drop up to 1.76% at the block at
+800 MHz if it holds the sum to 2.5%.
+
+16.3 Spares and changes in metal
+--------------------------------
+
+Both grades carry the spare islands of section 14, all free, with the
+counts of the table below. The spare map of each build (``make
+spare-map``) lists them. A change in metal only on release 1.4 finds its
+spares by name as section 14 describes, and keeps in its netlist any tie
+cell that it leaves open, as revision B did (section 15).
+
+=======  =======  =====  ================
+Grade    Islands  Cells  Largest distance
+=======  =======  =====  ================
+800 MHz  43       1,983  44.9 um
+900 MHz  45       2,057  44.8 um
+=======  =======  =====  ================

@@ -1129,3 +1129,28 @@ are compared register by register. Unknown values of the models are fixed
 alike in both designs, so the proof covers defined data only. The proof
 fails on a candidate whose table write clock is gated by the read enable
 (case ``table_write_gate_read_enable``).
+
+14.5 Result
+-----------
+
+The result is recorded as run 23 (*Run 23: release 1.4, gated SRAM
+clocks*) and is listed below against release 1.3. The 800 MHz block
+signed off at 4ab8773, whose layout 16941f8 keeps byte for byte. The
+900 MHz grade's sign-off of 4ab8773 failed on two input ports without a
+buffer, which 16941f8 mends. Its slack below is that of 4ab8773 and its
+clock figures those of 16941f8's own checks;
+its sign-off of 16941f8 is still to be made. Power and IR drop rest on the
+SRAMs' views and stated power and are estimates.
+
+=====================================  ============  ============  ============  ============
+Figure                                 800 MHz, 1.3  800 MHz, 1.4  900 MHz, 1.3  900 MHz, 1.4
+=====================================  ============  ============  ============  ============
+Sign-off verdict                       PASS          PASS          PASS          open
+Power at the workload                  123.85 mW     82.27 mW      139.82 mW     not measured
+Setup slack at SS                      +76.4 ps      +87.4 ps      +96.6 ps      +96.7 ps
+Hold slack at SS                       +22.1 ps      +30.9 ps      +2.2 ps       +17.2 ps
+Hold slack at FF                       +3.8 ps       +12.8 ps      +5.1 ps       +11.6 ps
+Clock insertion at SS                  282.3 ps      275.7 ps      294.5 ps      271.2 ps
+Clock skew at SS                       59.1 ps       45.4 ps       55.1 ps       52.5 ps
+Static IR drop                         1.48%         0.74%         1.67%         not measured
+=====================================  ============  ============  ============  ============
