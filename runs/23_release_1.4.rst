@@ -34,8 +34,9 @@ decided it are listed below.
 * In a second clean clone of 4ab8773, ``make GRADE=900 signoff
   SIGNOFF_THREADS=8``, beside CI for its first 30 min: one electrical
   item failed (section 6). The same clone pulled to 16941f8 ran ``make
-  GRADE=900 signoff SIGNOFF_THREADS=10`` again, and that run was still in
-  its checks when the session's work was landed.
+  GRADE=900 signoff SIGNOFF_THREADS=10`` again. That run was stopped after
+  its first seven checks had passed, so that CI could check the landing
+  alone on the machine.
 
 2 Release 1.3: rebuild and the 800 MHz release run
 ==================================================
@@ -233,9 +234,8 @@ timing-model check. The models of that layout read setup at
 the functional mode at every corner, against the check's 6 ps. That
 capture lies behind a chain of hold buffers, which the port hold
 references lengthened, and the item stands in ``signoff/pending``. The
-grade's second sign-off had passed its first checks (design, structure,
-placement, equivalence, crossings) when the work was landed, and was not
-finished.
+grade's second sign-off passed lock, size, design, structure, placement,
+equivalence and crossings, and was then stopped, so it was not finished.
 
 The figures of both grades against release 1.3 are listed below.
 
