@@ -129,6 +129,6 @@ It runs the reference model's tests, `signoff run signoff/mou.toml --only
 lock,design,bench,coverage,mutants`, the flow of both grades through
 placement with its checks, the equivalence of the placed netlist with the
 RTL, `signoff run --early` on each placed layout, and every own check of
-the placed layout on its bad input. CI took 31 min 2 s on 3484292 with an empty HOME, six bench jobs and the
-900 MHz sign-off sharing the machine. Alone, earlier versions took 9 to
-12 minutes.
+the placed layout on its bad input. CI took 18 min 55 s on 1bb5c78, alone on the machine with an empty HOME
+(bench 741 s, mutants 1,131 s), and 31 min 2 s on 3484292 while the
+900 MHz sign-off shared the machine.
