@@ -11,8 +11,10 @@ source [file join [file dirname [info script]] mou_grade.sdc]
 create_clock -name clk      -period $clk_period [get_ports clk]
 create_clock -name apb_pclk -period 10000       [get_ports apb_pclk]
 
-set_clock_uncertainty -setup 35 [all_clocks]
-set_clock_uncertainty -hold  8  [all_clocks]
+set setup_uncertainty 35
+set hold_uncertainty  8
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold  $hold_uncertainty  [all_clocks]
 
 # ------------------------------------------------------------------------------
 # Derates
@@ -33,10 +35,11 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ------------------------------------------------------------------------------
 
 # The SRAM views are typical only, and the kit's flops need up to 10 ps more
-# hold at FF than at TT. Layout repairs the SRAM inputs with that much more
-# hold uncertainty, which sign-off leaves out.
+# hold at FF than at TT, so the SRAM clock pins carry 10 ps more hold
+# uncertainty. A pin's uncertainty replaces the clock's, so setup is given
+# again with the clock's value.
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "direction == input && name =~ *clk"]
-set_clock_uncertainty -hold 18 $sram_clock_pins
+set_clock_uncertainty -setup $setup_uncertainty -hold [expr {$hold_uncertainty + 10}] $sram_clock_pins
 
 # ------------------------------------------------------------------------------
 # Drivers and loads
