@@ -297,8 +297,9 @@ Reset              Access                            Result
 ``rst_n``          command offered at edge 260       accepted
 ``rst_n``          APB access in the first APB       ends with ``apb_pslverr`` high and read data
                    cycle after the release           0, because it falls in the counter clear
-``rst_n``          acknowledgment from edge 3 to     dropped and counted in ACK_DROP
-                   the end of the clear
+``rst_n``          acknowledgment up to edge 257     dropped and not counted
+``rst_n``          acknowledgment from edge 258 on   taken, or dropped and counted in ACK_DROP, as
+                                                     in operation
 ``apb_presetn``    APB access with its setup phase   ends with ``apb_pslverr`` high and read data
                    at edge 3                         0, and has no effect
 ``apb_presetn``    APB access with its setup phase   completes normally

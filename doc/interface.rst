@@ -166,11 +166,15 @@ The following outcomes are guaranteed:
 * Operations to different targets are in no fixed order with respect to
   each other.
 
-Without contention, an acknowledgment that allows a held head to issue
-leads to ``iss_valid`` for that head at most 12 cycles after the cycle in
-which the acknowledgment was valid at the port. A command that issues at once
-reaches ``iss_valid`` about six cycles after its transfer on the command
-link.
+An acknowledgment that allows a held head to issue leads to ``iss_valid``
+for that head at most 12 cycles after the cycle in which the acknowledgment
+was valid at the port, provided that no other acknowledgment, command or
+update reaches the same counter bank in those cycles. With nothing else in
+flight, an operation to an idle target reaches ``iss_valid`` 8 cycles after
+its transfer on the command link, and a relaxed write that passes a held
+release reaches it 10 cycles after its transfer. An operation that issues at
+once but was accepted behind held operations waits until the scoreboard has
+taken them, and no bound is given for that wait.
 
 5 Link behaviour
 ================
@@ -184,22 +188,27 @@ that is transferred enters a skid register. It leaves the skid register
 when its tag is not in flight, a wakeup entry and enough descriptor slots
 are free, the issue queue has room and its counter bank has room. A command
 that will wait makes ``cmd_ready`` low from the cycle after its transfer
-until it leaves, so no command is taken behind it. The test for the wakeup
-entries, descriptor slots, issue queue and bank credits is made on the
-state before anything is returned in that cycle, so the link can close one
-cycle more than needed when a resource is nearly used up. Each cycle of
+until it leaves, except that one more command can be taken behind it in the
+cycle after the command ahead of it leaves. Both then wait in the skid
+register and leave in order. The test for the wakeup entries, descriptor
+slots, issue queue and bank credits is made on the state before anything is
+returned in that cycle, so the link can close one cycle more than needed
+when a resource is nearly used up. Each cycle of
 waiting on a tag in flight is counted in TAG_WAIT. With targets spread over the
 banks, ``iss_ready`` and ``cpl_ready`` high and tags free, the link takes one
 command in every cycle.
 
-A command of class 3 is accepted, counted in ILLEGAL, and dropped. It is not
-issued, produces no completion event, and does not claim its tag.
+A command of class 3 is accepted, counted in ILLEGAL, and dropped. It
+leaves the skid register at once, whatever its tag, and adds nothing to
+TAG_WAIT. It is not issued, produces no completion event, and does not claim
+its tag.
 
 5.2 Issue link
 --------------
 
 The issue link carries each accepted legal command once. A held head that
-is woken takes the link ahead of commands that issue at once.
+is woken takes the link ahead of every command that issues at once except
+those already in the output buffer, which holds two words.
 ``iss_ready`` low stalls the link and, once the internal queues are full,
 the command link.
 
@@ -210,7 +219,10 @@ An acknowledgment on lane n is taken only if the lane number equals tag bits
 1 to 0 and the tag's operation has been issued and has had no acknowledgment
 taken since. Every other acknowledgment is dropped and counted in ACK_DROP:
 a tag not in flight, a tag on the wrong lane, a second acknowledgment of an
-issued operation, and an acknowledgment of an operation that is still held.
+issued operation, an acknowledgment sampled at the edge of its operation's
+issue transfer, and an acknowledgment of an operation that is still held.
+A counter bank takes at most one acknowledgment every two cycles, and the
+others wait inside the unit.
 Acknowledgments that arrive while the core is in reset or during the
 counter clear that follows it, up to edge 257 after the release of the
 core reset, are dropped and not counted. From edge 258 on they are taken or
@@ -246,7 +258,8 @@ progress when a reset is asserted or released.
 Address     Name              Access  Contents
 ==========  ================  ======  ===========================================================
 0x000       ID                RO      0x4D4F5502 (revision B)
-0x004       CTRL              RW      bit 0 STOP: ``cmd_ready`` held low while set; reset 0
+0x004       CTRL              RW      bit 0 STOP: ``cmd_ready`` held low while set; reset 0;
+                                      bits 31:1 read 0 and ignore writes
 0x008       STATUS            RO      bit 0 QUIESCENT, bit 1 INIT_DONE, bit 2 STOP as set
 0x00C       PARAM             RO      bits 7:0 wakeup entries, bits 19:8 descriptor slots (512)
 0x010       CMD_COUNT         RO      commands accepted, legal and illegal
@@ -282,7 +295,8 @@ in the same way from the first edge that samples the reset high, and edge 3
 after the release is the first edge of operation. Each reset must stay low
 for at least two cycles of its clock, so that one edge samples it low
 cleanly, and its clock must run while it is low. ``clk`` must also run
-through the counter clear that follows the core reset.
+through the counter clear that follows the core reset. The core does not
+need ``apb_pclk``, which can therefore be stopped between APB accesses.
 
 7.1 Core reset
 --------------
