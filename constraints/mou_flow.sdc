@@ -36,10 +36,11 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 
 # The SRAM views are typical only, and the kit's flops need up to 10 ps more
 # hold at FF than at TT, so the SRAM clock pins carry 10 ps more hold
-# uncertainty. A pin's uncertainty replaces the clock's, so setup is given
-# again with the clock's value.
+# uncertainty. A pin's uncertainty replaces the clock's, so setup is set
+# there again with the clock's value.
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fake*"] -filter "direction == input && name =~ *clk"]
-set_clock_uncertainty -setup $setup_uncertainty -hold [expr {$hold_uncertainty + 10}] $sram_clock_pins
+set_clock_uncertainty -setup $setup_uncertainty                 $sram_clock_pins
+set_clock_uncertainty -hold  [expr {$hold_uncertainty + 10}] $sram_clock_pins
 
 # ------------------------------------------------------------------------------
 # Drivers and loads

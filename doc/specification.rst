@@ -589,8 +589,8 @@ pin of ``DFFHQNx1``, 9.7 ps on the pins of the ``SDFH`` scan flops), so an
 SRAM characterized at FF could need about 10 ps more than its view says.
 The constraints therefore raise the hold uncertainty at every SRAM clock
 pin from 8 ps to 18 ps, in layout and in sign-off alike. An uncertainty set
-on a pin replaces the clock's at that pin, so the same command gives those
-pins the clock's setup uncertainty of 35 ps as well.
+on a pin replaces the clock's at that pin, so those pins are given the
+clock's setup uncertainty of 35 ps as well.
 
 On top of that, hold is repaired after the clock tree with a general
 margin of 14 ps. The extraction after routing reads hold on short paths at
