@@ -103,6 +103,19 @@ expect report_unrouted "nothing was counted for clock trunk layers" python3 chec
     --def "$build/placed.def" --settings flow/settings.mk --rules "$build/rules.tcl" --platform "$platform" \
     --out "$scratch/report_unrouted.rst"
 
+# Reserved M7 tracks, on hand-written layouts: a wire across a track, via
+# landings that reach into a track's clear band, and a via defined nowhere.
+# They need no routed design, so they run in both sets.
+counts_case() {
+    local name=$1 pattern=$2 layout=$3
+    expect "$name" "$pattern" python3 checks/manufacturing_counts.py --def "$layout" --settings flow/settings.mk \
+        --rules "$build/rules.tcl" --platform "$platform"
+}
+counts_case reserved_m7_across "signal shapes on reserved M7 tracks +1 of 1 M7 shapes" tests/cases/reserved_m7_across.def
+counts_case reserved_m7_via    "signal shapes on reserved M7 tracks +2 of 2 M7 shapes" tests/cases/reserved_m7_via.def
+sed -f tests/cases/reserved_m7_unknown_via.sed tests/cases/reserved_m7_via.def > "$scratch/reserved_m7_unknown_via.def"
+counts_case reserved_m7_unknown_via "via VIA78_UNDEFINED is defined neither" "$scratch/reserved_m7_unknown_via.def"
+
 # Manufacturability counts and report, on an edited copy of the routed
 # design. The set run in CI stops at placement and leaves these cases to the
 # routed flow.
