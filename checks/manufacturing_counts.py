@@ -445,10 +445,6 @@ def count_rules(def_file, settings, rules, padded, masters, pin_access=1.0, tech
                 if right[0] - left[1] < settings["padding_sites"] * SITE - 1e-3:
                     unpadded.append((left[3], right[3], right[0] - left[1]))
 
-    # The hand-off report still reads this count in its older form, so
-    # layer_wires holds every M7 shape looked at, across_wires stays zero as
-    # nothing is set aside, and reserved_wires gives each offender's first
-    # track and height span.
     return {
         "trunks": trunks,
         "trunk_offenders": trunk_offenders,
@@ -458,10 +454,6 @@ def count_rules(def_file, settings, rules, padded, masters, pin_access=1.0, tech
         "unpadded": unpadded,
         "layer_shapes": looked,
         "reserved_shapes": reserved_shapes,
-        "layer_wires": sum(looked.values()),
-        "across_wires": 0,
-        "reserved_wires": [(shape["net"], shape["tracks"][0], shape["box"][1], shape["box"][3])
-                           for shape in reserved_shapes],
         "placed": components,
         "nets": len(nets),
         "die": points,

@@ -194,19 +194,22 @@ def count_section(rules, counts):
             f"row ({counts['padded_pairs']:,} neighbour pairs).")
 
     lines += heading(f"3.3 Wire on reserved {layer} tracks", "-")
-    wires = counts["reserved_wires"]
-    if wires:
+    shapes = counts["reserved_shapes"]
+    looked = sum(counts["layer_shapes"].values())
+    if shapes:
         lines += paragraph(
-            f"{len(wires):,} of the {counts['layer_wires']:,} vertical {layer} wires "
-            f"{'lies' if len(wires) == 1 else 'lie'} on a reserved track. The offenders are listed below.")
-        rows, more = shown([[net, um(x), f"{um(bottom)} to {um(top)}"] for net, x, bottom, top in wires])
-        lines += table(["Net", "x (um)", "y (um)"], rows, right=("x (um)",))
+            f"{len(shapes):,} of the {looked:,} {layer} shapes of signal nets (wires of either direction and via "
+            f"landings) {'reaches' if len(shapes) == 1 else 'reach'} into the clear band of a reserved track. "
+            "The offenders are listed below.")
+        rows, more = shown([[shape["net"], shape["kind"], um(shape["tracks"][0]),
+                             f"{um(shape['box'][0])} to {um(shape['box'][2])}",
+                             f"{um(shape['box'][1])} to {um(shape['box'][3])}"] for shape in shapes])
+        lines += table(["Net", "Shape", "Track x (um)", "x (um)", "y (um)"], rows, right=("Track x (um)",))
         lines += paragraph(more[0]) if more else []
     else:
-        lines += paragraph(f"None of the {counts['layer_wires']:,} vertical {layer} wires lies on a reserved track.")
-    if counts["across_wires"]:
         lines += paragraph(
-            f"Note that the {counts['across_wires']:,} horizontal {layer} jogs are not judged by this count.")
+            f"None of the {looked:,} {layer} shapes of signal nets (wires of either direction and via landings) "
+            "reaches into the clear band of a reserved track.")
     return lines
 
 
@@ -269,10 +272,11 @@ def main():
          f"{len(counts['trunks'])} trunk nets, {segments:,} wire segments, wire below {low}"],
         ["cell padding", len(counts["unpadded"]),
          f"{counts['padded_instances']:,} padded instances, {counts['padded_pairs']:,} neighbour pairs"],
-        [f"reserved {layer} tracks", len(counts["reserved_wires"]), f"{counts['layer_wires']:,} vertical {layer} wires"],
+        [f"reserved {layer} tracks", len(counts["reserved_shapes"]),
+         f"{sum(counts['layer_shapes'].values()):,} {layer} shapes of signal nets"],
     ]
     verdicts = [[name[0].upper() + name[1:], f"{count:,}", counted] for name, count, counted in verdicts]
-    tallies = (len(counts["trunks"]), counts["padded_instances"], counts["layer_wires"])
+    tallies = (len(counts["trunks"]), counts["padded_instances"], sum(counts["layer_shapes"].values()))
     idle = [row[0] for row, tally in zip(verdicts, tallies) if not tally]
 
     # Report
@@ -291,7 +295,7 @@ def main():
     offenders = [
         [trunk["net"] for trunk in counts["trunk_offenders"]],
         [f"{first} and {second}" for first, second, gap in counts["unpadded"]],
-        [f"{net} at x = {x:.3f} um" for net, x, bottom, top in counts["reserved_wires"]],
+        [f"{shape['net']} {shape['kind']} in the band of x = {shape['tracks'][0]:.3f} um" for shape in counts["reserved_shapes"]],
     ]
     for (name, count, counted), names in zip(verdicts, offenders):
         print(f"{name:24s} {count:>6s}   {counted}")
