@@ -62,6 +62,7 @@ module mou_bank
     update_kind_t       kind;
     logic [ROW_W-1:0]   row;
     logic [ENTRY_W-1:0] entry;
+    logic               epoch;
   } queued_update_t;
 
   // One operation in the pipeline. The entry field serves commands and
@@ -120,6 +121,7 @@ module mou_bank
   assign update_in.kind  = update.kind;
   assign update_in.row   = update.row;
   assign update_in.entry = update.entry;
+  assign update_in.epoch = update.epoch;
 
   mou_bank_fifo #(
     .WIDTH ($bits(queued_update_t)),
@@ -214,7 +216,7 @@ module mou_bank
     next_op.entry    = select_update ? update_head.entry : command_head.entry;
     next_op.slot     = command_head.slot;
     next_op.update   = update_head.kind;
-    next_op.epoch    = ack.epoch;
+    next_op.epoch    = select_update ? update_head.epoch : ack.epoch;
   end
 
   // ==========================================================================
@@ -397,6 +399,7 @@ module mou_bank
   logic               flip;
   logic               next_epoch;
   logic               increment;
+  logic               count_epoch;
   logic               decrement;
   logic               clear_before;
   logic [COUNT_W-1:0] later_count;
@@ -433,14 +436,18 @@ module mou_bank
                       (is_update && (x_op.update == UPDATE_COUNT || x_op.update == UPDATE_RELEASE));
   assign decrement  = is_ack && (x_op.op_class != CLASS_ACQUIRE);
 
+  // A COUNT counts in the epoch that it carries. That is the open one, or the
+  // next one for a write that passed a release whose CLOSE is still on the way.
+  assign count_epoch = (is_update && x_op.update == UPDATE_COUNT) ? x_op.epoch : next_epoch;
+
   always_comb begin
     result       = record;
     result.epoch = next_epoch;
 
-    if (increment && !next_epoch) begin
+    if (increment && !count_epoch) begin
       result.count0 = record.count0 + 1'b1;
     end
-    if (increment && next_epoch) begin
+    if (increment && count_epoch) begin
       result.count1 = record.count1 + 1'b1;
     end
     if (decrement && !x_op.epoch) begin
@@ -605,6 +612,7 @@ module mou_bank
       assert (!(is_update && record.entry != x_op.entry));
       assert (!(result.entry == ENTRY_NONE && result.closing));
       assert (!(free && wake));
+      assert (!(increment && count_epoch != next_epoch && record.closing));
       assert (!(free && acquire_answered));
       assert (has_slot || free_slot != '0);
     end

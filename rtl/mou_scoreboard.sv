@@ -81,10 +81,13 @@ module mou_scoreboard
   logic [ENTRIES-1:0] close_wanted;
   logic [ENTRIES-1:0] blocked;
   logic [ENTRIES-1:0] busy;
-  logic [ENTRIES-1:0] oneoff_ok;
+  logic [ENTRIES-1:0] passing;
+  logic [ENTRIES-1:0] passing_epoch;
+  logic [ENTRIES-1:0] settling;
   logic [ENTRIES-1:0] list_valid;
 
   logic [ENTRIES-1:0] forward_hold;
+  logic [ENTRIES-1:0] passing_hold;
   logic [ENTRIES-1:0] wake_hit;
   logic [ENTRIES-1:0] wake_hit_epoch;
   logic [ENTRIES-1:0] wake_hit_blocked;
@@ -98,6 +101,9 @@ module mou_scoreboard
   logic               do_create;
   logic               do_head;
   logic               do_oneoff;
+  logic               oneoff_valid;
+  logic               oneoff_fire;
+  logic [ENTRY_W-1:0] oneoff_entry;
   logic               do_append;
   logic               issue_fire;
   logic               close_fire;
@@ -125,6 +131,7 @@ module mou_scoreboard
       .create_epoch   (stage_epoch),
       .create_blocked (stage_blocked),
       .forward_hold   (forward_hold[e]),
+      .passing_hold   (passing_hold[e]),
       .forward_head   (do_head && stage_select[e]),
       .forward_class  (stage_class),
       .forward_append (do_append && stage_select[e]),
@@ -146,7 +153,9 @@ module mou_scoreboard
       .close_wanted   (close_wanted[e]),
       .blocked        (blocked[e]),
       .busy           (busy[e]),
-      .oneoff_ok      (oneoff_ok[e]),
+      .passing        (passing[e]),
+      .passing_epoch  (passing_epoch[e]),
+      .settling       (settling[e]),
       .list_valid     (list_valid[e]),
       .list_head      (list_head[e]),
       .list_tail      (list_tail[e]),
@@ -208,24 +217,28 @@ module mou_scoreboard
       order_last <= order_grant;
   end
 
-  // A FORWARD keeps its entry from reading empty from the edge that takes it
+  // A FORWARD keeps its entry from reading empty from the edge that takes it,
+  // and a one-off write until its COUNT is on the way to the bank, so that
+  // the bank frees the entry only with the last of its updates
   for (genvar e = 0; e < ENTRIES; e++) begin : g_hold
     assign forward_hold[e] = (order_take && order_event.kind == EVENT_FORWARD && order_event.entry == ENTRY_W'(e)) ||
                              (stage_stall && stage_select[e]);
+    assign passing_hold[e] = (do_oneoff && stage_select[e]) ||
+                             (oneoff_valid && !oneoff_fire && oneoff_entry == ENTRY_W'(e));
   end
 
   // ==========================================================================
   // NEW and FORWARD stage
   // ==========================================================================
   logic               stage_busy;
-  logic               stage_oneoff_ok;
+  logic               stage_passing;
+  logic               stage_settling;
+  logic               stage_passing_epoch;
   logic               stage_list;
   logic               stage_waits;
   logic [DESC_W-1:0]  stage_tail;
   logic [BANK_W-1:0]  stage_entry_bank;
-  logic               stage_entry_epoch;
-  logic               stage_oneoff_fits;
-  logic               oneoff_valid;
+  logic               stage_wait;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -264,28 +277,29 @@ module mou_scoreboard
     end
   end
 
-  assign stage_busy        = |(stage_select & busy);
-  assign stage_oneoff_ok   = |(stage_select & oneoff_ok);
-  assign stage_list        = |(stage_select & list_valid);
-  assign stage_waits       = |(stage_select & blocked);
-  assign stage_entry_epoch = |(stage_select & entry_epoch);
+  assign stage_busy          = |(stage_select & busy);
+  assign stage_passing       = stage_class == CLASS_RELAXED && |(stage_select & passing);
+  assign stage_settling      = stage_class == CLASS_RELAXED && |(stage_select & settling);
+  assign stage_passing_epoch = |(stage_select & passing_epoch);
+  assign stage_list          = |(stage_select & list_valid);
+  assign stage_waits         = |(stage_select & blocked);
 
   // A FORWARD waits for an offered descriptor slot whether or not it needs one.
   // Slots are reserved at acceptance, so the wait ends within two cycles.
   // Heads are loaded over one bus, so a new head also waits for a cycle in
-  // which no follower is promoted.
-  assign stage_stall = stage_valid && ((stage_forward && !desc_alloc_valid) || (load_valid && (!stage_forward || !stage_busy)));
+  // which no follower is promoted. A relaxed write waits while the follower
+  // ahead of it is promoted, or while it would issue at once and the one-off
+  // register is full, which ends within a few cycles either way.
+  assign stage_wait  = stage_forward && stage_busy && (stage_settling || (stage_passing && oneoff_valid));
+  assign stage_stall = stage_valid && ((stage_forward && !desc_alloc_valid) || (load_valid && (!stage_forward || !stage_busy)) || stage_wait);
   assign stage_done  = stage_valid && !stage_stall;
-
-  // Relaxed write behind a closing release with no followers issues at once
-  assign stage_oneoff_fits = stage_class == CLASS_RELAXED && stage_oneoff_ok && !oneoff_valid;
 
   assign head_load_word = load_valid ? desc_read_word : held_word;
 
   assign do_create = stage_done && !stage_forward;
   assign do_head   = stage_done && stage_forward && !stage_busy;
-  assign do_oneoff = stage_done && stage_forward && stage_busy && stage_oneoff_fits;
-  assign do_append = stage_done && stage_forward && stage_busy && !stage_oneoff_fits;
+  assign do_oneoff = stage_done && stage_forward && stage_busy && stage_passing;
+  assign do_append = stage_done && stage_forward && stage_busy && !stage_passing;
 
   assign held_slot       = stage_slot;
   // A one-off write stays in its issue-queue slot and issues from there in
@@ -399,24 +413,17 @@ module mou_scoreboard
   // Issue selection
   // ==========================================================================
   // One ready or closing entry is picked per cycle and registered one-hot,
-  // and its head word is read out in the next cycle. The one-off relaxed
-  // write goes first, and its entry is held back until it has issued.
+  // and its head word is read out in the next cycle
   logic               select_valid;
   logic               select_done;
-  logic [ENTRIES-1:0] oneoff_mask;
   logic [ENTRIES-1:0] pick_request;
   logic [ENTRIES-1:0] pick;
   logic [SLOT_W-1:0]  oneoff_slot;
   logic [ROW_W-1:0]   oneoff_row;
-  logic [ENTRY_W-1:0] oneoff_entry;
   logic [BANK_W-1:0]  oneoff_bank;
   logic               oneoff_epoch;
 
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_oneoff_mask
-    assign oneoff_mask[e] = oneoff_valid && oneoff_entry == ENTRY_W'(e);
-  end
-
-  assign pick_request = candidate & ~oneoff_mask & ~(select_valid ? select : '0);
+  assign pick_request = candidate & ~(select_valid ? select : '0);
 
   mou_scoreboard_pick #(
     .WIDTH (ENTRIES)
@@ -451,10 +458,12 @@ module mou_scoreboard
   logic                select_blocked;
   logic                present;
   logic [BANK_W-1:0]   out_bank;
-  logic                credit_ok;
+  logic                credit_head;
+  logic                credit_oneoff;
+  logic                head_first;
+  logic                oneoff_waited;
   logic                promote_full;
   logic                wake_fire;
-  logic                oneoff_fire;
   logic                update_fire;
   op_class_t           wake_class;
   update_kind_t        update_kind;
@@ -477,18 +486,23 @@ module mou_scoreboard
   assign select_close   = |(select & close_wanted);
   assign select_list    = |(select & list_valid);
 
-  // An entry that the NEW and FORWARD stage changes in this cycle waits a cycle
-  assign select_blocked = |(select & stage_select);
+  // An entry that the NEW and FORWARD stage changes in this cycle waits a
+  // cycle. A write that issues at once leaves the entry as it is.
+  assign select_blocked = |(select & stage_select) && !(stage_forward && stage_passing);
   assign present        = select_valid && !select_blocked;
 
-  assign out_bank  = oneoff_valid ? oneoff_bank : select_bank;
-  assign credit_ok = credit[out_bank] != '0;
+  assign credit_head   = credit[select_bank] != '0;
+  assign credit_oneoff = credit[oneoff_bank] != '0;
 
-  // The one-off write has the update port first; its word issues later from
-  // the issue queue, after its COUNT is on the way to the bank.
-  assign oneoff_fire = oneoff_valid && credit_ok;
-  assign wake_valid  = credit_ok && !promote_full && !oneoff_valid && present && !select_close;
-  assign close_fire  = credit_ok && !oneoff_valid && present && select_close;
+  // The selected head has the update port ahead of a one-off write that has
+  // not yet waited, so that a woken head keeps its bound and the write waits
+  // at most one cycle for heads. The write's word issues later from the
+  // issue queue, after its COUNT is on the way to the bank.
+  assign head_first  = !oneoff_valid || !oneoff_waited;
+  assign wake_valid  = credit_head && !promote_full && present && !select_close && head_first;
+  assign close_fire  = credit_head && present && select_close && head_first;
+  assign oneoff_fire = oneoff_valid && credit_oneoff && !wake_valid && !close_fire;
+  assign out_bank    = oneoff_fire ? oneoff_bank : select_bank;
   assign wake_fire   = wake_valid && wake_take;
   assign issue_fire  = wake_fire;
   assign update_fire = wake_fire || close_fire || oneoff_fire;
@@ -528,9 +542,9 @@ module mou_scoreboard
   always_ff @(posedge clk) begin
     if (update_fire) begin
       update_word.kind  <= update_kind;
-      update_word.row   <= oneoff_valid ? oneoff_row : target_row(cmd_target(wake_word));
-      update_word.entry <= oneoff_valid ? oneoff_entry : select_index;
-      update_word.epoch <= oneoff_valid ? oneoff_epoch : select_epoch ^ close_fire;
+      update_word.row   <= oneoff_fire ? oneoff_row : target_row(cmd_target(wake_word));
+      update_word.entry <= oneoff_fire ? oneoff_entry : select_index;
+      update_word.epoch <= oneoff_fire ? oneoff_epoch : select_epoch ^ close_fire;
     end
   end
 
@@ -547,19 +561,27 @@ module mou_scoreboard
   // ==========================================================================
   // One-off relaxed write
   // ==========================================================================
+  // A write behind a release that has yet to send its CLOSE is counted in the
+  // epoch that the CLOSE opens, and its COUNT carries that epoch, since it
+  // may reach the bank first.
   always_ff @(posedge clk) begin
     if (rst) begin
-      oneoff_valid <= 1'b0;
-      oneoff_entry <= '0;
-      oneoff_bank  <= '0;
-      oneoff_epoch <= 1'b0;
+      oneoff_valid  <= 1'b0;
+      oneoff_waited <= 1'b0;
+      oneoff_entry  <= '0;
+      oneoff_bank   <= '0;
+      oneoff_epoch  <= 1'b0;
     end else if (do_oneoff) begin
-      oneoff_valid <= 1'b1;
-      oneoff_entry <= stage_entry;
-      oneoff_bank  <= stage_entry_bank;
-      oneoff_epoch <= stage_entry_epoch;
+      oneoff_valid  <= 1'b1;
+      oneoff_waited <= 1'b0;
+      oneoff_entry  <= stage_entry;
+      oneoff_bank   <= stage_entry_bank;
+      oneoff_epoch  <= stage_passing_epoch;
     end else if (oneoff_fire) begin
-      oneoff_valid <= 1'b0;
+      oneoff_valid  <= 1'b0;
+      oneoff_waited <= 1'b0;
+    end else if (oneoff_valid) begin
+      oneoff_waited <= 1'b1;
     end
   end
 
@@ -671,7 +693,9 @@ module mou_scoreboard
       assert (!(order_take && pool_valid && pool_entry == order_event.entry));
       assert ((free_hit & busy) == '0);
       assert ((wake_hit & free_hit) == '0);
-      assert (!update_fire || credit_ok);
+      assert (!update_fire || credit[out_bank] != '0);
+      assert (!(oneoff_fire && (wake_fire || close_fire)));
+      assert (!(do_oneoff && oneoff_valid));
       assert (!pool_take || pool_valid);
       assert (!desc_alloc_take || desc_alloc_valid);
     end

@@ -13,6 +13,7 @@ module mou_scoreboard_entry
   input  logic                create_epoch,
   input  logic                create_blocked,
   input  logic                forward_hold,
+  input  logic                passing_hold,
   input  logic                forward_head,
   input  op_class_t           forward_class,
   input  logic                forward_append,
@@ -37,7 +38,9 @@ module mou_scoreboard_entry
   output logic                close_wanted,
   output logic                blocked,
   output logic                busy,
-  output logic                oneoff_ok,
+  output logic                passing,
+  output logic                passing_epoch,
+  output logic                settling,
   output logic                list_valid,
   output logic [DESC_W-1:0]   list_head,
   output logic [DESC_W-1:0]   list_tail,
@@ -63,6 +66,10 @@ module mou_scoreboard_entry
 
   head_state_t       state;
   head_state_t       state_next;
+  logic              straight;
+  logic              straight_next;
+  logic              tail_release;
+  logic              issuing;
   logic              woken;
   logic              acquire;
   logic              acquire_next;
@@ -98,6 +105,17 @@ module mou_scoreboard_entry
       state_next = judge(forward_class, blocked);
     if (load)
       state_next = judge(cmd_class(load_word), blocked);
+  end
+
+  // A head judged ready as it arrives was never held, unlike a woken one
+  always_comb begin
+    straight_next = straight;
+    if (create)
+      straight_next = 1'b0;
+    if (forward_head)
+      straight_next = judge(forward_class, blocked) == HEAD_READY;
+    if (load)
+      straight_next = judge(cmd_class(load_word), blocked) == HEAD_READY;
   end
 
   always_comb begin
@@ -136,7 +154,7 @@ module mou_scoreboard_entry
     end
   end
 
-  assign empty_next = state_next == HEAD_NONE && !list_valid_next && !promoting_next && !forward_hold;
+  assign empty_next = state_next == HEAD_NONE && !list_valid_next && !promoting_next && !forward_hold && !passing_hold;
 
   // ==========================================================================
   // Registers
@@ -149,8 +167,10 @@ module mou_scoreboard_entry
       list_valid <= 1'b0;
       empty      <= 1'b1;
       epoch      <= 1'b0;
+      straight   <= 1'b0;
     end else begin
       state      <= state_next;
+      straight   <= straight_next;
       acquire    <= acquire_next;
       promoting  <= promoting_next;
       list_valid <= list_valid_next;
@@ -166,6 +186,8 @@ module mou_scoreboard_entry
   always_ff @(posedge clk) begin
     list_head <= list_head_next;
     list_tail <= list_tail_next;
+    if (forward_append)
+      tail_release <= forward_class == CLASS_RELEASE;
     if (create)
       bank <= create_bank;
   end
@@ -181,7 +203,18 @@ module mou_scoreboard_entry
   assign candidate    = state == HEAD_READY || state == HEAD_CLOSE;
   assign close_wanted = state == HEAD_CLOSE;
   assign busy         = state != HEAD_NONE || list_valid || promoting;
-  assign oneoff_ok    = state == HEAD_WAIT && cmd_class(head_word) == CLASS_RELEASE && !list_valid && !blocked;
+
+  // A relaxed write forwarded now issues at once behind a release head with
+  // no followers, in the epoch that the release opens, and behind a relaxed
+  // head that was never held, unless a follower other than one release waits
+  // behind that head. A follower still on its way to the head is judged once
+  // it is there.
+  assign issuing       = state == HEAD_READY && straight && cmd_class(head_word) == CLASS_RELAXED;
+  assign passing       = state != HEAD_NONE && !blocked &&
+                         ((!list_valid && (cmd_class(head_word) == CLASS_RELEASE || issuing)) ||
+                          (list_valid && list_head == list_tail && tail_release && issuing));
+  assign passing_epoch = epoch ^ (state == HEAD_CLOSE || list_valid);
+  assign settling      = promoting && !blocked && (!list_valid || list_head == list_tail);
 
   // ==========================================================================
   // Checks
