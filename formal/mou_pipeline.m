@@ -54,7 +54,8 @@ type
   end;
 
   -- Operation tag, table record and ordering ghosts
-  tag_state_t : enum { TAG_FREE, TAG_QUEUED, TAG_HELD, TAG_ISSUED, TAG_PENDING, TAG_LANE };
+  -- TAG_READY: a head judged ready as it arrived, which was never held
+  tag_state_t : enum { TAG_FREE, TAG_QUEUED, TAG_HELD, TAG_READY, TAG_ISSUED, TAG_PENDING, TAG_LANE };
 
   tag_rec_t : record
     state   : tag_state_t;
@@ -78,6 +79,7 @@ type
     entry  : entry_t;
     target : target_t;
     tag    : tag_t;
+    epoch  : epoch_t;
   end;
 
   -- Pipeline stage
@@ -135,6 +137,7 @@ type
     acquire    : boolean;
     has_bypass : boolean;
     bypass     : tag_t;
+    bypass_epoch : epoch_t;
   end;
 
   -- Issue queue slot
@@ -264,7 +267,8 @@ procedure issue(g : tag_t);
 var passed : 0..TAGS;
     passed_release : boolean;
 begin
-  assert tags[g].state = TAG_QUEUED | tags[g].state = TAG_HELD "issue of a tag not waiting";
+  assert tags[g].state = TAG_QUEUED | tags[g].state = TAG_HELD | tags[g].state = TAG_READY
+    "issue of a tag not waiting";
   passed := 0;
   passed_release := false;
 
@@ -287,12 +291,15 @@ begin
   tags[g].state := TAG_ISSUED;
 end;
 
-procedure count_write(var r : record_t; g : tag_t);
+-- A COUNT may name the epoch that a CLOSE still on its way will open, never
+-- one that is closed
+procedure count_write(var r : record_t; g : tag_t; p : epoch_t);
 begin
-  assert tags[g].epoch = r.epoch "write counted in another epoch than its table record";
-  assert r.count[r.epoch] < TAGS "count overflow";
+  assert tags[g].epoch = p "write counted in another epoch than its table record";
+  assert p = r.epoch | !r.closing "write counted in a closed epoch";
+  assert r.count[p] < TAGS "count overflow";
   assert !tags[g].counted "write counted twice";
-  r.count[r.epoch] := r.count[r.epoch] + 1;
+  r.count[p] := r.count[p] + 1;
   tags[g].counted := true;
 end;
 
@@ -307,6 +314,25 @@ begin
     entries[e].head_state := WAITING;
   else
     entries[e].head_state := READY;
+    tags[entries[e].head].state := TAG_READY;
+  end;
+end;
+
+-- A relaxed write forwarded now bypasses, behind a release head with no
+-- followers or behind a head never held with at most one release behind it
+function issuing(e : entry_t) : boolean;
+begin
+  return tags[entries[e].head].state = TAG_READY & tags[entries[e].head].class = RELAXED;
+end;
+
+function passing(e : entry_t) : boolean;
+begin
+  if !entries[e].has_head | entries[e].acquire | entries[e].has_bypass then
+    return false;
+  elsif entries[e].count = 0 then
+    return tags[entries[e].head].class = RELEASE | issuing(e);
+  else
+    return entries[e].count = 1 & tags[entries[e].followers[0]].class = RELEASE & issuing(e);
   end;
 end;
 
@@ -366,11 +392,14 @@ begin
       entries[e].has_head := true;
       entries[e].head := g;
       judge_head(e);
-    elsif entries[e].has_head & tags[g].class = RELAXED
-          & tags[entries[e].head].class = RELEASE & entries[e].head_state = WAITING
-          & entries[e].count = 0 & !entries[e].acquire & !entries[e].has_bypass then
+    elsif tags[g].class = RELAXED & passing(e) then
       entries[e].has_bypass := true;
       entries[e].bypass := g;
+      if entries[e].head_state = CLOSING | entries[e].count = 1 then
+        entries[e].bypass_epoch := 1 - entries[e].epoch;
+      else
+        entries[e].bypass_epoch := entries[e].epoch;
+      end;
     else
       assert entries[e].count < TAGS "follower list overflow";
       entries[e].followers[entries[e].count] := g;
@@ -434,13 +463,13 @@ begin
       switch tags[g].class
       case RELAXED:
         tags[g].epoch := r.epoch;
-        count_write(r, g);
+        count_write(r, g, r.epoch);
         set_slot(g, DECIDED_ISSUE);
       case RELEASE:
         r.epoch := 1 - r.epoch;
         if r.count[1 - r.epoch] = 0 then
           tags[g].epoch := r.epoch;
-          count_write(r, g);
+          count_write(r, g, r.epoch);
           set_slot(g, DECIDED_ISSUE);
         else
           r.closing := true;
@@ -473,7 +502,7 @@ begin
   case OP_UPDATE:
     switch op.update.kind
     case COUNT:
-      count_write(r, op.update.tag);
+      count_write(r, op.update.tag, op.update.epoch);
     case CLOSE:
       assert !r.closing "CLOSE while the closed epoch still drains";
       r.epoch := 1 - r.epoch;
@@ -488,7 +517,7 @@ begin
     case RELEASE_UPDATE:
       assert r.closing "RELEASE without a closed epoch";
       r.closing := false;
-      count_write(r, op.update.tag);
+      count_write(r, op.update.tag, r.epoch);
     case ACQUIRE_UPDATE:
       assert !r.acquire "ACQUIRE with an acquire outstanding";
       r.acquire := true;
@@ -617,11 +646,12 @@ ruleset port : entry_t; pick : entry_t do
       if entries[port].has_bypass then
         g := entries[port].bypass;
         issue(g);
-        tags[g].epoch := entries[port].epoch;
+        tags[g].epoch := entries[port].bypass_epoch;
         update.kind := COUNT;
         update.tag := g;
         entries[port].has_bypass := false;
         undefine entries[port].bypass;
+        undefine entries[port].bypass_epoch;
         sent := true;
         linked := true;
       elsif entries[port].has_head & entries[port].head_state = READY then
@@ -650,6 +680,9 @@ ruleset port : entry_t; pick : entry_t do
       if sent then
         update.entry := port;
         update.target := entries[port].target;
+        if update.kind = COUNT then
+          update.epoch := tags[update.tag].epoch;
+        end;
         if update.kind = CLOSE then
           undefine update.tag;
         end;

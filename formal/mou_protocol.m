@@ -45,7 +45,8 @@ type
   end;
 
   -- Operation tag, table record and ordering ghosts
-  tag_state_t : enum { TAG_FREE, TAG_QUEUED, TAG_HELD, TAG_ISSUED, TAG_ACKED };
+  -- TAG_READY: a head judged ready as it arrived, which was never held
+  tag_state_t : enum { TAG_FREE, TAG_QUEUED, TAG_HELD, TAG_READY, TAG_ISSUED, TAG_ACKED };
 
   tag_rec_t : record
     state   : tag_state_t;
@@ -72,7 +73,7 @@ type
     epoch    : epoch_t;
     acquire  : boolean;
     blocked  : boolean;
-    second_row : boolean;
+    passes   : boolean;
   end;
 
   -- Scoreboard to bank
@@ -101,6 +102,10 @@ type
     count      : follow_t;
     epoch      : epoch_t;
     acquire    : boolean;
+    has_oneoff : boolean;
+    oneoff     : tag_t;
+    oneoff_epoch : epoch_t;
+    yielded    : boolean;
   end;
 
 var
@@ -128,9 +133,9 @@ begin
   return c != ACQUIRE;
 end;
 
--- Second row of the ordering table for a relaxed write g, judged on the
--- operations accepted before it
-function second_row(g : tag_t) : boolean;
+-- First or second row of the ordering table for a relaxed write g, judged
+-- on the operations accepted before it
+function passes(g : tag_t) : boolean;
 var waiting : 0..TAGS;
     release : boolean;
 begin
@@ -150,12 +155,12 @@ begin
       end;
     end;
   end;
-  return waiting = 1 & release;
+  return waiting = 0 | (waiting = 1 & release);
 end;
 
 function entry_empty(e : entry_t) : boolean;
 begin
-  return !entries[e].valid | (!entries[e].has_head & entries[e].count = 0);
+  return !entries[e].valid | (!entries[e].has_head & entries[e].count = 0 & !entries[e].has_oneoff);
 end;
 
 function event_waiting(e : entry_t) : boolean;
@@ -212,7 +217,7 @@ begin
 end;
 
 -- Update queue
-procedure push_update(kind : update_kind_t; e : entry_t; g : tag_t);
+procedure push_update(kind : update_kind_t; e : entry_t; g : tag_t; epoch : epoch_t);
 var u : update_t;
 begin
   assert update_count < QUEUE_DEPTH "update queue overflow";
@@ -220,7 +225,7 @@ begin
   u.kind := kind;
   u.entry := e;
   u.target := entries[e].target;
-  u.epoch := entries[e].epoch;
+  u.epoch := epoch;
   if kind != CLOSE then
     u.tag := g;
   end;
@@ -246,7 +251,8 @@ procedure issue(g : tag_t; epoch : epoch_t);
 var passed : 0..TAGS;
     passed_release : boolean;
 begin
-  assert tags[g].state = TAG_QUEUED | tags[g].state = TAG_HELD "issue of a tag not waiting";
+  assert tags[g].state = TAG_QUEUED | tags[g].state = TAG_HELD | tags[g].state = TAG_READY
+    "issue of a tag not waiting";
   passed := 0;
   passed_release := false;
 
@@ -273,13 +279,15 @@ begin
   end;
 end;
 
--- Count a write in the record
-procedure count_write(var r : record_t; g : tag_t);
+-- Count a write in the record. A COUNT may name the epoch that a CLOSE still
+-- on its way will open, never one that is closed.
+procedure count_write(var r : record_t; g : tag_t; p : epoch_t);
 begin
-  assert tags[g].epoch = r.epoch "write counted in another epoch than its table record";
-  assert r.count[r.epoch] < TAGS "count overflow";
+  assert tags[g].epoch = p "write counted in another epoch than its table record";
+  assert p = r.epoch | !r.closing "write counted in a closed epoch";
+  assert r.count[p] < TAGS "count overflow";
   assert !tags[g].counted "write counted twice";
-  r.count[r.epoch] := r.count[r.epoch] + 1;
+  r.count[p] := r.count[p] + 1;
   tags[g].counted := true;
 end;
 
@@ -296,6 +304,25 @@ begin
     entries[e].head_state := WAITING;
   else
     entries[e].head_state := READY;
+    tags[entries[e].head].state := TAG_READY;
+  end;
+end;
+
+-- A relaxed write forwarded now issues at once, behind a release head with
+-- no followers or behind a head never held with at most one release behind it
+function issuing(e : entry_t) : boolean;
+begin
+  return tags[entries[e].head].state = TAG_READY & tags[entries[e].head].class = RELAXED;
+end;
+
+function passing(e : entry_t) : boolean;
+begin
+  if !entries[e].has_head | entries[e].acquire then
+    return false;
+  elsif entries[e].count = 0 then
+    return tags[entries[e].head].class = RELEASE | issuing(e);
+  else
+    return entries[e].count = 1 & tags[entries[e].followers[0]].class = RELEASE & issuing(e);
   end;
 end;
 
@@ -386,7 +413,7 @@ begin
     ev.kind := FORWARD;
     ev.entry := r.entry;
     ev.tag := g;
-    ev.second_row := second_row(g);
+    ev.passes := passes(g);
     push_event(ev);
     tags[g].state := TAG_HELD;
   elsif r.acquire then
@@ -399,12 +426,12 @@ begin
     switch tags[g].class
     case RELAXED:
       issue(g, r.epoch);
-      count_write(r, g);
+      count_write(r, g, r.epoch);
     case RELEASE:
       r.epoch := 1 - r.epoch;
       if r.count[1 - r.epoch] = 0 then
         issue(g, r.epoch);
-        count_write(r, g);
+        count_write(r, g, r.epoch);
       else
         r.closing := true;
         hold := true;
@@ -451,7 +478,7 @@ begin
 
   switch u.kind
   case COUNT:
-    count_write(r, u.tag);
+    count_write(r, u.tag, u.epoch);
   case CLOSE:
     assert !r.closing "CLOSE while the closed epoch still drains";
     r.epoch := 1 - r.epoch;
@@ -462,7 +489,7 @@ begin
   case RELEASE_UPDATE:
     assert r.closing "RELEASE without a closed epoch";
     r.closing := false;
-    count_write(r, u.tag);
+    count_write(r, u.tag, r.epoch);
   case ACQUIRE_UPDATE:
     assert !r.acquire "ACQUIRE with an acquire outstanding";
     r.acquire := true;
@@ -544,8 +571,12 @@ end;
 -- ============================================================================
 -- Wakeup scoreboard
 -- ============================================================================
+-- A relaxed write that would pass waits while its entry's one-off write is
+-- still to send its COUNT
 rule "scoreboard takes event"
   event_count > 0 & update_count < QUEUE_DEPTH
+  & !(events[0].kind = FORWARD & entries[events[0].entry].valid & entries[events[0].entry].has_oneoff
+      & tags[events[0].tag].class = RELAXED & passing(events[0].entry))
 ==>
 var ev : event_t;
     e : entry_t;
@@ -565,6 +596,8 @@ begin
     entries[e].count := 0;
     entries[e].epoch := ev.epoch;
     entries[e].acquire := ev.acquire;
+    entries[e].has_oneoff := false;
+    entries[e].yielded := false;
 
   case FORWARD:
     g := ev.tag;
@@ -573,14 +606,19 @@ begin
       entries[e].has_head := true;
       entries[e].head := g;
       judge_head(e);
-    elsif tags[g].class = RELAXED & tags[entries[e].head].class = RELEASE
-          & entries[e].head_state = WAITING & entries[e].count = 0 & !entries[e].acquire then
-      -- second row: issue in the new epoch
-      issue(g, entries[e].epoch);
-      push_update(COUNT, e, g);
+    elsif tags[g].class = RELAXED & passing(e) then
+      -- first or second row: issue at once, behind a release in the epoch
+      -- that it opens
+      entries[e].has_oneoff := true;
+      entries[e].oneoff := g;
+      entries[e].yielded := false;
+      if entries[e].head_state = CLOSING | entries[e].count = 1 then
+        entries[e].oneoff_epoch := 1 - entries[e].epoch;
+      else
+        entries[e].oneoff_epoch := entries[e].epoch;
+      end;
     else
-      assert !(ev.second_row & entries[e].head_state = WAITING)
-        "relaxed write held where the second row issues it";
+      assert !ev.passes "relaxed write held where the ordering table issues it";
       assert entries[e].count < TAGS "follower list overflow";
       entries[e].followers[entries[e].count] := g;
       entries[e].count := entries[e].count + 1;
@@ -604,14 +642,16 @@ begin
     entries[e].status := POOL;
     entries[e].valid := false;
     entries[e].has_head := false;
+    entries[e].has_oneoff := false;
     entries[e].count := 0;
   end;
 end;
 
+-- A head may send its update ahead of the entry's one-off write once
 ruleset e : entry_t do
   rule "entry issues head"
     entries[e].valid & entries[e].has_head & entries[e].head_state = READY
-    & update_count < QUEUE_DEPTH
+    & update_count < QUEUE_DEPTH & !(entries[e].has_oneoff & entries[e].yielded)
   ==>
   var g : tag_t;
   begin
@@ -619,24 +659,40 @@ ruleset e : entry_t do
     issue(g, entries[e].epoch);
     switch tags[g].class
     case RELAXED:
-      push_update(COUNT, e, g);
+      push_update(COUNT, e, g, entries[e].epoch);
     case RELEASE:
-      push_update(RELEASE_UPDATE, e, g);
+      push_update(RELEASE_UPDATE, e, g, entries[e].epoch);
     case ACQUIRE:
-      push_update(ACQUIRE_UPDATE, e, g);
+      push_update(ACQUIRE_UPDATE, e, g, entries[e].epoch);
       entries[e].acquire := true;
     end;
+    entries[e].yielded := entries[e].has_oneoff;
     next_head(e);
   end;
 
   rule "entry closes epoch"
     entries[e].valid & entries[e].has_head & entries[e].head_state = CLOSING
-    & update_count < QUEUE_DEPTH
+    & update_count < QUEUE_DEPTH & !(entries[e].has_oneoff & entries[e].yielded)
   ==>
   begin
     entries[e].epoch := 1 - entries[e].epoch;
-    push_update(CLOSE, e, entries[e].head);
+    push_update(CLOSE, e, entries[e].head, entries[e].epoch);
     entries[e].head_state := WAITING;
+    entries[e].yielded := entries[e].has_oneoff;
+  end;
+
+  rule "one-off write counts"
+    entries[e].valid & entries[e].has_oneoff & update_count < QUEUE_DEPTH
+  ==>
+  var g : tag_t;
+  begin
+    g := entries[e].oneoff;
+    issue(g, entries[e].oneoff_epoch);
+    push_update(COUNT, e, g, entries[e].oneoff_epoch);
+    entries[e].has_oneoff := false;
+    entries[e].yielded := false;
+    undefine entries[e].oneoff;
+    undefine entries[e].oneoff_epoch;
   end;
 end;
 
@@ -668,6 +724,7 @@ begin
     entries[e].status := POOL;
     entries[e].valid := false;
     entries[e].has_head := false;
+    entries[e].has_oneoff := false;
     entries[e].count := 0;
   end;
 
