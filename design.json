@@ -73,7 +73,8 @@
       "+test=clear",
       "+test=latency",
       "+test=registers",
-      "+test=banks +seed=1"
+      "+test=banks +seed=1",
+      "+test=passing"
     ]
   },
   "spec": "doc/specification.rst",

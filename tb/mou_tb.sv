@@ -2857,6 +2857,259 @@ module mou_tb;
   endtask
 
   // ==========================================================================
+  // Run: relaxed writes that the ordering table issues at once
+  // ==========================================================================
+
+  // A relaxed write that passes a held release reaches iss_valid about 10
+  // cycles after its transfer, and a passing write just ahead of it can add
+  // two cycles, so 12 are allowed.
+  localparam int PASS_BOUND = 12;
+
+  // Misses are counted and the run fails at its end, so that one case does
+  // not hide the others.
+  int passing_misses = 0;
+  bit completion_epoch[TAGS];
+
+  always @(posedge clk)
+    if (powered && cpl_valid === 1'b1 && cpl_ready)
+      completion_epoch[int'(cpl_data[9:0])] = cpl_data[24];
+
+  function automatic void passing_miss(string what);
+    $display("MISS cycle %0d: %s", cycle, what);
+    passing_misses++;
+  endfunction
+
+  // The record of a command stays in the model after its tag is freed
+  task automatic serial_of(int tag, string what, output int serial);
+    wait_accepted(tag, 200, what);
+    serial = op_of(tag);
+  endtask
+
+  // Cycles from transfer to issue, or -1 if not issued within the limit
+  task automatic issue_delay(int serial, int limit, output longint delay);
+    while (model.ops[serial].state == OP_ACCEPTED && cycle <= model.ops[serial].accept_cycle + limit)
+      @(tick);
+    if (model.ops[serial].state == OP_ACCEPTED)
+      delay = -1;
+    else
+      delay = model.ops[serial].issue_cycle - model.ops[serial].accept_cycle;
+  endtask
+
+  task automatic expect_passing(int serial, string what, output longint delay);
+    issue_delay(serial, 80, delay);
+    if (delay < 0)
+      passing_miss($sformatf("%s: %s not issued 80 cycles after its transfer", what, model.describe(serial)));
+    else if (delay > PASS_BOUND)
+      passing_miss($sformatf("%s: %s issued %0d cycles after its transfer, bound %0d",
+                             what, model.describe(serial), delay, PASS_BOUND));
+  endtask
+
+  task automatic expect_transfer(int serial, longint planned, string what);
+    if (model.ops[serial].accept_cycle != planned)
+      passing_miss($sformatf("%s: %s transferred at %0d, offered for %0d",
+                             what, model.describe(serial), model.ops[serial].accept_cycle, planned));
+  endtask
+
+  task automatic expect_woken(int serial, longint ack_cycle, string what);
+    longint when;
+    wait_issued(model.ops[serial].tag, 200, what, when);
+    if (when - ack_cycle > WAKE_BOUND)
+      passing_miss($sformatf("%s: %s issued %0d cycles after the acknowledgment at %0d, bound %0d",
+                             what, model.describe(serial), when - ack_cycle, ack_cycle, WAKE_BOUND));
+  endtask
+
+  // HELD_COUNT is read with the block settled, and the reading is the base
+  // of the next step
+  task automatic expect_held_growth(ref logic [31:0] held, input int count, input string what);
+    logic [31:0] prior = held;
+    reg_read(REG_HELD_COUNT, held);
+    if (held - prior != 32'(count))
+      passing_miss($sformatf("%s: HELD_COUNT grew by %0d, expected %0d", what, held - prior, count));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Writes at full rate
+  // --------------------------------------------------------------------------
+
+  // Write, release and second write to each of three targets, one command
+  // a cycle, with nothing acknowledged until the end
+  task automatic passing_full_rate(ref logic [31:0] held);
+    int          targets[3] = '{2709, 474, 774};
+    int          tags[3];
+    int          passing[3];
+    longint      delay[3];
+    logic [31:0] prior = held;
+
+    foreach (targets[k]) begin
+      send(RELAXED, targets[k], fresh_tag());
+      send(RELEASE, targets[k], fresh_tag());
+      tags[k] = fresh_tag();
+      send(RELAXED, targets[k], tags[k]);
+    end
+    foreach (tags[k])
+      serial_of(tags[k], "writes at full rate", passing[k]);
+    foreach (passing[k])
+      expect_passing(passing[k], $sformatf("writes at full rate, target %0d", targets[k]), delay[k]);
+
+    settle("writes at full rate");
+    expect_held_growth(held, 3, "writes at full rate");
+    $display("passing, writes at full rate: second writes issued %0d, %0d and %0d cycles after their transfers, HELD_COUNT grew by %0d",
+             delay[0], delay[1], delay[2], held - prior);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Writes after a woken release
+  // --------------------------------------------------------------------------
+
+  // Write W1 outstanding and release R held. W1's acknowledgment is valid
+  // at edge A, and the first of one or two writes is transferred at edge
+  // A + gap, the second right behind it.
+  task automatic passing_after_wake(int gap, int writes, string what, ref logic [31:0] held);
+    int          target = new_target();
+    int          first = fresh_tag();
+    int          release_tag = fresh_tag();
+    int          release_op;
+    int          tags[2];
+    int          passing[2];
+    longint      delay[2];
+    longint      when;
+    longint      ack_cycle;
+    logic [31:0] prior = held;
+    string       step = $sformatf("%s, d=%0d", what, gap);
+    string       delays = "";
+
+    send(RELAXED, target, first);
+    send(RELEASE, target, release_tag);
+    wait_issued(first, 100, step, when);
+    serial_of(release_tag, step, release_op);
+    wait_cycles(20);
+
+    ack_cycle = cycle + 4;
+    ack_at(ack_cycle, first);
+    tags[0] = fresh_tag();
+    send_at(ack_cycle + gap, RELAXED, target, tags[0]);
+    for (int i = 1; i < writes; i++) begin
+      tags[i] = fresh_tag();
+      send(RELAXED, target, tags[i]);
+    end
+    for (int i = 0; i < writes; i++) begin
+      serial_of(tags[i], step, passing[i]);
+      expect_transfer(passing[i], ack_cycle + gap + i, step);
+    end
+    for (int i = 0; i < writes; i++) begin
+      expect_passing(passing[i], step, delay[i]);
+      delays = {delays, $sformatf(" %0d", delay[i])};
+    end
+
+    // With two writes, a command reaches the release's counter bank within
+    // the 12 cycles, so the bound of the woken head is not claimed
+    if (writes == 1)
+      expect_woken(release_op, ack_cycle, step);
+    else
+      wait_issued(release_tag, 200, step, when);
+
+    settle(step);
+    expect_held_growth(held, 1, step);
+    $display("passing, %s: release issued %0d cycles after A, writes issued%s cycles after their transfers, HELD_COUNT grew by %0d",
+             step, model.ops[release_op].issue_cycle - ack_cycle, delays, held - prior);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Write behind a promoted release
+  // --------------------------------------------------------------------------
+
+  // Write W0 outstanding, release H held as the head and release R1 as its
+  // only follower. W0's acknowledgment at edge A lets H issue, and write W
+  // is transferred at A + gap.
+  //
+  // H is a release, so no acquire is outstanding once it has issued, and H
+  // is itself a write of the epoch that R1 closes. H is not acknowledged
+  // until W has been judged, so a W transferred after H's issue meets R1 as
+  // a held head with no followers and must issue at once, in the epoch that
+  // R1 opened. A W transferred earlier meets H still held with R1 behind it,
+  // and the ports do not show when the unit takes a woken H as issued, so
+  // there only the order and a count that matches W's treatment are checked.
+  task automatic passing_promoted(int gap, ref logic [31:0] held);
+    int          target = new_target();
+    int          first = fresh_tag();
+    int          head_tag = fresh_tag();
+    int          promoted_tag = fresh_tag();
+    int          tag = fresh_tag();
+    int          head;
+    int          promoted;
+    int          passing;
+    bit          judged;
+    bit          behind;
+    longint      delay;
+    longint      when;
+    longint      ack_cycle;
+    longint      head_ack;
+    logic [31:0] prior = held;
+    string       step = $sformatf("write behind a promoted release, d=%0d", gap);
+
+    send(RELAXED, target, first);
+    send(RELEASE, target, head_tag);
+    send(RELEASE, target, promoted_tag);
+    wait_issued(first, 100, step, when);
+    serial_of(head_tag, step, head);
+    serial_of(promoted_tag, step, promoted);
+    wait_cycles(20);
+
+    ack_cycle = cycle + 4;
+    ack_at(ack_cycle, first);
+    send_at(ack_cycle + gap, RELAXED, target, tag);
+    serial_of(tag, step, passing);
+    expect_transfer(passing, ack_cycle + gap, step);
+    expect_woken(head, ack_cycle, step);
+
+    judged = model.ops[head].issue_cycle < model.ops[passing].accept_cycle;
+    if (judged)
+      expect_passing(passing, step, delay);
+    else
+      issue_delay(passing, 20, delay);
+    if (model.ops[promoted].state != OP_ACCEPTED)
+      passing_miss($sformatf("%s: %s issued before H was acknowledged", step, model.describe(promoted)));
+
+    // R1 after every write ahead of it
+    head_ack = cycle + 2;
+    ack_at(head_ack, head_tag);
+    expect_woken(promoted, head_ack, step);
+    settle(step);
+
+    behind = model.ops[passing].issue_cycle > model.ops[promoted].issue_cycle;
+    if (judged && behind)
+      passing_miss($sformatf("%s: %s issued after R1", step, model.describe(passing)));
+    if (completion_epoch[tag] != model.ops[promoted].epoch)
+      passing_miss($sformatf("%s: completion of %s in epoch %0d, R1 opened %0d",
+                             step, model.describe(passing), completion_epoch[tag], model.ops[promoted].epoch));
+    expect_held_growth(held, behind ? 3 : 2, step);
+    $display("passing, %s: H issued %0d cycles after A, W transferred %s H and issued %0d cycles later%s, HELD_COUNT grew by %0d",
+             step, model.ops[head].issue_cycle - ack_cycle, judged ? "after" : "before",
+             model.ops[passing].issue_cycle - model.ops[passing].accept_cycle, behind ? " behind R1" : "",
+             held - prior);
+  endtask
+
+  task automatic run_passing();
+    logic [31:0] held;
+
+    power_on();
+    ack_policy = ACK_MANUAL;
+    reg_read(REG_HELD_COUNT, held);
+
+    passing_full_rate(held);
+    for (int gap = 1; gap <= 3; gap++)
+      passing_after_wake(gap, 1, "write after a woken release", held);
+    for (int gap = 0; gap <= 12; gap++)
+      passing_after_wake(gap, 2, "two writes after a woken release", held);
+    for (int gap = 0; gap <= 16; gap++)
+      passing_promoted(gap, held);
+
+    if (passing_misses != 0)
+      bench_fail($sformatf("run passing: %0d misses of the ordering table or its bounds", passing_misses));
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Run: registers
   // ==========================================================================
 
@@ -2969,6 +3222,7 @@ module mou_tb;
       "wrap":      run_wrap();
       "registers": run_registers();
       "banks":     run_banks();
+      "passing":   run_passing();
       default:     bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end
