@@ -73,8 +73,7 @@
       "+test=clear",
       "+test=latency",
       "+test=registers",
-      "+test=banks +seed=1",
-      "+test=passing"
+      "+test=banks +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2035,6 +2035,7 @@ module mou_tb;
     counter_release_and_write_by_response();
     counter_release_under_contention();
     counter_release_after_close_writes();
+    passing_cases();
     finish_run();
   endtask
 
@@ -2857,13 +2858,15 @@ module mou_tb;
   endtask
 
   // ==========================================================================
-  // Run: relaxed writes that the ordering table issues at once
+  // Ordering cases: relaxed writes that the ordering table issues at once
   // ==========================================================================
 
-  // A relaxed write that passes a held release reaches iss_valid about 10
-  // cycles after its transfer, and a passing write just ahead of it can add
-  // two cycles, so 12 are allowed.
-  localparam int PASS_BOUND = 12;
+  // A relaxed write that passes a held release reaches iss_valid 10 cycles
+  // after its transfer with nothing else in flight. The write, update or
+  // acknowledgment of the operation just ahead of it at the same counter
+  // bank, or an event of another bank in the scoreboard's stage, can add up
+  // to three cycles.
+  localparam int PASS_BOUND = 13;
 
   // Misses are counted and the run fails at its end, so that one case does
   // not hide the others.
@@ -3089,11 +3092,83 @@ module mou_tb;
              held - prior);
   endtask
 
-  task automatic run_passing();
+  // --------------------------------------------------------------------------
+  // Write behind a promoted release under update-port load
+  // --------------------------------------------------------------------------
+
+  // As above, and on each of PORT_LOAD other targets a release is held
+  // behind a write of its own. W0 is acknowledged first and the other writes
+  // right after, so that the woken releases, whose entries were taken after
+  // H's, are picked for the update port ahead of R1's CLOSE. W is transferred
+  // after H's issue, meets R1 as a head with no followers and no acquire
+  // outstanding, and must issue before H is acknowledged, in the epoch that
+  // R1 opens.
+  localparam int PORT_LOAD = 24;
+
+  task automatic passing_promoted_busy(int gap, ref logic [31:0] held);
+    int          target = new_target();
+    int          first = fresh_tag();
+    int          head_tag = fresh_tag();
+    int          promoted_tag = fresh_tag();
+    int          tag = fresh_tag();
+    int          load_targets[PORT_LOAD];
+    int          load_writes[PORT_LOAD];
+    int          load_releases[PORT_LOAD];
+    int          promoted;
+    int          passing;
+    longint      delay;
+    longint      when;
+    longint      ack_cycle;
+    longint      head_issue;
+    logic [31:0] prior = held;
+    string       step = $sformatf("write behind a promoted release under update-port load, d=%0d", gap);
+
+    send(RELAXED, target, first);
+    send(RELEASE, target, head_tag);
+    send(RELEASE, target, promoted_tag);
+    wait_issued(first, 100, step, when);
+    serial_of(promoted_tag, step, promoted);
+    foreach (load_targets[k]) begin
+      load_targets[k]  = new_target();
+      load_writes[k]   = fresh_tag();
+      load_releases[k] = fresh_tag();
+      send(RELAXED, load_targets[k], load_writes[k]);
+      send(RELEASE, load_targets[k], load_releases[k]);
+    end
+    foreach (load_writes[k])
+      wait_issued(load_writes[k], 200, step, when);
+    wait_cycles(20);
+
+    ack_cycle = cycle + 4;
+    ack_at(ack_cycle, first);
+    at_cycle(ack_cycle);
+    foreach (load_writes[k])
+      ack_soon(load_writes[k]);
+    wait_issued(head_tag, 200, step, head_issue);
+    send_at(head_issue + gap, RELAXED, target, tag);
+    serial_of(tag, step, passing);
+
+    issue_delay(passing, 80, delay);
+    if (delay < 0)
+      passing_miss($sformatf("%s: %s not issued 80 cycles after its transfer, with H not acknowledged",
+                             step, model.describe(passing)));
+    if (model.ops[promoted].state != OP_ACCEPTED)
+      passing_miss($sformatf("%s: %s issued before H was acknowledged", step, model.describe(promoted)));
+
+    ack_at(cycle + 2, head_tag);
+    wait_issued(promoted_tag, 400, step, when);
+    settle(step);
+    if (completion_epoch[tag] != model.ops[promoted].epoch)
+      passing_miss($sformatf("%s: completion of %s in epoch %0d, R1 opened %0d",
+                             step, model.describe(passing), completion_epoch[tag], model.ops[promoted].epoch));
+    expect_held_growth(held, PORT_LOAD + 2, step);
+    $display("passing, %s: W issued %0d cycles after its transfer, R1 %0d cycles after H, HELD_COUNT grew by %0d",
+             step, delay, model.ops[promoted].issue_cycle - head_issue, held - prior);
+  endtask
+
+  task automatic passing_cases();
     logic [31:0] held;
 
-    power_on();
-    ack_policy = ACK_MANUAL;
     reg_read(REG_HELD_COUNT, held);
 
     passing_full_rate(held);
@@ -3103,10 +3178,11 @@ module mou_tb;
       passing_after_wake(gap, 2, "two writes after a woken release", held);
     for (int gap = 0; gap <= 16; gap++)
       passing_promoted(gap, held);
+    for (int gap = 2; gap <= 5; gap++)
+      passing_promoted_busy(gap, held);
 
     if (passing_misses != 0)
-      bench_fail($sformatf("run passing: %0d misses of the ordering table or its bounds", passing_misses));
-    finish_run();
+      bench_fail($sformatf("ordering: %0d misses of the ordering table or its bounds by passing writes", passing_misses));
   endtask
 
   // ==========================================================================
@@ -3222,7 +3298,6 @@ module mou_tb;
       "wrap":      run_wrap();
       "registers": run_registers();
       "banks":     run_banks();
-      "passing":   run_passing();
       default:     bench_fail($sformatf("unknown test %s", test_name));
     endcase
   end
