@@ -48,8 +48,10 @@ specification, forwards to the record's entry, applies updates and
 acknowledgments, sends WAKE on every change to clear and on a CLOSE that
 finds the target clear, and frees an entry by the rule of section 3.5. An
 entry takes NEW, FORWARD, WAKE and FREE in order, judges its heads by the
-table of section 3.3, issues the second-row relaxed write at once and sends
-one update per step over the single port. Acknowledgments are taken for any
+table of section 3.3, and sends one update per step over the single port.
+A relaxed write that section 3.3 lets issue at once waits in the entry's
+one-off place, while the entry's head may send one update ahead of it, and
+a further such write waits for that place to empty. Acknowledgments are taken for any
 issued operation in any order. An operation issues at the decision that
 releases it, so the issue queue and link are left to the pipeline model.
 
@@ -74,7 +76,8 @@ release order          a release issues only when no earlier write to its target
 acquire order          no operation issues while an earlier acquire to its target is in flight
 arrival order          held operations issue in arrival order; a relaxed write may pass only
                        one waiting release and nothing else
-second row             a relaxed write that the interface's second row issues is not held
+first and second row   a relaxed write that the interface's first or second row issues is not
+                       held; a head judged ready as it arrived counts as issued
 ownership              a record names an entry only while that entry is bound to its target;
                        a valid entry is named by its record or has its FREE in flight
 closing                ``closing`` is set only while the record names an entry
@@ -116,8 +119,8 @@ In every cycle the following happens, on the values at the start of the
 cycle:
 
 * The update port is given to one entry, or to none, which stands for an
-  entry of another bank winning the port. That entry issues its head or its
-  second-row write, or sends its CLOSE. A word from the scoreboard takes the
+  entry of another bank winning the port. That entry issues its one-off
+  write, else its head, or sends its CLOSE. A word from the scoreboard takes the
   link ahead of the issue queue.
 * The issue queue issues its head slot if decided for issue, and drops it
   once the scoreboard has copied its word.
@@ -141,8 +144,8 @@ cycle:
 3.2 Properties
 --------------
 
-The model carries every property of section 2.2 except the second-row
-check, which needs the ghost of the message model. It also checks that the
+The model carries every property of section 2.2 except the check of the
+first and second row, which needs the ghost of the message model. It also checks that the
 record used at X equals the latest record of its row, that the update queue
 never overflows, that an acknowledgment refused by the bank is retried and
 applied exactly once, and that from every state all tags can complete
@@ -198,15 +201,21 @@ error.
 ===========  ======================  =========  ========  ==================================================
 Model        Corrections off         States     Time (s)  Result
 ===========  ======================  =========  ========  ==================================================
-protocol     none                    481,458    16        pass, liveness proved
-pipeline     none                    1,290,157  67        pass, liveness proved
-protocol     ``fix_acquire_wake``    22,227     0         relaxed write held where the second row issues it
-protocol     ``fix_last_update``     44,603     1         ``closing`` set with no entry named
-protocol     ``fix_wake_epoch``      102,303    1         WAKE with no waiting head
-pipeline     ``fix_last_update``     61,360     0         issued ahead of an earlier acquire's acknowledgment
-pipeline     ``fix_wake_epoch``      357,121    1         WAKE with no waiting head
-pipeline     ``fix_writeback_hold``  362        0         record used at X is not the latest
+protocol     none                    583,912    21        pass, liveness proved
+pipeline     none                    1,454,001  82        pass, liveness proved
+protocol     ``fix_acquire_wake``    24,108     0         relaxed write held where the ordering table issues it
+protocol     ``fix_last_update``     45,191     0         ``closing`` set with no entry named
+protocol     ``fix_wake_epoch``      54,612     0         WAKE with no waiting head
+pipeline     ``fix_last_update``     197,325    0         FREE of an entry that holds operations
+pipeline     ``fix_wake_epoch``      401,570    2         WAKE with no waiting head
+pipeline     ``fix_writeback_hold``  217        0         record used at X is not the latest
 ===========  ======================  =========  ========  ==================================================
+
+The pipeline model passes with ``fix_acquire_wake`` off, because it has no
+check of the first and second row. A copy of the message model in which a
+relaxed write passes only a release head that has sent its CLOSE, with no
+other passing case, stops after 13,955 states on "relaxed write held where
+the ordering table issues it".
 
 The verifier runs on several threads, so the first error found can differ
 between runs of the same model. With ``fix_last_update`` off the runs also
@@ -323,8 +332,9 @@ follows, and the RTL is expected to follow.
   FREE, makes the command the head, judged by the table of section 3.3.
 * Every WAKE clears the entry's acquire bit, because a clear target has no
   acquire outstanding.
-* A relaxed write takes the second row only once the release head has sent
-  its CLOSE. Before that it becomes a follower.
+* A COUNT is counted in the epoch that it carries, so a relaxed write that
+  passes a release whose CLOSE has not yet been applied is counted in the
+  epoch that the CLOSE opens.
 * Updates are applied strictly before commands, and a bank takes no
   acknowledgment while an update or a command waits.
 * The update port is arbitrated among entries in no fixed order, and may go

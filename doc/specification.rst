@@ -132,11 +132,26 @@ outstanding. Every WAKE carries the open epoch.
 
 An entry is created by a NEW event with its head, which waits for a wake.
 It takes forwarded commands as followers in a linked list in the descriptor
-store, except in one case: a relaxed write forwarded while the head is a
-release with ``closing`` set, no followers and no acquire outstanding issues
-at once in the new epoch (second row of the interface's table). When a
-head issues, the entry sends the bank the update for it, and the first
-follower becomes the head. A new head is judged as below.
+store. A forwarded relaxed write with no acquire outstanding issues at once
+instead, as the first and second rows of the interface's table give, in the
+cases below. The write waits in the scoreboard's stage while the follower
+ahead of it is still on its way to the head, and while the one-off register
+holds another such write.
+
+==============================================  ==================================================
+Entry                                           Epoch of the write
+==============================================  ==================================================
+release head in any state, no followers         the epoch that the release opens
+relaxed head judged ready as it arrived,        the open epoch
+no followers
+relaxed head judged ready as it arrived,        the epoch that the release opens
+one release as its only follower
+==============================================  ==================================================
+
+A head judged ready as it arrived was never held, so it does not hold the
+write back. A head that waited and was woken does. When a head issues, the
+entry sends the bank the update for it, and the first follower becomes the
+head. A new head is judged as below.
 
 ==============  ==================================  ====================================================
 Head            no acquire outstanding              acquire outstanding
@@ -163,7 +178,7 @@ every release that becomes its head. Updates travel to the bank in order.
 ==========  ================================================================================
 Update      Effect in the bank
 ==========  ================================================================================
-COUNT       increment the count of the open epoch
+COUNT       increment the count of the epoch that it carries
 CLOSE       flip the epoch and set ``closing``; if the target is then clear, send WAKE
 RELEASE     clear ``closing`` and increment the count of the open epoch
 ACQUIRE     set ``acquire``
@@ -172,7 +187,14 @@ ACQUIRE     set ``acquire``
 The scoreboard sends at most one update per cycle, over one port. An entry
 issues a word only in the cycle in which it sends the word's update, so the
 update is in the bank's input queue before the word can even reach the
-issue link. A bank takes no acknowledgment while an update waits in its
+issue link. A write that issues at once from the one-off register sends its
+COUNT after at most one update of a selected head, so that a woken head
+keeps the 12-cycle bound. A COUNT is counted in the epoch that it carries,
+because a write behind a release that has yet to send its CLOSE can reach
+the bank ahead of that CLOSE. ``closing`` is then clear, so the count of the
+epoch to be opened is not yet read. The entry stays non-empty until the
+one-off write's COUNT has left, so that the bank frees it only with its
+last update. A bank takes no acknowledgment while an update waits in its
 input queue, so an acknowledgment is never applied before the update that
 counted its operation.
 
@@ -207,8 +229,6 @@ The list below records what the plan left open and how it is settled.
 * The entry for a command is reserved at acceptance, so the bank never
   waits for an index.
 * A FORWARD to an entry that is empty but not yet freed becomes its head.
-* The second-row exception applies only once the release head has sent its
-  CLOSE.
 * The update queue never writes back a record whose row is in stage L or D.
 
 The faults behind the rules on WAKE and on freeing, with their

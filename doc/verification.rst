@@ -135,8 +135,9 @@ Plusargs                        Cycles        Contents
                                               with followers fill the 512 descriptor slots and close the link;
                                               OCCUPANCY and HELD_COUNT checked at each step; then the two entry
                                               sweeps (table below)
-``+test=ordering``              9,210         directed cases of section 4 of the interface, with the 12-cycle wake
-                                              bound where there is no contention (table below)
+``+test=ordering``              14,455        directed cases of section 4 of the interface, with the 12-cycle wake
+                                              bound where there is no contention, then the passing-write cases
+                                              (tables below)
 ``+test=errors``                3,570         the four kinds of dropped acknowledgment, a command on a tag in flight,
                                               the illegal class, and tags 0 and 4 of one table word (table below)
 ``+test=resets``                7,300         core reset in mid-traffic and mid-access, APB reset in mid-access and
@@ -190,6 +191,39 @@ release and write woken by one response        counterexample, the last release 
 release under update-port contention           counterexample, with 17 responses four a cycle
 release after two close relaxed writes         counterexample, gaps 0 to 3 cycles; no acknowledgment dropped
 =============================================  ================================================================
+
+The passing-write cases follow. In each, a relaxed write that the first or
+second row of the interface's table issues must reach ``iss_valid`` within
+13 cycles of its transfer (10 with nothing else in flight, and up to three
+for the operation just ahead of it at its counter bank or an event of
+another bank in the scoreboard's stage), and HELD_COUNT, read with the block
+settled, must grow by exactly the operations held. Misses are counted, and
+the run fails at its end.
+
+=============================================  ================================================================
+Case                                           Expected
+=============================================  ================================================================
+writes at full rate                            write, release and write to targets 2709, 474 and 774, one
+                                               command a cycle, nothing acknowledged: each second write issues,
+                                               and HELD_COUNT grows by 3
+write after a woken release                    a write 1 to 3 cycles after the acknowledgment that wakes a held
+                                               release issues, and the release keeps the 12-cycle bound
+two writes after a woken release               two writes back to back, 0 to 12 cycles after that
+                                               acknowledgment, both issue, and HELD_COUNT grows by 1
+write behind a promoted release                a write 0 to 16 cycles after the acknowledgment that lets the head
+                                               ahead of a promoted release issue; where it is transferred after
+                                               that head's issue it issues, in the epoch that the promoted
+                                               release opens, before that release
+write behind a promoted release under          as above, with releases on 24 other targets woken just after the
+update-port load                               head, so that the promoted release's CLOSE waits for the update
+                                               port; the write, 2 to 5 cycles after the head's issue, issues
+                                               before the head is acknowledged
+=============================================  ================================================================
+
+On the RTL before the ordering repair (commit 820325b) the
+passing-write cases miss 33 times, in every case but the one without load
+on the update port, which the write meets only after the release has sent
+its CLOSE.
 
 The cases of ``errors`` are listed below. ACK_DROP is read after each.
 
