@@ -167,7 +167,7 @@ $(BUILD)/6_stitched.def: $(STAMPS)/stitch.sha
 	$(call stage,6_stitched,$(call layout,flow/scan_stitch.tcl))
 
 $(STAMPS)/timing.sha: $(BUILD)/6_stitched.def FORCE
-	$(call stamp,$(BUILD)/6_stitched.def $(LAYOUT_INPUTS) flow/place_timing.tcl flow/port_buffers.tcl,$(PLACE_SETTINGS) SETUP_MARGIN PORT_BUFFER)
+	$(call stamp,$(BUILD)/6_stitched.def $(LAYOUT_INPUTS) flow/place_timing.tcl flow/port_buffers.tcl,$(PLACE_SETTINGS) SETUP_MARGIN PORT_BUFFER PORT_BUFFER_REACH)
 
 $(BUILD)/7_timing.def: $(STAMPS)/timing.sha
 	$(call stage,7_timing,$(call layout,flow/place_timing.tcl))
@@ -189,7 +189,7 @@ cts: $(BUILD)/9_cts.def
 
 CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_MAX_SKEW HOLD_MARGIN SETUP_MARGIN \
                 SIGNAL_LAYERS DONT_USE PADDING_SITES SCAN_CHAINS SCAN_APB_CHAIN SCAN_APB_CLOCK SCAN_SYNC_STAGE0 \
-                SRAM_CLOCK_LEVELS SRAM_CLOCK_GATE PORT_CAPTURE_BUFFER PORT_CAPTURE_PORTS PORT_HOLD_PORTS PORT_HOLD_WINDOW PORT_BUFFER HOLD_KEEP_OFF
+                SRAM_CLOCK_LEVELS SRAM_CLOCK_GATE PORT_CAPTURE_BUFFER PORT_CAPTURE_PORTS PORT_HOLD_PORTS PORT_HOLD_WINDOW PORT_BUFFER PORT_BUFFER_REACH HOLD_KEEP_OFF
 
 $(STAMPS)/cts.sha: $(BUILD)/8_placed.def FORCE
 	$(call stamp,$(BUILD)/8_placed.def $(LAYOUT_INPUTS) flow/clock_tree.tcl flow/scan_reorder.tcl flow/port_captures.tcl flow/hold_keep_off.tcl flow/port_hold_reference.tcl flow/port_buffers.tcl,$(CTS_SETTINGS))

@@ -134,8 +134,10 @@ export SRAM_CLOCK_GATE    = ICGx8DC_ASAP7_75t_SL
 # that hold delay on the register branch stays off the cmd_ready path
 export PORT_CAPTURE_BUFFER = BUFx2_ASAP7_75t_L
 export PORT_CAPTURE_PORTS = cmd_* ack_* iss_ready cpl_ready
-# Buffer for an input port whose net setup repair left with a bare load
+# Buffer for an input port whose net setup repair left with a bare load, and
+# for each scan input, within PORT_BUFFER_REACH um of its pin
 export PORT_BUFFER        = BUFx2_ASAP7_75t_L
+export PORT_BUFFER_REACH  = 10
 # Hold repair leaves alone the nets from those ports into these registers,
 # because at 800 MHz it put four buffers on cmd_data port nets and two in
 # the tag decode, all on paths into cmd_ready
