@@ -290,15 +290,15 @@ module mou_scoreboard
   // which no follower is promoted. A relaxed write waits while the follower
   // ahead of it is promoted, or while it would issue at once and the one-off
   // register is full, which ends within a few cycles either way.
-  assign stage_wait  = stage_forward && stage_busy && (stage_settling || (stage_passing && oneoff_valid));
+  assign stage_wait  = stage_forward && ((stage_busy && stage_settling) || (stage_passing && oneoff_valid));
   assign stage_stall = stage_valid && ((stage_forward && !desc_alloc_valid) || (load_valid && (!stage_forward || !stage_busy)) || stage_wait);
   assign stage_done  = stage_valid && !stage_stall;
 
   assign head_load_word = load_valid ? desc_read_word : held_word;
 
   assign do_create = stage_done && !stage_forward;
-  assign do_head   = stage_done && stage_forward && !stage_busy;
-  assign do_oneoff = stage_done && stage_forward && stage_busy && stage_passing;
+  assign do_head   = stage_done && stage_forward && !stage_busy && !stage_passing;
+  assign do_oneoff = stage_done && stage_forward && stage_passing;
   assign do_append = stage_done && stage_forward && stage_busy && !stage_passing;
 
   assign held_slot       = stage_slot;

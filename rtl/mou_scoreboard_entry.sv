@@ -66,10 +66,6 @@ module mou_scoreboard_entry
 
   head_state_t       state;
   head_state_t       state_next;
-  logic              straight;
-  logic              straight_next;
-  logic              tail_release;
-  logic              issuing;
   logic              woken;
   logic              acquire;
   logic              acquire_next;
@@ -105,17 +101,6 @@ module mou_scoreboard_entry
       state_next = judge(forward_class, blocked);
     if (load)
       state_next = judge(cmd_class(load_word), blocked);
-  end
-
-  // A head judged ready as it arrives was never held, unlike a woken one
-  always_comb begin
-    straight_next = straight;
-    if (create)
-      straight_next = 1'b0;
-    if (forward_head)
-      straight_next = judge(forward_class, blocked) == HEAD_READY;
-    if (load)
-      straight_next = judge(cmd_class(load_word), blocked) == HEAD_READY;
   end
 
   always_comb begin
@@ -167,10 +152,8 @@ module mou_scoreboard_entry
       list_valid <= 1'b0;
       empty      <= 1'b1;
       epoch      <= 1'b0;
-      straight   <= 1'b0;
     end else begin
       state      <= state_next;
-      straight   <= straight_next;
       acquire    <= acquire_next;
       promoting  <= promoting_next;
       list_valid <= list_valid_next;
@@ -186,8 +169,6 @@ module mou_scoreboard_entry
   always_ff @(posedge clk) begin
     list_head <= list_head_next;
     list_tail <= list_tail_next;
-    if (forward_append)
-      tail_release <= forward_class == CLASS_RELEASE;
     if (create)
       bank <= create_bank;
   end
@@ -204,16 +185,15 @@ module mou_scoreboard_entry
   assign close_wanted = state == HEAD_CLOSE;
   assign busy         = state != HEAD_NONE || list_valid || promoting;
 
-  // A relaxed write forwarded now issues at once behind a release head with
-  // no followers, in the epoch that the release opens, and behind a relaxed
-  // head that was never held, unless a follower other than one release waits
-  // behind that head. A follower still on its way to the head is judged once
-  // it is there.
-  assign issuing       = state == HEAD_READY && straight && cmd_class(head_word) == CLASS_RELAXED;
-  assign passing       = state != HEAD_NONE && !blocked &&
-                         ((!list_valid && (cmd_class(head_word) == CLASS_RELEASE || issuing)) ||
-                          (list_valid && list_head == list_tail && tail_release && issuing));
-  assign passing_epoch = epoch ^ (state == HEAD_CLOSE || list_valid);
+  // A relaxed write forwarded now issues at once from the one-off register,
+  // into an emptied entry in the open epoch, or behind a release head with no
+  // followers in the epoch that the release opens. A ready head that is not a
+  // release has not issued yet, so a write behind it is held, and keeps its
+  // place behind it. A follower still on its way to the head is judged once it
+  // is there.
+  assign passing       = !blocked && !list_valid && !promoting &&
+                         (state == HEAD_NONE || cmd_class(head_word) == CLASS_RELEASE);
+  assign passing_epoch = epoch ^ (state == HEAD_CLOSE);
   assign settling      = promoting && !blocked && (!list_valid || list_head == list_tail);
 
   // ==========================================================================
