@@ -54,8 +54,7 @@ type
   end;
 
   -- Operation tag, table record and ordering ghosts
-  -- TAG_READY: a head judged ready as it arrived, which was never held
-  tag_state_t : enum { TAG_FREE, TAG_QUEUED, TAG_HELD, TAG_READY, TAG_ISSUED, TAG_PENDING, TAG_LANE };
+  tag_state_t : enum { TAG_FREE, TAG_QUEUED, TAG_HELD, TAG_ISSUED, TAG_PENDING, TAG_LANE };
 
   tag_rec_t : record
     state   : tag_state_t;
@@ -267,8 +266,7 @@ procedure issue(g : tag_t);
 var passed : 0..TAGS;
     passed_release : boolean;
 begin
-  assert tags[g].state = TAG_QUEUED | tags[g].state = TAG_HELD | tags[g].state = TAG_READY
-    "issue of a tag not waiting";
+  assert tags[g].state = TAG_QUEUED | tags[g].state = TAG_HELD "issue of a tag not waiting";
   passed := 0;
   passed_release := false;
 
@@ -314,26 +312,15 @@ begin
     entries[e].head_state := WAITING;
   else
     entries[e].head_state := READY;
-    tags[entries[e].head].state := TAG_READY;
   end;
 end;
 
--- A relaxed write forwarded now bypasses, behind a release head with no
--- followers or behind a head never held with at most one release behind it
-function issuing(e : entry_t) : boolean;
-begin
-  return tags[entries[e].head].state = TAG_READY & tags[entries[e].head].class = RELAXED;
-end;
-
+-- A relaxed write forwarded now bypasses, into an emptied entry or behind a
+-- release head with no followers
 function passing(e : entry_t) : boolean;
 begin
-  if !entries[e].has_head | entries[e].acquire | entries[e].has_bypass then
-    return false;
-  elsif entries[e].count = 0 then
-    return tags[entries[e].head].class = RELEASE | issuing(e);
-  else
-    return entries[e].count = 1 & tags[entries[e].followers[0]].class = RELEASE & issuing(e);
-  end;
+  return !entries[e].acquire & !entries[e].has_bypass & entries[e].count = 0
+         & (!entries[e].has_head | tags[entries[e].head].class = RELEASE);
 end;
 
 function stale_wake(e : entry_t; epoch : epoch_t) : boolean;
@@ -388,18 +375,19 @@ begin
     g := ev.tag;
     assert entries[e].valid & entries[e].target = tags[g].target "FORWARD to a free or reused entry";
     set_slot(g, COPIED);
-    if !entries[e].has_head & !entries[e].has_bypass then
-      entries[e].has_head := true;
-      entries[e].head := g;
-      judge_head(e);
-    elsif tags[g].class = RELAXED & passing(e) then
+    if tags[g].class = RELAXED & passing(e) then
       entries[e].has_bypass := true;
       entries[e].bypass := g;
-      if entries[e].head_state = CLOSING | entries[e].count = 1 then
+      if entries[e].has_head & entries[e].head_state = CLOSING then
         entries[e].bypass_epoch := 1 - entries[e].epoch;
       else
         entries[e].bypass_epoch := entries[e].epoch;
       end;
+    elsif !entries[e].has_head & entries[e].count = 0 then
+      -- behind a pending bypass, which has the update port first
+      entries[e].has_head := true;
+      entries[e].head := g;
+      judge_head(e);
     else
       assert entries[e].count < TAGS "follower list overflow";
       entries[e].followers[entries[e].count] := g;

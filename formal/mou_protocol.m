@@ -45,8 +45,7 @@ type
   end;
 
   -- Operation tag, table record and ordering ghosts
-  -- TAG_READY: a head judged ready as it arrived, which was never held
-  tag_state_t : enum { TAG_FREE, TAG_QUEUED, TAG_HELD, TAG_READY, TAG_ISSUED, TAG_ACKED };
+  tag_state_t : enum { TAG_FREE, TAG_QUEUED, TAG_HELD, TAG_ISSUED, TAG_ACKED };
 
   tag_rec_t : record
     state   : tag_state_t;
@@ -251,8 +250,7 @@ procedure issue(g : tag_t; epoch : epoch_t);
 var passed : 0..TAGS;
     passed_release : boolean;
 begin
-  assert tags[g].state = TAG_QUEUED | tags[g].state = TAG_HELD | tags[g].state = TAG_READY
-    "issue of a tag not waiting";
+  assert tags[g].state = TAG_QUEUED | tags[g].state = TAG_HELD "issue of a tag not waiting";
   passed := 0;
   passed_release := false;
 
@@ -304,26 +302,15 @@ begin
     entries[e].head_state := WAITING;
   else
     entries[e].head_state := READY;
-    tags[entries[e].head].state := TAG_READY;
   end;
 end;
 
--- A relaxed write forwarded now issues at once, behind a release head with
--- no followers or behind a head never held with at most one release behind it
-function issuing(e : entry_t) : boolean;
-begin
-  return tags[entries[e].head].state = TAG_READY & tags[entries[e].head].class = RELAXED;
-end;
-
+-- A relaxed write forwarded now issues at once, into an emptied entry or
+-- behind a release head with no followers
 function passing(e : entry_t) : boolean;
 begin
-  if !entries[e].has_head | entries[e].acquire then
-    return false;
-  elsif entries[e].count = 0 then
-    return tags[entries[e].head].class = RELEASE | issuing(e);
-  else
-    return entries[e].count = 1 & tags[entries[e].followers[0]].class = RELEASE & issuing(e);
-  end;
+  return !entries[e].acquire & entries[e].count = 0
+         & (!entries[e].has_head | tags[entries[e].head].class = RELEASE);
 end;
 
 -- A release head waits for the WAKE of the epoch that its CLOSE opens
@@ -602,21 +589,21 @@ begin
   case FORWARD:
     g := ev.tag;
     assert entries[e].valid & entries[e].target = tags[g].target "FORWARD to a free or reused entry";
-    if !entries[e].has_head then
-      entries[e].has_head := true;
-      entries[e].head := g;
-      judge_head(e);
-    elsif tags[g].class = RELAXED & passing(e) then
+    if tags[g].class = RELAXED & passing(e) then
       -- first or second row: issue at once, behind a release in the epoch
-      -- that it opens
+      -- that it opens; only a head already there may update ahead of it
       entries[e].has_oneoff := true;
       entries[e].oneoff := g;
-      entries[e].yielded := false;
-      if entries[e].head_state = CLOSING | entries[e].count = 1 then
+      entries[e].yielded := !entries[e].has_head;
+      if entries[e].has_head & entries[e].head_state = CLOSING then
         entries[e].oneoff_epoch := 1 - entries[e].epoch;
       else
         entries[e].oneoff_epoch := entries[e].epoch;
       end;
+    elsif !entries[e].has_head then
+      entries[e].has_head := true;
+      entries[e].head := g;
+      judge_head(e);
     else
       assert !ev.passes "relaxed write held where the ordering table issues it";
       assert entries[e].count < TAGS "follower list overflow";
