@@ -141,17 +141,15 @@ holds another such write.
 ==============================================  ==================================================
 Entry                                           Epoch of the write
 ==============================================  ==================================================
+emptied and not yet freed                       the open epoch
 release head in any state, no followers         the epoch that the release opens
-relaxed head judged ready as it arrived,        the open epoch
-no followers
-relaxed head judged ready as it arrived,        the epoch that the release opens
-one release as its only follower
 ==============================================  ==================================================
 
-A head judged ready as it arrived was never held, so it does not hold the
-write back. A head that waited and was woken does. When a head issues, the
-entry sends the bank the update for it, and the first follower becomes the
-head. A new head is judged as below.
+Writes that issue at once leave from their issue-queue slots, so they keep
+their arrival order among themselves. A ready head that is not a release has
+not issued yet, so a relaxed write behind it is held as its follower. When a
+head issues, the entry sends the bank the update for it, and the first
+follower becomes the head. A new head is judged as below.
 
 ==============  ==================================  ====================================================
 Head            no acquire outstanding              acquire outstanding
@@ -228,7 +226,9 @@ The list below records what the plan left open and how it is settled.
   overtakes the NEW that created its entry.
 * The entry for a command is reserved at acceptance, so the bank never
   waits for an index.
-* A FORWARD to an entry that is empty but not yet freed becomes its head.
+* A FORWARD to an entry that is empty but not yet freed becomes its head,
+  unless it is a relaxed write with no acquire outstanding, which issues at
+  once.
 * The update queue never writes back a record whose row is in stage L or D.
 
 The faults behind the rules on WAKE and on freeing, with their
