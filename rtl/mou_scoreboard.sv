@@ -82,6 +82,7 @@ module mou_scoreboard
   logic [ENTRIES-1:0] blocked;
   logic [ENTRIES-1:0] busy;
   logic [ENTRIES-1:0] passing;
+  logic [ENTRIES-1:0] vacant;
   logic [ENTRIES-1:0] passing_epoch;
   logic [ENTRIES-1:0] settling;
   logic [ENTRIES-1:0] list_valid;
@@ -132,6 +133,7 @@ module mou_scoreboard
       .create_blocked (stage_blocked),
       .forward_hold   (forward_hold[e]),
       .passing_hold   (passing_hold[e]),
+      .passing_acquire (do_oneoff && stage_select[e] && stage_class == CLASS_ACQUIRE),
       .forward_head   (do_head && stage_select[e]),
       .forward_class  (stage_class),
       .forward_append (do_append && stage_select[e]),
@@ -154,6 +156,7 @@ module mou_scoreboard
       .blocked        (blocked[e]),
       .busy           (busy[e]),
       .passing        (passing[e]),
+      .vacant         (vacant[e]),
       .passing_epoch  (passing_epoch[e]),
       .settling       (settling[e]),
       .list_valid     (list_valid[e]),
@@ -278,7 +281,8 @@ module mou_scoreboard
   end
 
   assign stage_busy          = |(stage_select & busy);
-  assign stage_passing       = stage_class == CLASS_RELAXED && |(stage_select & passing);
+  assign stage_passing       = (stage_class == CLASS_RELAXED && |(stage_select & (passing | vacant))) ||
+                               (stage_class == CLASS_ACQUIRE && |(stage_select & vacant));
   assign stage_settling      = stage_class == CLASS_RELAXED && |(stage_select & settling);
   assign stage_passing_epoch = |(stage_select & passing_epoch);
   assign stage_list          = |(stage_select & list_valid);
@@ -422,6 +426,7 @@ module mou_scoreboard
   logic [ROW_W-1:0]   oneoff_row;
   logic [BANK_W-1:0]  oneoff_bank;
   logic               oneoff_epoch;
+  logic               oneoff_acquire;
 
   assign pick_request = candidate & ~(select_valid ? select : '0);
 
@@ -522,7 +527,7 @@ module mou_scoreboard
     if (close_fire)
       update_kind = UPDATE_CLOSE;
     else if (oneoff_fire)
-      update_kind = UPDATE_COUNT;
+      update_kind = oneoff_acquire ? UPDATE_ACQUIRE : UPDATE_COUNT;
     else if (wake_class == CLASS_RELEASE)
       update_kind = UPDATE_RELEASE;
     else if (wake_class == CLASS_ACQUIRE)
@@ -559,11 +564,12 @@ module mou_scoreboard
   end
 
   // ==========================================================================
-  // One-off relaxed write
+  // One-off operation
   // ==========================================================================
   // A write behind a release that has yet to send its CLOSE is counted in the
   // epoch that the CLOSE opens, and its COUNT carries that epoch, since it
-  // may reach the bank first.
+  // may reach the bank first. An acquire sends ACQUIRE and, as its completion
+  // does, carries epoch 0.
   always_ff @(posedge clk) begin
     if (rst) begin
       oneoff_valid  <= 1'b0;
@@ -576,7 +582,7 @@ module mou_scoreboard
       oneoff_waited <= 1'b0;
       oneoff_entry  <= stage_entry;
       oneoff_bank   <= stage_entry_bank;
-      oneoff_epoch  <= stage_passing_epoch;
+      oneoff_epoch  <= stage_passing_epoch && stage_class != CLASS_ACQUIRE;
     end else if (oneoff_fire) begin
       oneoff_valid  <= 1'b0;
       oneoff_waited <= 1'b0;
@@ -587,8 +593,9 @@ module mou_scoreboard
 
   always_ff @(posedge clk) begin
     if (do_oneoff) begin
-      oneoff_slot <= stage_slot;
-      oneoff_row  <= target_row(cmd_target(held_word));
+      oneoff_slot    <= stage_slot;
+      oneoff_row     <= target_row(cmd_target(held_word));
+      oneoff_acquire <= stage_class == CLASS_ACQUIRE;
     end
   end
 

@@ -14,6 +14,7 @@ module mou_scoreboard_entry
   input  logic                create_blocked,
   input  logic                forward_hold,
   input  logic                passing_hold,
+  input  logic                passing_acquire,
   input  logic                forward_head,
   input  op_class_t           forward_class,
   input  logic                forward_append,
@@ -39,6 +40,7 @@ module mou_scoreboard_entry
   output logic                blocked,
   output logic                busy,
   output logic                passing,
+  output logic                vacant,
   output logic                passing_epoch,
   output logic                settling,
   output logic                list_valid,
@@ -107,7 +109,7 @@ module mou_scoreboard_entry
     acquire_next = acquire;
     if (wake)
       acquire_next = 1'b0;
-    if (issue && cmd_class(head_word) == CLASS_ACQUIRE)
+    if ((issue && cmd_class(head_word) == CLASS_ACQUIRE) || passing_acquire)
       acquire_next = 1'b1;
     if (create)
       acquire_next = create_blocked;
@@ -185,14 +187,16 @@ module mou_scoreboard_entry
   assign close_wanted = state == HEAD_CLOSE;
   assign busy         = state != HEAD_NONE || list_valid || promoting;
 
-  // A relaxed write forwarded now issues at once from the one-off register,
-  // into an emptied entry in the open epoch, or behind a release head with no
-  // followers in the epoch that the release opens. A ready head that is not a
-  // release has not issued yet, so a write behind it is held, and keeps its
-  // place behind it. A follower still on its way to the head is judged once it
-  // is there.
-  assign passing       = !blocked && !list_valid && !promoting &&
-                         (state == HEAD_NONE || cmd_class(head_word) == CLASS_RELEASE);
+  // A relaxed write forwarded now issues at once from the one-off register
+  // behind a release head with no followers, in the epoch that the release
+  // opens. A relaxed write or an acquire forwarded to an emptied entry does so
+  // too, so that it cannot pass an earlier one-off write of its target, which
+  // issues from the issue queue. A ready head that is not a release has not
+  // issued yet, so a write behind it is held. A follower still on its way to
+  // the head is judged once it is there.
+  assign vacant        = state == HEAD_NONE && !list_valid && !promoting && !blocked;
+  assign passing       = state != HEAD_NONE && !list_valid && !promoting && !blocked &&
+                         cmd_class(head_word) == CLASS_RELEASE;
   assign passing_epoch = epoch ^ (state == HEAD_CLOSE);
   assign settling      = promoting && !blocked && (!list_valid || list_head == list_tail);
 
