@@ -315,12 +315,17 @@ begin
   end;
 end;
 
--- A relaxed write forwarded now bypasses, into an emptied entry or behind a
--- release head with no followers
-function passing(e : entry_t) : boolean;
+-- A relaxed write forwarded now bypasses behind a release head with no
+-- followers, and a relaxed write or an acquire into an emptied entry
+function passing(e : entry_t; c : class_t) : boolean;
 begin
-  return !entries[e].acquire & !entries[e].has_bypass & entries[e].count = 0
-         & (!entries[e].has_head | tags[entries[e].head].class = RELEASE);
+  if entries[e].acquire | entries[e].has_bypass | entries[e].count != 0 then
+    return false;
+  elsif entries[e].has_head then
+    return c = RELAXED & tags[entries[e].head].class = RELEASE;
+  else
+    return c != RELEASE;
+  end;
 end;
 
 function stale_wake(e : entry_t; epoch : epoch_t) : boolean;
@@ -375,7 +380,10 @@ begin
     g := ev.tag;
     assert entries[e].valid & entries[e].target = tags[g].target "FORWARD to a free or reused entry";
     set_slot(g, COPIED);
-    if tags[g].class = RELAXED & passing(e) then
+    if passing(e, tags[g].class) then
+      if tags[g].class = ACQUIRE then
+        entries[e].acquire := true;
+      end;
       entries[e].has_bypass := true;
       entries[e].bypass := g;
       if entries[e].has_head & entries[e].head_state = CLOSING then
@@ -634,8 +642,12 @@ ruleset port : entry_t; pick : entry_t do
       if entries[port].has_bypass then
         g := entries[port].bypass;
         issue(g);
-        tags[g].epoch := entries[port].bypass_epoch;
-        update.kind := COUNT;
+        if tags[g].class = ACQUIRE then
+          update.kind := ACQUIRE_UPDATE;
+        else
+          tags[g].epoch := entries[port].bypass_epoch;
+          update.kind := COUNT;
+        end;
         update.tag := g;
         entries[port].has_bypass := false;
         undefine entries[port].bypass;

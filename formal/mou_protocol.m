@@ -305,12 +305,17 @@ begin
   end;
 end;
 
--- A relaxed write forwarded now issues at once, into an emptied entry or
--- behind a release head with no followers
-function passing(e : entry_t) : boolean;
+-- A relaxed write forwarded now issues at once behind a release head with no
+-- followers, and a relaxed write or an acquire into an emptied entry
+function passing(e : entry_t; c : class_t) : boolean;
 begin
-  return !entries[e].acquire & entries[e].count = 0
-         & (!entries[e].has_head | tags[entries[e].head].class = RELEASE);
+  if entries[e].acquire | entries[e].count != 0 then
+    return false;
+  elsif entries[e].has_head then
+    return c = RELAXED & tags[entries[e].head].class = RELEASE;
+  else
+    return c != RELEASE;
+  end;
 end;
 
 -- A release head waits for the WAKE of the epoch that its CLOSE opens
@@ -563,7 +568,7 @@ end;
 rule "scoreboard takes event"
   event_count > 0 & update_count < QUEUE_DEPTH
   & !(events[0].kind = FORWARD & entries[events[0].entry].valid & entries[events[0].entry].has_oneoff
-      & tags[events[0].tag].class = RELAXED & passing(events[0].entry))
+      & passing(events[0].entry, tags[events[0].tag].class))
 ==>
 var ev : event_t;
     e : entry_t;
@@ -589,9 +594,12 @@ begin
   case FORWARD:
     g := ev.tag;
     assert entries[e].valid & entries[e].target = tags[g].target "FORWARD to a free or reused entry";
-    if tags[g].class = RELAXED & passing(e) then
+    if passing(e, tags[g].class) then
       -- first or second row: issue at once, behind a release in the epoch
       -- that it opens; only a head already there may update ahead of it
+      if tags[g].class = ACQUIRE then
+        entries[e].acquire := true;
+      end;
       entries[e].has_oneoff := true;
       entries[e].oneoff := g;
       entries[e].yielded := !entries[e].has_head;
@@ -675,7 +683,11 @@ ruleset e : entry_t do
   begin
     g := entries[e].oneoff;
     issue(g, entries[e].oneoff_epoch);
-    push_update(COUNT, e, g, entries[e].oneoff_epoch);
+    if tags[g].class = ACQUIRE then
+      push_update(ACQUIRE_UPDATE, e, g, entries[e].oneoff_epoch);
+    else
+      push_update(COUNT, e, g, entries[e].oneoff_epoch);
+    end;
     entries[e].has_oneoff := false;
     entries[e].yielded := false;
     undefine entries[e].oneoff;
