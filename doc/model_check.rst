@@ -49,8 +49,8 @@ acknowledgments, sends WAKE on every change to clear and on a CLOSE that
 finds the target clear, and frees an entry by the rule of section 3.5. An
 entry takes NEW, FORWARD, WAKE and FREE in order, judges its heads by the
 table of section 3.3, and sends one update per step over the single port.
-A relaxed write that section 3.3 lets issue at once waits in the entry's
-one-off place, and a further such write waits for that place to empty. Only
+A relaxed write or an acquire that section 3.3 lets issue at once waits in
+the entry's one-off place, and a further such write waits for that place to empty. Only
 a head that was there when the write was taken may send one update ahead of
 it. Acknowledgments are taken for any
 issued operation in any order. An operation issues at the decision that
@@ -202,20 +202,20 @@ error.
 ===========  ======================  =========  ========  ==================================================
 Model        Corrections off         States     Time (s)  Result
 ===========  ======================  =========  ========  ==================================================
-protocol     none                    522,326    20        pass, liveness proved
-pipeline     none                    1,367,313  63        pass, liveness proved
-protocol     ``fix_acquire_wake``    21,937     0         relaxed write held where the ordering table issues it
-protocol     ``fix_last_update``     11,172     0         ``closing`` set with no entry named
-protocol     ``fix_wake_epoch``      43,593     1         WAKE with no waiting head
-pipeline     ``fix_last_update``     46,101     0         issued ahead of an earlier acquire's acknowledgment
-pipeline     ``fix_wake_epoch``      321,291    1         WAKE with no waiting head
-pipeline     ``fix_writeback_hold``  353        0         record used at X is not the latest
+protocol     none                    537,858    15        pass, liveness proved
+pipeline     none                    1,681,221  78        pass, liveness proved
+protocol     ``fix_acquire_wake``    22,531     0         relaxed write held where the ordering table issues it
+protocol     ``fix_last_update``     50,388     0         FREE of an entry that holds operations
+protocol     ``fix_wake_epoch``      84,819     1         WAKE with no waiting head
+pipeline     ``fix_last_update``     209,741    1         FREE of an entry that holds operations
+pipeline     ``fix_wake_epoch``      466,727    1         WAKE with no waiting head
+pipeline     ``fix_writeback_hold``  102        0         record used at X is not the latest
 ===========  ======================  =========  ========  ==================================================
 
 The pipeline model passes with ``fix_acquire_wake`` off, because it has no
 check of the first and second row. A copy of the message model in which a
 relaxed write passes only a waiting release head, one that has sent its
-CLOSE, stops after 13,879 states on "relaxed write held where
+CLOSE, stops after 9,756 states on "relaxed write held where
 the ordering table issues it".
 
 The verifier runs on several threads, so the first error found can differ
@@ -331,8 +331,8 @@ follows, and the RTL is expected to follow.
 
 * A FORWARD that reaches an entry with no head and no follower, before its
   FREE, makes the command the head, judged by the table of section 3.3,
-  unless it is a relaxed write with no acquire outstanding, which takes the
-  one-off place.
+  unless it is a relaxed write or an acquire with no acquire outstanding,
+  which takes the one-off place.
 * Every WAKE clears the entry's acquire bit, because a clear target has no
   acquire outstanding.
 * A COUNT is counted in the epoch that it carries, so a relaxed write that

@@ -134,7 +134,9 @@ An entry is created by a NEW event with its head, which waits for a wake.
 It takes forwarded commands as followers in a linked list in the descriptor
 store. A forwarded relaxed write with no acquire outstanding issues at once
 instead, as the first and second rows of the interface's table give, in the
-cases below. The write waits in the scoreboard's stage while the follower
+cases below, and so does an acquire forwarded to an emptied entry. Such an
+operation leaves from its issue-queue slot through the one-off register,
+which sends its COUNT, or ACQUIRE for an acquire. The write waits in the scoreboard's stage while the follower
 ahead of it is still on its way to the head, and while the one-off register
 holds another such write.
 
@@ -145,8 +147,10 @@ emptied and not yet freed                       the open epoch
 release head in any state, no followers         the epoch that the release opens
 ==============================================  ==================================================
 
-Writes that issue at once leave from their issue-queue slots, so they keep
-their arrival order among themselves. A ready head that is not a release has
+Operations that issue at once leave from their issue-queue slots, so they
+keep their arrival order among themselves, while a head takes the link
+ahead of the queue. That is why an emptied entry takes neither a relaxed
+write nor an acquire as its head. A ready head that is not a release has
 not issued yet, so a relaxed write behind it is held as its follower. When a
 head issues, the entry sends the bank the update for it, and the first
 follower becomes the head. A new head is judged as below.
@@ -227,8 +231,8 @@ The list below records what the plan left open and how it is settled.
 * The entry for a command is reserved at acceptance, so the bank never
   waits for an index.
 * A FORWARD to an entry that is empty but not yet freed becomes its head,
-  unless it is a relaxed write with no acquire outstanding, which issues at
-  once.
+  unless it is a relaxed write or an acquire with no acquire outstanding,
+  which issues at once.
 * The update queue never writes back a record whose row is in stage L or D.
 
 The faults behind the rules on WAKE and on freeing, with their
