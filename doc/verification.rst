@@ -220,7 +220,7 @@ update-port load                               head, so that the promoted releas
                                                before the head is acknowledged
 =============================================  ================================================================
 
-On the RTL before the ordering repair (commit 820325b) the
+On the RTL of 8043058, before the ordering repair, the
 passing-write cases miss 33 times, in every case but the one without load
 on the update port, which the write meets only after the release has sent
 its CLOSE.
