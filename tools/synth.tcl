@@ -42,7 +42,7 @@ foreach macro $macros {
 # smallest drive strengths crowd the pins. Of the clock gates, only the one
 # that the settings name may be used.
 set clock_gate $::env(CLOCK_GATE)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
 unset_dont_use $clock_gate
 
 # ------------------------------------------------------------------------------
