@@ -91,7 +91,9 @@ export SCAN_SYNC_STAGE0   = (^|\.)u_\w*sync\.stage0
 # Placement
 # ------------------------------------------------------------------------------
 
-export DONT_USE           = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
+# FAx1 is left out, as in synthesis, because its carry-to-sum arc runs from
+# one output pin to another, which the timing models read differently
+export DONT_USE           = *x1p*_ASAP7* *xp*_ASAP7* FAx1_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL*
 export PLACE_DENSITY      = 0.62
 export PLACE_SEED         = 1
 export SETUP_MARGIN       = 0
