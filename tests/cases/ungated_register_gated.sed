@@ -2,4 +2,4 @@
 # ungated_register_gated.sed  A crossing register behind a clock gate
 # ==============================================================================
 
-s/\\u_regs\.cmd_count\[0\]\$_/\\u_regs.rdata_extra[0]$_/
+s/\\u_regs\.illegal_count\[0\]\$_/\\u_regs.rdata_extra[0]$_/
