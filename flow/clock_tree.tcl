@@ -66,8 +66,12 @@ foreach inst [$block getInsts] {
 # Tree
 # ------------------------------------------------------------------------------
 
+set cluster_span {}
+if {$::env(CTS_CLUSTER_DIAMETER) ne ""} {
+    set cluster_span [list -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) {*}$cluster_span
 
 # Nets behind a clock gate, through the buffers that the tree put there
 set gated {}

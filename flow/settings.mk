@@ -123,6 +123,11 @@ export SPARE_APB_FLOPS    = registers:2
 export CTS_BUFFERS        = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_ROOT_BUFFER    = BUFx12_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE   = 24
+# At 800 MHz a register 62 um from its leaf buffer read 62.7 ps of clock
+# slew at TT (limit 60) in run 24, so a leaf's sinks stay within this span,
+# in um. The 900 MHz grade keeps the tree's own clustering, because a span of
+# 50 um there slowed the edges at three clock gates from 53.9 to 59.5 ps.
+export CTS_CLUSTER_DIAMETER = $(if $(filter 900,$(GRADE)),,50)
 export CTS_MAX_SKEW       = 40
 # The SRAM clock buffers are driven one tree level higher than the flops'
 # leaves, because their pins arrived 25 to 35 ps after the flops at 800 MHz
