@@ -752,9 +752,9 @@ A later change in metal keeps such a cell in its netlist in the same way.
 ==============
 
 Release 1.4 carries revision B in its RTL and is laid out anew in both
-grades. Nothing at the ports or registers differs from release 1.3: the ID
-register reads 0x4D4F5502, and ACK_DROP counts as in revision B
-(section 15). The outline, pins, pin order, reserved tracks and supply pins
+grades. Apart from the ordering repair of section 17, nothing at the ports
+or registers differs from release 1.3: the ID register reads 0x4D4F5502,
+and ACK_DROP counts as in revision B (section 15). The outline, pins, pin order, reserved tracks and supply pins
 of sections 2 to 5 are unchanged, and the abstracts ``mou_1.4.lef`` and
 ``mou_1.4_900.lef`` equal release 1.3's in size, pins and OVERLAP shapes,
 which the view check compares. A chip floorplanned with release 1.3 takes
@@ -819,3 +819,18 @@ Grade    Islands  Cells  Largest distance
 800 MHz  43       1,983  44.9 um
 900 MHz  45       2,057  44.8 um
 =======  =======  =====  ================
+
+17 Ordering repair
+==================
+
+The layout of run 24 issues at once every relaxed write that the
+interface's ordering table issues at once, also behind a release that has
+been woken or has yet to close its epoch, and into a target whose held
+operations have all issued (*Memory-Ordering Unit: Specification*,
+section 15). Such writes no longer count in HELD_COUNT, and a release is
+never delayed by a write accepted after it. An acquire to a target whose
+held operations have all issued also leaves at once. Nothing else at the
+ports or registers changes. The outline, pins and abstract are those of
+sections 2 to 5, so a chip floorplanned with release 1.3 or 1.4 takes the
+block unchanged, but its timing must be closed again on the new timing
+models, which the views of run 24 replace.

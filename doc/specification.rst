@@ -1178,3 +1178,32 @@ Clock insertion at SS                  282.3 ps      275.7 ps      294.5 ps     
 Clock skew at SS                       59.1 ps       45.4 ps       55.1 ps       52.5 ps
 Static IR drop                         1.48%         0.74%         1.67%         not measured
 =====================================  ============  ============  ============  ============
+
+15 Ordering repair
+==================
+
+The layout of both grades was made once more for the changes below, which
+the result of run 24 (*Run 24: ordering repair, both grades laid out
+again*) records against section 14.5.
+
+15.1 Function
+-------------
+
+A forwarded relaxed write is judged by the interface's ordering table
+whatever state its entry is in (section 3.3). It issues at once behind a
+release head that is waiting, woken or yet to send its CLOSE, and into an
+emptied entry that the bank has not yet freed, where an acquire also
+issues at once. Both leave through the one-off register and their
+issue-queue slots. The release 1.4 RTL held such writes as followers, so
+the function at the ports differs from release 1.4 in when those writes
+issue and in HELD_COUNT, and nowhere else.
+
+15.2 Constraints and layout
+---------------------------
+
+The SRAM clock pins carry the clock's setup uncertainty as well as their
+own hold uncertainty (section 8). Each scan input has a buffer within
+10 um of its pin, synthesis and repair leave out the full adder FAx1,
+whose carry-to-sum arc the timing models read differently, and at 800 MHz
+a clock leaf's sinks stay within 50 um. The outline, pins and abstract are
+those of release 1.3.
