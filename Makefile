@@ -216,7 +216,7 @@ $(BUILD)/10_route.def: $(STAMPS)/route.sha
 eco: $(BUILD)/11_eco.def
 
 $(STAMPS)/eco.sha: $(BUILD)/10_route.def FORCE
-	$(call stamp,$(BUILD)/10_route.def $(LAYOUT_INPUTS) flow/eco.tcl flow/port_hold_reference.tcl flow/hold_keep_off.tcl $(ECO_HOOKS),ECO_HOLD_MARGIN ECO_KEEP_PORT_NETS PORT_HOLD_PORTS PORT_HOLD_WINDOW PORT_CAPTURE_PORTS HOLD_KEEP_OFF SETUP_MARGIN SIGNAL_LAYERS DONT_USE PADDING_SITES)
+	$(call stamp,$(BUILD)/10_route.def $(LAYOUT_INPUTS) flow/eco.tcl flow/port_hold_reference.tcl flow/hold_keep_off.tcl $(ECO_HOOKS),ECO_HOLD_MARGIN PORT_HOLD_PORTS PORT_HOLD_WINDOW PORT_CAPTURE_PORTS HOLD_KEEP_OFF SETUP_MARGIN SIGNAL_LAYERS DONT_USE PADDING_SITES)
 
 $(BUILD)/11_eco.def: $(STAMPS)/eco.sha
 	$(call stage,11_eco,$(call layout,flow/eco.tcl))

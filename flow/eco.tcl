@@ -40,9 +40,9 @@ report_worst_slack -min
 # too, as in the tree and routing stages
 source $::env(FLOW_DIR)/hold_keep_off.tcl
 set kept [hold_keep_off_mark]
-# With ECO_KEEP_PORT_NETS the repair keeps off the input ports' nets, since
-# at 900 MHz it once took the buffer off iss_ready and left an inverter and
-# an AND gate on the port (run 24)
+# The repair keeps off the input ports' nets, since at 900 MHz it once took
+# the buffer off iss_ready and left an inverter and an AND gate on the port
+# (run 24)
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
@@ -52,7 +52,7 @@ foreach port [[ord::get_db_block] getBTerms] {
     if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
     if {[lsearch -exact $clock_ports [$port getName]] >= 0} continue
     set net [$port getNet]
-    if {!$::env(ECO_KEEP_PORT_NETS) || $net eq "NULL" || [$net isDoNotTouch]} continue
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
     $net setDoNotTouch 1
     lappend port_nets $net
 }

@@ -179,10 +179,6 @@ export ROUTE_ITERATIONS   = 64
 # ports are timed from each corner's own reference (PORT_HOLD_PORTS), which
 # removes the 4 to 14 ps by which the flow read them above sign-off (run 23).
 export ECO_HOLD_MARGIN    = 8
-# The 900 MHz repair took a port's buffer off in run 24, so there it keeps
-# off the input ports' nets. The 800 MHz repair left every port buffer, and
-# its signed-off layout of run 24 is kept.
-export ECO_KEEP_PORT_NETS = $(if $(filter 900,$(GRADE)),1,0)
 
 # ------------------------------------------------------------------------------
 # Fill
