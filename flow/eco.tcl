@@ -40,30 +40,8 @@ report_worst_slack -min
 # too, as in the tree and routing stages
 source $::env(FLOW_DIR)/hold_keep_off.tcl
 set kept [hold_keep_off_mark]
-# The repair keeps off the input ports' nets, since at 900 MHz it once took
-# the buffer off iss_ready and left an inverter and an AND gate on the port
-# (run 24)
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
-}
-set port_nets {}
-foreach port [[ord::get_db_block] getBTerms] {
-    if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
-    if {[lsearch -exact $clock_ports [$port getName]] >= 0} continue
-    set net [$port getNet]
-    if {$net eq "NULL" || [$net isDoNotTouch]} continue
-    $net setDoNotTouch 1
-    lappend port_nets $net
-}
-puts "routed repair: [llength $port_nets] input port nets left alone"
-
 foreach hook $::env(ECO_HOOKS) {
     source $hook
-}
-
-foreach net $port_nets {
-    $net setDoNotTouch 0
 }
 hold_keep_off_clear $kept
 
