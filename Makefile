@@ -204,7 +204,7 @@ $(BUILD)/9_cts.def: $(STAMPS)/cts.sha
 route: $(BUILD)/10_route.def
 
 $(STAMPS)/route.sha: $(BUILD)/9_cts.def FORCE
-	$(call stamp,$(BUILD)/9_cts.def $(LAYOUT_INPUTS) flow/route.tcl flow/hold_keep_off.tcl $(ROUTE_HOOKS),ROUTE_ADJUSTMENT ROUTE_ITERATIONS SIGNAL_LAYERS SETUP_MARGIN HOLD_MARGIN PORT_CAPTURE_PORTS HOLD_KEEP_OFF)
+	$(call stamp,$(BUILD)/9_cts.def $(LAYOUT_INPUTS) flow/route.tcl flow/port_buffers.tcl flow/hold_keep_off.tcl $(ROUTE_HOOKS),ROUTE_ADJUSTMENT ROUTE_ITERATIONS SIGNAL_LAYERS SETUP_MARGIN HOLD_MARGIN PORT_BUFFER PORT_BUFFER_REACH PORT_CAPTURE_PORTS HOLD_KEEP_OFF)
 
 $(BUILD)/10_route.def: $(STAMPS)/route.sha
 	$(call stage,10_route,$(call layout,flow/route.tcl))

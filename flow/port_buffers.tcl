@@ -4,7 +4,7 @@
 
 # Setup repair can rebuffer a port's net and leave a load on the port
 # itself, behind no buffer (cmd_data[0] and cmd_data[1] at 900 MHz in run
-# 23). Such a port gets a buffer of its own again, in front of every load.
+# 23, iss_ready after global routing in run 24). Such a port gets a buffer of its own again, in front of every load.
 # The scan enable and mode are left alone, since the functional mode holds
 # them.
 #
