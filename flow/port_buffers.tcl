@@ -13,12 +13,17 @@
 # that pin then moved 7 ps with the input slew, which the timing model does
 # not follow, so a scan input takes a buffer at its pin unless its only load
 # already is one.
+# At routing (port_buffers_scan 0) the scan inputs keep the buffers that the
+# tree stage placed, which the timing models already read within 0.02 ps
+if {![info exists port_buffers_scan]} {
+    set port_buffers_scan 1
+}
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffered 0
 foreach port [$block getBTerms] {
     if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
-    if {[string match scan_* [$port getName]] && ![string match scan_in* [$port getName]]} continue
+    if {[string match scan_* [$port getName]] && !($port_buffers_scan && [string match scan_in* [$port getName]])} continue
     set net [$port getNet]
     if {$net eq "NULL"} continue
     set loads {}

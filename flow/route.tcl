@@ -47,6 +47,7 @@ estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/hold_keep_off.tcl
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+set port_buffers_scan 0
 source $::env(FLOW_DIR)/port_buffers.tcl
 hold_keep_off_unbuffer
 set kept [hold_keep_off_mark]
