@@ -53,3 +53,11 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,grade,commit,verdic
 23,23_release_1.4.rst,revision B release run,76.4,0,3.8,,0,20867,800,6c848c1,release run SIGNOFF PASS; 27 of 27 faults; record 16 of 16; run in the rebuilt release folder
 23,23_release_1.4.rst,whole sign-off,87.4,0,12.8,,0,20819,800,4ab8773,SIGNOFF PASS; 26 of 26 faults; power 82.27 mW
 23,23_release_1.4.rst,whole sign-off,96.7,0,11.6,,,,900,4ab8773,SIGNOFF FAIL on electrical port_buffers (cmd_data[0] and cmd_data[1]); stopped after the slack check; fixed in 16941f8
+24,24_ordering_repair.rst,own checks,,,,,,,900,dbea2d8,timing models FAIL: scan_in[1] setup 7.28 ps below the block (limit 6); mended in dda82c4
+24,24_ordering_repair.rst,whole sign-off,,,,,,,800,dda82c4,stopped after bench and gatesim failed (banks: a one-off write passed a ready relaxed head); RTL mended in 580fba0
+24,24_ordering_repair.rst,own checks,,,,,,,900,dda82c4,timing models FAIL: cpl_ready rising setup 6.23 ps below the block at SS
+24,24_ordering_repair.rst,whole sign-off,,,,,,,800,a5f8c19,stopped after bench failed (banks and registers: an acquire head passed a one-off write); RTL mended in d7a46e9
+24,24_ordering_repair.rst,own checks,,,,,,,900,a5f8c19,timing models FAIL: cpl_ready rising setup 10.49 ps below the block at SS; FAx1 left out in 6354e5d
+24,24_ordering_repair.rst,whole sign-off,,,,,,,800,01aaefd,SIGNOFF FAIL on clocks (62.7 ps clock slew at TT) and faults (ungated_register_gated); mended in ef7ef9f and 6e8b245
+24,24_ordering_repair.rst,whole sign-off,118.7,0,12.1,,0,21157,800,ef7ef9f,SIGNOFF PASS; 26 of 26 faults; power 81.48 mW; every own check passed
+24,24_ordering_repair.rst,whole sign-off,,,,,,,900,ef7ef9f,stopped after electrical failed (iss_ready left with an inverter and an AND gate after the repair at global routing); mended in 3657e80 and 4168481

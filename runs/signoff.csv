@@ -1,18 +1,18 @@
 name,figure,value
 mou,bench_ops_per_kcycle,1000
-mou,cell_area_um2,20818.5
+mou,cell_area_um2,21156.8
 mou,core_area_um2,67705
 mou,die_area_um2,68857.1
 mou,excepted_endpoints,288
 mou,exceptions,16
-mou,hold_slack_ns,0.012792
+mou,hold_slack_ns,0.012127
 mou,max_delays_ns,1.25
 mou,period_ns,1.25
-mou,power_mw,82.2663
-mou,setup_slack_ns,0.087389
-mou,synth_cells,99026
-mou,timed_endpoints,131392
-mou,wire_length_um,1.07127e+06
+mou,power_mw,81.4761
+mou,setup_slack_ns,0.118694
+mou,synth_cells,102075
+mou,timed_endpoints,131652
+mou,wire_length_um,1.12618e+06
 mou_900,bench_ops_per_kcycle,1000
 mou_900,cell_area_um2,21178.4
 mou_900,core_area_um2,67705
