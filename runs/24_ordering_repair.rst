@@ -164,15 +164,15 @@ The sign-off runs are listed below, against run 23: 800 MHz of ef7ef9f and
 ==========================================  ============  ============  ============  ============
 Figure                                      800 MHz, 23   800 MHz, 24   900 MHz, 23   900 MHz, 24
 ==========================================  ============  ============  ============  ============
-Sign-off verdict                            PASS          PASS          FAIL          open
-Power at the workload                       82.27 mW      81.48 mW      not measured  not measured
-Setup slack at SS                           +87.4 ps      +118.7 ps     +96.7 ps      not measured
-Setup slack at the SRAM inputs at SS        not read      +186.0 ps     not read       not measured
-Hold slack at SS                            +30.9 ps      +28.8 ps      +17.2 ps      not measured
-Hold slack at FF                            +12.8 ps      +12.1 ps      +11.6 ps      not measured
+Sign-off verdict                            PASS          PASS          FAIL          PASS
+Power at the workload                       82.27 mW      81.48 mW      not measured  91.98 mW
+Setup slack at SS                           +87.4 ps      +118.7 ps     +96.7 ps      +70.3 ps
+Setup slack at the SRAM inputs at SS        not read      +186.0 ps     not read       +128.5 ps
+Hold slack at SS                            +30.9 ps      +28.8 ps      +17.2 ps      +30.3 ps
+Hold slack at FF                            +12.8 ps      +12.1 ps      +11.6 ps      +9.3 ps
 Clock insertion and skew at SS              275.7, 45.4   282.8, 36.2   271.2, 52.5   300.9, 50.4
-Static IR drop                              0.74%         0.74%         not measured  not measured
-Synthesized cells                           99,026        102,075       not recorded  102,797
+Static IR drop                              0.74%         0.74%         not measured  0.82%
+Synthesized cells                           99,026        102,075       not recorded  102,798
 ==========================================  ============  ============  ============  ============
 
 The excerpts of both runs are in ``runs/24_signoff_excerpts.txt``. The 800 MHz final DEF

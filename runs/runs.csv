@@ -61,3 +61,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,grade,commit,verdic
 24,24_ordering_repair.rst,whole sign-off,,,,,,,800,01aaefd,SIGNOFF FAIL on clocks (62.7 ps clock slew at TT) and faults (ungated_register_gated); mended in ef7ef9f and 6e8b245
 24,24_ordering_repair.rst,whole sign-off,118.7,0,12.1,,0,21157,800,ef7ef9f,SIGNOFF PASS; 26 of 26 faults; power 81.48 mW; every own check passed
 24,24_ordering_repair.rst,whole sign-off,,,,,,,900,ef7ef9f,stopped after electrical failed (iss_ready left with an inverter and an AND gate after the repair at global routing); mended in 3657e80 and 4168481
+24,24_ordering_repair.rst,whole sign-off,70.3,0,9.3,,0,21442,900,4168481,SIGNOFF PASS; 26 of 26 faults; power 91.98 mW; every own check passed

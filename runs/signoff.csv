@@ -14,19 +14,19 @@ mou,synth_cells,102075
 mou,timed_endpoints,131652
 mou,wire_length_um,1.12618e+06
 mou_900,bench_ops_per_kcycle,1000
-mou_900,cell_area_um2,21178.4
+mou_900,cell_area_um2,21441.8
 mou_900,core_area_um2,67705
 mou_900,die_area_um2,68857.1
 mou_900,excepted_endpoints,288
 mou_900,exceptions,16
-mou_900,hold_slack_ns,0.003276
+mou_900,hold_slack_ns,0.009276
 mou_900,max_delays_ns,1.111
 mou_900,period_ns,1.111
-mou_900,power_mw,139.816
-mou_900,setup_slack_ns,0.096588
-mou_900,synth_cells,101488
-mou_900,timed_endpoints,131342
-mou_900,wire_length_um,1.0689e+06
+mou_900,power_mw,91.9787
+mou_900,setup_slack_ns,0.070265
+mou_900,synth_cells,102798
+mou_900,timed_endpoints,131652
+mou_900,wire_length_um,1.11464e+06
 mou_900_rev_b,bench_ops_per_kcycle,1000
 mou_900_rev_b,cell_area_um2,21178.4
 mou_900_rev_b,core_area_um2,67705
