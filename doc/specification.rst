@@ -134,11 +134,12 @@ An entry is created by a NEW event with its head, which waits for a wake.
 It takes forwarded commands as followers in a linked list in the descriptor
 store. A forwarded relaxed write with no acquire outstanding issues at once
 instead, as the first and second rows of the interface's table give, in the
-cases below, and so does an acquire forwarded to an emptied entry. Such an
-operation leaves from its issue-queue slot through the one-off register,
-which sends its COUNT, or ACQUIRE for an acquire. The write waits in the scoreboard's stage while the follower
-ahead of it is still on its way to the head, and while the one-off register
-holds another such write.
+cases below, and so does an acquire forwarded to an emptied entry. Such a
+one-off operation stays in its issue-queue slot, and the slot's one-off
+place holds its entry, row and epoch until its COUNT, or ACQUIRE for an
+acquire, is sent. Each of the 16 slots has its own place, so a one-off
+operation never waits for another. A write waits in the scoreboard's stage
+only while the follower ahead of it is still on its way to the head.
 
 ==============================================  ==================================================
 Entry                                           Epoch of the write
@@ -189,14 +190,20 @@ ACQUIRE     set ``acquire``
 The scoreboard sends at most one update per cycle, over one port. An entry
 issues a word only in the cycle in which it sends the word's update, so the
 update is in the bank's input queue before the word can even reach the
-issue link. A write that issues at once from the one-off register sends its
-COUNT after at most one update of a selected head, so that a woken head
-keeps the 12-cycle bound. A COUNT is counted in the epoch that it carries,
-because a write behind a release that has yet to send its CLOSE can reach
-the bank ahead of that CLOSE. ``closing`` is then clear, so the count of the
-epoch to be opened is not yet read. The entry stays non-empty until the
-one-off write's COUNT has left, so that the bank frees it only with its
-last update. A bank takes no acknowledgment while an update waits in its
+issue link. One-off updates whose bank has a credit take the port in
+rotation. The selected head has the port first, unless a one-off update
+that had a credit lost it in the previous cycle, so a woken head waits at
+most one cycle and keeps the 12-cycle bound. A COUNT is counted in the
+epoch that it carries, because a write behind a release that has yet to
+send its CLOSE can reach the bank ahead of that CLOSE. ``closing`` is then
+clear, so the count of the epoch to be opened is not yet read. A release
+head sends no CLOSE while an ACQUIRE of its entry, or a COUNT in the epoch
+that the CLOSE ends, waits in a one-off place, because the CLOSE's zero test
+must see it. Such updates were taken before the release became the head,
+so the wait is bounded. Writes that pass the release count in the next
+epoch and do not delay its CLOSE. The entry stays non-empty until every one-off update
+of the entry has left, so that the bank frees it only with its last
+update. A bank takes no acknowledgment while an update waits in its
 input queue, so an acknowledgment is never applied before the update that
 counted its operation.
 
@@ -1193,8 +1200,8 @@ A forwarded relaxed write is judged by the interface's ordering table
 whatever state its entry is in (section 3.3). It issues at once behind a
 release head that is waiting, woken or yet to send its CLOSE, and into an
 emptied entry that the bank has not yet freed, where an acquire also
-issues at once. Both leave through the one-off register and their
-issue-queue slots. The release 1.4 RTL held such writes as followers, so
+issues at once. Both are one-off operations (section 3.3) and issue from
+their issue-queue slots. The release 1.4 RTL held such writes as followers, so
 the function at the ports differs from release 1.4 in when those writes
 issue and in HELD_COUNT, and nowhere else.
 

@@ -102,9 +102,6 @@ module mou_scoreboard
   logic               do_create;
   logic               do_head;
   logic               do_oneoff;
-  logic               oneoff_valid;
-  logic               oneoff_fire;
-  logic [ENTRY_W-1:0] oneoff_entry;
   logic               do_append;
   logic               issue_fire;
   logic               close_fire;
@@ -122,6 +119,11 @@ module mou_scoreboard
   logic               stage_epoch;
   logic               stage_blocked;
   logic [BANK_W-1:0]  stage_bank;
+
+  logic [IQ_DEPTH-1:0] oneoff_valid;
+  logic [IQ_DEPTH-1:0] oneoff_pick;
+  logic [ENTRIES-1:0]  oneoff_pending;
+  logic                oneoff_fire;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     mou_scoreboard_entry u_entry (
@@ -221,13 +223,12 @@ module mou_scoreboard
   end
 
   // A FORWARD keeps its entry from reading empty from the edge that takes it,
-  // and a one-off write until its COUNT is on the way to the bank, so that
-  // the bank frees the entry only with the last of its updates
+  // and a one-off operation until its update is on the way to the bank, so
+  // that the bank frees the entry only with the last of its updates
   for (genvar e = 0; e < ENTRIES; e++) begin : g_hold
     assign forward_hold[e] = (order_take && order_event.kind == EVENT_FORWARD && order_event.entry == ENTRY_W'(e)) ||
                              (stage_stall && stage_select[e]);
-    assign passing_hold[e] = (do_oneoff && stage_select[e]) ||
-                             (oneoff_valid && !oneoff_fire && oneoff_entry == ENTRY_W'(e));
+    assign passing_hold[e] = (do_oneoff && stage_select[e]) || oneoff_pending[e];
   end
 
   // ==========================================================================
@@ -292,9 +293,10 @@ module mou_scoreboard
   // Slots are reserved at acceptance, so the wait ends within two cycles.
   // Heads are loaded over one bus, so a new head also waits for a cycle in
   // which no follower is promoted. A relaxed write waits while the follower
-  // ahead of it is promoted, or while it would issue at once and the one-off
-  // register is full, which ends within a few cycles either way.
-  assign stage_wait  = stage_forward && ((stage_busy && stage_settling) || (stage_passing && oneoff_valid));
+  // ahead of it is promoted, which ends within a few cycles. Nothing here
+  // waits for an update credit, because a bank returns credits only while
+  // this stage takes its events.
+  assign stage_wait  = stage_forward && stage_busy && stage_settling;
   assign stage_stall = stage_valid && ((stage_forward && !desc_alloc_valid) || (load_valid && (!stage_forward || !stage_busy)) || stage_wait);
   assign stage_done  = stage_valid && !stage_stall;
 
@@ -422,11 +424,6 @@ module mou_scoreboard
   logic               select_done;
   logic [ENTRIES-1:0] pick_request;
   logic [ENTRIES-1:0] pick;
-  logic [SLOT_W-1:0]  oneoff_slot;
-  logic [ROW_W-1:0]   oneoff_row;
-  logic [BANK_W-1:0]  oneoff_bank;
-  logic               oneoff_epoch;
-  logic               oneoff_acquire;
 
   assign pick_request = candidate & ~(select_valid ? select : '0);
 
@@ -464,9 +461,15 @@ module mou_scoreboard
   logic                present;
   logic [BANK_W-1:0]   out_bank;
   logic                credit_head;
-  logic                credit_oneoff;
+  logic                close_held;
   logic                head_first;
   logic                oneoff_waited;
+  logic [SLOT_W-1:0]   fire_slot;
+  logic [ENTRY_W-1:0]  fire_entry;
+  logic [BANK_W-1:0]   fire_bank;
+  logic [ROW_W-1:0]    fire_row;
+  logic                fire_epoch;
+  logic                fire_acquire;
   logic                promote_full;
   logic                wake_fire;
   logic                update_fire;
@@ -496,26 +499,28 @@ module mou_scoreboard
   assign select_blocked = |(select & stage_select) && !(stage_forward && stage_passing);
   assign present        = select_valid && !select_blocked;
 
-  assign credit_head   = credit[select_bank] != '0;
-  assign credit_oneoff = credit[oneoff_bank] != '0;
+  assign credit_head = credit[select_bank] != '0;
 
-  // The selected head has the update port ahead of a one-off write that has
-  // not yet waited, so that a woken head keeps its bound and the write waits
-  // at most one cycle for heads. The write's word issues later from the
-  // issue queue, after its COUNT is on the way to the bank.
-  assign head_first  = !oneoff_valid || !oneoff_waited;
+  // The selected head has the update port first, unless a one-off operation
+  // that had a credit lost it in the previous cycle, so that a woken head
+  // keeps its bound and neither waits more than a cycle for the other. A
+  // release sends no CLOSE while an ACQUIRE of its entry, or a COUNT in the
+  // epoch that the CLOSE ends, waits to be sent, since the zero test must
+  // see it. Writes that passed the release count in the next epoch and do
+  // not delay it.
+  assign head_first  = !oneoff_waited;
   assign wake_valid  = credit_head && !promote_full && present && !select_close && head_first;
-  assign close_fire  = credit_head && present && select_close && head_first;
-  assign oneoff_fire = oneoff_valid && credit_oneoff && !wake_valid && !close_fire;
-  assign out_bank    = oneoff_fire ? oneoff_bank : select_bank;
+  assign close_fire  = credit_head && present && select_close && head_first && !close_held;
+  assign oneoff_fire = |oneoff_ready && !wake_valid && !close_fire;
+  assign out_bank    = oneoff_fire ? fire_bank : select_bank;
   assign wake_fire   = wake_valid && wake_take;
   assign issue_fire  = wake_fire;
   assign update_fire = wake_fire || close_fire || oneoff_fire;
   assign select_done = issue_fire || close_fire;
 
   assign direct_valid = oneoff_fire;
-  assign direct_slot  = oneoff_slot;
-  assign direct_epoch = oneoff_epoch;
+  assign direct_slot  = fire_slot;
+  assign direct_epoch = fire_epoch;
 
   // The completion of an acquire carries epoch 0
   assign wake_word  = select_word;
@@ -527,7 +532,7 @@ module mou_scoreboard
     if (close_fire)
       update_kind = UPDATE_CLOSE;
     else if (oneoff_fire)
-      update_kind = oneoff_acquire ? UPDATE_ACQUIRE : UPDATE_COUNT;
+      update_kind = fire_acquire ? UPDATE_ACQUIRE : UPDATE_COUNT;
     else if (wake_class == CLASS_RELEASE)
       update_kind = UPDATE_RELEASE;
     else if (wake_class == CLASS_ACQUIRE)
@@ -547,9 +552,9 @@ module mou_scoreboard
   always_ff @(posedge clk) begin
     if (update_fire) begin
       update_word.kind  <= update_kind;
-      update_word.row   <= oneoff_fire ? oneoff_row : target_row(cmd_target(wake_word));
-      update_word.entry <= oneoff_fire ? oneoff_entry : select_index;
-      update_word.epoch <= oneoff_fire ? oneoff_epoch : select_epoch ^ close_fire;
+      update_word.row   <= oneoff_fire ? fire_row : target_row(cmd_target(wake_word));
+      update_word.entry <= oneoff_fire ? fire_entry : select_index;
+      update_word.epoch <= oneoff_fire ? fire_epoch : select_epoch ^ close_fire;
     end
   end
 
@@ -564,38 +569,104 @@ module mou_scoreboard
   end
 
   // ==========================================================================
-  // One-off operation
+  // One-off operations
   // ==========================================================================
-  // A write behind a release that has yet to send its CLOSE is counted in the
-  // epoch that the CLOSE opens, and its COUNT carries that epoch, since it
-  // may reach the bank first. An acquire sends ACQUIRE and, as its completion
-  // does, carries epoch 0.
+  // Each one-off operation waits for its update in the place of its
+  // issue-queue slot, which stays held until the update leaves, so a place is
+  // always free. A write behind a release that has yet to send its CLOSE is
+  // counted in the epoch that the CLOSE opens, and its COUNT carries that
+  // epoch. An acquire sends ACQUIRE and, as its completion does, carries
+  // epoch 0.
+  logic [ENTRY_W-1:0]  oneoff_entry [IQ_DEPTH];
+  logic [BANK_W-1:0]   oneoff_bank [IQ_DEPTH];
+  logic [ROW_W-1:0]    oneoff_row [IQ_DEPTH];
+  logic [IQ_DEPTH-1:0] oneoff_epoch;
+  logic [IQ_DEPTH-1:0] oneoff_acquire;
+  logic [IQ_DEPTH-1:0] oneoff_ready;
+  logic [IQ_DEPTH-1:0] oneoff_stays;
+  logic [IQ_DEPTH-1:0] oneoff_last;
+  logic [BANKS-1:0]    credit_free;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      oneoff_valid  <= 1'b0;
-      oneoff_waited <= 1'b0;
-      oneoff_entry  <= '0;
-      oneoff_bank   <= '0;
-      oneoff_epoch  <= 1'b0;
-    end else if (do_oneoff) begin
-      oneoff_valid  <= 1'b1;
-      oneoff_waited <= 1'b0;
-      oneoff_entry  <= stage_entry;
-      oneoff_bank   <= stage_entry_bank;
-      oneoff_epoch  <= stage_passing_epoch && stage_class != CLASS_ACQUIRE;
-    end else if (oneoff_fire) begin
-      oneoff_valid  <= 1'b0;
-      oneoff_waited <= 1'b0;
-    end else if (oneoff_valid) begin
-      oneoff_waited <= 1'b1;
+      oneoff_valid <= '0;
+    end else begin
+      for (int s = 0; s < IQ_DEPTH; s++) begin
+        if (do_oneoff && stage_slot == SLOT_W'(s))
+          oneoff_valid[s] <= 1'b1;
+        else if (oneoff_fire && oneoff_pick[s])
+          oneoff_valid[s] <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (do_oneoff) begin
-      oneoff_slot    <= stage_slot;
-      oneoff_row     <= target_row(cmd_target(held_word));
-      oneoff_acquire <= stage_class == CLASS_ACQUIRE;
+    for (int s = 0; s < IQ_DEPTH; s++) begin
+      if (do_oneoff && stage_slot == SLOT_W'(s)) begin
+        oneoff_entry[s]   <= stage_entry;
+        oneoff_bank[s]    <= stage_entry_bank;
+        oneoff_row[s]     <= target_row(cmd_target(held_word));
+        oneoff_epoch[s]   <= stage_passing_epoch && stage_class != CLASS_ACQUIRE;
+        oneoff_acquire[s] <= stage_class == CLASS_ACQUIRE;
+      end
+    end
+  end
+
+  // Pick among the places whose bank has a credit
+  for (genvar b = 0; b < BANKS; b++) begin : g_credit_free
+    assign credit_free[b] = credit[b] != '0;
+  end
+
+  for (genvar s = 0; s < IQ_DEPTH; s++) begin : g_oneoff_ready
+    assign oneoff_ready[s] = oneoff_valid[s] && credit_free[oneoff_bank[s]];
+  end
+
+  mou_scoreboard_pick #(
+    .WIDTH (IQ_DEPTH)
+  ) u_oneoff_pick (
+    .request (oneoff_ready),
+    .last    (oneoff_last),
+    .grant   (oneoff_pick)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oneoff_last   <= {1'b1, {(IQ_DEPTH-1){1'b0}}};
+      oneoff_waited <= 1'b0;
+    end else begin
+      if (oneoff_fire)
+        oneoff_last <= oneoff_pick;
+      oneoff_waited <= |oneoff_ready && !oneoff_fire;
+    end
+  end
+
+  always_comb begin
+    fire_slot  = '0;
+    fire_entry = '0;
+    fire_bank  = '0;
+    fire_row   = '0;
+    for (int s = 0; s < IQ_DEPTH; s++) begin
+      fire_slot  = fire_slot | (oneoff_pick[s] ? SLOT_W'(s) : '0);
+      fire_entry = fire_entry | ({ENTRY_W{oneoff_pick[s]}} & oneoff_entry[s]);
+      fire_bank  = fire_bank | ({BANK_W{oneoff_pick[s]}} & oneoff_bank[s]);
+      fire_row   = fire_row | ({ROW_W{oneoff_pick[s]}} & oneoff_row[s]);
+    end
+  end
+
+  assign fire_epoch   = |(oneoff_pick & oneoff_epoch);
+  assign fire_acquire = |(oneoff_pick & oneoff_acquire);
+
+  // Entries with a one-off update still to send
+  assign oneoff_stays = oneoff_valid & ~(oneoff_fire ? oneoff_pick : '0);
+
+  always_comb begin
+    oneoff_pending = '0;
+    close_held     = 1'b0;
+    for (int s = 0; s < IQ_DEPTH; s++) begin
+      for (int e = 0; e < ENTRIES; e++)
+        oneoff_pending[e] = oneoff_pending[e] | (oneoff_stays[s] && oneoff_entry[s] == ENTRY_W'(e));
+      close_held = close_held | (oneoff_valid[s] && oneoff_entry[s] == select_index &&
+                                 (oneoff_acquire[s] || oneoff_epoch[s] == select_epoch));
     end
   end
 
@@ -679,7 +750,7 @@ module mou_scoreboard
     if (rst)
       idle <= 1'b0;
     else
-      idle <= pool_all_free && !stage_valid && !(|notice_valid) && !(|back_valid) && !oneoff_valid &&
+      idle <= pool_all_free && !stage_valid && !(|notice_valid) && !(|back_valid) && !(|oneoff_valid) &&
               !select_valid && !(|promote_valid) && !load_valid && !(|update_valid) &&
               !desc_write_valid && !desc_free_valid;
   end
@@ -702,7 +773,7 @@ module mou_scoreboard
       assert ((wake_hit & free_hit) == '0);
       assert (!update_fire || credit[out_bank] != '0);
       assert (!(oneoff_fire && (wake_fire || close_fire)));
-      assert (!(do_oneoff && oneoff_valid));
+      assert (!(do_oneoff && oneoff_valid[stage_slot]));
       assert (!pool_take || pool_valid);
       assert (!desc_alloc_take || desc_alloc_valid);
     end

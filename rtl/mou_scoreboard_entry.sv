@@ -187,7 +187,7 @@ module mou_scoreboard_entry
   assign close_wanted = state == HEAD_CLOSE;
   assign busy         = state != HEAD_NONE || list_valid || promoting;
 
-  // A relaxed write forwarded now issues at once from the one-off register
+  // A relaxed write forwarded now issues at once as a one-off operation
   // behind a release head with no followers, in the epoch that the release
   // opens. A relaxed write or an acquire forwarded to an emptied entry does so
   // too, so that it cannot pass an earlier one-off write of its target, which
