@@ -3166,6 +3166,369 @@ module mou_tb;
              step, delay, model.ops[promoted].issue_cycle - head_issue, held - prior);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Streams of writes past held releases
+  // --------------------------------------------------------------------------
+
+  // Issue cycle of a record, or -1 if it has not issued by the limit
+  task automatic issued_by(int serial, longint limit, output longint when);
+    while (model.ops[serial].state == OP_ACCEPTED && cycle <= limit)
+      @(tick);
+    when = model.ops[serial].state == OP_ACCEPTED ? -1 : model.ops[serial].issue_cycle;
+  endtask
+
+  function automatic void ack_issued(int serials[$]);
+    foreach (serials[i])
+      if (serials[i] >= 0 && model.ops[serials[i]].state == OP_ISSUED)
+        ack_soon(model.ops[serials[i]].tag);
+  endfunction
+
+  function automatic int open_among(int serials[$]);
+    int count = 0;
+    foreach (serials[i])
+      if (serials[i] >= 0 && model.ops[serials[i]].state != OP_DONE)
+        count++;
+    return count;
+  endfunction
+
+  task automatic expect_completed(int serials[$], int timeout, string what);
+    longint limit = cycle + timeout;
+    while (open_among(serials) != 0 && cycle <= limit)
+      @(tick);
+    if (open_among(serials) != 0)
+      passing_miss($sformatf("%s: %0d operations not completed %0d cycles after their acknowledgments were sent",
+                             what, open_among(serials), timeout));
+  endtask
+
+  // As settle and the quiescence check, but a unit that does not drain is a
+  // miss, so that a hung unit still lets the run end with its figures
+  task automatic settle_or_miss(string what, int timeout);
+    int          policy = ack_policy;
+    longint      limit = cycle + timeout;
+    logic [31:0] data;
+
+    ack_policy    = ACK_RANDOM;
+    ack_delay     = 2;
+    ack_delay_max = 6;
+    release_withheld(0, 4);
+    while ((model.open_ops() != 0 || plan_valid.size() != 0 || !source_idle()) && cycle <= limit)
+      @(tick);
+    ack_policy = policy;
+    if (model.open_ops() != 0 || !source_idle())
+      passing_miss($sformatf("%s: not drained in %0d cycles, %0d operations open and %0d commands not taken, first open: %s",
+                             what, timeout, model.open_ops(), requests.size() + int'(offer_valid), model.first_open()));
+
+    wait_cycles(50);
+    reg_read(REG_STATUS, data);
+    if (data !== 32'h3)
+      passing_miss($sformatf("%s: STATUS reads %h at the end, expected 3 (quiescent)", what, data));
+  endtask
+
+  // Relaxed writes offered for the edges from first on. All must be taken
+  // in span edges (one an edge when span is the number of writes), and each
+  // must issue within bound cycles of its transfer. The records go to
+  // serials (-1 for a write not taken), and the figures, with edges counted
+  // from origin, to figures.
+  task automatic expect_stream(int tags[$], longint first, longint origin, string origin_name, int span, int bound,
+                               string what, ref int serials[$], output string figures);
+    int     count = tags.size();
+    longint limit = first + (span > 2 * count ? span : 2 * count) + 600;
+    int     taken = 0;
+    int     off_edge = -1;
+    int     late = 0;
+    int     lost = 0;
+    int     first_lost = -1;
+    int     slowest = -1;
+    longint last = -1;
+    longint last_issue = -1;
+    longint worst = -1;
+    longint delay;
+
+    while ((model.live_op(tags[count - 1]) < 0 || tag_reserved[tags[count - 1]]) && cycle <= limit)
+      @(tick);
+
+    // Transfers
+    serials.delete();
+    foreach (tags[i]) begin
+      int serial = tag_reserved[tags[i]] ? -1 : model.live_op(tags[i]);
+      serials.push_back(serial);
+      if (serial < 0)
+        continue;
+      taken++;
+      last = model.ops[serial].accept_cycle;
+      if (last != first + i && off_edge < 0)
+        off_edge = i;
+    end
+    if (taken != count || last > first + span - 1)
+      passing_miss($sformatf("%s: %0d of %0d writes taken from edge %s+%0d, the last at %s+%0d, expected all by %s+%0d%s",
+                             what, taken, count, origin_name, first - origin, origin_name, last - origin,
+                             origin_name, first + span - 1 - origin,
+                             off_edge < 0 ? "" : $sformatf(" (write %0d first off its edge, at %s+%0d)", off_edge,
+                                                           origin_name, model.ops[serials[off_edge]].accept_cycle - origin)));
+
+    // Issues
+    foreach (serials[i]) begin
+      if (serials[i] < 0)
+        continue;
+      issue_delay(serials[i], bound + 80, delay);
+      if (delay < 0) begin
+        lost++;
+        if (first_lost < 0)
+          first_lost = i;
+        continue;
+      end
+      if (delay > bound)
+        late++;
+      if (delay > worst) begin
+        worst   = delay;
+        slowest = i;
+      end
+      if (model.ops[serials[i]].issue_cycle > last_issue)
+        last_issue = model.ops[serials[i]].issue_cycle;
+    end
+    if (lost != 0)
+      passing_miss($sformatf("%s: %0d of the %0d taken writes not issued %0d cycles after their transfers, the first %s",
+                             what, lost, taken, bound + 80, model.describe(serials[first_lost])));
+    if (late != 0)
+      passing_miss($sformatf("%s: %0d writes issued more than %0d cycles after their transfers, the slowest %0d (%s)",
+                             what, late, bound, worst, model.describe(serials[slowest])));
+
+    figures = $sformatf("%0d of %0d taken, the last at %s+%0d (%0d edges), %0d issued", taken, count, origin_name,
+                        last - origin, last - first + 1, taken - lost);
+    if (taken != lost)
+      figures = {figures, $sformatf(", the last at %s+%0d, slowest %0d cycles after its transfer",
+                                    origin_name, last_issue - origin, worst)};
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Writes past held releases at one a cycle
+  // --------------------------------------------------------------------------
+
+  // Rows 200 and 201 (targets 3200 to 3231) put two targets in every bank,
+  // as the 16 targets of a row fall in 16 banks (bank = t[3:0] ^ t[7:4] ^ t[11:8]).
+  localparam int SUSTAINED_BASE    = 3200;
+  localparam int SUSTAINED_TARGETS = 32;
+  localparam int SUSTAINED_WRITES  = 320;
+
+  // A write outstanding and a release held on each of the 32 targets, then
+  // 320 writes one a cycle, the i-th to target i mod 32
+  task automatic passing_sustained(ref logic [31:0] held);
+    int          writes[$];
+    int          releases[$];
+    int          release_ops[$];
+    int          tags[$];
+    int          passing[$];
+    int          serial;
+    int          woken = 0;
+    longint      start;
+    longint      when;
+    logic [31:0] prior = held;
+    string       what = "writes past held releases at one a cycle";
+    string       figures;
+
+    for (int k = 0; k < SUSTAINED_TARGETS; k++)
+      hold_release(SUSTAINED_BASE + k, writes, releases);
+    foreach (writes[k])
+      wait_issued(writes[k], 400, what, when);
+    foreach (releases[k]) begin
+      serial_of(releases[k], what, serial);
+      release_ops.push_back(serial);
+    end
+    wait_cycles(40);
+    foreach (releases[k])
+      expect_held(releases[k], what);
+    expect_held_growth(held, SUSTAINED_TARGETS, {what, ", held releases"});
+
+    // Stream
+    for (int i = 0; i < SUSTAINED_WRITES; i++)
+      tags.push_back(fresh_tag());
+    start = cycle + 4;
+    send_at(start, RELAXED, SUSTAINED_BASE, tags[0]);
+    for (int i = 1; i < SUSTAINED_WRITES; i++)
+      send(RELAXED, SUSTAINED_BASE + i % SUSTAINED_TARGETS, tags[i]);
+    expect_stream(tags, start, start, "S", SUSTAINED_WRITES, PASS_BOUND, what, passing, figures);
+
+    // The passing writes are in the new epochs, so their acknowledgments
+    // leave every release held
+    ack_issued(passing);
+    expect_completed(passing, 2000, what);
+    foreach (release_ops[k])
+      if (model.ops[release_ops[k]].state != OP_ACCEPTED)
+        passing_miss($sformatf("%s: %s issued before the write of its epoch was acknowledged",
+                               what, model.describe(release_ops[k])));
+    foreach (writes[k])
+      ack_soon(writes[k]);
+    foreach (release_ops[k]) begin
+      issued_by(release_ops[k], cycle + 400, when);
+      if (when >= 0)
+        woken++;
+    end
+    if (woken != SUSTAINED_TARGETS)
+      passing_miss($sformatf("%s: %0d of %0d releases issued after their writes were acknowledged",
+                             what, woken, SUSTAINED_TARGETS));
+
+    settle_or_miss(what, 4000);
+    expect_held_growth(held, 0, {what, ", passing writes"});
+    $display("passing, %s: writes offered from edge S=%0d, %s; %0d releases issued, HELD_COUNT grew by %0d",
+             what, start, figures, woken, held - prior);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Writes past held releases beside woken writes
+  // --------------------------------------------------------------------------
+
+  // Targets 4011, 406, 558 and 575 fall in bank 14 and 3334 in bank 11.
+  // Releases to 4011 and 3334 are held behind a write each, and five writes
+  // to each of the other three targets behind an acquire. The acquires'
+  // responses are valid at edges A, A + 2 and A + 4, and from A + 2 on 48
+  // writes alternate between 4011 and 3334.
+  localparam int BESIDE_WRITES    = 48;
+  localparam int BESIDE_WOKEN     = 5;
+  localparam int BESIDE_ACQUIRES  = 3;
+  localparam int BESIDE_BANK_OPS  = BESIDE_WRITES + BESIDE_ACQUIRES * (BESIDE_WOKEN + 1);
+  localparam int BESIDE_SPAN      = 2 * BESIDE_BANK_OPS;
+  localparam int BESIDE_BOUND     = PASS_BOUND + 2 * BESIDE_ACQUIRES * (BESIDE_WOKEN + 1);
+
+  // The link cannot take this stream at one a cycle. A bank takes one
+  // operation a cycle, and each write to 4011 costs bank 14 two (its command
+  // and the COUNT of its issue), so these writes alone fill the bank before
+  // the 15 woken COUNTs and the 3 responses arrive. The 48 writes must be
+  // taken within twice the bank's 66 operations, and each must issue within
+  // PASS_BOUND plus two cycles for each of the 18 operations that the bank
+  // may take ahead of it.
+  task automatic passing_beside_woken(ref logic [31:0] held);
+    int          release_targets[2] = '{4011, 3334};
+    int          acquire_targets[BESIDE_ACQUIRES] = '{406, 558, 575};
+    int          firsts[$];
+    int          releases[$];
+    int          acquires[$];
+    int          woken[$];
+    int          release_ops[$];
+    int          acquire_ops[$];
+    int          woken_ops[$];
+    int          tags[$];
+    int          passing[$];
+    int          acked[$];
+    int          serial;
+    int          woken_count = 0;
+    longint      ack_cycle;
+    longint      when;
+    longint      key;
+    longint      woken_first = -1;
+    longint      woken_last = -1;
+    longint      release_delay[2] = '{-1, -1};
+    logic [31:0] prior = held;
+    string       what = "writes past held releases beside woken writes";
+    string       figures;
+    string       woken_figures = "";
+
+    foreach (release_targets[k]) begin
+      firsts.push_back(fresh_tag());
+      send(RELAXED, release_targets[k], firsts[k]);
+    end
+    foreach (release_targets[k]) begin
+      releases.push_back(fresh_tag());
+      send(RELEASE, release_targets[k], releases[k]);
+    end
+    foreach (acquire_targets[k]) begin
+      acquires.push_back(fresh_tag());
+      send(ACQUIRE, acquire_targets[k], acquires[k]);
+    end
+    foreach (acquires[k])
+      wait_issued(acquires[k], 200, what, when);
+    foreach (acquire_targets[k])
+      for (int n = 0; n < BESIDE_WOKEN; n++) begin
+        woken.push_back(fresh_tag());
+        send(RELAXED, acquire_targets[k], woken[woken.size() - 1]);
+      end
+    wait_source_idle(400, what);
+    foreach (firsts[k])
+      wait_issued(firsts[k], 200, what, when);
+    wait_cycles(40);
+
+    foreach (releases[k]) begin
+      expect_held(releases[k], what);
+      serial_of(releases[k], what, serial);
+      release_ops.push_back(serial);
+    end
+    foreach (acquires[k]) begin
+      serial_of(acquires[k], what, serial);
+      acquire_ops.push_back(serial);
+    end
+    foreach (woken[j]) begin
+      expect_held(woken[j], what);
+      serial_of(woken[j], what, serial);
+      woken_ops.push_back(serial);
+    end
+    expect_held_growth(held, 2 + woken.size(), {what, ", held releases and writes"});
+
+    // Responses and stream
+    for (int i = 0; i < BESIDE_WRITES; i++)
+      tags.push_back(fresh_tag());
+    ack_cycle = cycle + 4;
+    foreach (acquires[k])
+      ack_at(ack_cycle + 2 * k, acquires[k]);
+    send_at(ack_cycle + 2, RELAXED, release_targets[0], tags[0]);
+    for (int i = 1; i < BESIDE_WRITES; i++)
+      send(RELAXED, release_targets[i % 2], tags[i]);
+    expect_stream(tags, ack_cycle + 2, ack_cycle, "A", BESIDE_SPAN, BESIDE_BOUND, what, passing, figures);
+
+    // Woken writes, each after its own acquire's response
+    foreach (woken_ops[j]) begin
+      int acquire = acquire_ops[j / BESIDE_WOKEN];
+      issued_by(woken_ops[j], ack_cycle + 400, when);
+      if (when < 0)
+        continue;
+      woken_count++;
+      if (when <= model.ops[acquire].ack_cycle)
+        passing_miss($sformatf("%s: %s issued before the response of %s", what, model.describe(woken_ops[j]),
+                               model.describe(acquire)));
+      if (woken_first < 0 || when < woken_first)
+        woken_first = when;
+      if (when > woken_last)
+        woken_last = when;
+    end
+    if (woken_count != woken.size())
+      passing_miss($sformatf("%s: %0d of the %0d writes held behind the acquires issued by A+400",
+                             what, woken_count, woken.size()));
+    if (woken_count != 0)
+      woken_figures = $sformatf(" from A+%0d to A+%0d", woken_first - ack_cycle, woken_last - ack_cycle);
+
+    // The passing and woken writes are acknowledged first, and the releases
+    // must wait on for the writes of their own epochs
+    foreach (passing[i])
+      acked.push_back(passing[i]);
+    foreach (woken_ops[j])
+      acked.push_back(woken_ops[j]);
+    ack_issued(acked);
+    expect_completed(acked, 600, what);
+    foreach (release_ops[k])
+      if (model.ops[release_ops[k]].state != OP_ACCEPTED)
+        passing_miss($sformatf("%s: %s issued before the write of its epoch was acknowledged",
+                               what, model.describe(release_ops[k])));
+
+    // Banks 14 and 11 are otherwise idle by now, so each release has the
+    // bound of a woken head
+    foreach (firsts[k]) begin
+      key = place_ack(cycle + 4, firsts[k]);
+      issued_by(release_ops[k], key + 200, when);
+      if (when < 0) begin
+        passing_miss($sformatf("%s: %s not issued 200 cycles after the acknowledgment of its write at %0d",
+                               what, model.describe(release_ops[k]), key));
+        continue;
+      end
+      release_delay[k] = when - key;
+      if (when - key > WAKE_BOUND)
+        passing_miss($sformatf("%s: %s issued %0d cycles after the acknowledgment at %0d, bound %0d",
+                               what, model.describe(release_ops[k]), when - key, key, WAKE_BOUND));
+    end
+
+    settle_or_miss(what, 2000);
+    expect_held_growth(held, 0, {what, ", passing writes"});
+    $display("passing, %s: responses from edge A=%0d, writes %s; %0d held writes issued%s; releases issued %0d and %0d cycles after their writes' acknowledgments (-1: not issued); HELD_COUNT grew by %0d",
+             what, ack_cycle, figures, woken_count, woken_figures, release_delay[0], release_delay[1], held - prior);
+  endtask
+
   task automatic passing_cases();
     logic [31:0] held;
 
@@ -3180,6 +3543,8 @@ module mou_tb;
       passing_promoted(gap, held);
     for (int gap = 2; gap <= 5; gap++)
       passing_promoted_busy(gap, held);
+    passing_sustained(held);
+    passing_beside_woken(held);
 
     if (passing_misses != 0)
       bench_fail($sformatf("ordering: %0d misses of the ordering table or its bounds by passing writes", passing_misses));
