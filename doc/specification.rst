@@ -1201,9 +1201,9 @@ whatever state its entry is in (section 3.3). It issues at once behind a
 release head that is waiting, woken or yet to send its CLOSE, and into an
 emptied entry that the bank has not yet freed, where an acquire also
 issues at once. Both are one-off operations (section 3.3) and issue from
-their issue-queue slots. The release 1.4 RTL held such writes as followers, so
-the function at the ports differs from release 1.4 in when those writes
-issue and in HELD_COUNT, and nowhere else.
+their issue-queue slots. The release 1.4 RTL held such writes as
+followers, so the function at the ports differs from release 1.4 in when
+those writes issue and in HELD_COUNT, and nowhere else.
 
 15.2 Constraints and layout
 ---------------------------

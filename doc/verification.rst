@@ -135,7 +135,7 @@ Plusargs                        Cycles        Contents
                                               with followers fill the 512 descriptor slots and close the link;
                                               OCCUPANCY and HELD_COUNT checked at each step; then the two entry
                                               sweeps (table below)
-``+test=ordering``              14,455        directed cases of section 4 of the interface, with the 12-cycle wake
+``+test=ordering``              16,055        directed cases of section 4 of the interface, with the 12-cycle wake
                                               bound where there is no contention, then the passing-write cases
                                               (tables below)
 ``+test=errors``                3,570         the four kinds of dropped acknowledgment, a command on a tag in flight,
@@ -218,12 +218,38 @@ write behind a promoted release under          as above, with releases on 24 oth
 update-port load                               head, so that the promoted release's CLOSE waits for the update
                                                port; the write, 2 to 5 cycles after the head's issue, issues
                                                before the head is acknowledged
+writes past held releases at one a cycle       a release held behind a write on each of targets 3200 to 3231,
+                                               two in every counter bank, then 320 writes one a cycle, the i-th
+                                               to target 3200 + (i mod 32): all are taken on 320 consecutive
+                                               edges, each issues, no release issues before its own write is
+                                               acknowledged, and HELD_COUNT grows by the 32 releases alone
+writes past held releases beside woken         releases held on 4011 (bank 14) and 3334 (bank 11), and five
+writes                                         writes held behind an acquire on each of 406, 558 and 575
+                                               (bank 14); the acquires' responses at edges A, A + 2 and A + 4,
+                                               and from A + 2 48 writes alternating between 4011 and 3334: all
+                                               are taken by A + 133 and each issues within 49 cycles, the 15
+                                               held writes issue after their responses, the releases keep the
+                                               12-cycle bound, HELD_COUNT grows by the 17 held operations, and
+                                               the unit drains and reads quiescent
 =============================================  ================================================================
 
-On the RTL of 8043058, before the ordering repair, the
-passing-write cases miss 33 times, in every case but the one without load
-on the update port, which the write meets only after the release has sent
-its CLOSE.
+The last case can't run at one command a cycle. Every write to 4011 costs
+counter bank 14 two operations (its command and the COUNT of its issue),
+so those writes alone keep the bank busy in every cycle, and the bank also
+takes the 15 woken COUNTs and the three responses. The stream is given
+twice the bank's 66 operations, and each write the 13-cycle bound plus two
+cycles for each of the 18 other operations of the bank. These two limits
+are a judgement from that count, not a derived bound. On b6cbffb the
+stream takes 80 edges and the slowest write issues 35 cycles after its
+transfer.
+
+On the RTL of 8043058, before the ordering repair, the passing-write cases
+up to the promoted release under update-port load miss 33 times, in every
+case but the one without load on the update port, which the write meets
+only after the release has sent its CLOSE. On the RTL of ff64253 the two
+stream cases miss: the 320 writes take 621 cycles and the slowest issues
+43 cycles after its transfer, and in the last case 17 of the 48 writes
+are taken, the last at A + 18, and the unit never drains.
 
 The cases of ``errors`` are listed below. ACK_DROP is read after each.
 
