@@ -5,6 +5,7 @@
 MODEL_DIR     := build/model
 MODEL_NAMES   := mou_protocol mou_pipeline
 MODEL_SECONDS := 300
+MODEL_THREADS := 4
 
 # Protocol corrections to switch off, to replay a counterexample
 MODEL_OFF ?=
@@ -17,7 +18,7 @@ model:
 	@for name in $(MODEL_NAMES); do \
 	  sed -e '' $(foreach fix,$(MODEL_OFF),-e 's/^\(  $(fix) *: *\)true;/\1false;/') \
 	    formal/$$name.m > $(MODEL_DIR)/$$name.m || exit 1; \
-	  rumur --quiet --output $(MODEL_DIR)/$$name.c $(MODEL_DIR)/$$name.m || exit 1; \
+	  rumur --quiet --threads $(MODEL_THREADS) --output $(MODEL_DIR)/$$name.c $(MODEL_DIR)/$$name.m || exit 1; \
 	  cc -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread || exit 1; \
 	done
 	@failed=0; for name in $(MODEL_NAMES); do \

@@ -16,13 +16,14 @@ const
   DESC_SLOTS    : 2;
 
   -- Protocol corrections from the message model
-  fix_acquire_wake : true;
-  fix_last_update  : true;
-  fix_wake_epoch   : true;
+  fix_acquire_wake       : true;
+  fix_last_update        : true;
+  fix_wake_epoch         : true;
+  fix_close_after_oneoff : true;
 
   -- The queue keeps a record while an operation to its row is in L or D,
   -- because that operation will look for it at X.
-  fix_writeback_hold : true;
+  fix_writeback_hold     : true;
 
 type
   target_t  : scalarset(TARGETS);
@@ -43,6 +44,9 @@ type
   pending_index_t : 0..TAGS-1;
   pending_count_t : 0..TAGS;
 
+  -- One-off offered to the update port: a slot, another bank's, or none
+  offer_t : 0..ISSUE_SLOTS+1;
+
   -- Counter record
   record_t : record
     count     : array [epoch_t] of count_t;
@@ -54,7 +58,7 @@ type
   end;
 
   -- Operation tag, table record and ordering ghosts
-  tag_state_t : enum { TAG_FREE, TAG_QUEUED, TAG_HELD, TAG_ISSUED, TAG_PENDING, TAG_LANE };
+  tag_state_t : enum { TAG_FREE, TAG_QUEUED, TAG_HELD, TAG_ONEOFF, TAG_ISSUED, TAG_PENDING, TAG_LANE };
 
   tag_rec_t : record
     state   : tag_state_t;
@@ -134,13 +138,18 @@ type
     count      : follow_t;
     epoch      : epoch_t;
     acquire    : boolean;
-    has_bypass : boolean;
-    bypass     : tag_t;
-    bypass_epoch : epoch_t;
+  end;
+
+  -- One-off place of an operation that issues at once
+  oneoff_t : record
+    pending : boolean;
+    entry   : entry_t;
+    epoch   : epoch_t;
+    behind  : boolean;
   end;
 
   -- Issue queue slot
-  slot_state_t : enum { UNDECIDED, DECIDED_ISSUE, DECIDED_HELD, COPIED };
+  slot_state_t : enum { UNDECIDED, DECIDED_ISSUE, DECIDED_HELD, COPIED, ONEOFF };
 
   slot_t : record
     tag   : tag_t;
@@ -175,6 +184,8 @@ var
   event_reg     : event_t;
 
   entries       : array [entry_t] of entry_rec_t;
+  oneoffs       : array [tag_t] of oneoff_t;
+  oneoff_first  : boolean;
   slots         : array [slot_index_t] of slot_t;
   slot_count    : slot_count_t;
   skid          : skid_t;
@@ -196,10 +207,14 @@ begin
   return c != ACQUIRE;
 end;
 
+function oneoff_pending(e : entry_t) : boolean;
+begin
+  return exists g : tag_t do oneoffs[g].pending & oneoffs[g].entry = e endexists;
+end;
+
 function entry_empty(e : entry_t) : boolean;
 begin
-  return !entries[e].valid | (!entries[e].has_head & entries[e].count = 0
-                              & !entries[e].has_bypass);
+  return !entries[e].valid | (!entries[e].has_head & entries[e].count = 0 & !oneoff_pending(e));
 end;
 
 function descriptors_used() : 0..ENTRIES*TAGS;
@@ -262,11 +277,16 @@ end;
 -- ============================================================================
 -- Ordering checks on the issue link
 -- ============================================================================
-procedure issue(g : tag_t);
+-- A woken head takes the link ahead of the issue queue, so it may pass a
+-- relaxed write that issued at once behind a release head and still waits in
+-- its slot
+procedure issue(g : tag_t; head : boolean);
 var passed : 0..TAGS;
     passed_release : boolean;
 begin
-  assert tags[g].state = TAG_QUEUED | tags[g].state = TAG_HELD "issue of a tag not waiting";
+  assert tags[g].state = TAG_QUEUED | tags[g].state = TAG_HELD | tags[g].state = TAG_ONEOFF
+    "issue of a tag not waiting";
+  assert !(tags[g].state = TAG_ONEOFF & oneoffs[g].pending) "one-off issued before its update left";
   passed := 0;
   passed_release := false;
 
@@ -275,7 +295,8 @@ begin
       assert tags[o].class != ACQUIRE "issued ahead of an earlier acquire's acknowledgment";
       assert !(tags[g].class = RELEASE & is_write(tags[o].class))
         "release issued before an earlier write was acknowledged";
-      if tags[o].state = TAG_QUEUED | tags[o].state = TAG_HELD then
+      if tags[o].state = TAG_QUEUED | tags[o].state = TAG_HELD
+         | (tags[o].state = TAG_ONEOFF & !(head & tags[o].class = RELAXED & oneoffs[o].behind)) then
         passed := passed + 1;
         if tags[o].class = RELEASE then
           passed_release := true;
@@ -287,6 +308,8 @@ begin
   assert passed = 0 | (tags[g].class = RELAXED & passed = 1 & passed_release)
     "held operations issued out of arrival order";
   tags[g].state := TAG_ISSUED;
+  undefine oneoffs[g];
+  oneoffs[g].pending := false;
 end;
 
 -- A COUNT may name the epoch that a CLOSE still on its way will open, never
@@ -315,11 +338,11 @@ begin
   end;
 end;
 
--- A relaxed write forwarded now bypasses behind a release head with no
+-- A relaxed write forwarded now issues at once behind a release head with no
 -- followers, and a relaxed write or an acquire into an emptied entry
 function passing(e : entry_t; c : class_t) : boolean;
 begin
-  if entries[e].acquire | entries[e].has_bypass | entries[e].count != 0 then
+  if entries[e].acquire | entries[e].count != 0 then
     return false;
   elsif entries[e].has_head then
     return c = RELAXED & tags[entries[e].head].class = RELEASE;
@@ -373,30 +396,36 @@ begin
     entries[e].count := 0;
     entries[e].epoch := ev.epoch;
     entries[e].acquire := ev.acquire;
-    entries[e].has_bypass := false;
     set_slot(ev.tag, COPIED);
 
   case FORWARD:
     g := ev.tag;
     assert entries[e].valid & entries[e].target = tags[g].target "FORWARD to a free or reused entry";
-    set_slot(g, COPIED);
     if passing(e, tags[g].class) then
+      -- own one-off place; the slot stays until the update has left
+      set_slot(g, ONEOFF);
+      tags[g].state := TAG_ONEOFF;
+      oneoffs[g].pending := true;
+      oneoffs[g].entry := e;
+      oneoffs[g].behind := entries[e].has_head;
       if tags[g].class = ACQUIRE then
         entries[e].acquire := true;
-      end;
-      entries[e].has_bypass := true;
-      entries[e].bypass := g;
-      if entries[e].has_head & entries[e].head_state = CLOSING then
-        entries[e].bypass_epoch := 1 - entries[e].epoch;
+        oneoffs[g].epoch := 0;
+      elsif entries[e].has_head & entries[e].head_state = CLOSING then
+        oneoffs[g].epoch := 1 - entries[e].epoch;
       else
-        entries[e].bypass_epoch := entries[e].epoch;
+        oneoffs[g].epoch := entries[e].epoch;
+      end;
+      if is_write(tags[g].class) then
+        tags[g].epoch := oneoffs[g].epoch;
       end;
     elsif !entries[e].has_head & entries[e].count = 0 then
-      -- behind a pending bypass, which has the update port first
+      set_slot(g, COPIED);
       entries[e].has_head := true;
       entries[e].head := g;
       judge_head(e);
     else
+      set_slot(g, COPIED);
       assert entries[e].count < TAGS "follower list overflow";
       entries[e].followers[entries[e].count] := g;
       entries[e].count := entries[e].count + 1;
@@ -404,7 +433,11 @@ begin
 
   case WAKE:
     assert entries[e].valid "WAKE to a free entry";
-    if fix_wake_epoch & entries[e].has_head & stale_wake(e, ev.epoch) then
+    if !entries[e].has_head then
+      -- entry kept by its one-offs after its acquire head issued
+      assert entries[e].acquire "WAKE to an entry with no head and no acquire";
+      entries[e].acquire := false;
+    elsif fix_wake_epoch & stale_wake(e, ev.epoch) then
       entries[e].acquire := false;
     else
       assert entries[e].has_head & entries[e].head_state = WAITING "WAKE with no waiting head";
@@ -420,7 +453,6 @@ begin
     entries[e].status := POOL;
     entries[e].valid := false;
     entries[e].has_head := false;
-    entries[e].has_bypass := false;
     entries[e].count := 0;
   end;
 end;
@@ -610,9 +642,27 @@ end;
 -- ============================================================================
 -- One clock cycle
 -- ============================================================================
-ruleset port : entry_t; pick : entry_t do
+-- The rotation offers a one-off of this bank that has a credit, or another
+-- bank's, which stands for any number of one-offs ahead of this bank's. With
+-- no one-off pending in this bank the other banks' are left out.
+function offered(offer : offer_t) : boolean;
+var waiting : boolean;
+begin
+  waiting := exists i : slot_index_t do i < slot_count & slots[i].state = ONEOFF endexists;
+  if offer = ISSUE_SLOTS then
+    return waiting;
+  elsif offer = ISSUE_SLOTS + 1 then
+    return !waiting;
+  elsif offer < slot_count then
+    return slots[offer].state = ONEOFF & update_count < UPDATE_DEPTH;
+  else
+    return false;
+  end;
+end;
+
+ruleset port : entry_t; pick : entry_t; offer : offer_t do
   rule "clock"
-    true
+    offered(offer)
   ==>
   var ev        : event_t;
       new_event : event_t;
@@ -625,6 +675,11 @@ ruleset port : entry_t; pick : entry_t do
       g         : tag_t;
       stall     : boolean;
       read_sram : boolean;
+      head_ready   : boolean;
+      oneoff_ready : boolean;
+      oneoff_wins  : boolean;
+      oneoff_tag   : tag_t;
+      oneoff_sent  : boolean;
       old_queue : array [record_index_t] of queue_record_t;
       old_queue_count : record_count_t;
   begin
@@ -635,28 +690,45 @@ ruleset port : entry_t; pick : entry_t do
     new_event.valid := false;
     linked := false;
     sent := false;
+    oneoff_sent := false;
     undefine update;
 
-    -- scoreboard update port and issue select
-    if entries[port].valid & update_count < UPDATE_DEPTH then
-      if entries[port].has_bypass then
-        g := entries[port].bypass;
-        issue(g);
-        if tags[g].class = ACQUIRE then
-          update.kind := ACQUIRE_UPDATE;
-        else
-          tags[g].epoch := entries[port].bypass_epoch;
-          update.kind := COUNT;
-        end;
-        update.tag := g;
-        entries[port].has_bypass := false;
-        undefine entries[port].bypass;
-        undefine entries[port].bypass_epoch;
-        sent := true;
-        linked := true;
-      elsif entries[port].has_head & entries[port].head_state = READY then
+    -- update port: the selected head first, unless a one-off with a credit
+    -- lost the port in the previous cycle
+    head_ready := entries[port].valid & entries[port].has_head & update_count < UPDATE_DEPTH
+                  & (entries[port].head_state = READY
+                     | (entries[port].head_state = CLOSING
+                        & !(fix_close_after_oneoff & oneoff_pending(port))));
+    if offer < ISSUE_SLOTS then
+      oneoff_ready := update_count < UPDATE_DEPTH;
+    else
+      oneoff_ready := offer = ISSUE_SLOTS;
+    end;
+    oneoff_wins := oneoff_ready & (oneoff_first | !head_ready);
+    oneoff_first := oneoff_ready & head_ready & !oneoff_wins;
+
+    if oneoff_wins & offer < ISSUE_SLOTS then
+      oneoff_tag := slots[offer].tag;
+      g := oneoff_tag;
+      assert oneoffs[g].pending "one-off slot with no pending place";
+      assert entries[oneoffs[g].entry].valid "one-off of a freed entry";
+      if tags[g].class = ACQUIRE then
+        update.kind := ACQUIRE_UPDATE;
+      else
+        update.kind := COUNT;
+      end;
+      update.tag := g;
+      update.entry := oneoffs[g].entry;
+      update.target := entries[oneoffs[g].entry].target;
+      update.epoch := oneoffs[g].epoch;
+      oneoffs[g].pending := false;
+      undefine oneoffs[g].entry;
+      sent := true;
+      oneoff_sent := true;
+    elsif head_ready & !oneoff_wins then
+      if entries[port].head_state = READY then
         g := entries[port].head;
-        issue(g);
+        issue(g, true);
         tags[g].epoch := entries[port].epoch;
         switch tags[g].class
         case RELAXED:
@@ -669,23 +741,17 @@ ruleset port : entry_t; pick : entry_t do
         end;
         update.tag := g;
         next_head(port);
-        sent := true;
         linked := true;
-      elsif entries[port].has_head & entries[port].head_state = CLOSING then
+      else
         entries[port].epoch := 1 - entries[port].epoch;
         entries[port].head_state := WAITING;
         update.kind := CLOSE;
-        sent := true;
       end;
-      if sent then
-        update.entry := port;
-        update.target := entries[port].target;
-        if update.kind = COUNT then
-          update.epoch := tags[update.tag].epoch;
-        end;
-        if update.kind = CLOSE then
-          undefine update.tag;
-        end;
+      sent := true;
+      update.entry := port;
+      update.target := entries[port].target;
+      if update.kind = COUNT then
+        update.epoch := tags[update.tag].epoch;
       end;
     end;
 
@@ -694,7 +760,7 @@ ruleset port : entry_t; pick : entry_t do
       if slots[0].state = COPIED then
         pop_slot();
       elsif slots[0].state = DECIDED_ISSUE & !linked then
-        issue(slots[0].tag);
+        issue(slots[0].tag, false);
         pop_slot();
       end;
     end;
@@ -839,10 +905,13 @@ ruleset port : entry_t; pick : entry_t do
       end;
     end;
 
-    -- scoreboard update into the bank input queue
+    -- scoreboard update into the bank input queue, one-off slot decided
     if sent then
       updates[update_count] := update;
       update_count := update_count + 1;
+    end;
+    if oneoff_sent then
+      set_slot(oneoff_tag, DECIDED_ISSUE);
     end;
 
     -- acknowledgment lane: pending pick, table read, crossbar
@@ -938,9 +1007,13 @@ begin
     entries[e].status := POOL;
     entries[e].valid := false;
     entries[e].has_head := false;
-    entries[e].has_bypass := false;
     entries[e].count := 0;
   end;
+  undefine oneoffs;
+  for g : tag_t do
+    oneoffs[g].pending := false;
+  end;
+  oneoff_first := false;
   undefine slots;
   slot_count := 0;
   undefine skid;

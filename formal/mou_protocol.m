@@ -13,15 +13,20 @@ const
 
   -- A cleared acquire that leaves the target not clear is told to the entry
   -- with a blocked WAKE, so that a later relaxed write can pass its release.
-  fix_acquire_wake : true;
+  fix_acquire_wake       : true;
 
   -- An entry is freed only by the last of its updates that the bank holds,
   -- because a later update applied after the free counts in the wrong epoch.
-  fix_last_update  : true;
+  fix_last_update        : true;
 
   -- A WAKE carries the record's epoch. One sent before the bank applied the
   -- release head's CLOSE only clears the acquire, since the CLOSE brings its own.
-  fix_wake_epoch   : true;
+  fix_wake_epoch         : true;
+
+  -- A release head sends its CLOSE only when no one-off of its entry is still
+  -- to send its update, because a COUNT or ACQUIRE behind the CLOSE lands in
+  -- the wrong epoch or after the release was woken.
+  fix_close_after_oneoff : true;
 
 type
   target_t  : scalarset(TARGETS);
@@ -45,7 +50,7 @@ type
   end;
 
   -- Operation tag, table record and ordering ghosts
-  tag_state_t : enum { TAG_FREE, TAG_QUEUED, TAG_HELD, TAG_ISSUED, TAG_ACKED };
+  tag_state_t : enum { TAG_FREE, TAG_QUEUED, TAG_HELD, TAG_ONEOFF, TAG_DECIDED, TAG_ISSUED, TAG_ACKED };
 
   tag_rec_t : record
     state   : tag_state_t;
@@ -101,16 +106,20 @@ type
     count      : follow_t;
     epoch      : epoch_t;
     acquire    : boolean;
-    has_oneoff : boolean;
-    oneoff     : tag_t;
-    oneoff_epoch : epoch_t;
-    yielded    : boolean;
+  end;
+
+  -- One-off place, and the issue-queue slot of an operation decided for issue
+  oneoff_t : record
+    entry   : entry_t;
+    epoch   : epoch_t;
+    behind  : boolean;
   end;
 
 var
   bank       : array [target_t] of record_t;
   tags       : array [tag_t] of tag_rec_t;
   entries    : array [entry_t] of entry_rec_t;
+  oneoffs    : array [tag_t] of oneoff_t;
 
   commands   : array [slot_t] of command_t;
   command_count : depth_t;
@@ -157,9 +166,19 @@ begin
   return waiting = 0 | (waiting = 1 & release);
 end;
 
+function oneoff_pending(e : entry_t) : boolean;
+begin
+  return exists g : tag_t do tags[g].state = TAG_ONEOFF & oneoffs[g].entry = e endexists;
+end;
+
+function in_slot(g : tag_t) : boolean;
+begin
+  return tags[g].state = TAG_ONEOFF | tags[g].state = TAG_DECIDED;
+end;
+
 function entry_empty(e : entry_t) : boolean;
 begin
-  return !entries[e].valid | (!entries[e].has_head & entries[e].count = 0 & !entries[e].has_oneoff);
+  return !entries[e].valid | (!entries[e].has_head & entries[e].count = 0 & !oneoff_pending(e));
 end;
 
 function event_waiting(e : entry_t) : boolean;
@@ -246,11 +265,15 @@ end;
 -- ============================================================================
 -- Ordering checks at issue
 -- ============================================================================
-procedure issue(g : tag_t; epoch : epoch_t);
+-- A woken head takes the link ahead of the issue queue, so it may pass a
+-- relaxed write that issued at once behind a release head and still waits in
+-- its slot
+procedure issue(g : tag_t; epoch : epoch_t; head : boolean);
 var passed : 0..TAGS;
     passed_release : boolean;
 begin
-  assert tags[g].state = TAG_QUEUED | tags[g].state = TAG_HELD "issue of a tag not waiting";
+  assert tags[g].state = TAG_QUEUED | tags[g].state = TAG_HELD | tags[g].state = TAG_DECIDED
+    "issue of a tag not waiting";
   passed := 0;
   passed_release := false;
 
@@ -259,7 +282,8 @@ begin
       assert tags[o].class != ACQUIRE "issued ahead of an earlier acquire's acknowledgment";
       assert !(tags[g].class = RELEASE & is_write(tags[o].class))
         "release issued before an earlier write was acknowledged";
-      if tags[o].state = TAG_QUEUED | tags[o].state = TAG_HELD then
+      if tags[o].state = TAG_QUEUED | tags[o].state = TAG_HELD
+         | (in_slot(o) & !(head & tags[o].class = RELAXED & oneoffs[o].behind)) then
         passed := passed + 1;
         if tags[o].class = RELEASE then
           passed_release := true;
@@ -274,6 +298,23 @@ begin
   tags[g].state := TAG_ISSUED;
   if is_write(tags[g].class) then
     tags[g].epoch := epoch;
+  end;
+  undefine oneoffs[g];
+end;
+
+-- A bank decision issues at once unless an earlier slot of the target has
+-- still to issue
+procedure decide(g : tag_t; epoch : epoch_t);
+begin
+  if exists o : tag_t do tags[g].before[o] & in_slot(o) endexists then
+    tags[g].state := TAG_DECIDED;
+    if is_write(tags[g].class) then
+      tags[g].epoch := epoch;
+    end;
+    oneoffs[g].epoch := epoch;
+    oneoffs[g].behind := false;
+  else
+    issue(g, epoch, false);
   end;
 end;
 
@@ -417,19 +458,19 @@ begin
   else
     switch tags[g].class
     case RELAXED:
-      issue(g, r.epoch);
+      decide(g, r.epoch);
       count_write(r, g, r.epoch);
     case RELEASE:
       r.epoch := 1 - r.epoch;
       if r.count[1 - r.epoch] = 0 then
-        issue(g, r.epoch);
+        decide(g, r.epoch);
         count_write(r, g, r.epoch);
       else
         r.closing := true;
         hold := true;
       end;
     case ACQUIRE:
-      issue(g, r.epoch);
+      decide(g, r.epoch);
       r.acquire := true;
     end;
   end;
@@ -563,12 +604,8 @@ end;
 -- ============================================================================
 -- Wakeup scoreboard
 -- ============================================================================
--- A relaxed write that would pass waits while its entry's one-off write is
--- still to send its COUNT
 rule "scoreboard takes event"
   event_count > 0 & update_count < QUEUE_DEPTH
-  & !(events[0].kind = FORWARD & entries[events[0].entry].valid & entries[events[0].entry].has_oneoff
-      & passing(events[0].entry, tags[events[0].tag].class))
 ==>
 var ev : event_t;
     e : entry_t;
@@ -588,27 +625,29 @@ begin
     entries[e].count := 0;
     entries[e].epoch := ev.epoch;
     entries[e].acquire := ev.acquire;
-    entries[e].has_oneoff := false;
-    entries[e].yielded := false;
 
   case FORWARD:
     g := ev.tag;
     assert entries[e].valid & entries[e].target = tags[g].target "FORWARD to a free or reused entry";
     if passing(e, tags[g].class) then
-      -- first or second row: issue at once, behind a release in the epoch
-      -- that it opens; only a head already there may update ahead of it
+      -- first or second row: own one-off place, behind a release in the
+      -- epoch that it opens
+      tags[g].state := TAG_ONEOFF;
+      oneoffs[g].entry := e;
+      oneoffs[g].behind := entries[e].has_head;
       if tags[g].class = ACQUIRE then
         entries[e].acquire := true;
-      end;
-      entries[e].has_oneoff := true;
-      entries[e].oneoff := g;
-      entries[e].yielded := !entries[e].has_head;
-      if entries[e].has_head & entries[e].head_state = CLOSING then
-        entries[e].oneoff_epoch := 1 - entries[e].epoch;
+        oneoffs[g].epoch := 0;
+      elsif entries[e].has_head & entries[e].head_state = CLOSING then
+        oneoffs[g].epoch := 1 - entries[e].epoch;
       else
-        entries[e].oneoff_epoch := entries[e].epoch;
+        oneoffs[g].epoch := entries[e].epoch;
+      end;
+      if is_write(tags[g].class) then
+        tags[g].epoch := oneoffs[g].epoch;
       end;
     elsif !entries[e].has_head then
+      assert !ev.passes "relaxed write held where the ordering table issues it";
       entries[e].has_head := true;
       entries[e].head := g;
       judge_head(e);
@@ -621,7 +660,11 @@ begin
 
   case WAKE:
     assert entries[e].valid "WAKE to a free entry";
-    if fix_wake_epoch & entries[e].has_head & stale_wake(e, ev.epoch) then
+    if !entries[e].has_head then
+      -- entry kept by its one-offs after its acquire head issued
+      assert entries[e].acquire "WAKE to an entry with no head and no acquire";
+      entries[e].acquire := false;
+    elsif fix_wake_epoch & stale_wake(e, ev.epoch) then
       entries[e].acquire := false;
     else
       assert entries[e].has_head & entries[e].head_state = WAITING "WAKE with no waiting head";
@@ -637,21 +680,20 @@ begin
     entries[e].status := POOL;
     entries[e].valid := false;
     entries[e].has_head := false;
-    entries[e].has_oneoff := false;
     entries[e].count := 0;
   end;
 end;
 
--- A head may send its update ahead of the entry's one-off write once
+-- Heads and one-offs share the update port in any order
 ruleset e : entry_t do
   rule "entry issues head"
     entries[e].valid & entries[e].has_head & entries[e].head_state = READY
-    & update_count < QUEUE_DEPTH & !(entries[e].has_oneoff & entries[e].yielded)
+    & update_count < QUEUE_DEPTH
   ==>
   var g : tag_t;
   begin
     g := entries[e].head;
-    issue(g, entries[e].epoch);
+    issue(g, entries[e].epoch, true);
     switch tags[g].class
     case RELAXED:
       push_update(COUNT, e, g, entries[e].epoch);
@@ -661,37 +703,45 @@ ruleset e : entry_t do
       push_update(ACQUIRE_UPDATE, e, g, entries[e].epoch);
       entries[e].acquire := true;
     end;
-    entries[e].yielded := entries[e].has_oneoff;
     next_head(e);
   end;
 
   rule "entry closes epoch"
     entries[e].valid & entries[e].has_head & entries[e].head_state = CLOSING
-    & update_count < QUEUE_DEPTH & !(entries[e].has_oneoff & entries[e].yielded)
+    & update_count < QUEUE_DEPTH & !(fix_close_after_oneoff & oneoff_pending(e))
   ==>
   begin
     entries[e].epoch := 1 - entries[e].epoch;
     push_update(CLOSE, e, entries[e].head, entries[e].epoch);
     entries[e].head_state := WAITING;
-    entries[e].yielded := entries[e].has_oneoff;
+  end;
+end;
+
+-- ============================================================================
+-- One-off places
+-- ============================================================================
+ruleset g : tag_t do
+  rule "one-off sends update"
+    tags[g].state = TAG_ONEOFF & update_count < QUEUE_DEPTH
+  ==>
+  begin
+    assert entries[oneoffs[g].entry].valid "one-off of a freed entry";
+    if tags[g].class = ACQUIRE then
+      push_update(ACQUIRE_UPDATE, oneoffs[g].entry, g, oneoffs[g].epoch);
+    else
+      push_update(COUNT, oneoffs[g].entry, g, oneoffs[g].epoch);
+    end;
+    tags[g].state := TAG_DECIDED;
+    undefine oneoffs[g].entry;
   end;
 
-  rule "one-off write counts"
-    entries[e].valid & entries[e].has_oneoff & update_count < QUEUE_DEPTH
+  -- issue queue order among the operations that issue from their slots
+  rule "slot issues"
+    tags[g].state = TAG_DECIDED
+    & !(exists o : tag_t do tags[g].before[o] & in_slot(o) endexists)
   ==>
-  var g : tag_t;
   begin
-    g := entries[e].oneoff;
-    issue(g, entries[e].oneoff_epoch);
-    if tags[g].class = ACQUIRE then
-      push_update(ACQUIRE_UPDATE, e, g, entries[e].oneoff_epoch);
-    else
-      push_update(COUNT, e, g, entries[e].oneoff_epoch);
-    end;
-    entries[e].has_oneoff := false;
-    entries[e].yielded := false;
-    undefine entries[e].oneoff;
-    undefine entries[e].oneoff_epoch;
+    issue(g, oneoffs[g].epoch, false);
   end;
 end;
 
@@ -723,9 +773,10 @@ begin
     entries[e].status := POOL;
     entries[e].valid := false;
     entries[e].has_head := false;
-    entries[e].has_oneoff := false;
     entries[e].count := 0;
   end;
+
+  undefine oneoffs;
 
   undefine commands;
   command_count := 0;
