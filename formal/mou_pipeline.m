@@ -212,6 +212,16 @@ begin
   return exists g : tag_t do oneoffs[g].pending & oneoffs[g].entry = e endexists;
 end;
 
+-- One-off updates that a CLOSE of the entry must not overtake: an ACQUIRE,
+-- or a COUNT in the epoch that the CLOSE ends
+function close_waits(e : entry_t) : boolean;
+begin
+  return exists g : tag_t do
+    oneoffs[g].pending & oneoffs[g].entry = e
+    & (tags[g].class = ACQUIRE | oneoffs[g].epoch = entries[e].epoch)
+  endexists;
+end;
+
 function entry_empty(e : entry_t) : boolean;
 begin
   return !entries[e].valid | (!entries[e].has_head & entries[e].count = 0 & !oneoff_pending(e));
@@ -698,7 +708,7 @@ ruleset port : entry_t; pick : entry_t; offer : offer_t do
     head_ready := entries[port].valid & entries[port].has_head & update_count < UPDATE_DEPTH
                   & (entries[port].head_state = READY
                      | (entries[port].head_state = CLOSING
-                        & !(fix_close_after_oneoff & oneoff_pending(port))));
+                        & !(fix_close_after_oneoff & close_waits(port))));
     if offer < ISSUE_SLOTS then
       oneoff_ready := update_count < UPDATE_DEPTH;
     else

@@ -23,9 +23,9 @@ const
   -- release head's CLOSE only clears the acquire, since the CLOSE brings its own.
   fix_wake_epoch         : true;
 
-  -- A release head sends its CLOSE only when no one-off of its entry is still
-  -- to send its update, because a COUNT or ACQUIRE behind the CLOSE lands in
-  -- the wrong epoch or after the release was woken.
+  -- A release head sends no CLOSE while an ACQUIRE of its entry, or a COUNT
+  -- in the epoch that the CLOSE ends, waits in a one-off place, because one
+  -- behind the CLOSE lands in a closed epoch or after the release was woken.
   fix_close_after_oneoff : true;
 
 type
@@ -174,6 +174,16 @@ end;
 function in_slot(g : tag_t) : boolean;
 begin
   return tags[g].state = TAG_ONEOFF | tags[g].state = TAG_DECIDED;
+end;
+
+-- One-off updates that a CLOSE of the entry must not overtake: an ACQUIRE,
+-- or a COUNT in the epoch that the CLOSE ends
+function close_waits(e : entry_t) : boolean;
+begin
+  return exists g : tag_t do
+    tags[g].state = TAG_ONEOFF & oneoffs[g].entry = e
+    & (tags[g].class = ACQUIRE | oneoffs[g].epoch = entries[e].epoch)
+  endexists;
 end;
 
 function entry_empty(e : entry_t) : boolean;
@@ -708,7 +718,7 @@ ruleset e : entry_t do
 
   rule "entry closes epoch"
     entries[e].valid & entries[e].has_head & entries[e].head_state = CLOSING
-    & update_count < QUEUE_DEPTH & !(fix_close_after_oneoff & oneoff_pending(e))
+    & update_count < QUEUE_DEPTH & !(fix_close_after_oneoff & close_waits(e))
   ==>
   begin
     entries[e].epoch := 1 - entries[e].epoch;
