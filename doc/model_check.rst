@@ -12,25 +12,27 @@ Memory-Ordering Unit: Model Checking
 
 The ordering protocol between the counter banks and the wakeup scoreboard
 of *Memory-Ordering Unit: Specification* (sections 3 and 4) is checked with
-two Murphi models before its RTL is written. The message model
-(``formal/mou_protocol.m``) holds the messages NEW, FORWARD, WAKE and FREE,
-the updates COUNT, CLOSE, RELEASE and ACQUIRE, and the entry free exchange,
-on in-order channels with any delay. The pipeline model
-(``formal/mou_pipeline.m``) runs one counter bank cycle by cycle with its
-input queues, L, D and X stages, update queue, event register, scoreboard
-entries, update port, issue queue and credits. Both are run with Rumur by
-``make model``, which is included from ``formal/model.mk`` and stays out of
-CI. Each run is limited to five minutes. ``make model-install`` installs
-the ``rumur`` package.
+two Murphi models. The message model (``formal/mou_protocol.m``) holds the
+messages NEW, FORWARD, WAKE and FREE, the updates COUNT, CLOSE, RELEASE and
+ACQUIRE, and the entry free exchange, on in-order channels with any delay.
+The pipeline model (``formal/mou_pipeline.m``) runs one counter bank cycle
+by cycle with its input queues, L, D and X stages, update queue, event
+register, scoreboard entries, one-off places, update port, issue queue and
+credits. In both, every operation that issues at once from the scoreboard
+takes a one-off place of its own, by the rules of section 6. Both are run
+with Rumur by ``make model``, which is included from ``formal/model.mk`` and
+stays out of CI. The verifier is built for four threads, and each run is
+limited to five minutes. ``make model-install`` installs the ``rumur``
+package.
 
-The models found four faults in the protocol as written. Each is described
-in section 5 with its counterexample and a proposed correction. The
-specification is left unchanged until the corrections are accepted. Each
-correction is a constant in the models (``fix_acquire_wake``,
-``fix_last_update``, ``fix_wake_epoch``, ``fix_writeback_hold``), and all
-four are on by default, so ``make model`` passes on the corrected protocol.
-A counterexample is replayed by switching its correction off, for example
-``make model MODEL_OFF=fix_last_update``.
+Section 5 describes five faults of the protocol, each with the
+counterexample that the models give and its correction. All five are
+part of the specification. Each correction is a constant in the models
+(``fix_acquire_wake``, ``fix_last_update``, ``fix_wake_epoch``,
+``fix_writeback_hold``, ``fix_close_after_oneoff``), and all five are on by
+default, so ``make model`` passes on the corrected protocol. A
+counterexample is replayed by switching its correction off, for example
+``make model MODEL_OFF=fix_close_after_oneoff``.
 
 2 Message model
 ===============
@@ -38,30 +40,39 @@ A counterexample is replayed by switching its correction off, for example
 2.1 Contents
 ------------
 
-The model holds the upstream source, the classifier's entry reservation,
-one counter bank with a record per target, the scoreboard entries and the
-acknowledgment lanes. Commands of the three legal classes are accepted for
-any target with a free tag and a free entry in the pool. The bank takes an
-update before a command, and takes a command or an acknowledgment only while
-no update waits. It decides by the table of section 3.2 of the
-specification, forwards to the record's entry, applies updates and
-acknowledgments, sends WAKE on every change to clear and on a CLOSE that
-finds the target clear, and frees an entry by the rule of section 3.5. An
-entry takes NEW, FORWARD, WAKE and FREE in order, judges its heads by the
-table of section 3.3, and sends one update per step over the single port.
-A relaxed write or an acquire that section 3.3 lets issue at once waits in
-the entry's one-off place, and a further such write waits for that place to empty. Only
-a head that was there when the write was taken may send one update ahead of
-it. Acknowledgments are taken for any
-issued operation in any order. An operation issues at the decision that
-releases it, so the issue queue and link are left to the pipeline model.
+The model holds the upstream source, the classifier's entry reservation, one
+counter bank with a record per target, the scoreboard entries with their
+one-off places, and the acknowledgment lanes. Commands of the three legal
+classes are accepted for any target with a free tag and a free entry in the
+pool. The bank takes an update before a command, and takes a command or an
+acknowledgment only while no update waits. It decides by the table of
+section 3.2 of the specification, forwards to the record's entry, applies
+updates and acknowledgments, sends WAKE on every change to clear and on a
+CLOSE that finds the target clear, and frees an entry by the rule of section
+3.5. An entry takes NEW, FORWARD, WAKE and FREE in order, judges its heads
+by the table of section 3.3, and sends one update per step over the single
+port.
+
+A relaxed write or an acquire that section 3.3 lets issue at once takes a
+one-off place of its own, and the entry goes on with its next event. The
+place holds the entry and the epoch and sends COUNT, or ACQUIRE, over the
+port. Heads and places take the port in any order, except that a release
+head sends no CLOSE while an ACQUIRE of its entry, or a COUNT in the epoch
+that the CLOSE ends, waits in a place. An operation
+decided for issue, by the bank or by a place whose update has left, issues
+behind the operations to its target that were decided before it, which
+stands for the issue queue. A head issues when it sends its update, ahead
+of that queue. Acknowledgments are taken for any issued operation in any
+order. The cycle timing of the issue queue and link is left to the pipeline
+model.
 
 Every message that reaches a state that does not expect it stops the run.
 These are NEW for an entry in use, FORWARD to a free or reused entry, WAKE
-to a free entry or to a head that is not waiting, FREE of an entry that
-holds operations, CLOSE while the closed epoch still drains, RELEASE without
-a closed epoch, ACQUIRE with an acquire outstanding, and an acquire response
-with no acquire outstanding.
+to a free entry, to a head that is not waiting or to an entry with neither
+a head nor an acquire, FREE of an entry that holds operations, CLOSE while
+the closed epoch still drains, RELEASE without a closed epoch, ACQUIRE with
+an acquire outstanding, an acquire response with no acquire outstanding,
+and a one-off update for an entry that has been freed.
 
 2.2 Properties
 --------------
@@ -75,10 +86,12 @@ Property               Check
 =====================  ======================================================================
 release order          a release issues only when no earlier write to its target is in flight
 acquire order          no operation issues while an earlier acquire to its target is in flight
-arrival order          held operations issue in arrival order; a relaxed write may pass only
-                       one waiting release and nothing else
-first and second row   a relaxed write that the interface's first or second row issues is not
-                       held
+arrival order          held operations and operations decided for issue reach the link in
+                       arrival order. A relaxed write may pass only one waiting release, and
+                       a woken head may pass relaxed writes that issued at once behind a
+                       release head.
+first and second row   a relaxed write that the interface's first or second row issues is held
+                       neither as head nor as follower
 ownership              a record names an entry only while that entry is bound to its target;
                        a valid entry is named by its record or has its FREE in flight
 closing                ``closing`` is set only while the record names an entry
@@ -103,7 +116,9 @@ counterexample (write, acquire, release, write).
 --------------------
 
 Several banks are left out, because a target belongs to one bank and banks
-share nothing but the update port and the entry pool. The lanes' drop rules
+share nothing but the update port, the one-off rotation and the entry pool,
+whose order the model leaves free. For the same reason the port's priority
+rule of section 6 is left to the pipeline model. The lanes' drop rules
 are left out, because a dropped acknowledgment changes no state of the
 protocol. Resets, the 11-bit count limit and completion backpressure are
 left out. The reference model of section 8 and the testbench cover them.
@@ -119,17 +134,26 @@ into the skid register and may acknowledge any issued tag between cycles.
 In every cycle the following happens, on the values at the start of the
 cycle:
 
-* The update port is given to one entry, or to none, which stands for an
-  entry of another bank winning the port. That entry issues its one-off
-  write, else its head, or sends its CLOSE. A word from the scoreboard takes the
-  link ahead of the issue queue.
+* The update port goes to the selected head or to the one-off that the
+  rotation offers, by the priority rule of section 6. A credit is room in
+  the bank's input queue. Any entry may be selected, and one with nothing
+  to send stands for a head of another bank. While a one-off of this bank
+  is pending, the rotation may offer another bank's one-off instead, so a
+  one-off can wait any number of cycles. A release head does not ask for
+  the port to send its CLOSE while an ACQUIRE of its entry, or a COUNT in
+  the epoch that the CLOSE ends, waits in a place. A head issues with its update,
+  and its word takes the link ahead of the issue queue.
 * The issue queue issues its head slot if decided for issue, and drops it
-  once the scoreboard has copied its word.
+  once the scoreboard has copied a held word. A one-off's slot holds the
+  queue until it is decided for issue, at the end of the cycle in which its
+  update leaves.
 * X takes the record from the previous X result if the row matches, else
   from the update queue, else from the SRAM data, decides, and writes the
   result into the update queue. It reads ``entry_empty`` from the
   scoreboard's state at the start of the cycle.
-* The event register is delivered to the scoreboard and reloaded from X.
+* The event register is delivered to the scoreboard and reloaded from X. A
+  FORWARD that issues at once takes a one-off place, so the scoreboard
+  takes an event in every cycle.
 * L takes an update, else a command, else the acknowledgment in the
   crossbar register, unless it stalls. L stalls when the queued records,
   the operations in D and X and the new one exceed the update queue. An
@@ -146,12 +170,12 @@ cycle:
 --------------
 
 The model carries every property of section 2.2 except the check of the
-first and second row, which needs the ghost of the message model. It also checks that the
-record used at X equals the latest record of its row, that the update queue
-never overflows, that an acknowledgment refused by the bank is retried and
-applied exactly once, and that from every state all tags can complete
-while entries, descriptor slots and issue-queue slots are nearly all in
-use.
+first and second row, which needs the ghost of the message model. It also
+checks that the record used at X equals the latest record of its row, that
+the update queue never overflows, that a one-off issues only after its
+update has left, that an acknowledgment refused by the bank is retried and
+applied exactly once, and that from every state all tags can complete while
+entries, descriptor slots and issue-queue slots are nearly all in use.
 
 3.3 Size and what is left out
 -----------------------------
@@ -168,6 +192,7 @@ update-queue records     2             4
 update input queue       2             8
 command input queue      1             credit
 issue-queue slots        2             16
+one-off places           2             16
 descriptor slots         2             512
 acknowledgment lanes     1             4
 =======================  ============  ======
@@ -177,54 +202,76 @@ crossbar register, which is shorter than the design's and so harder on the
 update-before-acknowledgment rule. The table read and its repeat on a
 write conflict, the crossbar arbitration between lanes, the completion-queue
 reservation, the two-word output buffer and ``iss_ready`` are left out, and
-the link and completion output never stall. With four tags the model ran
-past five minutes, so it is run with three. Four tags are covered by the
-message model.
+the link and completion output never stall. With four tags the model had
+explored 17.6 million states, with more to go, when it was stopped at five
+minutes, so it is run with three. Four tags are covered by the message
+model.
 
-The model keeps the stricter room rule of L, which also counts the
-operation leaving L and writes back the oldest record. The design lets L
-pass when the queue and D and X fill the four records exactly, and writes
-back the lowest record whose row is not in L, D or X (specification,
-section 4.1). That rule counts on a write-back in every stalled cycle and
-needs four records, so at two records it would overflow. With the design's
-rule the model took 537 s and 9,748,614 states, past the five-minute limit.
-The design's rule is therefore covered by the testbench, in which the
-fourth record is written in the burst, workload and reset runs.
+The model has one bank, and its event register is delivered to the
+scoreboard in every cycle, so X never waits for it. Waits that cross banks
+are therefore left out. An example is a scoreboard stage that waits for a
+one-off whose bank has no credit, while that bank's X waits for the stage
+to take its event. The rules of section 6 give the stage no wait on a
+one-off, so no such cycle is expected. A model that could show one needs a
+second bank with its own event register and credits, and at least five
+operations in flight in the first bank (a held release and the write that
+it waits for, a one-off, a forwarded command in the event register and the
+updates that use up the credits), where this model runs with three tags.
+
+The model keeps the stricter room rule of L, which also counts the operation
+leaving L and writes back the oldest record. The design lets L pass when the
+queue and D and X fill the four records exactly, and writes back the lowest
+record whose row is not in L, D or X (specification, section 4.1). That rule
+counts on a write-back in every stalled cycle and needs four records, so at
+two records it would overflow. With the design's rule and four records the
+model had explored 23.1 million states, with more to go, when it was stopped
+at five minutes. The design's rule is therefore covered by the testbench, in
+which the fourth record is written in the burst, workload and reset runs.
 
 4 Results
 =========
 
-The runs below were made with ``make model`` on the 15-thread build
-machine. The first two rows are the corrected protocol. The others are the
-protocol as written, with the named correction off, and stop at the first
-error.
+The runs below were made with ``make model`` on the models of this
+revision of the document, with the verifier on four threads. The first two
+rows are the corrected protocol. The others switch off the named correction
+and stop at the first error.
 
-===========  ======================  =========  ========  ==================================================
-Model        Corrections off         States     Time (s)  Result
-===========  ======================  =========  ========  ==================================================
-protocol     none                    537,858    15        pass, liveness proved
-pipeline     none                    1,681,221  78        pass, liveness proved
-protocol     ``fix_acquire_wake``    22,531     0         relaxed write held where the ordering table issues it
-protocol     ``fix_last_update``     50,388     0         FREE of an entry that holds operations
-protocol     ``fix_wake_epoch``      84,819     1         WAKE with no waiting head
-pipeline     ``fix_last_update``     209,741    1         FREE of an entry that holds operations
-pipeline     ``fix_wake_epoch``      466,727    1         WAKE with no waiting head
-pipeline     ``fix_writeback_hold``  102        0         record used at X is not the latest
-===========  ======================  =========  ========  ==================================================
+===========  ==========================  =========  ========  ===================================================
+Model        Corrections off             States     Time (s)  Result
+===========  ==========================  =========  ========  ===================================================
+protocol     none                        1,700,619  75        pass, liveness proved
+pipeline     none                        2,141,737  138       pass, liveness proved
+protocol     ``fix_acquire_wake``        13,594     0         relaxed write held where the ordering table issues it
+protocol     ``fix_last_update``         38,905     1         invariant "closing only with an entry"
+protocol     ``fix_wake_epoch``          221,964    2         WAKE with no waiting head
+protocol     ``fix_close_after_oneoff``  214,420    2         write counted in a closed epoch
+pipeline     ``fix_last_update``         66,254     1         FREE of an entry that holds operations
+pipeline     ``fix_wake_epoch``          295,103    3         WAKE with no waiting head
+pipeline     ``fix_close_after_oneoff``  230,111    3         write counted in a closed epoch
+pipeline     ``fix_writeback_hold``      102        0         record used at X is not the latest
+===========  ==========================  =========  ========  ===================================================
 
-The pipeline model passes with ``fix_acquire_wake`` off, because it has no
-check of the first and second row. A copy of the message model in which a
-relaxed write passes only a waiting release head, one that has sent its
-CLOSE, stops after 9,756 states on "relaxed write held where
-the ordering table issues it".
+The pipeline model passes with ``fix_acquire_wake`` off (2,146,729 states,
+140 s), because it has no check of the first and second row. A copy of the
+message model in which a release head's CLOSE waits only for the COUNTs of
+the closing epoch, and not for an ACQUIRE, stops after 313,898 states on
+"issued ahead of an earlier acquire's acknowledgment", the ACQUIRE form of
+section 5.5.
 
 The verifier runs on several threads, so the first error found can differ
-between runs of the same model. With ``fix_last_update`` off the runs also
-stop on a FREE of an entry that is already in the pool. To check that the
-pipeline model can see the lane rules, two variants were run once. A bank
-that took an acknowledgment while an update waited stopped on
-"acknowledgment applied before its count" (85,656 states), and a lane that
-dropped a refused acknowledgment stopped on a deadlock (9,136 states).
+between runs of the same model. With ``fix_last_update`` off, other runs of
+the pipeline model stopped on "issued ahead of an earlier acquire's
+acknowledgment".
+
+Three more copies were run on the models of 62fefd5, whose release head
+waited for every one-off of its entry before its CLOSE, and were not run
+again on the present ones. A message model in which a relaxed write passes
+only a waiting release head, one that has sent its CLOSE, stopped after
+43,389 states on "relaxed write held where the ordering table issues it".
+To check that the pipeline model can see the lane rules, a bank that took
+an acknowledgment ahead of a waiting update stopped on "acknowledgment
+applied before its count" (146,708 states), and a lane that dropped a
+refused acknowledgment stopped on a deadlock (64,413 states).
 
 5 Faults found
 ==============
@@ -245,7 +292,7 @@ Acquire (tag 2) issues. Release (tag 3) is held and closes epoch 0. Tag 2 is
 acknowledged. Relaxed write (tag 4) is held until tag 1 is acknowledged,
 where the interface issues it at once in epoch 1.
 
-Proposed fix: when an acknowledgment clears ``acquire``, the record names
+Correction: when an acknowledgment clears ``acquire``, the record names
 an entry and the target stays not clear, the bank sends WAKE with
 ``blocked`` set. The entry clears its acquire bit and its head keeps
 waiting.
@@ -274,7 +321,7 @@ the same result with an acquire (tag 1), a release held behind it (tag 2)
 and a relaxed follower (tag 3), woken together by the acknowledgment of
 tag 1.
 
-Proposed fix: the bank frees the entry only if, in addition, no other
+Correction: the bank frees the entry only if, in addition, no other
 update with the same entry index waits in its input queue or is in L or D.
 Then the entry's last update frees it, and no update reaches the bank after
 the free.
@@ -299,7 +346,7 @@ The release takes that WAKE and issues while tag 1 is still unacknowledged.
 If the WAKE arrives before the CLOSE has even been sent, the entry meets a
 WAKE with no waiting head.
 
-Proposed fix: every WAKE carries the record's open epoch (the ``epoch``
+Correction: every WAKE carries the record's open epoch (the ``epoch``
 field of the event word). A release head takes a WAKE as its own only if it
 carries the epoch that the release's CLOSE opened. Any other WAKE only
 clears the entry's acquire bit, and the CLOSE brings the head its own WAKE.
@@ -319,9 +366,38 @@ record is written back in the stall cycle, and the second write is counted
 on the SRAM data read before it, so the count of epoch 0 is one instead of
 two.
 
-Proposed fix: the update queue does not write back a record whose row
+Correction: the update queue does not write back a record whose row
 matches the operation in L or in D. Two row comparators on the oldest
 record are enough.
+
+5.5 CLOSE ahead of a pending one-off
+------------------------------------
+
+A one-off place can wait for the update port while other places, of its
+own bank or of others, take it in rotation. A release that becomes the head
+of the same entry meanwhile asks for the port to send its CLOSE. If the
+CLOSE reaches the bank first, it closes the epoch in which the pending
+COUNT is to be counted, and the release can be woken and issue before that
+write. Likewise, an acquire that issues at once into an emptied entry and
+whose ACQUIRE arrives after a later release's CLOSE lets that release be
+woken before the acquire's acknowledgment.
+
+Counterexample on one target: relaxed write (tag 1) issues in epoch 0.
+Release (tag 2) is held and opens epoch 1. Tag 1 is acknowledged and the
+release is woken. Relaxed write (tag 3) passes it and takes a one-off place
+in epoch 1, and release (tag 4) is held as a follower of tag 2. Tag 2
+issues, tag 4 becomes the head, and its CLOSE leaves ahead of the COUNT of
+tag 3. The bank closes epoch 1 and then counts tag 3 in it. The pipeline
+model gives the same sequence, with other banks' one-offs holding the
+rotation for three cycles before the CLOSE and the COUNT meet at the port,
+where the head goes first.
+
+Correction: a release head sends no CLOSE while an ACQUIRE of its entry, or
+a COUNT in the epoch that the CLOSE ends, waits in a place. Those updates
+then reach the bank ahead of the CLOSE. They were all taken before the
+release became the head, so the wait is bounded. A write that passes the
+release itself counts in the next epoch, may reach the bank on either side
+of the CLOSE, and does not delay it.
 
 6 Decisions
 ===========
@@ -332,16 +408,37 @@ follows, and the RTL is expected to follow.
 * A FORWARD that reaches an entry with no head and no follower, before its
   FREE, makes the command the head, judged by the table of section 3.3,
   unless it is a relaxed write or an acquire with no acquire outstanding,
-  which takes the one-off place.
+  which issues at once.
+* Every operation that issues at once takes a one-off place of its own.
+  There is one place per issue-queue slot, and the operation keeps its
+  slot until its update has left, so a place is always free and the
+  scoreboard never waits for one. Any number of one-offs of one entry or of
+  several can be pending.
+* A place records the entry, the target and the epoch. A relaxed write
+  behind a release head takes the epoch that the release opens, which is
+  the entry's epoch flipped while the release has yet to send its CLOSE. A
+  write into an emptied entry takes the open epoch, and an acquire takes
+  epoch 0 and sends ACQUIRE. The operation issues from its issue-queue
+  slot, in acceptance order, once its update has left.
+* Pending one-offs whose bank has a credit are picked for the update port
+  in rotation. The selected head has the port first, except in the cycle
+  after a one-off with a credit lost it, when the one-off goes first. A
+  woken head therefore waits at most one cycle for a one-off.
+* A release head sends no CLOSE while an ACQUIRE of its entry, or a COUNT
+  in the epoch that the CLOSE ends, is pending (section 5.5). The entry stays non-empty while one is, so the bank frees
+  it only with the last of its updates.
 * Every WAKE clears the entry's acquire bit, because a clear target has no
-  acquire outstanding.
+  acquire outstanding. A WAKE can reach an entry with no head, when an
+  acquire head issued past a pending one-off of its entry and was
+  acknowledged before the entry was freed. It then only clears the acquire
+  bit.
 * A COUNT is counted in the epoch that it carries, so a relaxed write that
   passes a release whose CLOSE has not yet been applied is counted in the
   epoch that the CLOSE opens.
 * Updates are applied strictly before commands, and a bank takes no
   acknowledgment while an update or a command waits.
-* The update port is arbitrated among entries in no fixed order, and may go
-  to another bank.
+* The head for the update port is selected among the entries in no fixed
+  order, and may belong to another bank.
 * Pending acknowledgments are picked in the order in which they became
   pending.
 * The update queue writes back its oldest record first. The design writes
@@ -352,8 +449,9 @@ follows, and the RTL is expected to follow.
 7 Testbench cases
 =================
 
-Each counterexample becomes one testbench case, listed below. All
-operations go to one target (5), and tag n is acknowledged on lane n mod 4.
+Each counterexample of sections 5.1 to 5.4 becomes one testbench case,
+listed below. All operations go to one target (5), and tag n is
+acknowledged on lane n mod 4.
 A sweep is a loop of runs over the stated range of delays.
 
 ===================================  ===================================================  ==========================================
@@ -380,7 +478,9 @@ writes                               swept from 0 to 3 idle cycles; release 3; a
 ===================================  ===================================================  ==========================================
 
 The cases "release behind a draining release" and "write behind a queued
-acquire" of the design review also stand, and both models pass them.
+acquire" of the design review also stand, and both models pass them. The
+counterexample of section 5.5 needs other banks' one-offs to hold the
+rotation until the CLOSE is ready, and it has no testbench case.
 
 8 Reference model
 =================
