@@ -823,14 +823,15 @@ Grade    Islands  Cells  Largest distance
 17 Ordering repair
 ==================
 
-The layout of run 24 issues at once every relaxed write that the
+The layout of run 25 issues at once every relaxed write that the
 interface's ordering table issues at once, also behind a release that has
 been woken or has yet to close its epoch, and into a target whose held
 operations have all issued (*Memory-Ordering Unit: Specification*,
-section 15). Such writes no longer count in HELD_COUNT, and a release is
-never delayed by a write accepted after it. An acquire to a target whose
-held operations have all issued also leaves at once. Nothing else at the
-ports or registers changes. The outline, pins and abstract are those of
-sections 2 to 5, so a chip floorplanned with release 1.3 or 1.4 takes the
-block unchanged, but its timing must be closed again on the new timing
-models, which the views of run 24 replace.
+section 15). Such writes no longer count in HELD_COUNT, cross the link at
+one a cycle when their targets are spread over the banks, and never delay
+a release accepted before them. An acquire to a target whose held
+operations have all issued also leaves at once. Nothing else at the ports
+or registers changes. The outline, pins and abstract are those of sections
+2 to 5, so a chip floorplanned with release 1.3 or 1.4 takes the block
+unchanged, but its timing must be closed again on the new timing models,
+which the views of run 25 replace.

@@ -1189,9 +1189,9 @@ Static IR drop                         1.48%         0.74%         1.67%        
 15 Ordering repair
 ==================
 
-The layout of both grades was made once more for the changes below, which
-the result of run 24 (*Run 24: ordering repair, both grades laid out
-again*) records against section 14.5.
+The layout of both grades was made once more for the changes below. The
+result of run 25 (*Run 25: one-off places, both grades laid out again*)
+records it against section 14.5.
 
 15.1 Function
 -------------
@@ -1200,10 +1200,11 @@ A forwarded relaxed write is judged by the interface's ordering table
 whatever state its entry is in (section 3.3). It issues at once behind a
 release head that is waiting, woken or yet to send its CLOSE, and into an
 emptied entry that the bank has not yet freed, where an acquire also
-issues at once. Both are one-off operations (section 3.3) and issue from
-their issue-queue slots. The release 1.4 RTL held such writes as
-followers, so the function at the ports differs from release 1.4 in when
-those writes issue and in HELD_COUNT, and nowhere else.
+issues at once. Both are one-off operations (section 3.3), each waiting
+for its update in a place of its own, and issue from their issue-queue
+slots. The release 1.4 RTL held such writes as followers, so the function
+at the ports differs from release 1.4 in when those writes issue and in
+HELD_COUNT, and nowhere else.
 
 15.2 Constraints and layout
 ---------------------------
