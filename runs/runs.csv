@@ -62,3 +62,9 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,grade,commit,verdic
 24,24_ordering_repair.rst,whole sign-off,118.7,0,12.1,,0,21157,800,ef7ef9f,SIGNOFF PASS; 26 of 26 faults; power 81.48 mW; every own check passed
 24,24_ordering_repair.rst,whole sign-off,,,,,,,900,ef7ef9f,stopped after electrical failed (iss_ready left with an inverter and an AND gate after the repair at global routing); mended in 3657e80 and 4168481
 24,24_ordering_repair.rst,whole sign-off,70.3,0,9.3,,0,21442,900,4168481,SIGNOFF PASS; 26 of 26 faults; power 91.98 mW; every own check passed
+25,25_oneoff_places.rst,routed repair,72.2,0,8.5,,,,800,b6cbffb,flow estimate after the routed repair; 103889 cells
+25,25_oneoff_places.rst,slack and electrical,87.3,0,10.1,,,,800,b6cbffb,PASS
+25,25_oneoff_places.rst,routed repair,55.0,0,11.3,,,,900,b6cbffb,flow estimate after the routed repair
+25,25_oneoff_places.rst,whole sign-off,,,,,,,800,714dc5c,stopped once CI failed on the stale fault case ungated_register_gated (own checks passed); mended in 3e30dec
+25,25_oneoff_places.rst,whole sign-off,87.3,0,10.1,,0,21502,800,3e30dec,SIGNOFF PASS; 26 of 26 faults; power 82.19 mW; every own check passed
+25,25_oneoff_places.rst,whole sign-off,68.1,0,9.4,,0,21744,900,795ccc6,SIGNOFF PASS; 26 of 26 faults; power 92.08 mW; every own check passed

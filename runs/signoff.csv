@@ -1,32 +1,32 @@
 name,figure,value
 mou,bench_ops_per_kcycle,1000
-mou,cell_area_um2,21156.8
+mou,cell_area_um2,21502.3
 mou,core_area_um2,67705
 mou,die_area_um2,68857.1
 mou,excepted_endpoints,288
 mou,exceptions,16
-mou,hold_slack_ns,0.012127
+mou,hold_slack_ns,0.010146
 mou,max_delays_ns,1.25
 mou,period_ns,1.25
-mou,power_mw,81.4761
-mou,setup_slack_ns,0.118694
-mou,synth_cells,102075
-mou,timed_endpoints,131652
-mou,wire_length_um,1.12618e+06
+mou,power_mw,82.1915
+mou,setup_slack_ns,0.087341
+mou,synth_cells,103867
+mou,timed_endpoints,133090
+mou,wire_length_um,1.1162e+06
 mou_900,bench_ops_per_kcycle,1000
-mou_900,cell_area_um2,21441.8
+mou_900,cell_area_um2,21744.1
 mou_900,core_area_um2,67705
 mou_900,die_area_um2,68857.1
 mou_900,excepted_endpoints,288
 mou_900,exceptions,16
-mou_900,hold_slack_ns,0.009276
+mou_900,hold_slack_ns,0.009364
 mou_900,max_delays_ns,1.111
 mou_900,period_ns,1.111
-mou_900,power_mw,91.9787
-mou_900,setup_slack_ns,0.070265
-mou_900,synth_cells,102798
-mou_900,timed_endpoints,131652
-mou_900,wire_length_um,1.11464e+06
+mou_900,power_mw,92.084
+mou_900,setup_slack_ns,0.068124
+mou_900,synth_cells,106014
+mou_900,timed_endpoints,133090
+mou_900,wire_length_um,1.10144e+06
 mou_900_rev_b,bench_ops_per_kcycle,1000
 mou_900_rev_b,cell_area_um2,21178.4
 mou_900_rev_b,core_area_um2,67705
