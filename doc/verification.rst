@@ -439,7 +439,9 @@ list.
 
 The runs were repeated on the mutated netlist of the sign-off mutant check,
 with each mutant that the earlier runs had let through switched on. The
-mutants caught now are listed below.
+mutants caught now are listed below. The file lines are those of the RTL
+before the ordering repair of run 24, and sign-off draws its mutants anew
+from each netlist.
 
 ==================================================  ============  ============================================================
 Mutant                                              Run           First failure
@@ -516,6 +518,13 @@ Bank                      0    1    2    3    4    5    6    7    8    9    10  
 Writes of slot 3          6    7    9    5    7    8    8    6    7    6    6    5    7    6    7    8
 Cycles with four records  12   11   11   11   11   11   12   11   11   11   12   12   11   12   14   11
 ========================  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+The rule that holds a release head's CLOSE while an ACQUIRE of its entry,
+or a COUNT in the epoch that the CLOSE ends, waits in a one-off place has
+no bench case. Its counterexample (*Memory-Ordering Unit: Model Checking*,
+section 5.5) needs the place to lose the update port to other banks' places
+until the release behind a woken one has become the head, and no case was
+written to bring that about from the ports.
 
 The mutant that sets the list head of entry 31 on its last pop
 (``mou_scoreboard_entry.sv:128``) remains. The head is not read while the
