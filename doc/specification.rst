@@ -198,12 +198,12 @@ epoch that it carries, because a write behind a release that has yet to
 send its CLOSE can reach the bank ahead of that CLOSE. ``closing`` is then
 clear, so the count of the epoch to be opened is not yet read. A release
 head sends no CLOSE while an ACQUIRE of its entry, or a COUNT in the epoch
-that the CLOSE ends, waits in a one-off place, because the CLOSE's zero test
-must see it. Such updates were taken before the release became the head,
-so the wait is bounded. Writes that pass the release count in the next
-epoch and do not delay its CLOSE. The entry stays non-empty until every one-off update
-of the entry has left, so that the bank frees it only with its last
-update. A bank takes no acknowledgment while an update waits in its
+that the CLOSE ends, waits in a one-off place, because the CLOSE's zero
+test must see it. Such updates were taken before the release became the
+head, so the wait is bounded. Writes that pass the release count in the
+next epoch and do not delay its CLOSE. The entry stays non-empty until
+every one-off update of the entry has left, so that the bank frees it
+only with its last update. A bank takes no acknowledgment while an update waits in its
 input queue, so an acknowledgment is never applied before the update that
 counted its operation.
 
