@@ -168,13 +168,23 @@ The following outcomes are guaranteed:
 
 An acknowledgment that allows a held head to issue leads to ``iss_valid``
 for that head at most 12 cycles after the cycle in which the acknowledgment
-was valid at the port, provided that no other acknowledgment, command or
-update reaches the same counter bank in those cycles. With nothing else in
-flight, an operation to an idle target reaches ``iss_valid`` 8 cycles after
-its transfer on the command link, and a relaxed write that passes a held
-release reaches it 10 cycles after its transfer. An operation that issues at
-once but was accepted behind held operations waits until the scoreboard has
-taken them, and no bound is given for that wait.
+was valid at the port, provided that the following hold in those cycles:
+
+* ``iss_ready`` is high.
+* No other acknowledgment arrives, and none that arrived earlier is still
+  being processed or has a completion event still to deliver.
+* No other held operation is woken, becomes a head, or waits to issue or to
+  close its epoch.
+* Every other command that arrives, or that arrived earlier and has neither
+  issued nor been held, is to a target of another counter bank and issues
+  without being held, as an operation to an idle target or a relaxed write
+  that passes a held release does.
+
+With nothing else in flight, an operation to an idle target reaches
+``iss_valid`` 8 cycles after its transfer on the command link, and a relaxed
+write that passes a held release reaches it 10 cycles after its transfer. An
+operation that issues at once but was accepted behind held operations waits
+until the scoreboard has taken them, and no bound is given for that wait.
 
 5 Link behaviour
 ================

@@ -286,7 +286,10 @@ operation that holds a record takes no new one.
 4.2 Acknowledgment path
 -----------------------
 
-The acknowledgment-to-issue path takes 12 cycles without contention.
+Under the condition of the wake bound in *Memory-Ordering Unit: Interface*,
+section 4, the acknowledgment-to-issue path takes the 12 cycles below,
+counted from the cycle in which the acknowledgment is at the port, and one
+more when the table read is repeated.
 
 =======  ===============================================================
 Cycle    Work

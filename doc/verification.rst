@@ -136,7 +136,7 @@ Plusargs                        Cycles        Contents
                                               OCCUPANCY and HELD_COUNT checked at each step; then the two entry
                                               sweeps (table below)
 ``+test=ordering``              16,055        directed cases of section 4 of the interface, with the 12-cycle wake
-                                              bound where there is no contention, then the passing-write cases
+                                              bound in the cases below that give it, then the passing-write cases
                                               (tables below)
 ``+test=errors``                3,570         the four kinds of dropped acknowledgment, a command on a tag in flight,
                                               the illegal class, and tags 0 and 4 of one table word (table below)
@@ -250,6 +250,13 @@ only after the release has sent its CLOSE. On the RTL of ff64253 the two
 stream cases miss: the 320 writes take 621 cycles and the slowest issues
 43 cycles after its transfer, and in the last case 17 of the 48 writes
 are taken, the last at A + 18, and the unit never drains.
+
+Three cases hold a woken head to the 12-cycle bound where section 4 of the
+interface does not give it, so they check the timing of this design rather
+than the interface. In "write, acquire and release" the second
+acknowledgment arrives two cycles after the first, and in "write after a
+woken release" and "write behind a promoted release" a command to the same
+target can arrive within the 12 cycles.
 
 The cases of ``errors`` are listed below. ACK_DROP is read after each.
 
